@@ -1,0 +1,13 @@
+# ============================================================================
+# Makefile   Qinling-SXR build, test and sign-off entry points
+# ============================================================================
+
+SHELL   := /bin/bash
+THREADS ?= 4
+
+.PHONY: all
+all: sim
+
+-include flow/flow.mk
+-include tb/tb.mk
+-include model/murphi/model.mk

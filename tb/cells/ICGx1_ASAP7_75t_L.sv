@@ -1,0 +1,23 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_L.sv   Clock gate model for the project's own simulations
+// ============================================================================
+
+// Latch open while the clock is low, as in the kit's cell
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
