@@ -1,0 +1,92 @@
+{
+  "top": "qinling_sxr",
+  "files": [
+    "rtl/common/sxr_clock_gate.sv",
+    "rtl/common/sxr_sync2.sv",
+    "rtl/common/sxr_reset_sync.sv",
+    "rtl/common/sxr_sram_sp.sv",
+    "rtl/common/sxr_ring_bank.sv",
+    "rtl/slice/sxr_cfg_port.sv",
+    "rtl/slice/sxr_expand.sv",
+    "rtl/slice/sxr_ring_ctrl.sv",
+    "rtl/slice/sxr_ring_drain.sv",
+    "rtl/slice/sxr_slice.sv",
+    "rtl/slice/sxr_spike_queue.sv",
+    "rtl/top/qinling_sxr.sv",
+    "rtl/top/sxr_apb_regs.sv",
+    "rtl/top/sxr_arbiter.sv",
+    "rtl/top/sxr_cfg_engine.sv",
+    "rtl/top/sxr_config.sv",
+    "rtl/top/sxr_counters.sv",
+    "rtl/top/sxr_event_buffer.sv",
+    "rtl/top/sxr_event_lane.sv",
+    "rtl/top/sxr_inject_input.sv",
+    "rtl/top/sxr_map.sv",
+    "rtl/top/sxr_mesh_input.sv",
+    "rtl/top/sxr_route.sv",
+    "rtl/top/sxr_switch.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9372,
+      "target_ns": 0.9372
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "qinling_sxr_tb",
+    "files": [
+      "model/sxr_model.sv",
+      "tb/qinling_sxr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=basic +seed=1",
+      "+test=workload +seed=2"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sxr_model.sv",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/qinling_sxr.tcl",
+    "sdc": [
+      "flow/constraints/qinling_sxr.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_events_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,152 @@
+.. ============================================================================
+.. design_review.rst   Review findings and their covering tests
+.. ============================================================================
+
+=======================
+Qinling-SXR Design Review
+=======================
+
+The architecture plan was reviewed before design work against the
+requirements alone, and reviewed a second time by reading the plan and the
+requirements. Each finding is kept below with its failing case, its severity,
+the fix in the specification, and the test or run that covers it. A finding
+is closed when its covering test or run has passed on the current design.
+
+1. Findings of the first review
+===============================
+
+The findings are given in the following table, most serious first.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 6 7 30 27 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+     - Status
+   * - DR-1
+     - high
+     - Fixed slots of 48 events lose 52 events of every spike with a count of
+       100, and two same-tick spikes of 30 lose 12.
+     - The 64 rows of the four banks are one pool, and each slot is a linked
+       list of rows with a free list (specification 4.3).
+     - TBD
+     - open
+   * - DR-2
+     - high
+     - Charging every slice at the local grant leaks credits on single-slice
+       spikes and misses, and a 4-entry queue limits the rate to half a spike
+       a cycle.
+     - Credits are taken after the map read from the slices of the mask only,
+       and each slice queue holds 8 (specification 3.3).
+     - TBD
+     - open
+   * - DR-3
+     - high
+     - The drain opens a slot while its last write is still in the bank write
+       register, and reads a stale word.
+     - Lateness is judged in the tail-update stage, and the drain opens slot T
+       two edges after T advanced (specification 4.6).
+     - TBD
+     - open
+   * - DR-4
+     - high
+     - A delay-15 event enters the slot that a lagging drain still holds, and
+       a spike delayed past its delay is delivered 16 ticks late.
+     - Late test (T - t) mod 16 >= delay, busy and discard rules, every drop
+       counted, events labelled with their slot's tick (specification 4.4 to
+       4.6).
+     - TBD
+     - open
+   * - DR-5
+     - high
+     - The command toggles are not reset-safe: a command after a core reset
+       can complete without effect or run twice, and an APB reset alone makes
+       the core run a command built from reset values.
+     - Reset levels cross as synchronized levels, the core side follows the
+       synchronized request while either reset is seen, and the APB side
+       waits for an idle handshake (interface section 4).
+     - TBD
+     - open
+   * - DR-6
+     - high
+     - At an edge tile, flits aimed off the mesh use up credits that never
+       return and block the input buffer.
+     - A link-enable register, reset to all absent, drops and counts flits
+       routed to an absent link and ignores its credit input (interface 1.1).
+     - TBD
+     - open
+   * - DR-7
+     - high
+     - The ECO would move the north port registers far along frozen clock
+       leaves, past the skew limit.
+     - The north port registers stay at the top of the north channel, and the
+       base layout is timed with the ECO pin positions at 52%.
+     - Timing run of the routed base with the ECO pin positions
+     - open
+   * - DR-8
+     - high
+     - A 24 um spine is a channel twice the limit, and its mouth has too few
+       pin places.
+     - 12 um spine, pins along slice edges on M6 and M7, map SRAMs in the
+       pocket (specification 7.2).
+     - Floorplan check in CI
+     - open
+   * - DR-9
+     - medium
+     - A macro turned by 90 degrees puts its supply stripes along the straps,
+       and the slice may be far smaller than 22,000 cells.
+     - Macros unrotated or mirrored, the weight SRAM as a wall, the outline
+       derived from the measured area (specification 7.1).
+     - Cell count at first synthesis in the run records, floorplan check
+     - open
+   * - DR-10
+     - medium
+     - With three lanes a step can span two weight words.
+     - Two or four lanes only.
+     - Lane count and cell counts in the run records
+     - open
+
+2. Findings of the second review
+================================
+
+The second review found two further cases that held against the plan. They
+are given in the following table.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 6 7 30 27 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+     - Status
+   * - SR-1
+     - high
+     - The core holds ready low while slot 3 drains and T reaches 6, so slots
+       4 to 6 wait unopened. A spike of tick 6 with delay 14 is not late and
+       does not hit the slot being drained, so it is appended to slot 4 and
+       delivered with tick 4's old events, 16 ticks early and uncounted.
+     - A pending bit for each slot, set when T reaches the slot and cleared
+       when its drain ends. An insert into a pending slot is dropped and
+       counted as busy (specification 4.4).
+     - TBD
+     - open
+   * - SR-2
+     - high
+     - After an odd number of commands both toggles are 1. An APB reset alone
+       clears the request, and the core side, which kept its copy at 1, runs a
+       command from the reset window once the APB reset level clears. A
+       command issued before the false acknowledge returns is reported done
+       before it has run.
+     - While the APB reset level is set, the core side loads its acknowledge
+       from the synchronized request and ignores it. After its reset the APB
+       side refuses commands until the synchronized acknowledge equals its
+       request (interface section 4).
+     - TBD
+     - open

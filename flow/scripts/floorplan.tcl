@@ -1,0 +1,111 @@
+# ============================================================================
+# floorplan.tcl   Outline, macros, pins and tap cells
+# ============================================================================
+
+source flow/scripts/load.tcl
+
+read_verilog $out/1_synth.v
+link_design $design
+set_dont_use $dont_use_cells
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+read_constraints
+source $rc_script
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Measured areas: standard cells from the netlist, macros from their LEF
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Square side at the target utilization, rounded up to eight rows (2.16 um),
+# which is also a multiple of the site width and of the M4 pitch
+set grid [expr {8 * $row_height}]
+set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+set side [expr {ceil($side / $grid - 1e-9) * $grid}]
+
+# The core is the square of side S. A margin of four rows keeps the edge
+# rails and the pins' wires inside the die.
+set die_side [expr {$side + 2 * $core_margin}]
+initialize_floorplan -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $side}] \
+    [expr {$core_margin + $side}]] -site $site
+source $tracks_script
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+set report [open $out/reports/floorplan.txt w]
+puts $report [format "%-32s %.1f" "Standard-cell area A (um2)" $cell_area]
+puts $report [format "%-32s %.1f" "Macro area (um2)" $macro_area]
+puts $report [format "%-32s %.2f" "Utilization target" $utilization]
+puts $report [format "%-32s %.3f" "Core side S (um)" $side]
+puts $report [format "%-32s %.3f" "Die side (um)" $die_side]
+close $report
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell of each kind for the whole block
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie cell pin
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  set library [get_name [get_property $lib_cell library]]
+  repair_tie_fanout -separation 2 $library/$cell/$pin
+}
+
+# ----------------------------------------------------------------------------
+# Macros and pins
+# ----------------------------------------------------------------------------
+
+source $floorplan_tcl
+
+# Every macro must lie in the core, unrotated or mirrored, clear of the others
+set core [$block getCoreArea]
+set placed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "floorplan: [$inst getName] is not placed"
+  }
+  if {[$inst getOrient] ni {R0 MX MY R180}} {
+    error "floorplan: [$inst getName] is rotated ([$inst getOrient])"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: [$inst getName] lies outside the core"
+  }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend placed $inst
+}
+
+# ----------------------------------------------------------------------------
+# Tap cells
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+report_design_area
+save_checkpoint 2_floorplan

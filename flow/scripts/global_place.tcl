@@ -1,0 +1,133 @@
+# ============================================================================
+# global_place.tcl   Timing-driven global placement and scan stitching
+# ============================================================================
+
+source flow/scripts/load.tcl
+open_checkpoint 4_scan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Port or clock gate output at the root of a flop's clock, before the tree
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [clock_root [$inst findITerm CLK]]
+      }
+    }
+  }
+  error "scan: no clock port behind [[$iterm getInst] getName]"
+}
+
+# Snake order: bands of eight rows from south to north, alternately west to
+# east and back, so that each link of a chain is short
+set band [expr {round(8 * $row_height * $dbu)}]
+proc snake_key {inst} {
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $::band}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  return [list $row $along]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $scan_flop} {
+    dict lappend flops [clock_root [$inst findITerm CLK]] $inst
+  }
+}
+
+set report [open $out/reports/scan_chains.txt w]
+puts $report [format "%-6s %-8s %-14s %-14s %7s %s" \
+  Chain Clock "Scan in" "Scan out" Length Polarity]
+
+dict for {clock chains} $scan_chains {
+  if {![dict exists $flops $clock]} {
+    error "scan: no scan flops on clock $clock"
+  }
+  set keyed {}
+  foreach inst [dict get $flops $clock] {
+    lappend keyed [list {*}[snake_key $inst] [$inst getName] $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered [lindex $entry 3]
+  }
+
+  # Equal shares of the snake, one chain each
+  set count [llength $chains]
+  set total [llength $ordered]
+  set first 0
+  foreach chain $chains {
+    set last [expr {$first + ($total - $first) / $count - 1}]
+    set members [lrange $ordered $first $last]
+    set first [expr {$last + 1}]
+    incr count -1
+
+    # A synchronizer's first stage may be metastable, so it never ends a chain
+    if {[string match $sync_first_stage [[lindex $members end] getName]]} {
+      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+
+    set scan_in  [$block findBTerm "$scan_in_port\[$chain\]"]
+    set scan_out [$block findBTerm "$scan_out_port\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan: chain $chain has no scan ports"
+    }
+
+    # The RTL ties each scan output low. The tie cell is removed and the last
+    # flop of the chain drives the port.
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    foreach iterm [$tied getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+
+    set previous [$scan_in getNet]
+    set order [open $out/reports/scan_chain_$chain.txt w]
+    foreach inst $members {
+      odb::dbITerm_connect [$inst findITerm SI] $previous
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        odb::dbITerm_connect $output [odb::dbNet_create $block "[$inst getName]_scan"]
+      }
+      set previous [$output getNet]
+      puts $order [string map {\\ {}} [$inst getName]]
+    }
+    close $order
+    $scan_out connect $previous
+
+    # Every SDFHx1 inverts from SI to QN, so a chain of odd length delivers
+    # its scan input inverted
+    set length [llength $members]
+    set polarity [expr {$length % 2 ? "inverted" : "true"}]
+    puts $report [format "%-6d %-8s %-14s %-14s %7d %s" $chain $clock \
+      [$scan_in getName] [$scan_out getName] $length $polarity]
+  }
+}
+close $report
+
+connect_supplies
+check_constraints
+save_checkpoint 5_gplace

@@ -1,0 +1,63 @@
+# ============================================================================
+# sxr_slice.tcl   Implementation settings of the slice partition
+# ============================================================================
+
+set design            sxr_slice
+set clock_period      937.2
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set rtl_dirs          {rtl/common rtl/slice}
+set macros            {fakeram_256x64 fakeram_256x128 fakeregfile_64x64}
+set black_boxes       {}
+set block_lefs        {}
+set block_liberty     {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization       0.53
+set core_margin       1.08
+set floorplan_tcl     flow/sxr_slice.floorplan.tcl
+set pin_layer         M3
+set min_layer         M2
+set max_layer         M5
+
+# Rows stop 2.16 um from a macro's pin edge, so that every M4 pin can be
+# reached, and 1.08 um from its other edges
+set macro_halo_x      2.16
+set macro_halo_y      1.08
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Straps on M5 of the width and spacing that the kit's block grid uses, at a
+# pitch that crosses every macro stripe several times
+set strap_width       0.120
+set strap_spacing     0.072
+set strap_pitch       2.976
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains by clock port, each with the index of its scan ports
+set scan_chains       {clk {0 1}}
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_enable       scan_en
+
+# First stages of the two-flop synchronizers, by instance name
+set sync_first_stage  {*stage1*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set sdc_func          flow/constraints/sxr_slice.func.sdc
+set place_density     0.62
+set slvt_limit        0.28

@@ -1,0 +1,78 @@
+# ==============================================================================
+# qinling_sxr.toml   Sign-off configuration of the top level
+# ==============================================================================
+
+include = "signoff/qinling_sxr.limits.toml"
+design  = "designs/qinling_sxr.json"
+patience = 4
+
+[files]
+synth = "build/flow/qinling_sxr/1_synth.v"
+odb   = "build/flow/qinling_sxr/6_place.odb"
+gds   = "build/flow/qinling_sxr/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/qinling_sxr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/qinling_sxr.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros and the hardened slice
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+# The kit's model of the register file has other ports than its LEF
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "sxr_slice"
+lef  = "build/flow/sxr_slice/views/sxr_slice.lef"
+gds  = "build/flow/sxr_slice/final.gds"
+lib  = { slow = "build/flow/sxr_slice/views/sxr_slice_SS.lib", typical = "build/flow/sxr_slice/views/sxr_slice_TT.lib", fast = "build/flow/sxr_slice/views/sxr_slice_FF.lib" }
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset is asserted at the pin and released through a two-flop synchronizer of its own clock"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Throughput
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload,seed=2"

@@ -1,0 +1,2602 @@
+// ============================================================================
+// qinling_sxr_tb.sv   Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module qinling_sxr_tb;
+
+  import sxr_model::*;
+
+  // ==========================================================================
+  // Clocks and run options
+  // ==========================================================================
+
+  real         period_ns;
+  string       test_name;
+  int unsigned seed;
+
+  logic clk;
+  logic pclk;
+
+  initial begin
+    clk       = 1'b0;
+    period_ns = 0.9372;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // The APB clock starts out of phase with clk, as it would on silicon
+  initial begin
+    pclk = 1'b0;
+    #3.3;
+    forever begin
+      #5.0 pclk = ~pclk;
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic        rst_n;
+  logic        presetn;
+  logic        tick;
+
+  logic [31:0] mesh_in_flit    [4];
+  logic        mesh_in_valid   [4];
+  logic        mesh_in_credit  [4];
+  logic [31:0] mesh_out_flit   [4];
+  logic        mesh_out_valid  [4];
+  logic        mesh_out_credit [4];
+
+  logic [31:0] inj_flit        [4];
+  logic        inj_valid       [4];
+  logic        inj_ready       [4];
+
+  logic [3:0]  evt_valid       [4];
+  logic [3:0]  evt_ready       [4];
+  logic [39:0] evt_neuron      [4];
+  logic [31:0] evt_weight      [4];
+  logic [3:0]  evt_tick        [4];
+
+  logic [11:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [3:0]  apb_pstrb;
+  logic [2:0]  apb_pprot;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  logic        scan_en;
+  logic        test_mode;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
+
+  qinling_sxr dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .tick              (tick),
+
+    .mesh_n_in_flit    (mesh_in_flit[0]),
+    .mesh_n_in_valid   (mesh_in_valid[0]),
+    .mesh_n_in_credit  (mesh_in_credit[0]),
+    .mesh_n_out_flit   (mesh_out_flit[0]),
+    .mesh_n_out_valid  (mesh_out_valid[0]),
+    .mesh_n_out_credit (mesh_out_credit[0]),
+    .mesh_e_in_flit    (mesh_in_flit[1]),
+    .mesh_e_in_valid   (mesh_in_valid[1]),
+    .mesh_e_in_credit  (mesh_in_credit[1]),
+    .mesh_e_out_flit   (mesh_out_flit[1]),
+    .mesh_e_out_valid  (mesh_out_valid[1]),
+    .mesh_e_out_credit (mesh_out_credit[1]),
+    .mesh_s_in_flit    (mesh_in_flit[2]),
+    .mesh_s_in_valid   (mesh_in_valid[2]),
+    .mesh_s_in_credit  (mesh_in_credit[2]),
+    .mesh_s_out_flit   (mesh_out_flit[2]),
+    .mesh_s_out_valid  (mesh_out_valid[2]),
+    .mesh_s_out_credit (mesh_out_credit[2]),
+    .mesh_w_in_flit    (mesh_in_flit[3]),
+    .mesh_w_in_valid   (mesh_in_valid[3]),
+    .mesh_w_in_credit  (mesh_in_credit[3]),
+    .mesh_w_out_flit   (mesh_out_flit[3]),
+    .mesh_w_out_valid  (mesh_out_valid[3]),
+    .mesh_w_out_credit (mesh_out_credit[3]),
+
+    .core0_inj_flit    (inj_flit[0]),
+    .core0_inj_valid   (inj_valid[0]),
+    .core0_inj_ready   (inj_ready[0]),
+    .core1_inj_flit    (inj_flit[1]),
+    .core1_inj_valid   (inj_valid[1]),
+    .core1_inj_ready   (inj_ready[1]),
+    .core2_inj_flit    (inj_flit[2]),
+    .core2_inj_valid   (inj_valid[2]),
+    .core2_inj_ready   (inj_ready[2]),
+    .core3_inj_flit    (inj_flit[3]),
+    .core3_inj_valid   (inj_valid[3]),
+    .core3_inj_ready   (inj_ready[3]),
+
+    .core0_evt_valid   (evt_valid[0]),
+    .core0_evt_ready   (evt_ready[0]),
+    .core0_evt_neuron  (evt_neuron[0]),
+    .core0_evt_weight  (evt_weight[0]),
+    .core0_evt_tick    (evt_tick[0]),
+    .core1_evt_valid   (evt_valid[1]),
+    .core1_evt_ready   (evt_ready[1]),
+    .core1_evt_neuron  (evt_neuron[1]),
+    .core1_evt_weight  (evt_weight[1]),
+    .core1_evt_tick    (evt_tick[1]),
+    .core2_evt_valid   (evt_valid[2]),
+    .core2_evt_ready   (evt_ready[2]),
+    .core2_evt_neuron  (evt_neuron[2]),
+    .core2_evt_weight  (evt_weight[2]),
+    .core2_evt_tick    (evt_tick[2]),
+    .core3_evt_valid   (evt_valid[3]),
+    .core3_evt_ready   (evt_ready[3]),
+    .core3_evt_neuron  (evt_neuron[3]),
+    .core3_evt_weight  (evt_weight[3]),
+    .core3_evt_tick    (evt_tick[3]),
+
+    .apb_paddr         (apb_paddr),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_pwdata        (apb_pwdata),
+    .apb_pstrb         (apb_pstrb),
+    .apb_pprot         (apb_pprot),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  localparam int     NONE          = -1;
+  localparam longint FAR           = 64'h7fff_ffff_ffff;
+  localparam int     LINK_CREDITS  = 8;
+  localparam int     SPIKE_LATENCY = 9;
+
+  localparam logic [11:0] REG_ID      = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS  = 12'h008;
+  localparam logic [11:0] REG_TARGET  = 12'h010;
+  localparam logic [11:0] REG_INDEX   = 12'h014;
+  localparam logic [11:0] REG_COMMAND = 12'h018;
+  localparam logic [11:0] REG_DATA0   = 12'h020;
+
+  localparam int KIND_MAP        = 0;
+  localparam int KIND_DESCRIPTOR = 1;
+  localparam int KIND_WEIGHTS    = 2;
+  localparam int KIND_LINK       = 3;
+  localparam int KIND_COUNTER    = 4;
+
+  sxr_tile_model model;
+
+  longint      cycle;
+  int unsigned random_state;
+
+  // Resets as seen by the bench
+  bit          core_in_reset;
+  longint      reset_assert_cycle;
+  longint      reset_release_cycle;
+
+  // Tick schedule: edge at which the pin samples the next pulse, and the
+  // edge at which T then advances
+  longint      pending_tick_edge;
+  longint      pending_advance_edge;
+  longint      last_advance_edge;
+  int          tick_period;
+  bit          auto_tick;
+  int          advances;
+
+  // Mesh inputs: the bench is the upstream neighbor
+  logic [31:0] mesh_tx        [4][$];
+  int          sender_credits [4];
+  bit          exact_mesh     [4];
+  logic [31:0] exact_mesh_flit[4];
+  longint      exact_mesh_edge[4];
+  logic [31:0] absent_tx      [4][$];
+  int          mesh_gap_pct;
+
+  // Mesh outputs: the bench is the downstream neighbor
+  int          expected_out   [4][bit [31:0]];
+  int          expected_total [4];
+  int          received       [4];
+  int          credits_back   [4];
+  bit          credit_pulse   [4];
+  longint      credit_due     [4][$];
+  bit          hold_credits   [4];
+  int          credit_delay_max;
+  bit          stray_credits  [4];
+
+  // Injection ports
+  logic [31:0] inj_tx         [4][$];
+  bit          exact_inj      [4];
+  logic [31:0] exact_inj_flit [4];
+  longint      exact_inj_edge [4];
+  int          inj_gap_pct;
+
+  // Event ports
+  int          ready_low_pct  [4];
+  bit          ready_hold_low [4];
+  bit          lane_held      [4][4];
+  logic [17:0] lane_held_data [4][4];
+  logic [3:0]  lane_held_tick [4][4];
+  longint      accepted_total;
+  longint      accepted_core  [4];
+
+  // Links whose enable is being written
+  logic [3:0]  link_changing;
+
+  // Expansion estimate of each slice, for timing margins
+  longint      busy_until     [4];
+  int          risk_margin;
+
+  // Progress watchdog
+  longint      last_progress;
+  longint      run_limit;
+
+  // Traffic generator
+  bit          gen_on;
+  int          gen_transit_pct;
+  int          gen_spike_pct;
+  int          gen_offmesh_pct;
+  logic [7:0]  gen_sources;
+  logic [7:0]  gen_spike_sources;
+  logic [3:0]  gen_avoid;
+  int          gen_late_pct;
+  int          gen_margin;
+  logic [15:0] gen_pops [$];
+  int unsigned flit_serial;
+
+  // Workload generator
+  bit          work_on;
+  real         work_rate;
+  longint      work_start;
+  longint      work_events    [4];
+  logic [15:0] work_pop_near  [$];
+  logic [15:0] work_pop_far   [$];
+  int          work_source;
+
+  // APB register shadows
+  logic [31:0] shadow_target;
+  logic [31:0] shadow_index;
+  logic [31:0] shadow_data    [4];
+  bit          shadow_valid;
+  int          commands_done;
+  int          commands_since_apb_reset;
+  bit          apb_check_waits;
+  bit          bench_ready;
+
+  initial begin
+    cycle               = 0;
+    random_state        = 32'h1234_5678;
+    core_in_reset       = 1'b1;
+    reset_assert_cycle  = 0;
+    reset_release_cycle = 0;
+    pending_tick_edge   = 0;
+    pending_advance_edge = 0;
+    last_advance_edge   = 0;
+    tick_period         = 0;
+    auto_tick           = 1'b0;
+    advances            = 0;
+    mesh_gap_pct        = 0;
+    credit_delay_max    = 4;
+    inj_gap_pct         = 0;
+    accepted_total      = 0;
+    link_changing       = 4'b0000;
+    risk_margin         = 24;
+    last_progress       = 0;
+    run_limit           = 400000;
+    gen_on              = 1'b0;
+    gen_transit_pct     = 0;
+    gen_spike_pct       = 0;
+    gen_offmesh_pct     = 0;
+    gen_sources         = 8'hff;
+    gen_spike_sources   = 8'hff;
+    gen_avoid           = 4'b0000;
+    gen_late_pct        = 0;
+    gen_margin          = 120;
+    flit_serial         = 0;
+    work_on             = 1'b0;
+    work_rate           = 0.0;
+    work_start          = 0;
+    work_source         = 0;
+    shadow_valid        = 1'b0;
+    shadow_target       = '0;
+    shadow_index        = '0;
+    commands_done       = 0;
+    commands_since_apb_reset = 0;
+    apb_check_waits     = 1'b1;
+    bench_ready         = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      sender_credits[i]  = LINK_CREDITS;
+      exact_mesh[i]      = 1'b0;
+      exact_mesh_flit[i] = '0;
+      exact_mesh_edge[i] = 0;
+      expected_total[i]  = 0;
+      received[i]        = 0;
+      credits_back[i]    = 0;
+      credit_pulse[i]    = 1'b0;
+      hold_credits[i]    = 1'b0;
+      stray_credits[i]   = 1'b0;
+      exact_inj[i]       = 1'b0;
+      exact_inj_flit[i]  = '0;
+      exact_inj_edge[i]  = 0;
+      ready_low_pct[i]   = 0;
+      ready_hold_low[i]  = 1'b0;
+      accepted_core[i]   = 0;
+      busy_until[i]      = 0;
+      work_events[i]     = 0;
+      shadow_data[i]     = '0;
+      for (int l = 0; l < 4; l++) begin
+        lane_held[i][l]      = 1'b0;
+        lane_held_data[i][l] = '0;
+        lane_held_tick[i][l] = '0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(next_random() % 100) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  function automatic longint next_advance_edge();
+    if (pending_advance_edge != 0) begin
+      return pending_advance_edge;
+    end
+    if (pending_tick_edge != 0) begin
+      return pending_tick_edge + 2;
+    end
+    return FAR;
+  endfunction
+
+  function automatic bit link_usable(int direction);
+    return model.link_enable[direction] && !link_changing[direction] && !core_in_reset;
+  endfunction
+
+  // ==========================================================================
+  // Capture of a flit at an input
+  // ==========================================================================
+
+  // Estimate when each slice runs the steps of an ejected spike, assuming
+  // the slice expands one step a cycle and starts SPIKE_LATENCY edges after
+  // the capture. Returns the edge that ends the last tail update.
+  function automatic longint estimate_spike(logic [31:0] flit, longint capture);
+    logic [31:0] entry;
+    longint      last;
+    longint      start;
+    int          steps;
+    last  = 0;
+    entry = model.map_entry[flit[8:0]];
+    if (!model.map_known[flit[8:0]] || !entry[31] || entry[30:24] != flit[15:9]) begin
+      return 0;
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (entry[20 + s]) begin
+        steps = (model.spike_count(s, int'(entry[19:12])) + 3) / 4;
+        if (steps == 0) begin
+          steps = 1;
+        end
+        start = (capture + SPIKE_LATENCY > busy_until[s]) ? capture + SPIKE_LATENCY : busy_until[s];
+        busy_until[s] = start + steps;
+        if (start + steps > last) begin
+          last = start + steps;
+        end
+      end
+    end
+    return last;
+  endfunction
+
+  // A spike that crosses a tick edge is harmless when every slice judges it
+  // the same way against the old and the new T
+  function automatic bit straddle_harmless(logic [31:0] flit);
+    logic [31:0] entry;
+    int          delay;
+    int          label;
+    int          now;
+    entry = model.map_entry[flit[8:0]];
+    label = int'(flit[19:16]);
+    now   = model.tick_now;
+    for (int s = 0; s < 4; s++) begin
+      if (entry[20 + s]) begin
+        delay = int'(model.descriptor[s][entry[19:12]][40:37]);
+        if ((((now - label) & 15) >= delay) != (((now + 1 - label) & 15) >= delay)) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void take(logic [31:0] flit, longint capture, bit exact, string source);
+    logic [31:0] next_flit;
+    int          direction;
+    longint      advance;
+    longint      last_step;
+    int          switch_step;
+    logic [31:0] ignored;
+
+    advance     = next_advance_edge();
+    switch_step = 1 << 30;
+    direction   = model.route(flit, ignored);
+    if (direction >= 0 && direction < 4 && link_changing[direction]) begin
+      fail($sformatf("bench: flit %h from %s routed to link %0d while its enable changes",
+                     flit, source, direction));
+    end
+
+    // Judge each step against the T of its tail-update cycle
+    if (direction == DIR_LOCAL) begin
+      last_step = estimate_spike(flit, capture);
+      if (exact) begin
+        if (advance != FAR) begin
+          switch_step = int'(advance - (capture + SPIKE_LATENCY));
+          if (switch_step < 0) begin
+            switch_step = 0;
+          end
+        end
+      end else if (last_step != 0 && last_step + risk_margin > advance) begin
+        if (last_step + risk_margin > advance + tick_period || !straddle_harmless(flit)) begin
+          fail($sformatf("bench: spike %h from %s captured at %0d ends near the tick edge %0d",
+                         flit, source, capture, advance));
+        end
+      end
+    end
+
+    direction = model.take_flit(flit, next_flit, model.tick_now, (model.tick_now + 1) & 15,
+                                switch_step, capture);
+    if (direction < 4) begin
+      expected_out[direction][next_flit]++;
+      expected_total[direction]++;
+    end
+    last_progress = cycle;
+  endfunction
+
+  // ==========================================================================
+  // Core reset as seen by the bench
+  // ==========================================================================
+
+  always @(negedge rst_n) begin
+    reset_assert_cycle = cycle;
+  end
+
+  always @(posedge rst_n) begin
+    reset_release_cycle = cycle;
+  end
+
+  function automatic void enter_core_reset();
+    core_in_reset = 1'b1;
+    model.reset_core(cycle);
+    pending_tick_edge    = 0;
+    pending_advance_edge = 0;
+    auto_tick            = 1'b0;
+    for (int d = 0; d < 4; d++) begin
+      mesh_tx[d].delete();
+      absent_tx[d].delete();
+      expected_out[d].delete();
+      expected_total[d] = 0;
+      sender_credits[d] = LINK_CREDITS;
+      received[d]       = 0;
+      credits_back[d]   = 0;
+      credit_due[d].delete();
+      exact_mesh[d]     = 1'b0;
+      exact_inj[d]      = 1'b0;
+      busy_until[d]     = 0;
+      for (int l = 0; l < 4; l++) begin
+        lane_held[d][l] = 1'b0;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Cycle engine: every input is driven at the falling edge and sampled by
+  // the design at the next rising edge
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(negedge clk) begin
+    engine_step();
+  end
+
+  task automatic engine_step();
+    // Reset state
+    if (!rst_n && !core_in_reset) begin
+      enter_core_reset();
+    end else if (rst_n && core_in_reset) begin
+      core_in_reset = 1'b0;
+    end
+    if (!rst_n && cycle > reset_assert_cycle) begin
+      check_quiet_in_reset();
+    end
+
+    // Tick bookkeeping
+    if (pending_advance_edge != 0 && cycle == pending_advance_edge) begin
+      model.advance_tick(cycle);
+      last_advance_edge    = cycle;
+      pending_advance_edge = 0;
+      advances++;
+    end
+    if (pending_tick_edge != 0 && cycle == pending_tick_edge) begin
+      pending_advance_edge = cycle + 2;
+      pending_tick_edge    = auto_tick ? cycle + tick_period : 0;
+    end
+
+    if (!core_in_reset) begin
+      monitor_events();
+      monitor_mesh_out();
+      drive_mesh_in();
+      drive_injection();
+      run_generator();
+      run_workload();
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        mesh_in_valid[d]   = 1'b0;
+        mesh_out_credit[d] = 1'b0;
+        evt_ready[d]       = 4'b0000;
+      end
+      drive_injection_in_reset();
+    end
+
+    tick = (!core_in_reset && pending_tick_edge != 0 && pending_tick_edge == cycle + 1);
+    model.update(cycle);
+    check_progress();
+  endtask
+
+  // No credit, ready or valid output is high from the first edge in reset
+  function automatic void check_quiet_in_reset();
+    for (int i = 0; i < 4; i++) begin
+      if (mesh_in_credit[i] === 1'b1 || mesh_out_valid[i] === 1'b1) begin
+        fail($sformatf("link %0d: credit or valid high in core reset (cycle %0d)", i, cycle));
+      end
+      if (inj_ready[i] === 1'b1) begin
+        fail($sformatf("core %0d: injection ready high in core reset (cycle %0d)", i, cycle));
+      end
+      if (evt_valid[i] !== 4'b0000) begin
+        fail($sformatf("core %0d: event valid %b in core reset (cycle %0d)", i, evt_valid[i], cycle));
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Event ports
+  // --------------------------------------------------------------------------
+
+  function automatic void monitor_events();
+    logic [3:0]  ready_next;
+    logic [9:0]  neuron;
+    logic [7:0]  weight;
+    bit          stalled;
+    for (int c = 0; c < 4; c++) begin
+      ready_next = 4'b0000;
+      for (int l = 0; l < 4; l++) begin
+        ready_next[l] = !ready_hold_low[c] && !chance(ready_low_pct[c]);
+      end
+      stalled = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        neuron = evt_neuron[c][10 * l +: 10];
+        weight = evt_weight[c][8 * l +: 8];
+        if (evt_valid[c][l] === 1'b1) begin
+          if (lane_held[c][l] && (lane_held_data[c][l] != {neuron, weight}
+                                  || lane_held_tick[c][l] != evt_tick[c])) begin
+            fail($sformatf("core %0d lane %0d: event changed while valid and not taken (cycle %0d)",
+                           c, l, cycle));
+          end
+          if (ready_next[l]) begin
+            model.accept(c, l, neuron, weight, int'(evt_tick[c]), cycle);
+            accepted_total++;
+            accepted_core[c]++;
+            lane_held[c][l] = 1'b0;
+            last_progress   = cycle;
+          end else begin
+            lane_held[c][l]      = 1'b1;
+            lane_held_data[c][l] = {neuron, weight};
+            lane_held_tick[c][l] = evt_tick[c];
+            stalled              = 1'b1;
+          end
+        end else begin
+          if (lane_held[c][l]) begin
+            fail($sformatf("core %0d lane %0d: valid dropped before the event was taken (cycle %0d)",
+                           c, l, cycle));
+          end
+          lane_held[c][l] = 1'b0;
+        end
+      end
+      if (stalled || evt_valid[c] != 4'b0000) begin
+        model.note_activity(c, cycle);
+      end
+      evt_ready[c] = ready_next;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Mesh outputs
+  // --------------------------------------------------------------------------
+
+  function automatic void monitor_mesh_out();
+    logic [31:0] flit;
+    int          usable;
+    for (int d = 0; d < 4; d++) begin
+      if (mesh_out_valid[d] === 1'b1) begin
+        flit = mesh_out_flit[d];
+        received[d]++;
+        last_progress = cycle;
+        if (!model.link_enable[d] && !link_changing[d]) begin
+          fail($sformatf("link %0d: flit %h sent on an absent link (cycle %0d)", d, flit, cycle));
+        end
+
+        // A pulse driven at the last falling edge can't have been seen yet
+        usable = credits_back[d] - (credit_pulse[d] ? 1 : 0);
+        if (received[d] - usable > LINK_CREDITS) begin
+          fail($sformatf("link %0d: flit %h sent without a credit (cycle %0d)", d, flit, cycle));
+        end
+        if (expected_out[d].exists(flit)) begin
+          expected_out[d][flit]--;
+          if (expected_out[d][flit] == 0) begin
+            expected_out[d].delete(flit);
+          end
+          expected_total[d]--;
+        end else begin
+          fail($sformatf("link %0d: unexpected flit %h (cycle %0d)", d, flit, cycle));
+        end
+        credit_due[d].push_back(cycle + longint'(pick(1, credit_delay_max)));
+      end
+
+      // One credit pulse a cycle at most
+      credit_pulse[d] = 1'b0;
+      if (!hold_credits[d] && credit_due[d].size() > 0 && credit_due[d][0] <= cycle) begin
+        void'(credit_due[d].pop_front());
+        credit_pulse[d] = 1'b1;
+        credits_back[d]++;
+      end
+      mesh_out_credit[d] = credit_pulse[d] || (stray_credits[d] && chance(30));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Mesh inputs
+  // --------------------------------------------------------------------------
+
+  function automatic void drive_mesh_in();
+    logic [31:0] flit;
+    for (int d = 0; d < 4; d++) begin
+      if (mesh_in_credit[d] === 1'b1) begin
+        if (!model.link_enable[d] && !link_changing[d]) begin
+          fail($sformatf("link %0d: credit returned on an absent link (cycle %0d)", d, cycle));
+        end else begin
+          sender_credits[d]++;
+          if (sender_credits[d] > LINK_CREDITS) begin
+            fail($sformatf("link %0d: more than %0d credits returned (cycle %0d)",
+                           d, LINK_CREDITS, cycle));
+          end
+        end
+      end
+      mesh_in_valid[d] = 1'b0;
+      mesh_in_flit[d]  = next_random();
+      if (exact_mesh[d] && exact_mesh_edge[d] == cycle + 1) begin
+        if (!link_usable(d) || sender_credits[d] == 0) begin
+          fail($sformatf("bench: link %0d can't send its timed flit", d));
+        end
+        mesh_in_valid[d] = 1'b1;
+        mesh_in_flit[d]  = exact_mesh_flit[d];
+        sender_credits[d]--;
+        exact_mesh[d] = 1'b0;
+        take(exact_mesh_flit[d], cycle + 1, 1'b1, $sformatf("link %0d", d));
+      end else if (link_usable(d) && !exact_mesh[d] && mesh_tx[d].size() > 0
+                   && sender_credits[d] > 0 && !chance(mesh_gap_pct)) begin
+        flit = mesh_tx[d].pop_front();
+        mesh_in_valid[d] = 1'b1;
+        mesh_in_flit[d]  = flit;
+        sender_credits[d]--;
+        take(flit, cycle + 1, 1'b0, $sformatf("link %0d", d));
+      end else if (!model.link_enable[d] && !link_changing[d] && absent_tx[d].size() > 0) begin
+        mesh_in_valid[d] = 1'b1;
+        mesh_in_flit[d]  = absent_tx[d].pop_front();
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Injection ports
+  // --------------------------------------------------------------------------
+
+  function automatic void drive_injection();
+    for (int c = 0; c < 4; c++) begin
+      if (exact_inj[c] && exact_inj_edge[c] == cycle + 1) begin
+        if (inj_ready[c] !== 1'b1) begin
+          fail($sformatf("bench: core %0d injection not ready for its timed flit", c));
+        end
+        inj_valid[c] = 1'b1;
+        inj_flit[c]  = exact_inj_flit[c];
+        exact_inj[c] = 1'b0;
+        take(exact_inj_flit[c], cycle + 1, 1'b1, $sformatf("core %0d", c));
+      end else if (!exact_inj[c] && inj_tx[c].size() > 0
+                   && (inj_valid[c] || !chance(inj_gap_pct))) begin
+        inj_valid[c] = 1'b1;
+        inj_flit[c]  = inj_tx[c][0];
+        if (inj_ready[c] === 1'b1) begin
+          void'(inj_tx[c].pop_front());
+          take(inj_flit[c], cycle + 1, 1'b0, $sformatf("core %0d", c));
+        end
+      end else begin
+        inj_valid[c] = 1'b0;
+        inj_flit[c]  = next_random();
+      end
+    end
+  endfunction
+
+  // A flit may be offered during reset; ready must stay low
+  function automatic void drive_injection_in_reset();
+    for (int c = 0; c < 4; c++) begin
+      inj_valid[c] = (inj_tx[c].size() > 0);
+      inj_flit[c]  = (inj_tx[c].size() > 0) ? inj_tx[c][0] : 32'h0;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Progress watchdog
+  // --------------------------------------------------------------------------
+
+  function automatic bit traffic_outstanding();
+    for (int i = 0; i < 4; i++) begin
+      if (expected_total[i] != 0 || mesh_tx[i].size() != 0 || inj_tx[i].size() != 0
+          || model.outstanding(i) != 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_progress();
+    if (traffic_outstanding() && cycle - last_progress > 6000 && !core_in_reset) begin
+      fail($sformatf("watchdog: no progress for 6000 cycles (cycle %0d)", cycle));
+      report_state();
+      finish_run();
+    end
+    if (!traffic_outstanding()) begin
+      last_progress = cycle;
+    end
+    if (cycle > run_limit) begin
+      fail($sformatf("watchdog: run limit of %0d cycles reached", run_limit));
+      report_state();
+      finish_run();
+    end
+  endfunction
+
+  function automatic void report_state();
+    for (int i = 0; i < 4; i++) begin
+      $display("  link %0d: %0d flits expected, %0d queued, %0d credits held by the bench sender",
+               i, expected_total[i], mesh_tx[i].size(), sender_credits[i]);
+      $display("  core %0d: %0d events outstanding, %0d queued injections", i,
+               model.outstanding(i), inj_tx[i].size());
+    end
+  endfunction
+
+  // ==========================================================================
+  // Traffic generators
+  // ==========================================================================
+
+  function automatic logic [31:0] transit_flit();
+    int dx;
+    int dy;
+    int direction;
+    do begin
+      dx = pick(-7, 7);
+      dy = pick(-3, 3);
+      if (dx == 0 && dy == 0) begin
+        dy = 1;
+      end
+      direction = (dx > 0) ? DIR_EAST : (dx < 0) ? DIR_WEST : (dy > 0) ? DIR_NORTH : DIR_SOUTH;
+    end while (gen_avoid[direction]);
+    flit_serial++;
+    return flit_word(16'(flit_serial), pick(0, 15), dx, dy, 5'(next_random()));
+  endfunction
+
+  function automatic logic [31:0] offmesh_flit();
+    flit_serial++;
+    if (chance(50)) begin
+      return flit_word(16'(flit_serial), pick(0, 15), -8, pick(-3, 3), 5'(next_random()));
+    end
+    return flit_word(16'(flit_serial), pick(0, 15), pick(-7, 7), -4, 5'(next_random()));
+  endfunction
+
+  function automatic logic [31:0] spike_flit(logic [15:0] population, int age);
+    return flit_word(population, (model.tick_now - age) & 15, 0, 0, 5'(next_random()));
+  endfunction
+
+  function automatic void enqueue(int source, logic [31:0] flit);
+    if (source < 4) begin
+      mesh_tx[source].push_back(flit);
+    end else begin
+      inj_tx[source - 4].push_back(flit);
+    end
+  endfunction
+
+  function automatic int pick_source(logic [7:0] allowed);
+    int source;
+    for (int tries = 0; tries < 16; tries++) begin
+      source = pick(0, 7);
+      if (allowed[source] && (source >= 4 || link_usable(source))) begin
+        if ((source < 4 && mesh_tx[source].size() < 4)
+            || (source >= 4 && inj_tx[source - 4].size() < 3)) begin
+          return source;
+        end
+      end
+    end
+    return NONE;
+  endfunction
+
+  // Spikes stay away from tick edges so that every judgement is certain
+  function automatic bit spike_window_open();
+    return cycle > last_advance_edge + 4 && cycle + gen_margin < next_advance_edge();
+  endfunction
+
+  function automatic void run_generator();
+    int          source;
+    int          age;
+    logic [15:0] population;
+    if (!gen_on) begin
+      return;
+    end
+    if (chance(gen_transit_pct)) begin
+      source = pick_source(gen_sources);
+      if (source != NONE) begin
+        enqueue(source, chance(gen_offmesh_pct) ? offmesh_flit() : transit_flit());
+      end
+    end
+    if (gen_pops.size() > 0 && chance(gen_spike_pct) && spike_window_open()) begin
+      source = pick_source(gen_spike_sources);
+      if (source != NONE) begin
+        population = gen_pops[pick(0, gen_pops.size() - 1)];
+        age = chance(gen_late_pct) ? pick(5, 9) : 0;
+        enqueue(source, spike_flit(population, age));
+      end
+    end
+  endfunction
+
+  // Sustained load: every slice is offered work_rate events a cycle. A spike
+  // is sent when the slices are about to need it, so that none waits in a
+  // queue. Near the tick edge the bench takes a smaller spike, and then the
+  // two-tick descriptor, so that no event is late and the ring holds little
+  // more than one tick of events.
+  function automatic void run_workload();
+    longint      allowance;
+    longint      ahead;
+    int          count;
+    logic [15:0] population;
+    int          source;
+    if (!work_on) begin
+      return;
+    end
+    allowance = longint'(work_rate * real'(cycle - work_start));
+    ahead     = cycle + 1 + SPIKE_LATENCY;
+    for (int s = 0; s < 4; s++) begin
+      if (work_events[s] > allowance || busy_until[s] > ahead + 3) begin
+        return;
+      end
+      if (busy_until[s] > ahead) begin
+        ahead = busy_until[s];
+      end
+    end
+    population = work_pop_far[work_pop_far.size() - 1];
+    foreach (work_pop_near[i]) begin
+      count = model.spike_count(0, int'(model.map_entry[work_pop_near[i][8:0]][19:12]));
+      if (ahead + count / 4 + risk_margin <= next_advance_edge()) begin
+        population = work_pop_near[i];
+        break;
+      end
+    end
+    count = model.spike_count(0, int'(model.map_entry[population[8:0]][19:12]));
+    source = NONE;
+    for (int tries = 0; tries < 8 && source == NONE; tries++) begin
+      work_source = (work_source + 1) % 8;
+      if (work_source < 4 && link_usable(work_source) && mesh_tx[work_source].size() == 0
+          && sender_credits[work_source] > 0) begin
+        source = work_source;
+      end
+      if (work_source >= 4 && inj_tx[work_source - 4].size() == 0
+          && inj_ready[work_source - 4] === 1'b1) begin
+        source = work_source;
+      end
+    end
+    if (source == NONE) begin
+      return;
+    end
+    enqueue(source, spike_flit(population, 0));
+    for (int s = 0; s < 4; s++) begin
+      work_events[s] += count;
+    end
+  endfunction
+
+  // ==========================================================================
+  // APB agent
+  // ==========================================================================
+
+  // One process serves every register access, so that the window sequence
+  // exists once in the compiled bench rather than at every call site.
+  localparam int OP_TRANSFER = 0;
+  localparam int OP_PREPARE  = 1;
+  localparam int OP_COMMAND  = 2;
+  localparam int OP_RESULT   = 3;
+  localparam int OP_WRITE    = 4;
+  localparam int OP_READ     = 5;
+  localparam int OP_IDLE     = 6;
+
+  typedef struct {
+    int           op;
+    bit           write;
+    logic [11:0]  address;
+    logic [3:0]   strobe;
+    logic [127:0] data;
+    int           kind;
+    int           slice;
+    int           index;
+    int           words;
+    bit           check_waits;
+  } apb_request_t;
+
+  apb_request_t apb_requests [$];
+  int           apb_posted;
+  int           apb_served;
+  logic [127:0] apb_result;
+  bit           apb_error;
+  logic [31:0]  apb_status;
+
+  initial begin
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = '0;
+    apb_pwdata  = '0;
+    apb_pstrb   = '0;
+    apb_pprot   = '0;
+    apb_posted  = 0;
+    apb_served  = 0;
+    apb_result  = '0;
+    apb_error   = 1'b0;
+    apb_status  = '0;
+    forever begin
+      @(posedge pclk);
+      #1;
+      while (apb_requests.size() > 0) begin
+        apb_serve(apb_requests.pop_front());
+        apb_served++;
+      end
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (presetn === 1'b0 && apb_pready === 1'b1) begin
+      fail("APB: pready high while presetn is asserted");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bus transfer, started just after a rising edge of pclk
+  // --------------------------------------------------------------------------
+
+  task automatic bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe, input bit check_waits,
+                              output logic [31:0] read_data, output bit error);
+    int waits;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? data : next_random();
+    apb_pstrb   = write ? strobe : 4'b0000;
+    apb_pprot   = 3'(next_random());
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge pclk);
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("APB: no pready at address %h", address));
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error     = apb_pslverr;
+    if (check_waits && waits != 1) begin
+      fail($sformatf("APB: %0d wait states at address %h, one expected", waits, address));
+    end
+    @(posedge pclk);
+    #1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+  endtask
+
+  task automatic bus_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          error;
+    bus_transfer(1'b1, address, data, 4'hf, 1'b1, unused, error);
+    if (error) begin
+      fail($sformatf("APB: write of %h to %h refused", data, address));
+    end
+  endtask
+
+  task automatic bus_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bus_transfer(1'b0, address, 32'h0, 4'h0, 1'b1, data, error);
+    if (error) begin
+      fail($sformatf("APB: read of %h refused", address));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Window sequence, writing only the registers that change
+  // --------------------------------------------------------------------------
+
+  task automatic window_prepare(input int kind, input int slice, input int index, input int words,
+                                input logic [127:0] data);
+    logic [31:0] value;
+    if (!shadow_valid) begin
+      for (int i = 0; i < 6; i++) begin
+        bus_write((i < 2) ? REG_TARGET + 12'(4 * i) : REG_DATA0 + 12'(4 * (i - 2)), 32'h0);
+      end
+      shadow_target = '0;
+      shadow_index  = '0;
+      for (int i = 0; i < 4; i++) begin
+        shadow_data[i] = '0;
+      end
+      shadow_valid = 1'b1;
+    end
+    value = 32'(kind) | (32'(slice) << 4);
+    if (shadow_target != value) begin
+      bus_write(REG_TARGET, value);
+      shadow_target = value;
+    end
+    if (shadow_index != 32'(index)) begin
+      bus_write(REG_INDEX, 32'(index));
+      shadow_index = 32'(index);
+    end
+    for (int i = 0; i < words; i++) begin
+      if (shadow_data[i] != data[32 * i +: 32]) begin
+        bus_write(REG_DATA0 + 12'(4 * i), data[32 * i +: 32]);
+        shadow_data[i] = data[32 * i +: 32];
+      end
+    end
+  endtask
+
+  task automatic window_wait(output logic [31:0] status);
+    for (int polls = 0; polls < 100; polls++) begin
+      bus_read(REG_STATUS, status);
+      if (!status[0]) begin
+        return;
+      end
+    end
+    fail("APB: STATUS.BUSY did not clear");
+  endtask
+
+  task automatic window_command(input bit write, output bit refused, output logic [31:0] status);
+    logic [31:0] unused;
+    bus_transfer(1'b1, REG_COMMAND, 32'(write), 4'hf, 1'b1, unused, refused);
+    status = '0;
+    if (!refused) begin
+      window_wait(status);
+      commands_done++;
+      commands_since_apb_reset++;
+      if (status[1]) begin
+        fail("APB: STATUS.ERROR set after a command in quiet operation");
+      end
+    end
+  endtask
+
+  task automatic window_result(input int words, output logic [127:0] data);
+    for (int i = 0; i < 4; i++) begin
+      bus_read(REG_DATA0 + 12'(4 * i), data[32 * i +: 32]);
+      shadow_data[i] = data[32 * i +: 32];
+      if (i >= words && data[32 * i +: 32] != 32'h0) begin
+        fail($sformatf("APB: unused result word %0d reads %h", i, data[32 * i +: 32]));
+      end
+    end
+  endtask
+
+  task automatic apb_serve(input apb_request_t request);
+    logic [31:0] word;
+    apb_error = 1'b0;
+    case (request.op)
+      OP_TRANSFER: begin
+        bus_transfer(request.write, request.address, request.data[31:0], request.strobe,
+                     request.check_waits, word, apb_error);
+        apb_result = {96'h0, word};
+      end
+      OP_PREPARE: begin
+        window_prepare(request.kind, request.slice, request.index, request.words, request.data);
+      end
+      OP_COMMAND: begin
+        window_command(request.write, apb_error, apb_status);
+      end
+      OP_RESULT: begin
+        window_result(request.words, apb_result);
+      end
+      OP_WRITE: begin
+        window_prepare(request.kind, request.slice, request.index, request.words, request.data);
+        window_command(1'b1, apb_error, apb_status);
+      end
+      OP_READ: begin
+        window_prepare(request.kind, request.slice, request.index, 0, request.data);
+        window_command(1'b0, apb_error, apb_status);
+        window_result(request.words, apb_result);
+      end
+      default: begin
+        window_wait(apb_status);
+      end
+    endcase
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Requests from the tests
+  // --------------------------------------------------------------------------
+
+  function automatic apb_request_t request_of(int op);
+    apb_request_t request;
+    request.op          = op;
+    request.write       = 1'b0;
+    request.address     = '0;
+    request.strobe      = 4'hf;
+    request.data        = '0;
+    request.kind        = 0;
+    request.slice       = 0;
+    request.index       = 0;
+    request.words       = 0;
+    request.check_waits = apb_check_waits;
+    return request;
+  endfunction
+
+  task automatic apb_post(input apb_request_t request, output int ticket);
+    ticket = apb_posted;
+    apb_posted++;
+    apb_requests.push_back(request);
+  endtask
+
+  task automatic apb_wait(input int ticket);
+    while (apb_served <= ticket) begin
+      @(negedge pclk);
+    end
+  endtask
+
+  task automatic apb_call(input apb_request_t request);
+    int ticket;
+    ticket = apb_posted;
+    apb_posted++;
+    apb_requests.push_back(request);
+    while (apb_served <= ticket) begin
+      @(negedge pclk);
+    end
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe, output logic [31:0] read_data,
+                              output bit error);
+    apb_request_t request;
+    request         = request_of(OP_TRANSFER);
+    request.write   = write;
+    request.address = address;
+    request.data    = {96'h0, data};
+    request.strobe  = strobe;
+    apb_call(request);
+    read_data = apb_result[31:0];
+    error     = apb_error;
+  endtask
+
+  task automatic apb_align();
+    @(posedge pclk);
+    #1;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          error;
+    apb_transfer(1'b1, address, data, 4'hf, unused, error);
+    if (error) begin
+      fail($sformatf("APB: write of %h to %h refused", data, address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_transfer(1'b0, address, 32'h0, 4'h0, data, error);
+    if (error) begin
+      fail($sformatf("APB: read of %h refused", address));
+    end
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] mask,
+                            input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask)) begin
+      fail($sformatf("APB: %s reads %h, expected %h under mask %h", what, data, value, mask));
+    end
+  endtask
+
+  task automatic window_setup(input int kind, input int slice, input int index, input int words,
+                              input logic [127:0] data);
+    apb_request_t request;
+    request       = request_of(OP_PREPARE);
+    request.kind  = kind;
+    request.slice = slice;
+    request.index = index;
+    request.words = words;
+    request.data  = data;
+    apb_call(request);
+  endtask
+
+  task automatic run_command(input bit write, output bit refused);
+    apb_request_t request;
+    request       = request_of(OP_COMMAND);
+    request.write = write;
+    apb_call(request);
+    refused = apb_error;
+  endtask
+
+  task automatic command(input bit write);
+    bit refused;
+    run_command(write, refused);
+    if (refused) begin
+      fail($sformatf("APB: command refused, target %h index %h", shadow_target, shadow_index));
+    end
+  endtask
+
+  task automatic wait_not_busy(output logic [31:0] status);
+    apb_call(request_of(OP_IDLE));
+    status = apb_status;
+  endtask
+
+  task automatic read_result(input int words, output logic [31:0] data [4]);
+    apb_request_t request;
+    request       = request_of(OP_RESULT);
+    request.words = words;
+    apb_call(request);
+    for (int i = 0; i < 4; i++) begin
+      data[i] = apb_result[32 * i +: 32];
+    end
+  endtask
+
+  task automatic window_write(input int kind, input int slice, input int index, input int words,
+                              input logic [127:0] data);
+    apb_request_t request;
+    request       = request_of(OP_WRITE);
+    request.kind  = kind;
+    request.slice = slice;
+    request.index = index;
+    request.words = words;
+    request.data  = data;
+    apb_call(request);
+    if (apb_error) begin
+      fail($sformatf("APB: write command refused, kind %0d slice %0d index %0d", kind, slice,
+                     index));
+    end
+  endtask
+
+  task automatic window_read(input int kind, input int slice, input int index, input int words,
+                             output logic [31:0] data [4]);
+    apb_request_t request;
+    request       = request_of(OP_READ);
+    request.kind  = kind;
+    request.slice = slice;
+    request.index = index;
+    request.words = words;
+    apb_call(request);
+    if (apb_error) begin
+      fail($sformatf("APB: read command refused, kind %0d index %0d", kind, index));
+    end
+    for (int i = 0; i < 4; i++) begin
+      data[i] = apb_result[32 * i +: 32];
+    end
+  endtask
+
+  task automatic map_write(input int index, input logic [31:0] value);
+    window_write(KIND_MAP, 0, index, 1, {96'h0, value});
+    model.write_map(index, value);
+  endtask
+
+  task automatic descriptor_write(input int slice, input int index, input logic [63:0] value);
+    window_write(KIND_DESCRIPTOR, slice, index, 2, {64'h0, value});
+    model.write_descriptor(slice, index, value);
+  endtask
+
+  task automatic weight_write(input int slice, input int index, input logic [127:0] value);
+    window_write(KIND_WEIGHTS, slice, index, 4, value);
+    model.write_weights(slice, index, value);
+  endtask
+
+  task automatic link_write(input logic [3:0] value);
+    link_changing = value ^ model.link_enable;
+    window_write(KIND_LINK, 0, 0, 1, {124'h0, value});
+    model.link_enable = value;
+    link_changing     = 4'b0000;
+  endtask
+
+  task automatic counter_read(input int index, output logic [31:0] value);
+    logic [31:0] data [4];
+    window_read(KIND_COUNTER, 0, index, 1, data);
+    value = data[0];
+  endtask
+
+  task automatic counter_write(input int index, input logic [31:0] value);
+    window_write(KIND_COUNTER, 0, index, 1, {96'h0, value});
+    model.counter[index] = value;
+  endtask
+
+  function automatic string counter_name(int index);
+    string names [8];
+    names = '{"late", "busy", "full", "discard", "", "", "", ""};
+    case (index)
+      0: return "offmesh";
+      1: return "absent";
+      2: return "map_miss";
+      3: return "map_hit";
+      default: return $sformatf("slice %0d %s", (index - 4) / 4, names[(index - 4) % 4]);
+    endcase
+  endfunction
+
+  // Every counter against the model, with the design quiet
+  task automatic check_counters();
+    logic [31:0] value;
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_read(i, value);
+      if (value != model.counter[i]) begin
+        fail($sformatf("counter %0d (%s) reads %0d, model %0d", i, counter_name(i), value,
+                       model.counter[i]));
+      end
+    end
+  endtask
+
+  task automatic show_counters();
+    string line;
+    line = "counters:";
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (model.counter[i] != 0) begin
+        line = {line, $sformatf(" %s=%0d", counter_name(i), model.counter[i])};
+      end
+    end
+    $display("%s", line);
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_advances(input int count);
+    int target;
+    target = advances + count;
+    while (advances < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic start_ticks(input int period);
+    tick_period       = period;
+    auto_tick         = 1'b1;
+    pending_tick_edge = cycle + 8;
+  endtask
+
+  task automatic stop_ticks();
+    auto_tick = 1'b0;
+    if (pending_tick_edge > cycle + 1) begin
+      pending_tick_edge = 0;
+    end
+    while (pending_tick_edge != 0 || pending_advance_edge != 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // One pulse sampled at the given edge; the last pulse must be 32 edges back
+  task automatic schedule_tick(input longint sample_edge);
+    if (pending_tick_edge != 0 || pending_advance_edge != 0) begin
+      fail("bench: tick scheduled while another is pending");
+    end
+    pending_tick_edge = sample_edge;
+  endtask
+
+  function automatic bit inputs_idle();
+    for (int i = 0; i < 4; i++) begin
+      if (mesh_tx[i].size() != 0 || inj_tx[i].size() != 0 || exact_mesh[i] || exact_inj[i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit ring_empty();
+    for (int s = 0; s < 4; s++) begin
+      if (model.stored(s) != 0 || model.outstanding(s) != 0 || model.rounds[s].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Wait until every flit and event has been delivered. Ticks must run.
+  task automatic drain(input int limit);
+    longint start;
+    start = cycle;
+    while (!inputs_idle() || traffic_outstanding() || !ring_empty()) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("drain: not finished after %0d cycles", limit));
+        report_state();
+        model.report_outstanding();
+        return;
+      end
+    end
+    for (int d = 0; d < 4; d++) begin
+      while (credit_due[d].size() > 0 && !hold_credits[d]) begin
+        @(negedge clk);
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  task automatic wait_flits_out(input int limit);
+    longint start;
+    start = cycle;
+    while (!inputs_idle() || expected_total[0] + expected_total[1] + expected_total[2]
+           + expected_total[3] != 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail("bench: flits not delivered in time");
+        report_state();
+        return;
+      end
+    end
+  endtask
+
+  task automatic reset_all();
+    #1;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(40);
+    presetn = 1'b1;
+    #1.7;
+    rst_n = 1'b1;
+    wait_cycles(12);
+    shadow_valid = 1'b0;
+    apb_align();
+  endtask
+
+  task automatic send_exact_mesh(input int link, input logic [31:0] flit, input longint capture_edge);
+    exact_mesh_flit[link] = flit;
+    exact_mesh_edge[link] = capture_edge;
+    exact_mesh[link]      = 1'b1;
+  endtask
+
+  task automatic send_exact_injection(input int core, input logic [31:0] flit, input longint capture_edge);
+    exact_inj_flit[core] = flit;
+    exact_inj_edge[core] = capture_edge;
+    exact_inj[core]      = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Configuration sets
+  // ==========================================================================
+
+  function automatic logic [127:0] random_word();
+    return {next_random(), next_random(), next_random(), next_random()};
+  endfunction
+
+  // Populations of the shared set
+  localparam logic [15:0] POP_ALL      = 16'h0000;
+  localparam logic [15:0] POP_SLICE0   = 16'h0201;
+  localparam logic [15:0] POP_SLICE1   = 16'h0402;
+  localparam logic [15:0] POP_SLICE2   = 16'h0603;
+  localparam logic [15:0] POP_SLICE3   = 16'h0804;
+  localparam logic [15:0] POP_MIDDLE   = 16'h0A05;
+  localparam logic [15:0] POP_NOBODY   = 16'h0C06;
+  localparam logic [15:0] POP_INVALID  = 16'h0E07;
+  localparam logic [15:0] POP_UPPER    = 16'h1305;
+  localparam logic [15:0] POP_WRONGTAG = 16'h7E00;
+
+  task automatic configure_shared();
+    for (int s = 0; s < 4; s++) begin
+      weight_write(s, 0, random_word());
+      weight_write(s, 1, random_word());
+      descriptor_write(s, 0, descriptor_word(0, 37 * s + 5, 12, 3, 2, 1'b0));
+      descriptor_write(s, 1, descriptor_word(16, 200 + s, 40, 1, 3 + s / 2, 1'b1));
+      descriptor_write(s, 2, descriptor_word(22, 900 + 11 * s, 8, 29, 1, 1'b0));
+    end
+    map_write(9'h000, map_word(1'b1, 7'h00, 4'b1111, 8'd0));
+    map_write(9'h001, map_word(1'b1, 7'h01, 4'b0001, 8'd1));
+    map_write(9'h002, map_word(1'b1, 7'h02, 4'b0010, 8'd1));
+    map_write(9'h003, map_word(1'b1, 7'h03, 4'b0100, 8'd1));
+    map_write(9'h004, map_word(1'b1, 7'h04, 4'b1000, 8'd1));
+    map_write(9'h005, map_word(1'b1, 7'h05, 4'b0110, 8'd2));
+    map_write(9'h006, map_word(1'b1, 7'h06, 4'b0000, 8'd0));
+    map_write(9'h007, map_word(1'b0, 7'h07, 4'b1111, 8'd0));
+    map_write(9'h105, map_word(1'b1, 7'h09, 4'b1001, 8'd2));
+    gen_pops = '{POP_ALL, POP_SLICE0, POP_SLICE1, POP_SLICE2, POP_SLICE3, POP_MIDDLE,
+                 POP_NOBODY, POP_INVALID, POP_UPPER, POP_WRONGTAG};
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // basic: routing, credits, map, expansion and delivery
+  // --------------------------------------------------------------------------
+
+  task automatic directed_routes();
+    int dx [6];
+    int dy [6];
+    dx = '{2, -3, 0, 0, 7, -1};
+    dy = '{0, 0, 3, -2, -3, 1};
+    for (int source = 0; source < 8; source++) begin
+      for (int i = 0; i < 6; i++) begin
+        flit_serial++;
+        enqueue(source, flit_word(16'(flit_serial), i, dx[i], dy[i], 5'(source * 3 + i)));
+      end
+      enqueue(source, flit_word(16'(flit_serial), 3, -8, 0, 5'h1f));
+      enqueue(source, flit_word(16'(flit_serial), 4, 1, -4, 5'h00));
+    end
+    wait_flits_out(4000);
+  endtask
+
+  task automatic test_basic();
+    logic [31:0] data [4];
+    configure_shared();
+    link_write(4'b1111);
+    window_read(KIND_LINK, 0, 0, 1, data);
+    if (data[0][3:0] != 4'b1111) begin
+      fail($sformatf("link enable reads %h", data[0]));
+    end
+    start_ticks(400);
+
+    // Every input to every output, with hop updates and drops
+    credit_delay_max = 3;
+    directed_routes();
+
+    // One spike of every population from every source
+    wait_advances(1);
+    wait_cycles(20);
+    for (int i = 0; i < gen_pops.size(); i++) begin
+      enqueue(i % 8, spike_flit(gen_pops[i], 0));
+    end
+    wait_advances(2);
+
+    // Mixed random traffic with slow credits and cores
+    for (int c = 0; c < 4; c++) begin
+      ready_low_pct[c] = 10;
+    end
+    credit_delay_max = 24;
+    mesh_gap_pct     = 20;
+    inj_gap_pct      = 30;
+    gen_transit_pct  = 40;
+    gen_spike_pct    = 6;
+    gen_offmesh_pct  = 5;
+    gen_late_pct     = 10;
+    gen_margin       = 160;
+    gen_on           = 1'b1;
+    wait_advances(5);
+
+    // Withheld credits on two links. Spikes then come only from inputs
+    // that carry no transit flits, which could block them for long.
+    wait_advances(1);
+    gen_spike_sources = 8'b0011_1001;
+    gen_sources       = 8'b1100_0110;
+    wait_cycles(40);
+    hold_credits[1] = 1'b1;
+    hold_credits[2] = 1'b1;
+    wait_cycles(300);
+    hold_credits[1] = 1'b0;
+    hold_credits[2] = 1'b0;
+    wait_advances(2);
+    gen_spike_sources = 8'hff;
+    gen_sources       = 8'hff;
+    wait_advances(1);
+    gen_on = 1'b0;
+    drain(6000);
+    stop_ticks();
+    show_counters();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload: sustained traffic and the throughput figure
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint window_start;
+    longint window_events;
+    int     window_ticks;
+    real    figure;
+
+    for (int s = 0; s < 4; s++) begin
+      weight_write(s, 0, random_word());
+      descriptor_write(s, 20, descriptor_word(0, 16 * s, 64, 1 + s, 1, 1'b1));
+      descriptor_write(s, 21, descriptor_word(0, 16 * s + 1, 64, 1 + s, 2, 1'b1));
+      descriptor_write(s, 22, descriptor_word(0, 512 + s, 16, 5, 1, 1'b0));
+      descriptor_write(s, 23, descriptor_word(0, 640 + s, 16, 5, 2, 1'b0));
+    end
+    map_write(9'h020, map_word(1'b1, 7'h00, 4'b1111, 8'd20));
+    map_write(9'h021, map_word(1'b1, 7'h00, 4'b1111, 8'd21));
+    map_write(9'h022, map_word(1'b1, 7'h00, 4'b1111, 8'd22));
+    map_write(9'h023, map_word(1'b1, 7'h00, 4'b1111, 8'd23));
+    link_write(4'b1111);
+    work_pop_near = '{16'h0020, 16'h0022};
+    work_pop_far  = '{16'h0023};
+
+    // Cores ready most of the time, mesh traffic passing through
+    for (int c = 0; c < 4; c++) begin
+      ready_low_pct[c] = 1;
+    end
+    credit_delay_max = 6;
+    gen_pops.delete();
+    gen_transit_pct = 25;
+    gen_sources     = 8'h0f;
+    gen_on          = 1'b1;
+
+    window_ticks = 10;
+    risk_margin  = 8;
+    start_ticks(144);
+    wait_advances(1);
+    work_rate  = 3.8;
+    work_start = cycle;
+    work_on    = 1'b1;
+    wait_advances(3);
+    window_start  = cycle;
+    window_events = accepted_total;
+    wait_advances(window_ticks);
+    figure = real'(accepted_total - window_events) / real'(cycle - window_start);
+    $display("FIGURE events_per_cycle %0.2f", figure);
+    work_on = 1'b0;
+    gen_on  = 1'b0;
+    drain(6000);
+    stop_ticks();
+    show_counters();
+    for (int i = 4; i < COUNTERS; i++) begin
+      if (model.counter[i] != 0) begin
+        fail($sformatf("workload: model expects %0d %s drops", model.counter[i], counter_name(i)));
+      end
+    end
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // dr1: large fan-outs into one slot and mixed slots, free list empty
+  // --------------------------------------------------------------------------
+
+  task automatic inject_and_wait(input int core, input logic [15:0] population, input int age);
+    enqueue(4 + core, spike_flit(population, age));
+    while (!inputs_idle()) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic test_dr1();
+    int one_slot [4];
+    int first    [4];
+    int second   [4];
+    one_slot = '{700, 100, 400, 768};
+    first    = '{300, 240, 120, 12};
+    second   = '{228, 300, 648, 756};
+    for (int s = 0; s < 4; s++) begin
+      weight_write(s, 0, random_word());
+      descriptor_write(s, 10, descriptor_word(4 * s, 3 * s, one_slot[s], 1 + s, 2, 1'b1));
+      descriptor_write(s, 11, descriptor_word(8, 100 * s, first[s], 3, 3, 1'b1));
+      descriptor_write(s, 12, descriptor_word(12, 7 * s, second[s], 1, 4, 1'b1));
+      descriptor_write(s, 13, descriptor_word(0, 1000, 1000, 31, 5, 1'b1));
+      descriptor_write(s, 14, descriptor_word(0, 11 * s, 16, 1, 6, 1'b0));
+    end
+    map_write(9'h030, map_word(1'b1, 7'h00, 4'b1111, 8'd10));
+    map_write(9'h031, map_word(1'b1, 7'h00, 4'b1111, 8'd11));
+    map_write(9'h032, map_word(1'b1, 7'h00, 4'b1111, 8'd12));
+    map_write(9'h033, map_word(1'b1, 7'h00, 4'b1111, 8'd13));
+    map_write(9'h034, map_word(1'b1, 7'h00, 4'b1111, 8'd14));
+    for (int c = 0; c < 4; c++) begin
+      ready_low_pct[c] = 5;
+    end
+    start_ticks(320);
+
+    // One slot: 700, 100, 400 and 768 events
+    wait_advances(1);
+    wait_cycles(10);
+    inject_and_wait(0, 16'h0030, 0);
+    wait_advances(3);
+    drain(4000);
+    show_counters();
+
+    // Mixed slots: the first two spikes fill a slice's ring exactly in
+    // slice 2, the third runs out of rows in every slice
+    wait_advances(1);
+    wait_cycles(10);
+    inject_and_wait(1, 16'h0031, 0);
+    inject_and_wait(2, 16'h0032, 0);
+    inject_and_wait(3, 16'h0031, 0);
+    inject_and_wait(0, 16'h0034, 0);
+    wait_advances(6);
+    drain(6000);
+    show_counters();
+
+    // More than the whole ring into one slot
+    wait_advances(1);
+    wait_cycles(10);
+    inject_and_wait(2, 16'h0033, 0);
+    wait_advances(6);
+    drain(6000);
+    stop_ticks();
+    show_counters();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // dr2: one-hot, multicast and missing entries, a slow slice, credit bursts
+  // --------------------------------------------------------------------------
+
+  task automatic test_dr2();
+    configure_shared();
+    descriptor_write(0, 3, descriptor_word(0, 50, 32, 2, 1, 1'b1));
+    descriptor_write(1, 3, descriptor_word(0, 60, 32, 2, 1, 1'b1));
+    descriptor_write(2, 3, descriptor_word(0, 70, 32, 2, 1, 1'b1));
+    descriptor_write(3, 3, descriptor_word(0, 80, 32, 2, 1, 1'b1));
+    map_write(9'h040, map_word(1'b1, 7'h00, 4'b1111, 8'd3));
+    map_write(9'h041, map_word(1'b1, 7'h00, 4'b0010, 8'd3));
+    link_write(4'b1111);
+    start_ticks(600);
+
+    // Every kind of entry, cores always ready
+    gen_transit_pct = 10;
+    gen_spike_pct   = 8;
+    gen_margin      = 200;
+    gen_on          = 1'b1;
+    wait_advances(3);
+
+    // Core 2 holds ready low for long stretches
+    for (int round = 0; round < 10; round++) begin
+      ready_hold_low[2] = 1'b1;
+      wait_cycles(160);
+      ready_hold_low[2] = 1'b0;
+      wait_cycles(90);
+    end
+    gen_on = 1'b0;
+    drain(6000);
+
+    // After idle, bursts that need every spike credit of each slice
+    for (int burst = 0; burst < 3; burst++) begin
+      wait_advances(1);
+      wait_cycles(20);
+      for (int i = 0; i < 12; i++) begin
+        enqueue(i % 8, spike_flit(16'h0040, 0));
+      end
+      enqueue(4, spike_flit(POP_INVALID, 0));
+      enqueue(5, spike_flit(POP_WRONGTAG, 0));
+      for (int i = 0; i < 10; i++) begin
+        enqueue(4 + i % 4, spike_flit(16'h0041, 0));
+      end
+      enqueue(6, spike_flit(POP_NOBODY, 0));
+      wait_advances(2);
+      drain(6000);
+    end
+    stop_ticks();
+    show_counters();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // dr3: tail updates in the last cycles before T advances
+  // --------------------------------------------------------------------------
+
+  task automatic test_dr3();
+    int     offsets [8];
+    longint tick_edge;
+    longint capture;
+    int     source;
+    int     age;
+    logic [15:0] population;
+    offsets = '{-13, -11, -10, -9, -8, -7, -6, -12};
+    for (int s = 0; s < 4; s++) begin
+      weight_write(s, 0, random_word());
+      descriptor_write(s, 30, descriptor_word(0, 64 * s, 16, 1, 1, 1'b0));
+      descriptor_write(s, 31, descriptor_word(0, 512 + 64 * s, 16, 2, 2, 1'b0));
+    end
+    map_write(9'h050, map_word(1'b1, 7'h00, 4'b1111, 8'd30));
+    map_write(9'h051, map_word(1'b1, 7'h00, 4'b1111, 8'd31));
+    link_write(4'b1000);
+
+    // Each case: one spike captured at a set distance from the tick edge,
+    // with the design otherwise idle
+    for (int source_kind = 0; source_kind < 2; source_kind++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        for (int i = 0; i < 8; i++) begin
+          wait_cycles(40);
+          tick_edge  = cycle + 40;
+          capture    = tick_edge + offsets[i];
+          population = variant == 0 ? 16'h0050 : 16'h0051;
+          age        = variant;
+          schedule_tick(tick_edge);
+          if (source_kind == 0) begin
+            send_exact_mesh(3, spike_flit(population, age), capture);
+          end else begin
+            send_exact_injection(i % 4, spike_flit(population, age), capture);
+          end
+          wait_cycles(45);
+          drain(2000);
+        end
+      end
+    end
+    show_counters();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // dr4: a stalled core, busy and late drops, a discarded slot
+  // --------------------------------------------------------------------------
+
+  task automatic wait_for_tick(input int value);
+    while (model.tick_now != value) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic dr4_spike(input logic [15:0] population, input int age);
+    wait_cycles(4);
+    inject_and_wait(1, population, age);
+  endtask
+
+  task automatic test_dr4();
+    int planned;
+    for (int s = 0; s < 2; s++) begin
+      weight_write(s, 0, random_word());
+      descriptor_write(s, 40, descriptor_word(0, 10 + s, 60, 1, 1, 1'b1));
+      descriptor_write(s, 41, descriptor_word(0, 300 + s, 8, 3, 14, 1'b0));
+      descriptor_write(s, 42, descriptor_word(4, 400 + s, 8, 3, 15, 1'b0));
+      descriptor_write(s, 43, descriptor_word(8, 500 + s, 8, 7, 2, 1'b0));
+      descriptor_write(s, 44, descriptor_word(0, 600 + s, 8, 9, 3, 1'b0));
+      descriptor_write(s, 45, descriptor_word(0, 700 + s, 4, 1, 0, 1'b0));
+    end
+    for (int i = 0; i < 6; i++) begin
+      map_write(9'h060 + i, map_word(1'b1, 7'h00, 4'b0011, 8'(40 + i)));
+    end
+
+    // Slice 1 sees the same spikes with its core always ready
+    risk_margin = 8;
+    start_ticks(112);
+
+    // Slot 3 gets 60 events and slot 4 eight, then core 0 stops taking
+    wait_for_tick(2);
+    wait_cycles(8);
+    dr4_spike(16'h0060, 0);
+    dr4_spike(16'h0063, 0);
+    wait_cycles(40);
+    ready_hold_low[0] = 1'b1;
+
+    // Slot 3 drains slowly: a delay-15 spike at T = 4 aims at it
+    wait_for_tick(4);
+    wait_cycles(8);
+    dr4_spike(16'h0062, 0);
+
+    // At T = 6 slot 4 waits full and unopened: delays 14 and 15 are busy,
+    // then late spikes and a delay of 0
+    wait_for_tick(6);
+    wait_cycles(8);
+    dr4_spike(16'h0061, 0);
+    dr4_spike(16'h0062, 0);
+    dr4_spike(16'h0063, 0);
+    dr4_spike(16'h0060, 1);
+    dr4_spike(16'h0064, 3);
+    dr4_spike(16'h0063, 4);
+    dr4_spike(16'h0065, 0);
+    wait_for_tick(7);
+    wait_cycles(30);
+    ready_hold_low[0] = 1'b0;
+    wait_advances(2);
+    show_counters();
+
+    // Core 0 stalls for a whole lap: slot 10 is discarded when T returns
+    wait_for_tick(9);
+    wait_cycles(8);
+    dr4_spike(16'h0060, 0);
+    dr4_spike(16'h0063, 3);
+    wait_cycles(40);
+    ready_hold_low[0] = 1'b1;
+    wait_for_tick(12);
+    wait_cycles(8);
+    dr4_spike(16'h0063, 0);
+    wait_for_tick(10);
+    planned = int'(model.counter[slice_counter(CNT_DISCARD, 0)]);
+    if (planned != 1) begin
+      fail($sformatf("dr4: model expects %0d discards in slice 0, one planned", planned));
+    end
+
+    // Every waiting slot drains before T moves on
+    stop_ticks();
+    wait_cycles(30);
+    ready_hold_low[0] = 1'b0;
+    wait_cycles(500);
+    if (model.discarded_delivered[0] != IN_FLIGHT) begin
+      fail($sformatf("dr4: %0d events of the discarded slot reached core 0, %0d expected",
+                     model.discarded_delivered[0], IN_FLIGHT));
+    end
+    start_ticks(112);
+    wait_advances(18);
+    drain(4000);
+    stop_ticks();
+    show_counters();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // dr5: register file, command handshake and resets
+  // --------------------------------------------------------------------------
+
+  task automatic pulse_core_reset(input real hold_ns);
+    @(negedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    #(hold_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic check_register_map();
+    logic [31:0] data;
+    bit          error;
+    expect_reg(REG_ID, 32'hffff_ffff, 32'h5158_0100, "ID");
+    expect_reg(REG_STATUS, 32'h7, 32'h0, "STATUS");
+    expect_reg(REG_COMMAND, 32'hffff_ffff, 32'h0, "COMMAND");
+
+    // Byte strobes
+    apb_transfer(1'b1, REG_DATA0, 32'haabb_ccdd, 4'hf, data, error);
+    apb_transfer(1'b1, REG_DATA0, 32'h1122_3344, 4'b0101, data, error);
+    expect_reg(REG_DATA0, 32'hffff_ffff, 32'haa22_cc44, "DATA0 after strobes");
+    apb_transfer(1'b1, REG_CONTROL, 32'h1, 4'b0000, data, error);
+    expect_reg(REG_CONTROL, 32'h1, 32'h0, "CONTROL after an empty strobe");
+    reg_write(REG_CONTROL, 32'h1);
+    expect_reg(REG_CONTROL, 32'h1, 32'h1, "CONTROL");
+    reg_write(REG_CONTROL, 32'h0);
+    reg_write(REG_TARGET, 32'h35);
+    expect_reg(REG_TARGET, 32'h37, 32'h35, "TARGET");
+    reg_write(REG_INDEX, 32'h1ff);
+    expect_reg(REG_INDEX, 32'h1ff, 32'h1ff, "INDEX");
+    for (int i = 1; i < 4; i++) begin
+      reg_write(REG_DATA0 + 12'(4 * i), 32'h1111_1111 * i);
+    end
+
+    // Unmapped addresses
+    check_unmapped(12'h00c);
+    check_unmapped(12'h01c);
+    check_unmapped(12'h030);
+    check_unmapped(12'h400);
+    check_unmapped(12'hffc);
+
+    // Kinds 5 to 7 are refused and leave everything as it was
+    for (int kind = 5; kind < 8; kind++) begin
+      reg_write(REG_TARGET, 32'(kind));
+      apb_transfer(1'b1, REG_COMMAND, 32'h1, 4'hf, data, error);
+      if (!error) begin
+        fail($sformatf("APB: command of kind %0d not refused", kind));
+      end
+      expect_reg(REG_STATUS, 32'h1, 32'h0, "STATUS.BUSY after a refused command");
+    end
+    expect_reg(REG_DATA0, 32'hffff_ffff, 32'haa22_cc44, "DATA0 after refused commands");
+    expect_reg(REG_DATA0 + 12'h4, 32'hffff_ffff, 32'h1111_1111, "DATA1");
+    expect_reg(REG_DATA0 + 12'h8, 32'hffff_ffff, 32'h2222_2222, "DATA2");
+    expect_reg(REG_DATA0 + 12'hc, 32'hffff_ffff, 32'h3333_3333, "DATA3");
+    expect_reg(REG_INDEX, 32'h1ff, 32'h1ff, "INDEX after refused commands");
+    shadow_valid = 1'b0;
+  endtask
+
+  task automatic check_unmapped(input logic [11:0] address);
+    logic [31:0] data;
+    bit          error;
+    apb_transfer(1'b1, address, 32'hffff_ffff, 4'hf, data, error);
+    if (!error) begin
+      fail($sformatf("APB: write to unmapped %h not refused", address));
+    end
+    apb_transfer(1'b0, address, 32'h0, 4'h0, data, error);
+    if (!error || data != 32'h0) begin
+      fail($sformatf("APB: read of unmapped %h gives %h, error %0d", address, data, error));
+    end
+  endtask
+
+  task automatic check_window_readback();
+    logic [31:0]  data [4];
+    logic [31:0]  value;
+    logic [63:0]  word;
+    logic [127:0] weights;
+    map_write(9'h1a0, 32'hdead_b123);
+    map_write(9'h0a0, 32'h1234_5fff);
+    window_read(KIND_MAP, 0, 9'h1a0, 1, data);
+    if (data[0] != 32'hdead_b123) begin
+      fail($sformatf("map entry 1a0 reads %h", data[0]));
+    end
+    window_read(KIND_MAP, 0, 9'h0a0, 1, data);
+    if (data[0] != 32'h1234_5fff) begin
+      fail($sformatf("map entry 0a0 reads %h", data[0]));
+    end
+    for (int s = 0; s < 4; s++) begin
+      word    = {next_random(), next_random()};
+      weights = random_word();
+      descriptor_write(s, 200 + s, word);
+      weight_write(s, 250 - s, weights);
+    end
+    for (int s = 0; s < 4; s++) begin
+      window_read(KIND_DESCRIPTOR, s, 200 + s, 2, data);
+      if ({data[1], data[0]} != model.descriptor[s][200 + s]) begin
+        fail($sformatf("slice %0d descriptor reads %h", s, {data[1], data[0]}));
+      end
+      window_read(KIND_WEIGHTS, s, 250 - s, 4, data);
+      if ({data[3], data[2], data[1], data[0]} != model.weight_word[s][250 - s]) begin
+        fail($sformatf("slice %0d weights read %h", s, {data[3], data[2], data[1], data[0]}));
+      end
+    end
+    link_write(4'b0101);
+    window_read(KIND_LINK, 0, 0, 1, data);
+    if (data[0][3:0] != 4'b0101) begin
+      fail($sformatf("link enable reads %h", data[0]));
+    end
+    link_write(4'b0000);
+
+    // Counter write, read and clear on read
+    counter_write(5, 32'hffff_fffe);
+    counter_read(5, value);
+    if (value != 32'hffff_fffe) begin
+      fail($sformatf("counter 5 reads %h after a write", value));
+    end
+    reg_write(REG_CONTROL, 32'h1);
+    counter_read(5, value);
+    counter_read(5, value);
+    if (value != 32'h0) begin
+      fail($sformatf("counter 5 reads %h after a clearing read", value));
+    end
+    model.counter[5] = 0;
+    reg_write(REG_CONTROL, 32'h0);
+  endtask
+
+  // A write command of map entry 0x40, with a core reset some cycles into
+  // the access phase of its COMMAND transfer
+  task automatic core_reset_during_command(input int delay, input logic [31:0] value);
+    apb_request_t request;
+    logic [31:0]  data [4];
+    logic [31:0]  status;
+    logic [31:0]  unused;
+    logic [31:0]  previous;
+    bit           error;
+    bit           refused;
+    bit           aborted;
+    int           ticket;
+    previous = model.map_entry[9'h040];
+    window_setup(KIND_MAP, 0, 9'h040, 1, {96'h0, value});
+    request         = request_of(OP_TRANSFER);
+    request.write   = 1'b1;
+    request.address = REG_COMMAND;
+    request.data    = 128'h1;
+    apb_post(request, ticket);
+    while (!(apb_psel && apb_penable && apb_paddr == REG_COMMAND)) begin
+      @(negedge clk);
+    end
+    wait_cycles(delay);
+    #0.1;
+    rst_n = 1'b0;
+    apb_wait(ticket);
+    error = apb_error;
+    if (!error) begin
+      commands_since_apb_reset++;
+    end
+
+    // In reset: the core side is seen in reset, and commands are refused
+    repeat (6) @(posedge pclk);
+    #1;
+    reg_read(REG_STATUS, status);
+    if (!status[2]) begin
+      fail($sformatf("STATUS.CORE_RESET clear during a core reset (delay %0d)", delay));
+    end
+    if (status[1] && !status[0]) begin
+      fail($sformatf("STATUS.BUSY clear before the core left reset after an abort (delay %0d)",
+                     delay));
+    end
+    aborted = status[1] || error;
+    if (error && status[1]) begin
+      fail($sformatf("STATUS.ERROR set by a refused command (delay %0d)", delay));
+    end
+    apb_transfer(1'b1, REG_COMMAND, 32'h1, 4'hf, unused, refused);
+    if (!refused) begin
+      fail($sformatf("APB: command accepted during a core reset (delay %0d)", delay));
+    end
+    rst_n = 1'b1;
+
+    // Out of reset: the command either ran in full or not at all
+    wait_not_busy(status);
+    if (status[2]) begin
+      fail("STATUS.CORE_RESET still set after the reset");
+    end
+    window_setup(KIND_MAP, 0, 9'h040, 0, '0);
+    run_command(1'b0, refused);
+    if (refused) begin
+      fail("APB: read command refused after a core reset");
+    end
+    read_result(1, data);
+    if (!aborted && data[0] != value) begin
+      fail($sformatf("map entry 40 reads %h after a command that completed (delay %0d)",
+                     data[0], delay));
+    end
+    if (aborted && data[0] != value && data[0] != previous) begin
+      fail($sformatf("map entry 40 reads %h after an aborted command (delay %0d)", data[0], delay));
+    end
+    if (error && data[0] != previous) begin
+      fail($sformatf("map entry 40 reads %h after a refused command (delay %0d)", data[0], delay));
+    end
+    $display("core reset %0d cycles into a command: refused %0d, aborted %0d, entry %h", delay,
+             error, aborted && !error, data[0]);
+    model.write_map(9'h040, data[0]);
+    expect_reg(REG_STATUS, 32'h3, 32'h0, "STATUS after the next command");
+  endtask
+
+  // APB reset alone, with or without a command in flight, after an odd or
+  // an even number of commands since the last APB reset
+  task automatic apb_reset_case(input bit in_flight, input bit odd, input logic [31:0] value);
+    logic [31:0] data [4];
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic [31:0] previous;
+    bit          error;
+    bit          refused;
+    previous = model.map_entry[9'h040];
+    if ((commands_since_apb_reset % 2) != (odd ^ in_flight)) begin
+      window_setup(KIND_MAP, 0, 9'h041, 0, '0);
+      command(1'b0);
+    end
+    window_setup(KIND_MAP, 0, 9'h040, 2, {64'h0, 32'h5a5a_0001, value});
+    if (in_flight) begin
+      apb_transfer(1'b1, REG_COMMAND, 32'h1, 4'hf, unused, error);
+      if (error) begin
+        fail("APB: command refused before an APB reset");
+      end
+      commands_since_apb_reset++;
+      #2;
+    end
+    if ((commands_since_apb_reset % 2) != odd) begin
+      fail("bench: wrong command parity before an APB reset");
+    end
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    #2.5;
+    presetn = 1'b1;
+    shadow_valid = 1'b0;
+    commands_since_apb_reset = 0;
+
+    // The first access starts in the first cycle after the release
+    apb_check_waits = 1'b0;
+    reg_read(REG_ID, status);
+    if (status != 32'h5158_0100) begin
+      fail($sformatf("ID reads %h in the first access after an APB reset", status));
+    end
+    reg_read(REG_STATUS, status);
+    if (status[0]) begin
+      apb_transfer(1'b1, REG_COMMAND, 32'h0, 4'hf, unused, error);
+      if (!error) begin
+        fail("APB: command accepted while STATUS.BUSY is set after an APB reset");
+      end
+    end
+    wait_not_busy(status);
+    apb_check_waits = 1'b1;
+    expect_reg(REG_TARGET, 32'hffff_ffff, 32'h0, "TARGET after an APB reset");
+    expect_reg(REG_INDEX, 32'hffff_ffff, 32'h0, "INDEX after an APB reset");
+    expect_reg(REG_CONTROL, 32'hffff_ffff, 32'h0, "CONTROL after an APB reset");
+    for (int i = 0; i < 4; i++) begin
+      expect_reg(REG_DATA0 + 12'(4 * i), 32'hffff_ffff, 32'h0, "DATA after an APB reset");
+    end
+
+    // No command built from the reset window: entry 0 is untouched
+    window_read(KIND_MAP, 0, 9'h000, 1, data);
+    if (data[0] != model.map_entry[0]) begin
+      fail($sformatf("map entry 0 reads %h after an APB reset, expected %h", data[0],
+                     model.map_entry[0]));
+    end
+    window_read(KIND_MAP, 0, 9'h040, 1, data);
+    if (data[0] != value && data[0] != previous) begin
+      fail($sformatf("map entry 40 reads %h after an APB reset", data[0]));
+    end
+    if (!in_flight && data[0] != previous) begin
+      fail("map entry 40 written without a command");
+    end
+    $display("APB reset, command in flight %0d, odd %0d: entry %h", in_flight, odd, data[0]);
+    model.write_map(9'h040, data[0]);
+    run_command(1'b0, refused);
+    if (refused) begin
+      fail("APB: command refused after an APB reset");
+    end
+  endtask
+
+  task automatic test_dr5();
+    logic [31:0] data [4];
+    logic [31:0] status;
+    bit          refused;
+    bit          error;
+    logic [31:0] unused;
+    check_register_map();
+    check_window_readback();
+
+    // Traffic used around the resets
+    weight_write(0, 0, random_word());
+    descriptor_write(0, 0, descriptor_word(0, 77, 12, 3, 2, 1'b0));
+    map_write(9'h000, map_word(1'b1, 7'h00, 4'b0001, 8'd0));
+    map_write(9'h040, map_word(1'b0, 7'h00, 4'b0001, 8'd0));
+
+    // Core reset alone during a command
+    for (int i = 0; i < 8; i++) begin
+      core_reset_during_command(i * 5, map_word(1'b0, 7'(i + 1), 4'(i), 8'(i)));
+    end
+
+    // Core reset alone in mid-traffic, with an injection and an access in
+    // the first cycle after it ends
+    start_ticks(200);
+    wait_advances(1);
+    for (int i = 0; i < 6; i++) begin
+      enqueue(4 + i % 4, spike_flit(POP_ALL, 0));
+    end
+    wait_cycles(12);
+    @(negedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    #60;
+    inj_tx[2].push_back(flit_word(POP_ALL, 0, 0, 0, 5'h15));
+    @(posedge pclk);
+    #2;
+    rst_n = 1'b1;
+    apb_transfer(1'b1, REG_COMMAND, 32'h0, 4'hf, unused, error);
+    if (!error) begin
+      commands_since_apb_reset++;
+      wait_not_busy(status);
+      read_result(1, data);
+      if (data[0] != model.map_entry[shadow_index[8:0]]) begin
+        fail($sformatf("first command after a core reset reads %h", data[0]));
+      end
+    end
+    $display("command in the first cycle after a core reset: refused %0d", error);
+    start_ticks(200);
+    wait_advances(4);
+    drain(3000);
+    stop_ticks();
+    check_counters();
+
+    // APB reset alone: idle and during a command, at both parities
+    map_write(9'h041, map_word(1'b0, 7'h41, 4'h0, 8'h00));
+    apb_reset_case(1'b0, 1'b0, map_word(1'b1, 7'h11, 4'h0, 8'h00));
+    apb_reset_case(1'b0, 1'b1, map_word(1'b1, 7'h12, 4'h0, 8'h00));
+    apb_reset_case(1'b1, 1'b0, map_word(1'b0, 7'h13, 4'h0, 8'h00));
+    apb_reset_case(1'b1, 1'b1, map_word(1'b0, 7'h14, 4'h0, 8'h00));
+    apb_reset_case(1'b1, 1'b0, map_word(1'b0, 7'h15, 4'h0, 8'h00));
+    apb_reset_case(1'b1, 1'b1, map_word(1'b0, 7'h16, 4'h0, 8'h00));
+
+    // Routing goes on while presetn is asserted
+    start_ticks(200);
+    wait_advances(1);
+    for (int i = 0; i < 4; i++) begin
+      enqueue(4 + i, spike_flit(POP_ALL, 0));
+    end
+    presetn = 1'b0;
+    wait_cycles(60);
+    presetn = 1'b1;
+    inj_tx[1].push_back(flit_word(POP_ALL, (model.tick_now) & 15, 0, 0, 5'h0a));
+    apb_check_waits = 1'b0;
+    reg_read(REG_STATUS, status);
+    apb_check_waits = 1'b1;
+    shadow_valid = 1'b0;
+    wait_advances(4);
+    drain(3000);
+    stop_ticks();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // dr6: an edge tile with absent links
+  // --------------------------------------------------------------------------
+
+  task automatic test_dr6();
+    int previous;
+    configure_shared();
+    link_write(4'b0110);
+    start_ticks(400);
+    stray_credits[0] = 1'b1;
+    stray_credits[3] = 1'b1;
+
+    // Traffic in every direction, the absent ones dropped
+    gen_transit_pct = 50;
+    gen_spike_pct   = 5;
+    gen_offmesh_pct = 5;
+    gen_sources     = 8'b1111_0110;
+    gen_on          = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      flit_serial++;
+      absent_tx[0].push_back(flit_word(16'(flit_serial), 1, 3, 0, 5'h0));
+      absent_tx[3].push_back(flit_word(POP_ALL, 1, 0, 0, 5'h0));
+    end
+    for (int i = 0; i < 30; i++) begin
+      flit_serial++;
+      inj_tx[i % 4].push_back(flit_word(16'(flit_serial), 2, -5, 0, 5'h3));
+    end
+    wait_advances(4);
+
+    // North becomes present in mid-traffic, with its credits at 8
+    gen_avoid = 4'b0001;
+    wait_cycles(200);
+    stray_credits[0] = 1'b0;
+    link_write(4'b0111);
+    hold_credits[0] = 1'b1;
+    previous = received[0];
+    for (int i = 0; i < 12; i++) begin
+      flit_serial++;
+      inj_tx[i % 4].push_back(flit_word(16'(flit_serial), 5, 0, 2, 5'h7));
+    end
+    wait_cycles(300);
+    if (received[0] - previous != LINK_CREDITS) begin
+      fail($sformatf("north link sent %0d flits on its first %0d credits", received[0] - previous,
+                     LINK_CREDITS));
+    end
+    hold_credits[0] = 1'b0;
+    gen_avoid = 4'b0000;
+    gen_sources = 8'b1111_0111;
+    wait_advances(3);
+    gen_on = 1'b0;
+    drain(6000);
+    stop_ticks();
+    show_counters();
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets: each reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_resets();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          error;
+    configure_shared();
+    link_write(4'b1111);
+    start_ticks(400);
+    gen_transit_pct = 40;
+    gen_spike_pct   = 6;
+    gen_margin      = 160;
+    gen_on          = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      ready_low_pct[c] = 10;
+    end
+    wait_advances(2);
+    wait_cycles(pick(50, 150));
+
+    // Core reset alone: every port quiet, commands refused
+    @(negedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    gen_on = 1'b0;
+    repeat (5) @(posedge pclk);
+    #1;
+    reg_read(REG_STATUS, status);
+    if (!status[2]) begin
+      fail("STATUS.CORE_RESET clear in a core reset");
+    end
+    apb_transfer(1'b1, REG_COMMAND, 32'h0, 4'hf, unused, error);
+    if (!error) begin
+      fail("APB: command accepted in a core reset");
+    end
+    expect_reg(REG_ID, 32'hffff_ffff, 32'h5158_0100, "ID in a core reset");
+    inj_tx[0].push_back(flit_word(POP_SLICE0, 0, 0, 0, 5'h1));
+    inj_tx[3].push_back(flit_word(16'h00aa, 0, 3, 0, 5'h2));
+    #27.3;
+    rst_n = 1'b1;
+
+    // Access in the first APB cycle after the release
+    apb_transfer(1'b0, REG_STATUS, 32'h0, 4'h0, status, error);
+    wait_not_busy(status);
+    link_write(4'b1111);
+    start_ticks(400);
+    for (int i = 0; i < 4; i++) begin
+      counter_read(i, value);
+      if (value != model.counter[i]) begin
+        fail($sformatf("counter %0d reads %0d after a core reset, model %0d", i, value,
+                       model.counter[i]));
+      end
+    end
+    gen_on = 1'b1;
+    wait_advances(2);
+
+    // APB reset alone: routing and delivery go on
+    wait_cycles(pick(20, 100));
+    presetn = 1'b0;
+    wait_cycles(50);
+    #0.37;
+    presetn = 1'b1;
+    shadow_valid = 1'b0;
+    apb_check_waits = 1'b0;
+    reg_read(REG_ID, value);
+    if (value != 32'h5158_0100) begin
+      fail($sformatf("ID reads %h in the first access after an APB reset", value));
+    end
+    apb_check_waits = 1'b1;
+    wait_not_busy(status);
+    expect_reg(REG_CONTROL, 32'hffff_ffff, 32'h0, "CONTROL after an APB reset");
+    wait_advances(2);
+    gen_on = 1'b0;
+    drain(6000);
+    stop_ticks();
+    show_counters();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  function automatic void finish_run();
+    if (model.errors == 0) begin
+      $display("run %s: %0d cycles, %0d events delivered", test_name, cycle, accepted_total);
+      $display("BENCH PASS");
+    end else begin
+      $display("run %s: %0d errors", test_name, model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  initial begin
+    model      = new();
+    rst_n      = 1'b1;
+    presetn    = 1'b1;
+    tick       = 1'b0;
+    scan_en    = 1'b0;
+    test_mode  = 1'b0;
+    scan_in    = '0;
+    for (int i = 0; i < 4; i++) begin
+      mesh_in_valid[i]   = 1'b0;
+      mesh_in_flit[i]    = '0;
+      mesh_out_credit[i] = 1'b0;
+      inj_valid[i]       = 1'b0;
+      inj_flit[i]        = '0;
+      evt_ready[i]       = 4'b0000;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "basic";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+    if (!(test_name inside {"basic", "workload", "dr1", "dr2", "dr3", "dr4", "dr5", "dr6",
+                            "resets"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+
+    reset_all();
+    bench_ready = 1'b1;
+  end
+
+  // Each run is its own process, which keeps the compiled bench small
+  task automatic wait_ready();
+    while (!bench_ready) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic void end_run();
+    model.report_outstanding();
+    finish_run();
+  endfunction
+
+  initial begin
+    wait_ready();
+    if (test_name == "basic") begin
+      test_basic();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_ready();
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_ready();
+    if (test_name == "dr1") begin
+      test_dr1();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_ready();
+    if (test_name == "dr2") begin
+      test_dr2();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_ready();
+    if (test_name == "dr3") begin
+      test_dr3();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_ready();
+    if (test_name == "dr4") begin
+      test_dr4();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_ready();
+    if (test_name == "dr5") begin
+      test_dr5();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_ready();
+    if (test_name == "dr6") begin
+      test_dr6();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_ready();
+    if (test_name == "resets") begin
+      test_resets();
+      end_run();
+    end
+  end
+
+endmodule
