@@ -11,3 +11,11 @@ all: sim
 -include flow/flow.mk
 -include tb/tb.mk
 -include model/murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) tests/ci.sh

@@ -222,7 +222,12 @@ and word 0 of a descriptor, are held in the slice's staging register. A write
 to the last word (3 for a weight, 1 for a descriptor) writes the memory word
 with the staged words. A read reads the memory word and returns the named
 32-bit word. Every access, write or read, is answered by one ``cfg_rvalid``
-pulse, at most eight cycles after the slice pin samples it. The top sends the next
+pulse, at most eight cycles after the slice pin samples it. Bit 1 of
+``cfg_word`` is ignored for a descriptor, and ``cfg_rdata`` keeps the last
+word read when a write is answered.
+
+The slice registers ``rst_n`` at its pin, so it enters and leaves reset one
+edge after the top's core-domain logic. The top sends the next
 access only after the answer.
 
 3. APB registers
@@ -249,11 +254,18 @@ Offset   Name         Type  Fields
 0x02C    DATA3        RW    31:0
 =======  ===========  ====  ==============================================================
 
-Reset values are 0. COMMAND reads 0. STATUS.BUSY is set from the write of
-COMMAND until the command has completed, and also after ``presetn`` is released
-until the command handshake is idle (section 4). STATUS.ERROR is set when a
-command is aborted by a core reset, and cleared by the next write of COMMAND.
-STATUS.CORE_RESET is the core reset as seen in the ``pclk`` domain.
+Reset values are 0. COMMAND reads 0. Writes to ID and STATUS are ignored
+and complete without error. STATUS.BUSY is set from the write of COMMAND until
+the command has completed, and also after ``presetn`` is released until the
+command handshake is idle (section 4). While STATUS.BUSY is set, a write of
+CONTROL, TARGET, INDEX, DATA0 to DATA3 or COMMAND completes with PSLVERR and
+has no effect, so the window stays stable while a command is in flight.
+STATUS.ERROR is set when a command is aborted by a core reset, and cleared by
+the next write of COMMAND. STATUS.CORE_RESET is the core reset as seen in the
+``pclk`` domain.
+
+A transfer whose setup phase falls in the last cycle of the APB reset is
+answered with two wait states instead of one.
 
 3.2 Window targets
 ------------------
@@ -341,6 +353,8 @@ Index       Name            Counts
 7 + 4S      slice S discard slots discarded because their drain had not ended
 ==========  ==============  ==================================================================
 
+Indices 20 to 31 read 0 and ignore writes.
+
 4. Resets and the command handshake
 ===================================
 
@@ -362,7 +376,10 @@ until the core side has left reset and the handshake is idle. Such a command
 has no effect, or has taken effect in full before the reset. The core side
 holds its acknowledge toggle equal to the synchronized request while it is in
 reset, so that it never runs a command that was issued before or during its
-reset.
+reset. The core side copies the window when a command starts and dispatches
+it three cycles later. A command that meets a new APB reset within those
+three cycles is dropped, and one that has been dispatched completes without
+toggling the acknowledge.
 
 While ``presetn`` is asserted, routing, expansion and delivery go on, and
 the core side holds its acknowledge toggle equal to the synchronized request

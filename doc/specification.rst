@@ -67,7 +67,8 @@ always written whole.
 Each slice delivers up to four events a cycle, one on each lane, so a tile
 delivers up to 16. The switch moves up to one flit a cycle to each of its five
 outputs. A spike with a count of N synapses takes ceil(N / 4) cycles in the
-expansion, at least one. The sustained rate is set by the expansion and the
+expansion, at least one: a spike with a count of 0 takes one step with no
+lane valid, and counts nothing. The sustained rate is set by the expansion and the
 drain, both at four events a cycle, and the drain loses the credit round trip
 (about five cycles) at each change of slot, because the core port requires
 every event of a tick to be accepted before the next tick is presented.
@@ -227,7 +228,9 @@ The drain serves the slots in tick order, from slot d. It opens slot d when
 its pending bit is set, and, when d equals T, no earlier than the second edge
 after T advanced. Every insert that passed the late test against the old T has
 then been written before the first read, and no read and write meet on one
-row. An empty slot is closed in the cycle after it is opened.
+row. An empty slot is closed in the cycle after it is opened. The head row of a
+slot is read when the slot opens, without waiting for credits, so that rows
+return to the free list while a core stalls.
 
 The drain reads a slot's rows from head to tail, reading all four banks at one
 row address. It presents positions 0 to 3, 4 to 7 and 8 to 11 of the row in
@@ -243,7 +246,9 @@ no event of the next tick reaches a core before every event of this one has
 been accepted.
 
 A slot whose drain has not ended when T comes round to it again is discarded
-(section 4.5), and the drain then continues with the next slot.
+(section 4.5), and the drain then continues with the next slot. A slot whose
+pending bit is still set at the tick edge is discarded even if its last group
+is sent in that same cycle.
 
 5. Configuration, resets and test
 =================================

@@ -178,7 +178,7 @@ module sxr_map (
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_advance && result_free) begin
+    if (lookup_advance) begin
       spk_desc <= desc;
       spk_tick <= lookup_tick;
     end

@@ -41,6 +41,7 @@ module sxr_switch (
   logic [3:0]                     valid_q;
   logic [2:0][19:0]               local_queue;
   logic [2:0][19:0]               local_shifted;
+  logic                           local_transit;
   logic [1:0]                     local_count;
   logic [1:0]                     local_remain;
   logic [3:0]                     offmesh_count;
@@ -72,7 +73,7 @@ module sxr_switch (
     for (int o = 0; o < 4; o++) begin
       available[o] = link_enable[o] && (credit[o] != 4'd0);
     end
-    available[LOCAL] = ({1'b0, local_count} + {2'd0, transit[LOCAL]}) <= 3'd2;
+    available[LOCAL] = ({1'b0, local_count} + {2'd0, local_transit}) <= 3'd2;
   end
 
   // ==========================================================================
@@ -183,8 +184,9 @@ module sxr_switch (
   // The local output register heads a three-place queue. A grant needs a
   // free place even if the map takes nothing, so the local request does not
   // wait for the map stage in the same cycle.
-  assign local_valid  = (local_count != 2'd0);
-  assign local_spike  = local_queue[0];
+  assign local_transit = transit[LOCAL];
+  assign local_valid   = (local_count != 2'd0);
+  assign local_spike   = local_queue[0];
   assign local_remain  = local_count - {1'b0, local_take};
   assign local_shifted = {20'd0, local_queue[2:1]};
 
@@ -192,7 +194,7 @@ module sxr_switch (
     if (!rst_n) begin
       local_count <= 2'd0;
     end else begin
-      local_count <= local_remain + {1'b0, transit[LOCAL]};
+      local_count <= local_remain + {1'b0, local_transit};
     end
   end
 
@@ -202,7 +204,7 @@ module sxr_switch (
         if (local_take) begin
           local_queue[k] <= local_shifted[k];
         end
-      end else if (2'(k) == local_remain && transit[LOCAL]) begin
+      end else if (2'(k) == local_remain && local_transit) begin
         local_queue[k] <= crossbar_flit[LOCAL][19:0];
       end
     end
@@ -253,7 +255,7 @@ module sxr_switch (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    ({1'b0, local_remain} + {2'd0, transit[LOCAL]}) <= 3'd3);
+    ({1'b0, local_remain} + {2'd0, local_transit}) <= 3'd3);
   assert property (@(posedge clk) disable iff (!rst_n) !local_take || local_valid);
 
 endmodule
