@@ -43,7 +43,10 @@ reset is applied to every tile at once, the counts on both ends start together.
 The link-enable register (section 3.4) marks each link as present. While a link
 is absent, its ``mesh_D_in_valid`` and ``mesh_D_out_credit`` inputs are
 ignored, ``mesh_D_in_credit`` and ``mesh_D_out_valid`` stay low, and every flit
-routed to it is dropped and counted. After reset every link is absent.
+routed to it is dropped and counted. After reset every link is absent. The
+link-enable register must be written on both ends of a link after the core
+reset and before any core injects traffic, so that the two credit counts start
+together. Changing it while traffic is in flight is not supported.
 
 1.2 Flit format
 ---------------
@@ -108,6 +111,12 @@ or drops valid, at the same edge. Events of one tick appear on any lane in any
 order. No event of tick t+1 is presented until every event of tick t has been
 accepted. ``coreC_evt_tick`` is the tick of the events presented, and changes
 only while no lane is valid. While ``rst_n`` is asserted no lane is valid.
+
+A core must take every event within 15 ticks of the tick it carries. The ring
+discards a slot whose drain has not ended when T comes round to it again, but
+up to six events a lane have already left the ring for the port's buffer, and
+a core that stalls for 16 ticks would take those with a tick label that looks
+current.
 
 1.5 Tick
 --------

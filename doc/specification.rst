@@ -172,7 +172,9 @@ it is written.
 
 The 64 rows form one pool. Each of the 16 tick slots holds a linked list of
 rows, a head row, a tail row and an event count n (0 to 768), and a pending
-bit. Free rows wait in a 64-entry free list. A slot can take anything from no
+bit. Free rows wait in a free list, linked through the same next-row links
+with a head, a tail and a count, so that a discarded slot's rows are returned
+in one step. A slot can take anything from no
 events to the whole ring of 768 events, so a large fan-out is not cut at a
 fixed slot size. Event j of a slot (0 to n - 1) lies in row j div 12 of the
 slot's list, at position j mod 12.
@@ -237,8 +239,11 @@ row address. It presents positions 0 to 3, 4 to 7 and 8 to 11 of the row in
 three consecutive cycles, so lane L always takes bank L. Lanes past the
 slot's count are idle. A group is sent when every lane that carries an event
 in it has a credit. A row is returned to the free list once its read has been
-sampled, and the next row is read in the third cycle of the current one, so a
-slot is drained at four events a cycle. Every event carries the slot's tick
+sampled, and the slot's head and count move past it, so that a later discard
+returns only the rows still held. The row's data is held until its last group
+has been sent, and the next row is read in the cycle in which that group is
+sent. With credits in hand this is the row's third cycle, so a slot is
+drained at four events a cycle. Every event carries the slot's tick
 on ``evt_tick``. When the last group of a slot is sent, the slot becomes
 empty, its pending bit clears and the drain moves to the next slot. The first
 group of that slot waits until every lane's credits have returned, so that
@@ -248,7 +253,8 @@ been accepted.
 A slot whose drain has not ended when T comes round to it again is discarded
 (section 4.5), and the drain then continues with the next slot. A slot whose
 pending bit is still set at the tick edge is discarded even if its last group
-is sent in that same cycle.
+is sent in that same cycle, and at that edge the drain neither sends nor
+reads.
 
 5. Configuration, resets and test
 =================================

@@ -143,7 +143,6 @@ package sxr_model;
     int           errors;
     longint       delivered    [SLICES];
     int           discarded_delivered [SLICES];
-    bit           verbose;
 
     function new();
       for (int i = 0; i < MAP_ENTRIES; i++) begin
@@ -159,7 +158,6 @@ package sxr_model;
         end
       end
       errors  = 0;
-      verbose = 1'b0;
       reset_core(0);
     endfunction
 
@@ -483,10 +481,6 @@ package sxr_model;
           rounds[slice][i].rows       = 0;
           rounds[slice][i].rows_freed = 0;
           count(slice_counter(CNT_DISCARD, slice), 1);
-          if (verbose) begin
-            $display("model: slice %0d slot %0d discarded at cycle %0d with %0d of %0d accepted",
-                     slice, slot, cycle, rounds[slice][i].accepted, rounds[slice][i].total);
-          end
         end
       end
     endfunction
@@ -588,15 +582,6 @@ package sxr_model;
         total += slot_fill[slice][slot];
       end
       return total;
-    endfunction
-
-    function int round_accepted(int slice, int label);
-      foreach (rounds[slice][i]) begin
-        if (rounds[slice][i].label == label) begin
-          return rounds[slice][i].accepted;
-        end
-      end
-      return -1;
     endfunction
 
     function void report_ring(int slice);

@@ -27,6 +27,12 @@ set slang_args [list -D SYNTHESIS --top $design --ignore-assertions]
 foreach name [concat $memory_macros $black_boxes] {
   lappend slang_args --blackboxed-module $name
 }
+# A top parameter can be overridden for a trial, such as LANES=2
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend slang_args -G $parameter
+  }
+}
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $design
 
