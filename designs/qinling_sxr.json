@@ -2,10 +2,10 @@
   "top": "qinling_sxr",
   "files": [
     "rtl/common/sxr_clock_gate.sv",
-    "rtl/common/sxr_sync2.sv",
     "rtl/common/sxr_reset_sync.sv",
-    "rtl/common/sxr_sram_sp.sv",
     "rtl/common/sxr_ring_bank.sv",
+    "rtl/common/sxr_sram_sp.sv",
+    "rtl/common/sxr_sync2.sv",
     "rtl/slice/sxr_cfg_port.sv",
     "rtl/slice/sxr_expand.sv",
     "rtl/slice/sxr_ring_ctrl.sv",
@@ -62,7 +62,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=basic +seed=1",
-      "+test=workload +seed=2"
+      "+test=basic +seed=2",
+      "+test=workload +seed=1",
+      "+test=dr1 +seed=1",
+      "+test=dr2 +seed=1",
+      "+test=dr3 +seed=1",
+      "+test=dr4 +seed=1",
+      "+test=dr5 +seed=1",
+      "+test=dr6 +seed=1",
+      "+test=resets +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
@@ -72,7 +80,8 @@
     "fakeram7_256x32",
     "fakeram_256x64",
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "sxr_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -27,8 +27,8 @@
   "bench": {
     "top": "qinling_sxr_tb",
     "files": [
-      "rtl/common/sxr_sync2.sv",
       "rtl/common/sxr_reset_sync.sv",
+      "rtl/common/sxr_sync2.sv",
       "rtl/top/qinling_sxr.sv",
       "rtl/top/sxr_apb_regs.sv",
       "rtl/top/sxr_arbiter.sv",
@@ -50,7 +50,7 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload +seed=2"
+      "+test=workload +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

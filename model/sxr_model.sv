@@ -446,7 +446,7 @@ package sxr_model;
       sxr_round round;
       tick_now = (tick_now + 1) & 15;
       for (int s = 0; s < SLICES; s++) begin
-        if (slot_pending_quiet(s, tick_now)) begin
+        if (slot_pending(s, tick_now)) begin
           discard(s, tick_now, cycle);
         end
         round = new(tick_now, cycle);
@@ -461,15 +461,6 @@ package sxr_model;
         slot_fill[s][tick_now] = 0;
         slot_rows[s][tick_now] = 0;
       end
-    endfunction
-
-    function bit slot_pending_quiet(int slice, int slot);
-      foreach (rounds[slice][i]) begin
-        if (!rounds[slice][i].discarded && rounds[slice][i].label == slot) begin
-          return slot_pending(slice, slot);
-        end
-      end
-      return 1'b0;
     endfunction
 
     function void discard(int slice, int slot, longint cycle);

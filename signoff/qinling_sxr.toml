@@ -75,4 +75,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ------------------------------------------------------------------------------
 
 [power]
-workload = "test=workload,seed=2"
+workload = "test=workload,seed=1"

@@ -192,7 +192,6 @@ module qinling_sxr_tb;
   // Resets as seen by the bench
   bit          core_in_reset;
   longint      reset_assert_cycle;
-  longint      reset_release_cycle;
 
   // Tick schedule: edge at which the pin samples the next pulse, and the
   // edge at which T then advances
@@ -236,8 +235,9 @@ module qinling_sxr_tb;
   bit          lane_held      [4][4];
   logic [17:0] lane_held_data [4][4];
   logic [3:0]  lane_held_tick [4][4];
+  logic [3:0]  last_evt_valid [4];
+  logic [3:0]  last_evt_tick  [4];
   longint      accepted_total;
-  longint      accepted_core  [4];
 
   // Links whose enable is being written
   logic [3:0]  link_changing;
@@ -277,52 +277,49 @@ module qinling_sxr_tb;
   logic [31:0] shadow_index;
   logic [31:0] shadow_data    [4];
   bit          shadow_valid;
-  int          commands_done;
   int          commands_since_apb_reset;
   bit          apb_check_waits;
   bit          bench_ready;
 
   initial begin
-    cycle               = 0;
-    random_state        = 32'h1234_5678;
-    core_in_reset       = 1'b1;
-    reset_assert_cycle  = 0;
-    reset_release_cycle = 0;
-    pending_tick_edge   = 0;
-    pending_advance_edge = 0;
-    last_advance_edge   = 0;
-    tick_period         = 0;
-    auto_tick           = 1'b0;
-    advances            = 0;
-    mesh_gap_pct        = 0;
-    credit_delay_max    = 4;
-    inj_gap_pct         = 0;
-    accepted_total      = 0;
-    link_changing       = 4'b0000;
-    risk_margin         = 24;
-    last_progress       = 0;
-    run_limit           = 400000;
-    gen_on              = 1'b0;
-    gen_transit_pct     = 0;
-    gen_spike_pct       = 0;
-    gen_offmesh_pct     = 0;
-    gen_sources         = 8'hff;
-    gen_spike_sources   = 8'hff;
-    gen_avoid           = 4'b0000;
-    gen_late_pct        = 0;
-    gen_margin          = 120;
-    flit_serial         = 0;
-    work_on             = 1'b0;
-    work_rate           = 0.0;
-    work_start          = 0;
-    work_source         = 0;
-    shadow_valid        = 1'b0;
-    shadow_target       = '0;
-    shadow_index        = '0;
-    commands_done       = 0;
+    cycle                    = 0;
+    random_state             = 32'h1234_5678;
+    core_in_reset            = 1'b1;
+    reset_assert_cycle       = 0;
+    pending_tick_edge        = 0;
+    pending_advance_edge     = 0;
+    last_advance_edge        = 0;
+    tick_period              = 0;
+    auto_tick                = 1'b0;
+    advances                 = 0;
+    mesh_gap_pct             = 0;
+    credit_delay_max         = 4;
+    inj_gap_pct              = 0;
+    accepted_total           = 0;
+    link_changing            = 4'b0000;
+    risk_margin              = 24;
+    last_progress            = 0;
+    run_limit                = 400000;
+    gen_on                   = 1'b0;
+    gen_transit_pct          = 0;
+    gen_spike_pct            = 0;
+    gen_offmesh_pct          = 0;
+    gen_sources              = 8'hff;
+    gen_spike_sources        = 8'hff;
+    gen_avoid                = 4'b0000;
+    gen_late_pct             = 0;
+    gen_margin               = 120;
+    flit_serial              = 0;
+    work_on                  = 1'b0;
+    work_rate                = 0.0;
+    work_start               = 0;
+    work_source              = 0;
+    shadow_valid             = 1'b0;
+    shadow_target            = '0;
+    shadow_index             = '0;
     commands_since_apb_reset = 0;
-    apb_check_waits     = 1'b1;
-    bench_ready         = 1'b0;
+    apb_check_waits          = 1'b1;
+    bench_ready              = 1'b0;
     for (int i = 0; i < 4; i++) begin
       sender_credits[i]  = LINK_CREDITS;
       exact_mesh[i]      = 1'b0;
@@ -339,9 +336,10 @@ module qinling_sxr_tb;
       exact_inj_edge[i]  = 0;
       ready_low_pct[i]   = 0;
       ready_hold_low[i]  = 1'b0;
-      accepted_core[i]   = 0;
       busy_until[i]      = 0;
       work_events[i]     = 0;
+      last_evt_valid[i]  = '0;
+      last_evt_tick[i]   = '0;
       shadow_data[i]     = '0;
       for (int l = 0; l < 4; l++) begin
         lane_held[i][l]      = 1'b0;
@@ -493,10 +491,6 @@ module qinling_sxr_tb;
     reset_assert_cycle = cycle;
   end
 
-  always @(posedge rst_n) begin
-    reset_release_cycle = cycle;
-  end
-
   function automatic void enter_core_reset();
     core_in_reset = 1'b1;
     model.reset_core(cycle);
@@ -515,6 +509,7 @@ module qinling_sxr_tb;
       exact_mesh[d]     = 1'b0;
       exact_inj[d]      = 1'b0;
       busy_until[d]     = 0;
+      last_evt_valid[d] = '0;
       for (int l = 0; l < 4; l++) begin
         lane_held[d][l] = 1'b0;
       end
@@ -608,6 +603,12 @@ module qinling_sxr_tb;
         ready_next[l] = !ready_hold_low[c] && !chance(ready_low_pct[c]);
       end
       stalled = 1'b0;
+      if (evt_tick[c] != last_evt_tick[c] && last_evt_valid[c] != 4'b0000) begin
+        fail($sformatf("core %0d: evt_tick changed from %0d to %0d while a lane was valid (cycle %0d)",
+                       c, last_evt_tick[c], evt_tick[c], cycle));
+      end
+      last_evt_valid[c] = evt_valid[c];
+      last_evt_tick[c]  = evt_tick[c];
       for (int l = 0; l < 4; l++) begin
         neuron = evt_neuron[c][10 * l +: 10];
         weight = evt_weight[c][8 * l +: 8];
@@ -620,7 +621,6 @@ module qinling_sxr_tb;
           if (ready_next[l]) begin
             model.accept(c, l, neuron, weight, int'(evt_tick[c]), cycle);
             accepted_total++;
-            accepted_core[c]++;
             lane_held[c][l] = 1'b0;
             last_progress   = cycle;
           end else begin
@@ -976,6 +976,7 @@ module qinling_sxr_tb;
   logic [127:0] apb_result;
   bit           apb_error;
   logic [31:0]  apb_status;
+  bit           apb_error_log [int];
 
   initial begin
     apb_psel    = 1'b0;
@@ -995,6 +996,7 @@ module qinling_sxr_tb;
       #1;
       while (apb_requests.size() > 0) begin
         apb_serve(apb_requests.pop_front());
+        apb_error_log[apb_served] = apb_error;
         apb_served++;
       end
     end
@@ -1116,7 +1118,6 @@ module qinling_sxr_tb;
     status = '0;
     if (!refused) begin
       window_wait(status);
-      commands_done++;
       commands_since_apb_reset++;
       if (status[1]) begin
         fail("APB: STATUS.ERROR set after a command in quiet operation");
@@ -1594,11 +1595,15 @@ module qinling_sxr_tb;
     credit_delay_max = 3;
     directed_routes();
 
-    // One spike of every population from every source
+    // One spike of every population from every source, and one for each
+    // tag bit that differs from entry 0 alone
     wait_advances(1);
     wait_cycles(20);
     for (int i = 0; i < gen_pops.size(); i++) begin
       enqueue(i % 8, spike_flit(gen_pops[i], 0));
+    end
+    for (int bit_index = 9; bit_index < 16; bit_index++) begin
+      enqueue(bit_index % 8, spike_flit(16'h0001 << bit_index, 0));
     end
     wait_advances(2);
 
@@ -1777,14 +1782,25 @@ module qinling_sxr_tb;
     descriptor_write(1, 3, descriptor_word(0, 60, 32, 2, 1, 1'b1));
     descriptor_write(2, 3, descriptor_word(0, 70, 32, 2, 1, 1'b1));
     descriptor_write(3, 3, descriptor_word(0, 80, 32, 2, 1, 1'b1));
+    // A count of 0, and weights that wrap past the last word from a base
+    // whose two low bits are ignored
+    for (int s = 0; s < 4; s++) begin
+      descriptor_write(s, 4, descriptor_word(0, 0, 0, 1, 1, 1'b0));
+      weight_write(s, 255, random_word());
+      descriptor_write(s, 5, descriptor_word(4095, 1000 + s, 8, 0, 2, 1'b0));
+    end
+    map_write(9'h043, map_word(1'b1, 7'h00, 4'b1111, 8'd5));
+    gen_pops.push_back(16'h0043);
     map_write(9'h040, map_word(1'b1, 7'h00, 4'b1111, 8'd3));
     map_write(9'h041, map_word(1'b1, 7'h00, 4'b0010, 8'd3));
+    map_write(9'h042, map_word(1'b1, 7'h00, 4'b1111, 8'd4));
     link_write(4'b1111);
     start_ticks(600);
 
-    // Every kind of entry, cores always ready
+    // Every kind of entry, cores always ready. The ring holds about four
+    // ticks of events at these delays, so the rate stays low.
     gen_transit_pct = 10;
-    gen_spike_pct   = 8;
+    gen_spike_pct   = 4;
     gen_margin      = 200;
     gen_on          = 1'b1;
     wait_advances(3);
@@ -1812,6 +1828,10 @@ module qinling_sxr_tb;
         enqueue(4 + i % 4, spike_flit(16'h0041, 0));
       end
       enqueue(6, spike_flit(POP_NOBODY, 0));
+      for (int i = 0; i < 10; i++) begin
+        enqueue(i % 8, spike_flit(16'h0042, 0));
+      end
+      enqueue(7, spike_flit(16'h0040, 0));
       wait_advances(2);
       drain(6000);
     end
@@ -1967,14 +1987,6 @@ module qinling_sxr_tb;
   // dr5: register file, command handshake and resets
   // --------------------------------------------------------------------------
 
-  task automatic pulse_core_reset(input real hold_ns);
-    @(negedge clk);
-    #0.1;
-    rst_n = 1'b0;
-    #(hold_ns);
-    rst_n = 1'b1;
-  endtask
-
   task automatic check_register_map();
     logic [31:0] data;
     bit          error;
@@ -1998,6 +2010,18 @@ module qinling_sxr_tb;
     for (int i = 1; i < 4; i++) begin
       reg_write(REG_DATA0 + 12'(4 * i), 32'h1111_1111 * i);
     end
+
+    // ID and STATUS ignore writes without an error
+    apb_transfer(1'b1, REG_ID, 32'h0, 4'hf, data, error);
+    if (error) begin
+      fail("APB: write to ID refused");
+    end
+    apb_transfer(1'b1, REG_STATUS, 32'h7, 4'hf, data, error);
+    if (error) begin
+      fail("APB: write to STATUS refused");
+    end
+    expect_reg(REG_ID, 32'hffff_ffff, 32'h5158_0100, "ID after a write");
+    expect_reg(REG_STATUS, 32'h7, 32'h0, "STATUS after a write");
 
     // Unmapped addresses
     check_unmapped(12'h00c);
@@ -2067,12 +2091,33 @@ module qinling_sxr_tb;
         fail($sformatf("slice %0d weights read %h", s, {data[3], data[2], data[1], data[0]}));
       end
     end
-    link_write(4'b0101);
+    // Index bits that a kind does not use are ignored
+    word = {next_random(), next_random()};
+    window_write(KIND_DESCRIPTOR, 1, 9'h1c8, 2, {64'h0, word});
+    model.write_descriptor(1, 8'hc8, word);
+    window_read(KIND_DESCRIPTOR, 1, 9'h0c8, 2, data);
+    if ({data[1], data[0]} != word) begin
+      fail($sformatf("descriptor c8 reads %h after a write at index 1c8", {data[1], data[0]}));
+    end
+    window_write(KIND_LINK, 0, 9'h17f, 1, 128'h5);
+    model.link_enable = 4'b0101;
     window_read(KIND_LINK, 0, 0, 1, data);
     if (data[0][3:0] != 4'b0101) begin
       fail($sformatf("link enable reads %h", data[0]));
     end
     link_write(4'b0000);
+
+    // The window is frozen while a command runs
+    window_frozen();
+
+    // Counter indices past the last read 0 and ignore writes
+    window_write(KIND_COUNTER, 0, 20, 1, 128'h1234);
+    for (int i = 20; i < 32; i += 11) begin
+      counter_read(i, value);
+      if (value != 32'h0) begin
+        fail($sformatf("counter %0d reads %h", i, value));
+      end
+    end
 
     // Counter write, read and clear on read
     counter_write(5, 32'hffff_fffe);
@@ -2088,6 +2133,44 @@ module qinling_sxr_tb;
     end
     model.counter[5] = 0;
     reg_write(REG_CONTROL, 32'h0);
+  endtask
+
+  // A write of DATA0 right behind a weight write is refused, because the
+  // acknowledge can't cross back in time, and the command writes the words
+  // it started with
+  task automatic window_frozen();
+    apb_request_t request;
+    logic [127:0] weights;
+    logic [31:0]  data [4];
+    logic [31:0]  status;
+    int           tickets [2];
+    weights = random_word();
+    window_setup(KIND_WEIGHTS, 2, 77, 4, weights);
+    request         = request_of(OP_TRANSFER);
+    request.write   = 1'b1;
+    request.address = REG_COMMAND;
+    request.data    = 128'h1;
+    apb_post(request, tickets[0]);
+    request.address = REG_DATA0;
+    request.data    = 128'hdead_beef;
+    apb_post(request, tickets[1]);
+    apb_wait(tickets[1]);
+    wait_not_busy(status);
+    if (apb_error_log[tickets[0]]) begin
+      fail("APB: weight write command refused");
+    end else begin
+      commands_since_apb_reset++;
+    end
+    if (!apb_error_log[tickets[1]]) begin
+      fail("APB: DATA0 written while STATUS.BUSY is set");
+    end
+    expect_reg(REG_DATA0, 32'hffff_ffff, weights[31:0], "DATA0 after a refused write");
+    model.write_weights(2, 77, weights);
+    window_read(KIND_WEIGHTS, 2, 77, 4, data);
+    if ({data[3], data[2], data[1], data[0]} != weights) begin
+      fail($sformatf("weights read %h after a frozen window, %h written",
+                     {data[3], data[2], data[1], data[0]}, weights));
+    end
   endtask
 
   // A write command of map entry 0x40, with a core reset some cycles into
@@ -2135,6 +2218,20 @@ module qinling_sxr_tb;
     aborted = status[1] || error;
     if (error && status[1]) begin
       fail($sformatf("STATUS.ERROR set by a refused command (delay %0d)", delay));
+    end
+
+    // BUSY holds the window while the aborted command waits for the core
+    if (status[0]) begin
+      apb_transfer(1'b1, REG_DATA0, 32'hdead_beef, 4'hf, unused, refused);
+      reg_read(REG_STATUS, status);
+      if (!refused && status[0]) begin
+        fail($sformatf("APB: DATA0 written while STATUS.BUSY is set in a core reset (delay %0d)",
+                       delay));
+      end
+      expect_reg(REG_DATA0, 32'hffff_ffff, refused ? value : 32'hdead_beef, "DATA0 after the write");
+      if (!refused) begin
+        reg_write(REG_DATA0, value);
+      end
     end
     apb_transfer(1'b1, REG_COMMAND, 32'h1, 4'hf, unused, refused);
     if (!refused) begin
@@ -2265,8 +2362,11 @@ module qinling_sxr_tb;
       core_reset_during_command(i * 5, map_word(1'b0, 7'(i + 1), 4'(i), 8'(i)));
     end
 
-    // Core reset alone in mid-traffic, with an injection and an access in
-    // the first cycle after it ends
+    // Core reset alone in mid-traffic, with an injection and a write
+    // command in the first cycle after it ends. A command reported done must
+    // have taken effect.
+    map_write(9'h044, map_word(1'b0, 7'h44, 4'h0, 8'h00));
+    window_setup(KIND_MAP, 0, 9'h044, 1, {96'h0, map_word(1'b0, 7'h45, 4'h5, 8'h55)});
     start_ticks(200);
     wait_advances(1);
     for (int i = 0; i < 6; i++) begin
@@ -2281,14 +2381,16 @@ module qinling_sxr_tb;
     @(posedge pclk);
     #2;
     rst_n = 1'b1;
-    apb_transfer(1'b1, REG_COMMAND, 32'h0, 4'hf, unused, error);
+    apb_transfer(1'b1, REG_COMMAND, 32'h1, 4'hf, unused, error);
     if (!error) begin
       commands_since_apb_reset++;
       wait_not_busy(status);
-      read_result(1, data);
-      if (data[0] != model.map_entry[shadow_index[8:0]]) begin
-        fail($sformatf("first command after a core reset reads %h", data[0]));
-      end
+      model.write_map(9'h044, map_word(1'b0, 7'h45, 4'h5, 8'h55));
+    end
+    window_read(KIND_MAP, 0, 9'h044, 1, data);
+    if (data[0] != model.map_entry[9'h044]) begin
+      fail($sformatf("map entry 44 reads %h after a command in the first cycle after a core reset, %0s",
+                     data[0], error ? "refused" : "reported done"));
     end
     $display("command in the first cycle after a core reset: refused %0d", error);
     start_ticks(200);
@@ -2355,8 +2457,10 @@ module qinling_sxr_tb;
     end
     wait_advances(4);
 
-    // North becomes present in mid-traffic, with its credits at 8
-    gen_avoid = 4'b0001;
+    // North becomes present in mid-traffic, with its credits at 8. Its
+    // flits then wait in the injection ports, so spikes come from the mesh.
+    gen_avoid         = 4'b0001;
+    gen_spike_sources = 8'b0000_0110;
     wait_cycles(200);
     stray_credits[0] = 1'b0;
     link_write(4'b0111);
@@ -2372,8 +2476,10 @@ module qinling_sxr_tb;
                      LINK_CREDITS));
     end
     hold_credits[0] = 1'b0;
-    gen_avoid = 4'b0000;
-    gen_sources = 8'b1111_0111;
+    wait_cycles(100);
+    gen_avoid         = 4'b0000;
+    gen_sources       = 8'b1111_0111;
+    gen_spike_sources = 8'hff;
     wait_advances(3);
     gen_on = 1'b0;
     drain(6000);

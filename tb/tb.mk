@@ -33,12 +33,13 @@ sim-build: $(TB_BIN)
 
 $(TB_BIN): $(TB_RTL) $(TB_CELLS) $(TB_SOURCES) tb/tb.mk
 	mkdir -p $(TB_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(TB_TOP) -j $(TB_THREADS) -Mdir $(TB_DIR)/obj \
 	  $(TB_CELLS) $(TB_RTL) $(TB_SOURCES) > $(TB_DIR)/build.log 2>&1 \
 	  || (tail -40 $(TB_DIR)/build.log; exit 1)
 
-# Every run, one after the other; a run passes when its last line is BENCH PASS
+# Every run, one after the other. A run passes when its last line, past the
+# simulator's own closing lines, is BENCH PASS.
 sim: $(TB_BIN)
 	@mkdir -p $(TB_DIR)/logs; \
 	failed=0; \
@@ -47,7 +48,7 @@ sim: $(TB_BIN)
 	  start=$$(date +%s.%N); \
 	  $(TB_BIN) $$run +period_ns=$(TB_PERIOD) > $(TB_DIR)/logs/$$name.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  last=$$(tail -n 1 $(TB_DIR)/logs/$$name.log); \
+	  last=$$(grep -v '^- ' $(TB_DIR)/logs/$$name.log | tail -n 1); \
 	  figure=$$(grep -h '^FIGURE' $(TB_DIR)/logs/$$name.log | tr '\n' ' '); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(TB_DIR)/logs/$$name.log; then \
 	    result=PASS; \

@@ -146,7 +146,7 @@ module sxr_apb_regs (
   assign kind_invalid = (window_kind > KIND_LAST);
 
   assign refuse = ~mapped
-                | (write & window_hit & pending)
+                | (write & window_hit & busy)
                 | (write & hit_command & (busy | core_reset | kind_invalid));
 
   logic accept_write;
