@@ -11,6 +11,7 @@ all: sim
 -include flow/flow.mk
 -include tb/tb.mk
 -include model/murphi/model.mk
+-include tests/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -33,8 +33,8 @@ The findings are given in the following table, most serious first.
        100, and two same-tick spikes of 30 lose 12.
      - The 64 rows of the four banks are one pool, and each slot is a linked
        list of rows with a free list (specification 4.3).
-     - TBD
-     - open
+     - Bench run ``test=dr1`` (fan-outs of 100 to 700 into one slot, mixed slots, free list exhausted); ``test=workload`` prints ``events_per_cycle``
+     - closed
    * - DR-2
      - high
      - Charging every slice at the local grant leaks credits on single-slice
@@ -42,16 +42,16 @@ The findings are given in the following table, most serious first.
        a cycle.
      - Credits are taken after the map read from the slices of the mask only,
        and each slice queue holds 8 (specification 3.3).
-     - TBD
-     - open
+     - Bench run ``test=dr2`` (one-hot, multicast and missing entries, a slow slice, bursts needing all eight credits after idle); RTL assertions on the credit counters
+     - closed
    * - DR-3
      - high
      - The drain opens a slot while its last write is still in the bank write
        register, and reads a stale word.
      - Lateness is judged in the tail-update stage, and the drain opens slot T
        two edges after T advanced (specification 4.6).
-     - TBD
-     - open
+     - Bench run ``test=dr3`` (tail update in each of the last three cycles before T advances); RTL assertion ``read_write_apart``; Murphi counterexample MC-1
+     - closed
    * - DR-4
      - high
      - A delay-15 event enters the slot that a lagging drain still holds, and
@@ -59,8 +59,8 @@ The findings are given in the following table, most serious first.
      - Late test (T - t) mod 16 >= delay, busy and discard rules, every drop
        counted, events labelled with their slot's tick (specification 4.4 to
        4.6).
-     - TBD
-     - open
+     - Bench run ``test=dr4`` (ready held low across ticks, delay-14 and delay-15 spikes, late spikes, a discarded slot), checked against the model and the counters; Murphi counterexample MC-2
+     - closed
    * - DR-5
      - high
      - The command toggles are not reset-safe: a command after a core reset
@@ -69,16 +69,16 @@ The findings are given in the following table, most serious first.
      - Reset levels cross as synchronized levels, the core side follows the
        synchronized request while either reset is seen, and the APB side
        waits for an idle handshake (interface section 4).
-     - TBD
-     - open
+     - Bench runs ``test=dr5`` (core reset alone during a command, APB reset alone after odd and even command counts, access in the first cycle after each reset) and ``test=resets``
+     - closed
    * - DR-6
      - high
      - At an edge tile, flits aimed off the mesh use up credits that never
        return and block the input buffer.
      - A link-enable register, reset to all absent, drops and counts flits
        routed to an absent link and ignores its credit input (interface 1.1).
-     - TBD
-     - open
+     - Bench run ``test=dr6`` (absent links in mid-traffic, deadlock watchdog, drop counter); Murphi counterexample MC-8
+     - closed
    * - DR-7
      - high
      - The ECO would move the north port registers far along frozen clock
@@ -135,8 +135,8 @@ are given in the following table.
      - A pending bit for each slot, set when T reaches the slot and cleared
        when its drain ends. An insert into a pending slot is dropped and
        counted as busy (specification 4.4).
-     - TBD
-     - open
+     - Bench run ``test=dr4`` (the slot-4 case at full size); Murphi model ``slice_ring`` cover of the same case
+     - closed
    * - SR-2
      - high
      - After an odd number of commands both toggles are 1. An APB reset alone
@@ -148,5 +148,5 @@ are given in the following table.
        from the synchronized request and ignores it. After its reset the APB
        side refuses commands until the synchronized acknowledge equals its
        request (interface section 4).
-     - TBD
-     - open
+     - Bench run ``test=dr5`` (APB reset alone after an odd and an even number of commands)
+     - closed

@@ -14,5 +14,97 @@ set clock_period      937.2
 set rtl_dirs          {rtl/common rtl/slice rtl/top}
 set macros            {fakeram7_256x32}
 set black_boxes       {sxr_slice}
-set block_lefs        {}
-set block_liberty     {}
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+
+# Every stage reads the slow view, and sign-off reads all three
+set slice_views       build/flow/sxr_slice/views
+set block_lefs        [list $slice_views/sxr_slice.lef]
+set block_liberty     [list $slice_views/sxr_slice_SS.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The floorplan script draws the outline from the slice's side
+set outline           own
+set floorplan_tcl     flow/qinling_sxr.floorplan.tcl
+set min_layer         M2
+set max_layer         M7
+
+# Outline: H = 2S + spine, W = 2S + channel + e, e x S = share x W x H
+set spine_height      12.0
+set channel_width     10.0
+set keepout_share     0.08
+set channel_limit     12.0
+
+# Origins and the east strip lie on a 0.432 um grid in x, which holds whole
+# sites and the M3 and M5 tracks, so that the slices' M3 pins meet the top's
+# tracks
+set grid_x            0.432
+
+# Pins on the die edge: vertical layer on the north and south edges,
+# horizontal layer on the west and east edges, every fourth track
+set pin_layer_ns      M7
+set pin_layer_we      M6
+set pin_step_tracks   4
+set pin_length        0.192
+
+# Rows stop at the slices and the keep-out. At a memory they stop 2.16 um
+# from its pin edge, so that every M4 pin can be reached, and 1.08 um from
+# its other edges.
+set macro_halo_x      0.0
+set macro_halo_y      0.0
+set memory_halo_pins  2.16
+set memory_halo_other 1.08
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M5 straps in the top's own areas as in the slice, M6 and M7 straps over the
+# whole die outside the keep-out. The M6 pitch puts at least one pair over
+# the spine, and the M7 pitch leaves most tracks above the slices to signals.
+set strap_width       0.120
+set strap_spacing     0.072
+set strap_pitch       2.976
+set m6_strap_width    0.288
+set m6_strap_spacing  0.096
+set m6_strap_pitch    10.8
+set m6_strap_offset   1.4
+set m7_strap_width    0.544
+set m7_strap_spacing  0.096
+set m7_strap_pitch    21.6
+set m7_strap_offset   4.0
+set pdn_tcl           flow/qinling_sxr.pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 7 run through the slices by the RTL's wiring. The top's own
+# flops form chains 8 to 10 on clk and chain 11 on pclk.
+set scan_chains       {clk {8 9 10} pclk {11}}
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_enable       scan_en
+
+# First stages of the two-flop synchronizers, by instance name
+set sync_first_stage  {*stage1*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set sdc_func          flow/constraints/qinling_sxr.func.sdc
+
+# The resets are asserted asynchronously and bounded by set_max_delay alone
+set asynchronous_inputs {rst_n presetn}
+set place_density     0.60
+set slvt_limit        0.28
+
+# Repair may fill 87% of the core. The slices and memories take 75% of it,
+# so the top's own rows stay below about 75%.
+set repair_utilization 87

@@ -19,8 +19,8 @@ package sxr_model;
   localparam int MEM_WORDS    = 256;
   localparam int COUNTERS     = 20;
 
-  // Events that a slice may have sent and the core not yet accepted: six
-  // credits on each lane, one for each entry of the lane's buffer in the top.
+  // Events that a slice may have sent and the core not yet accepted, from
+  // six credits on each lane (five buffer entries and the output register)
   localparam int IN_FLIGHT    = 24;
 
   // Cycles of silence after which a drained slot is taken as closed. It
@@ -86,8 +86,10 @@ package sxr_model;
   endfunction
 
   // ==========================================================================
-  // One round of a slot: the events that its tick brought to the drain
+  // Round of a slot
   // ==========================================================================
+
+  // The events that one tick of a slot brings to the drain
 
   class sxr_round;
     int     label;
@@ -136,6 +138,7 @@ package sxr_model;
     int           slot_rows    [SLICES][SLOTS];
     int           slot_events  [SLICES][SLOTS][$];
     int           free_rows    [SLICES];
+    int           least_free   [SLICES];
     sxr_round     rounds       [SLICES][$];
     longint       quiet_since  [SLICES];
 
@@ -169,8 +172,10 @@ package sxr_model;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Core reset: memories keep their words, everything else restarts
+    // Core reset
     // ------------------------------------------------------------------------
+
+    // The memories keep their words, and everything else restarts
 
     function void reset_core(longint cycle);
       link_enable = 4'b0000;
@@ -184,7 +189,8 @@ package sxr_model;
           slot_rows[s][slot] = 0;
           slot_events[s][slot].delete();
         end
-        free_rows[s] = ROWS;
+        free_rows[s]  = ROWS;
+        least_free[s] = ROWS;
         rounds[s].delete();
         quiet_since[s] = cycle;
         delivered[s]   = 0;
@@ -366,6 +372,9 @@ package sxr_model;
       if (lanes > room) begin
         if (free_rows[slice] > 0) begin
           free_rows[slice]--;
+          if (free_rows[slice] < least_free[slice]) begin
+            least_free[slice] = free_rows[slice];
+          end
           slot_rows[slice][slot]++;
           room += ROW_EVENTS;
         end else if (rows_in_drain(slice)) begin
@@ -439,8 +448,10 @@ package sxr_model;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Tick: the slot of the new T is opened, or discarded and reopened
+    // Tick
     // ------------------------------------------------------------------------
+
+    // The slot of the new T is opened, or discarded and opened again
 
     function void advance_tick(longint cycle);
       sxr_round round;
@@ -480,8 +491,8 @@ package sxr_model;
     // Drain, as seen at the core port
     // ------------------------------------------------------------------------
 
-    // The core holds ready low on some lane, or took an event: the drain is
-    // not known to be idle.
+    // The core stalled a valid lane or took an event, so the drain is not
+    // known to be idle
     function void note_activity(int slice, longint cycle);
       quiet_since[slice] = cycle;
     endfunction
@@ -532,7 +543,7 @@ package sxr_model;
       rounds[slice].pop_front();
     endfunction
 
-    // Called once a cycle: rounds that are fully accepted and quiet are closed
+    // Rounds that are fully accepted and quiet are closed, once a cycle
     function void update(longint cycle);
       sxr_round head;
       for (int s = 0; s < SLICES; s++) begin

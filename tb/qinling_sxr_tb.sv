@@ -193,8 +193,7 @@ module qinling_sxr_tb;
   bit          core_in_reset;
   longint      reset_assert_cycle;
 
-  // Tick schedule: edge at which the pin samples the next pulse, and the
-  // edge at which T then advances
+  // Edges of the next tick pulse and of the T advance that it causes
   longint      pending_tick_edge;
   longint      pending_advance_edge;
   longint      last_advance_edge;
@@ -202,7 +201,7 @@ module qinling_sxr_tb;
   bit          auto_tick;
   int          advances;
 
-  // Mesh inputs: the bench is the upstream neighbor
+  // Mesh inputs, driven as the upstream neighbor
   logic [31:0] mesh_tx        [4][$];
   int          sender_credits [4];
   bit          exact_mesh     [4];
@@ -211,7 +210,7 @@ module qinling_sxr_tb;
   logic [31:0] absent_tx      [4][$];
   int          mesh_gap_pct;
 
-  // Mesh outputs: the bench is the downstream neighbor
+  // Mesh outputs, taken as the downstream neighbor
   int          expected_out   [4][bit [31:0]];
   int          expected_total [4];
   int          received       [4];
@@ -517,9 +516,11 @@ module qinling_sxr_tb;
   endfunction
 
   // ==========================================================================
-  // Cycle engine: every input is driven at the falling edge and sampled by
-  // the design at the next rising edge
+  // Cycle engine
   // ==========================================================================
+
+  // Every input is driven at the falling edge of clk and sampled by the
+  // design at the next rising edge.
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -760,7 +761,7 @@ module qinling_sxr_tb;
     end
   endfunction
 
-  // A flit may be offered during reset; ready must stay low
+  // A flit may be offered during reset, when ready must stay low
   function automatic void drive_injection_in_reset();
     for (int c = 0; c < 4; c++) begin
       inj_valid[c] = (inj_tx[c].size() > 0);
@@ -889,7 +890,7 @@ module qinling_sxr_tb;
     end
   endfunction
 
-  // Sustained load: every slice is offered work_rate events a cycle. A spike
+  // Every slice is offered work_rate events a cycle. A spike
   // is sent when the slices are about to need it, so that none waits in a
   // queue. Near the tick edge the bench takes a smaller spike, and then the
   // two-tick descriptor, so that no event is late and the ring holds little
@@ -1430,7 +1431,7 @@ module qinling_sxr_tb;
     end
   endtask
 
-  // One pulse sampled at the given edge; the last pulse must be 32 edges back
+  // One pulse sampled at the given edge, at least 32 edges after the last
   task automatic schedule_tick(input longint sample_edge);
     if (pending_tick_edge != 0 || pending_advance_edge != 0) begin
       fail("bench: tick scheduled while another is pending");
@@ -1562,7 +1563,7 @@ module qinling_sxr_tb;
   // ==========================================================================
 
   // --------------------------------------------------------------------------
-  // basic: routing, credits, map, expansion and delivery
+  // Routing, credits, map, expansion and delivery (basic)
   // --------------------------------------------------------------------------
 
   task automatic directed_routes();
@@ -1645,7 +1646,7 @@ module qinling_sxr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // workload: sustained traffic and the throughput figure
+  // Sustained traffic and the throughput figure (workload)
   // --------------------------------------------------------------------------
 
   task automatic test_workload();
@@ -1683,7 +1684,8 @@ module qinling_sxr_tb;
     risk_margin  = 8;
     start_ticks(144);
     wait_advances(1);
-    work_rate  = 3.8;
+    work_rate = 3.8;
+    void'($value$plusargs("work_rate=%f", work_rate));
     work_start = cycle;
     work_on    = 1'b1;
     wait_advances(3);
@@ -1692,6 +1694,8 @@ module qinling_sxr_tb;
     wait_advances(window_ticks);
     figure = real'(accepted_total - window_events) / real'(cycle - window_start);
     $display("FIGURE events_per_cycle %0.2f", figure);
+    $display("ring rows in use at most: %0d %0d %0d %0d of %0d", ROWS - model.least_free[0],
+             ROWS - model.least_free[1], ROWS - model.least_free[2], ROWS - model.least_free[3], ROWS);
     work_on = 1'b0;
     gen_on  = 1'b0;
     drain(6000);
@@ -1706,7 +1710,7 @@ module qinling_sxr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // dr1: large fan-outs into one slot and mixed slots, free list empty
+  // Large fan-outs into one slot and mixed slots, free list empty (dr1)
   // --------------------------------------------------------------------------
 
   task automatic inject_and_wait(input int core, input logic [15:0] population, input int age);
@@ -1741,7 +1745,7 @@ module qinling_sxr_tb;
     end
     start_ticks(320);
 
-    // One slot: 700, 100, 400 and 768 events
+    // One slot of 700, 100, 400 and 768 events
     wait_advances(1);
     wait_cycles(10);
     inject_and_wait(0, 16'h0030, 0);
@@ -1749,8 +1753,8 @@ module qinling_sxr_tb;
     drain(4000);
     show_counters();
 
-    // Mixed slots: the first two spikes fill a slice's ring exactly in
-    // slice 2, the third runs out of rows in every slice
+    // Mixed slots. The first two spikes fill the ring of slice 2 exactly,
+    // and the third runs out of rows in every slice.
     wait_advances(1);
     wait_cycles(10);
     inject_and_wait(1, 16'h0031, 0);
@@ -1773,7 +1777,7 @@ module qinling_sxr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // dr2: one-hot, multicast and missing entries, a slow slice, credit bursts
+  // One-hot, multicast and missing entries, a slow slice, bursts (dr2)
   // --------------------------------------------------------------------------
 
   task automatic test_dr2();
@@ -1795,13 +1799,13 @@ module qinling_sxr_tb;
     map_write(9'h041, map_word(1'b1, 7'h00, 4'b0010, 8'd3));
     map_write(9'h042, map_word(1'b1, 7'h00, 4'b1111, 8'd4));
     link_write(4'b1111);
-    start_ticks(600);
+    start_ticks(400);
 
     // Every kind of entry, cores always ready. The ring holds about four
-    // ticks of events at these delays, so the rate stays low.
+    // ticks of events at these delays, so the load stays low.
     gen_transit_pct = 10;
     gen_spike_pct   = 4;
-    gen_margin      = 200;
+    gen_margin      = 160;
     gen_on          = 1'b1;
     wait_advances(3);
 
@@ -1841,7 +1845,7 @@ module qinling_sxr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // dr3: tail updates in the last cycles before T advances
+  // Tail updates in the last cycles before T advances (dr3)
   // --------------------------------------------------------------------------
 
   task automatic test_dr3();
@@ -1861,8 +1865,8 @@ module qinling_sxr_tb;
     map_write(9'h051, map_word(1'b1, 7'h00, 4'b1111, 8'd31));
     link_write(4'b1000);
 
-    // Each case: one spike captured at a set distance from the tick edge,
-    // with the design otherwise idle
+    // Each case is one spike captured at a set distance from the tick
+    // edge, with the design otherwise idle
     for (int source_kind = 0; source_kind < 2; source_kind++) begin
       for (int variant = 0; variant < 2; variant++) begin
         for (int i = 0; i < 8; i++) begin
@@ -1887,7 +1891,7 @@ module qinling_sxr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // dr4: a stalled core, busy and late drops, a discarded slot
+  // A stalled core, busy and late drops, a discarded slot (dr4)
   // --------------------------------------------------------------------------
 
   task automatic wait_for_tick(input int value);
@@ -1928,13 +1932,13 @@ module qinling_sxr_tb;
     wait_cycles(40);
     ready_hold_low[0] = 1'b1;
 
-    // Slot 3 drains slowly: a delay-15 spike at T = 4 aims at it
+    // Slot 3 drains slowly, and a delay-15 spike at T = 4 aims at it
     wait_for_tick(4);
     wait_cycles(8);
     dr4_spike(16'h0062, 0);
 
-    // At T = 6 slot 4 waits full and unopened: delays 14 and 15 are busy,
-    // then late spikes and a delay of 0
+    // At T = 6 slot 4 waits full and unopened, so delays 14 and 15 are
+    // busy. Late spikes and a delay of 0 follow.
     wait_for_tick(6);
     wait_cycles(8);
     dr4_spike(16'h0061, 0);
@@ -1950,7 +1954,7 @@ module qinling_sxr_tb;
     wait_advances(2);
     show_counters();
 
-    // Core 0 stalls for a whole lap: slot 10 is discarded when T returns
+    // Core 0 stalls for a whole lap, and slot 10 is discarded when T returns
     wait_for_tick(9);
     wait_cycles(8);
     dr4_spike(16'h0060, 0);
@@ -1984,7 +1988,7 @@ module qinling_sxr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // dr5: register file, command handshake and resets
+  // Register file, command handshake and resets (dr5)
   // --------------------------------------------------------------------------
 
   task automatic check_register_map();
@@ -2204,7 +2208,7 @@ module qinling_sxr_tb;
       commands_since_apb_reset++;
     end
 
-    // In reset: the core side is seen in reset, and commands are refused
+    // The core reset is seen on the APB side, and commands are refused
     repeat (6) @(posedge pclk);
     #1;
     reg_read(REG_STATUS, status);
@@ -2239,7 +2243,7 @@ module qinling_sxr_tb;
     end
     rst_n = 1'b1;
 
-    // Out of reset: the command either ran in full or not at all
+    // Out of reset, the command has run in full or not at all
     wait_not_busy(status);
     if (status[2]) begin
       fail("STATUS.CORE_RESET still set after the reset");
@@ -2321,7 +2325,7 @@ module qinling_sxr_tb;
       expect_reg(REG_DATA0 + 12'(4 * i), 32'hffff_ffff, 32'h0, "DATA after an APB reset");
     end
 
-    // No command built from the reset window: entry 0 is untouched
+    // No command was built from the reset window, so entry 0 is untouched
     window_read(KIND_MAP, 0, 9'h000, 1, data);
     if (data[0] != model.map_entry[0]) begin
       fail($sformatf("map entry 0 reads %h after an APB reset, expected %h", data[0],
@@ -2399,7 +2403,7 @@ module qinling_sxr_tb;
     stop_ticks();
     check_counters();
 
-    // APB reset alone: idle and during a command, at both parities
+    // APB reset alone, idle and during a command, at both parities
     map_write(9'h041, map_word(1'b0, 7'h41, 4'h0, 8'h00));
     apb_reset_case(1'b0, 1'b0, map_word(1'b1, 7'h11, 4'h0, 8'h00));
     apb_reset_case(1'b0, 1'b1, map_word(1'b1, 7'h12, 4'h0, 8'h00));
@@ -2429,7 +2433,7 @@ module qinling_sxr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // dr6: an edge tile with absent links
+  // An edge tile with absent links (dr6)
   // --------------------------------------------------------------------------
 
   task automatic test_dr6();
@@ -2489,7 +2493,7 @@ module qinling_sxr_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // resets: each reset alone in mid-traffic
+  // Each reset alone in mid-traffic (resets)
   // --------------------------------------------------------------------------
 
   task automatic test_resets();
@@ -2510,7 +2514,7 @@ module qinling_sxr_tb;
     wait_advances(2);
     wait_cycles(pick(50, 150));
 
-    // Core reset alone: every port quiet, commands refused
+    // Core reset alone, with every port quiet and commands refused
     @(negedge clk);
     #0.3;
     rst_n = 1'b0;
@@ -2546,7 +2550,7 @@ module qinling_sxr_tb;
     gen_on = 1'b1;
     wait_advances(2);
 
-    // APB reset alone: routing and delivery go on
+    // APB reset alone, while routing and delivery go on
     wait_cycles(pick(20, 100));
     presetn = 1'b0;
     wait_cycles(50);

@@ -18,41 +18,48 @@ set dbu [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Measured areas: standard cells from the netlist, macros from their LEF
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+# A level that holds hardened blocks draws its own outline, and places its
+# blocks, macros and pins, in its floorplan script
+set own_outline [expr {[info exists outline] && $outline eq "own"}]
+if {$own_outline} {
+  source $floorplan_tcl
+} else {
+  # Measured areas: standard cells from the netlist, macros from their LEF
+  set cell_area  0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
+
+  # Square side at the target utilization, rounded up to eight rows (2.16 um),
+  # which is also a multiple of the site width and of the M4 pitch
+  set grid [expr {8 * $row_height}]
+  set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+  set side [expr {ceil($side / $grid - 1e-9) * $grid}]
+
+  # The core is the square of side S. A margin of four rows keeps the edge
+  # rails and the pins' wires inside the die.
+  set die_side [expr {$side + 2 * $core_margin}]
+  initialize_floorplan -die_area [list 0 0 $die_side $die_side] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $side}] \
+      [expr {$core_margin + $side}]] -site $site
+  source $tracks_script
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+  set report [open $out/reports/floorplan.txt w]
+  puts $report [format "%-32s %.1f" "Standard-cell area A (um2)" $cell_area]
+  puts $report [format "%-32s %.1f" "Macro area (um2)" $macro_area]
+  puts $report [format "%-32s %.2f" "Utilization target" $utilization]
+  puts $report [format "%-32s %.3f" "Core side S (um)" $side]
+  puts $report [format "%-32s %.3f" "Die side (um)" $die_side]
+  close $report
 }
-
-# Square side at the target utilization, rounded up to eight rows (2.16 um),
-# which is also a multiple of the site width and of the M4 pitch
-set grid [expr {8 * $row_height}]
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set side [expr {ceil($side / $grid - 1e-9) * $grid}]
-
-# The core is the square of side S. A margin of four rows keeps the edge
-# rails and the pins' wires inside the die.
-set die_side [expr {$side + 2 * $core_margin}]
-initialize_floorplan -die_area [list 0 0 $die_side $die_side] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $side}] \
-    [expr {$core_margin + $side}]] -site $site
-source $tracks_script
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
-
-set report [open $out/reports/floorplan.txt w]
-puts $report [format "%-32s %.1f" "Standard-cell area A (um2)" $cell_area]
-puts $report [format "%-32s %.1f" "Macro area (um2)" $macro_area]
-puts $report [format "%-32s %.2f" "Utilization target" $utilization]
-puts $report [format "%-32s %.3f" "Core side S (um)" $side]
-puts $report [format "%-32s %.3f" "Die side (um)" $die_side]
-close $report
 
 # ----------------------------------------------------------------------------
 # Tie cells
@@ -70,10 +77,17 @@ foreach tie [list $tie_high $tie_low] {
 # Macros and pins
 # ----------------------------------------------------------------------------
 
-source $floorplan_tcl
+if {!$own_outline} {
+  source $floorplan_tcl
+}
 
-# Every macro must lie in the core, unrotated or mirrored, clear of the others
-set core [$block getCoreArea]
+# Every macro must lie in the core, unrotated or mirrored, clear of the others.
+# A level with its own outline may take its blocks out to the die edge.
+if {$own_outline} {
+  set core [$block getDieArea]
+} else {
+  set core [$block getCoreArea]
+}
 set placed {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

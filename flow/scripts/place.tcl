@@ -26,10 +26,14 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # SLVT is opened to repair_timing only, which swaps the flavor of cells on
-# failing paths before it sizes or buffers
+# failing paths before it sizes or buffers. A level with blocks sets its own
+# limit, since the blocks count as used core.
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 75
+if {![info exists repair_utilization]} {
+  set repair_utilization 75
+}
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $repair_utilization
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

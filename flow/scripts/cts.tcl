@@ -1,0 +1,296 @@
+# ============================================================================
+# cts.tcl   Clock tree with the memories on the register tree
+# ============================================================================
+
+set session_corners {slow typical fast}
+source flow/scripts/load_corners.tcl
+open_checkpoint 6_place
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Memory clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the memories a tree of their own and clock
+# them well ahead of the registers, so their clock pins are taken off the
+# net while the tree is built. Each entry holds the memory, its clock pins
+# and the net that they were on.
+set memory_clocks {}
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterms {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    if {[get_property $pin is_clock]} {
+      lappend iterms [$inst findITerm [get_property $pin lib_pin_name]]
+      lappend memory_pins $pin
+    }
+  }
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set net [[lindex $iterms 0] getNet]
+  lappend memory_clocks [list $inst $iterms [$net getName]]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Channels between memories
+# ----------------------------------------------------------------------------
+
+# No horizontal clock layer crosses a memory, so a tree net that joins the
+# two sides of a memory column detours around its end. In the lane channel
+# that put 70 registers 50 ps behind the mean once routed. The sinks of a
+# channel closed by memories on both sides therefore get a buffer of their
+# own, and the tree builder gives that buffer a subtree inside the channel
+# and balances it against the rest, as it does behind a clock gate.
+set walls {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend walls [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Facing edges of the nearest memories west and east of a point, at its
+# height, as a key. A missing side is -1 or none.
+proc channel_of {x y} {
+  set west -1
+  set east none
+  foreach wall $::walls {
+    lassign $wall x0 y0 x1 y1
+    if {$y < $y0 || $y > $y1} {
+      continue
+    }
+    if {$x1 <= $x && $x1 > $west} {
+      set west $x1
+    }
+    if {$x0 >= $x && ($east eq "none" || $x0 < $east)} {
+      set east $x0
+    }
+  }
+  return [list $west $east]
+}
+
+set channels {}
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set channel [channel_of $x $y]
+  if {[lindex $channel 0] >= 0 && [lindex $channel 1] ne "none"} {
+    dict lappend channels $channel $iterm
+  }
+}
+
+set channel_buffer BUFx12f_ASAP7_75t_L
+set channel_buffer_master [[ord::get_db] findMaster $channel_buffer]
+set index 0
+dict for {channel iterms} $channels {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $block $channel_buffer_master clkbuf_channel_$index]
+  set net [odb::dbNet_create $block clknet_channel_$index]
+  $net setSigType CLOCK
+  set root [[$block findBTerm clk] getNet]
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set count [llength $iterms]
+  $buffer setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers up to x12f keep the slew at the flops near 20 ps at TT. Leaf
+# clusters of at most 12 sinks within 25 um hold the spread of the
+# register arrivals to about 25 ps at SS. Dummy loads are left out, since
+# they would be cells without a function.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
+  -dont_use_dummy_load -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Memories on the register tree
+# ----------------------------------------------------------------------------
+
+# Port net at the root of a clock buffer, or an empty string where the
+# path up the tree passes a clock gate
+proc clock_root {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    foreach bterm [$net getBTerms] {
+      return [$net getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set inst $driver
+  }
+  return ""
+}
+
+# Leaf buffers: tree buffers that drive a flop's clock pin. A buffer that
+# drives clock gates sits higher up the tree.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+
+# Each memory clock pin gets a leaf buffer of its own beside it, fed from
+# the net that feeds the nearest register leaf of its old net in the same
+# channel. A memory clock pin loads 25 fF, as much as 50 flops, so none is
+# put on a register leaf, and the two pins of a register file are driven
+# apart.
+set memory_buffer BUFx12f_ASAP7_75t_L
+set memory_buffer_master [[ord::get_db] findMaster $memory_buffer]
+set pin_clearance [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
+set hung {}
+set index 0
+foreach entry $memory_clocks {
+  lassign $entry inst iterms root
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+
+    # Just outside the macro's halo on its pin edge, legalized below
+    set box [$inst getBBox]
+    if {$x < ([$box xMin] + [$box xMax]) / 2} {
+      set buffer_x [expr {[$box xMin] - $pin_clearance - [$memory_buffer_master getWidth]}]
+    } else {
+      set buffer_x [expr {[$box xMax] + $pin_clearance}]
+    }
+    set channel [channel_of $buffer_x $y]
+
+    set nearest ""
+    set nearest_distance 1e18
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {[channel_of $leaf_x $leaf_y] ne $channel} {
+        set distance [expr {$distance + 1e9}]
+      }
+      if {$distance < $nearest_distance && [clock_root $leaf] eq $root} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      error "cts: no register leaf of $root for [$inst getName]"
+    }
+    set feed [[$nearest findITerm A] getNet]
+
+    set buffer [odb::dbInst_create $block $memory_buffer_master clkbuf_memory_$index]
+    set net [odb::dbNet_create $block clknet_memory_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    lappend hung [list [string map {\\ {}} $pin_name] [$feed getName] \
+      [expr {fmod($nearest_distance, 1e9) / 1000.0}]]
+    incr index
+  }
+}
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+connect_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+
+set clock_cells 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    incr clock_cells
+  }
+}
+
+# Worst clock-pin slew at TT, flops and memories apart
+set typical [list [sta::find_scene typical]]
+set slew [dict create flops 0.0 memories 0.0]
+foreach {kind pins} [list flops [all_registers -edge_triggered -clock_pins] \
+                       memories $memory_pins] {
+  foreach pin $pins {
+    if {$kind eq "flops" && [string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set value [sta::Vertex_slew_scenes_string $vertex $edge $typical max 0 2]
+      if {$value > [dict get $slew $kind]} {
+        dict set slew $kind $value
+      }
+    }
+  }
+}
+
+set report [open $out/reports/cts_summary.txt w]
+puts $report [format "%-40s %d" "Clock buffers" $clock_cells]
+puts $report [format "%-40s %.1f" "Worst clock slew at flops, TT (ps)" [dict get $slew flops]]
+puts $report [format "%-40s %.1f" "Worst clock slew at memories, TT (ps)" [dict get $slew memories]]
+puts $report ""
+puts $report [format "%-10s %s" Corner "Mean register clock arrival (ps)"]
+foreach corner $session_corners {
+  puts $report [format "%-10s %.1f" $corner [mean_clock_arrival clk $corner]]
+}
+puts $report ""
+puts $report [format "%-36s %-36s %s" "Memory clock pin" "Feeding net" "Nearest leaf (um)"]
+foreach line $hung {
+  puts $report [format "%-36s %-36s %.1f" {*}$line]
+}
+close $report
+
+sta::redirect_file_begin $out/reports/cts_latency.txt
+foreach corner $session_corners {
+  puts "Corner $corner"
+  report_clock_latency -scenes $corner -digits 1
+  report_clock_skew -scenes $corner -digits 1
+}
+sta::redirect_file_end
+
+save_checkpoint 7_cts

@@ -1,0 +1,69 @@
+# ============================================================================
+# global_route.tcl   Global routing and repair on its parasitics
+# ============================================================================
+
+set session_corners {slow fast}
+source flow/scripts/load_corners.tcl
+set ::clock_tree_built 1
+open_checkpoint 8_repair
+
+set block [ord::get_db_block]
+set report_file $out/reports/global_route_summary.txt
+file delete -force $report_file
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Signals on M2 to M5 and the tree on M4 and M5, nothing above the slice's
+# top layer. A quarter of every layer's tracks is held back for the
+# detailed router, as in the kit's own settings.
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+pin_access
+
+utl::teeStringBegin
+global_route -congestion_report_file $out/reports/congestion.rpt -verbose
+set messages [utl::teeStringEnd]
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
+  error "global route: no overflow figure in the router's report"
+}
+if {$overflow > 0} {
+  error "global route: overflow of $overflow"
+}
+
+estimate_parasitics -global_routing
+report_corner_slack $report_file "Global routing, before repair"
+
+# ----------------------------------------------------------------------------
+# Repair on global routing parasitics
+# ----------------------------------------------------------------------------
+
+# As after the tree, with 5 ps more hold margin, since extraction still
+# reads hold about 10 ps worse than global routing does
+global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable]
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 75
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin 20 -max_utilization 75
+set_case_analysis 0 [get_ports $scan_enable]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+connect_supplies
+check_constraints
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_corner_slack $report_file "Global routing, after repair"
+set report [open $report_file a]
+puts $report ""
+puts $report [format "%-24s %d" "Overflow" $overflow]
+close $report
+
+save_checkpoint 9_groute

@@ -1,0 +1,127 @@
+# ============================================================================
+# repair.tcl   Setup and hold repair at SS and FF after the tree
+# ============================================================================
+
+set session_corners {slow fast}
+source flow/scripts/load_corners.tcl
+set ::clock_tree_built 1
+open_checkpoint 7_cts
+
+set block [ord::get_db_block]
+set report_file $out/reports/repair_summary.txt
+file delete -force $report_file $out/reports/repair_timing.txt
+report_corner_slack $report_file "Before repair, scan_en at 0"
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Scan stitching joins each scan output straight to the last flop of its
+# chain. Such an output gets a buffer of its own at its pin, as every other
+# output has from synthesis.
+set port_buffer_master [[ord::get_db] findMaster $buffer_cell]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] &&
+      [llength [$net getITerms]] == 1} {
+    continue
+  }
+  set name [string map {[ _ ] {} \\ {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
+  set port_net [odb::dbNet_create $block port_net_$name]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+# The scan enable is released meanwhile, as after placement, because the
+# resizer leaves a constant net unbuffered and this one reaches every flop
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable]
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+# Routing costs the placed estimate some 20 ps on the longest paths
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 75
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# The scan enable is left free, so that the shift paths from each scan flop
+# to the next are repaired along with the functional ones. The 15 ps margin
+# covers the step from estimated to extracted parasitics, and the few ps
+# by which flat timing at the top reads hold inside a block worse.
+set before [llength [$block getInsts]]
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin 15 -max_utilization 75
+report_corner_slack $report_file "After hold repair, scan_en free"
+set_case_analysis 0 [get_ports $scan_enable]
+set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+connect_supplies
+check_constraints
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_corner_slack $report_file "After repair, scan_en at 0"
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {double($slvt) / $cells}]
+
+set report [open $report_file a]
+puts $report ""
+puts $report [format "%-36s %d" "Cells added by hold repair" $hold_buffers]
+puts $report [format "%-36s %d" "Standard cells, without taps" $cells]
+puts $report [format "%-36s %d (%.1f %%)" "SLVT cells" $slvt [expr {100 * $slvt_share}]]
+close $report
+
+foreach corner $session_corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew capacitance fanout} \
+    -digits 1 >> $out/reports/repair_timing.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -fields {slew capacitance fanout} \
+    -digits 1 >> $out/reports/repair_timing.txt
+}
+
+if {$slvt_share > $slvt_limit} {
+  error "repair: SLVT share [format %.3f $slvt_share] exceeds $slvt_limit"
+}
+
+save_checkpoint 8_repair

@@ -1,0 +1,61 @@
+# ============================================================================
+# route.tcl   Decap, fill and detailed routing
+# ============================================================================
+
+set session_corners {slow fast}
+source flow/scripts/load_corners.tcl
+set ::clock_tree_built 1
+open_checkpoint 9_groute global_routing
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Decap and fill
+# ----------------------------------------------------------------------------
+
+# Every gap in the rows is filled before the router runs. Decap cells carry
+# M1 shapes of their own, which the router then keeps its wires clear of.
+# Plain fill takes the gaps of one to three sites that no decap fits.
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement -prefix FILL_ $fill_cells
+check_placement -verbose
+connect_supplies
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/route_maze.log \
+  -verbose 1
+
+set violations 0
+if {[file exists $out/reports/route_drc.rpt]} {
+  set drc [open $out/reports/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+
+set decaps 0
+set fillers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DECAP* $master]} {
+    incr decaps
+  } elseif {[string match FILLER* $master]} {
+    incr fillers
+  }
+}
+
+set report [open $out/reports/route_summary.txt w]
+puts $report [format "%-32s %d" "Decap cells" $decaps]
+puts $report [format "%-32s %d" "Fill cells" $fillers]
+puts $report [format "%-32s %d" "Router violations" $violations]
+close $report
+
+if {$violations > 0} {
+  write_db $out/10_route.failed.odb
+  error "route: $violations violations after detailed routing"
+}
+
+save_checkpoint 10_route

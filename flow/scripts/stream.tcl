@@ -1,0 +1,25 @@
+# ============================================================================
+# stream.tcl   GDS stream of the final DEF by KLayout
+# ============================================================================
+
+source flow/asap7.tcl
+source $::env(FLOW_SETTINGS)
+set out $::env(FLOW_OUT)
+
+# The kit's cell layouts, one file a flavor. The memories have no layout in
+# the kit and stay empty cells, as sign-off takes them for black boxes.
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set lefs [concat [list $tech_lef] $cell_lefs [macro_lefs $macros]]
+
+exec klayout -zz \
+  -rd def_file=$out/final.def \
+  -rd lef_files=[join $lefs { }] \
+  -rd gds_files=[join $cell_gds { }] \
+  -rd tech_file=$platform_dir/KLayout/asap7.lyt \
+  -rd top=$design \
+  -rd allow_empty=fake.* \
+  -rd out_file=$out/final.gds.partial \
+  -r flow/scripts/stream.py >@ stdout 2>@ stderr
+file rename -force $out/final.gds.partial $out/final.gds
