@@ -57,6 +57,7 @@
   "spec": "doc/specification.rst",
   "model": "model/sxr_model.sv",
   "macros": [
+    "fakeram7_256x32",
     "fakeram_256x64",
     "fakeram_256x128",
     "fakeregfile_64x64"

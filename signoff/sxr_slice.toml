@@ -49,6 +49,12 @@ load_ff    = 4.0
 # Macros
 # ------------------------------------------------------------------------------
 
+# The population map belongs to the top, and is here for the bench, which
+# tests the slice where it stands
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
