@@ -70,7 +70,9 @@
       "+test=dr4 +seed=1",
       "+test=dr5 +seed=1",
       "+test=dr6 +seed=1",
-      "+test=resets +seed=1"
+      "+test=resets +seed=1",
+      "+test=mc_ring +seed=1",
+      "+test=mc_link +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,7 +9,9 @@ source $::env(FLOW_SETTINGS)
 # Targets
 # ----------------------------------------------------------------------------
 
-# Specification, sections 6 and 7, and interface, section 1.7
+# Specification, sections 6 and 7, and interface, section 1.7. The slice may
+# miss its utilization by two points and the keep-out its share by half a
+# point.
 set slice_utilization     0.53
 set utilization_tolerance 0.02
 set channel_limit_um      12.0
@@ -38,6 +40,15 @@ proc verdict {name passed detail} {
 
 proc um {value} {
   return [expr {double($value) / $::dbu}]
+}
+
+# A count with the first few names, for a report line
+proc counted {names} {
+  set text [llength $names]
+  if {[llength $names]} {
+    append text " ([join [lrange $names 0 3] {, }][expr {[llength $names] > 4 ? {, ...} : {}}])"
+  }
+  return $text
 }
 
 # ----------------------------------------------------------------------------
@@ -106,10 +117,11 @@ foreach inst $blocks {
   }
 }
 verdict macros/orientation [expr {![llength $rotated]}] \
-  "[llength $blocks] macros, rotated: [expr {[llength $rotated] ? [join $rotated {, }] : {none}}]"
+  "[llength $blocks] macros, rotated: [counted $rotated]"
 
 # Routing layers: the level's limit and no shape above it
-set limit [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set target [[$tech findLayer [dict get $top_layer $design]] getRoutingLevel]
+set limit [$block getMaxRoutingLayer]
 set highest 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -128,10 +140,9 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set highest [[$tech findRoutingLayer $highest] getName]
-set target [dict get $top_layer $design]
-verdict layers/routing [expr {$limit eq $target && [string range $highest 1 end] <= [string range $target 1 end]}] \
-  "routing limit $limit, highest shape $highest, target $target"
+verdict layers/routing [expr {$limit == $target && $highest <= $target}] \
+  "routing limit [[$tech findRoutingLayer $limit] getName], highest shape\
+   [[$tech findRoutingLayer $highest] getName], target [[$tech findRoutingLayer $target] getName]"
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -162,7 +173,7 @@ if {$design eq "sxr_slice"} {
     }
   }
   verdict pins/south [expr {![llength $wrong]}] \
-    "[llength $signal_pins] signal pins, off the south edge: [llength $wrong] [lrange $wrong 0 4]"
+    "[llength $signal_pins] signal pins, off the south edge: [counted $wrong]"
 }
 
 # ----------------------------------------------------------------------------
@@ -337,7 +348,7 @@ if {$design eq "qinling_sxr"} {
     set rule [dict get {north "west half" south "at the south channel" west "" \
                         east "below the keep-out"} $edge]
     verdict "pins/$edge" [expr {$count > 0 && ![llength $wrong]}] \
-      "$count pins [string trim "$edge edge $rule"], misplaced: [llength $wrong] [lrange $wrong 0 3]"
+      "$count pins [string trim "$edge edge $rule"], misplaced: [counted $wrong]"
   }
   set loose {}
   foreach bterm $signal_pins {
@@ -345,7 +356,7 @@ if {$design eq "qinling_sxr"} {
       lappend loose [$bterm getName]
     }
   }
-  verdict pins/grouped [expr {![llength $loose]}] "[llength $loose] pins in no group [lrange $loose 0 3]"
+  verdict pins/grouped [expr {![llength $loose]}] "pins in no group: [counted $loose]"
 }
 
 # ----------------------------------------------------------------------------

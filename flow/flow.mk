@@ -200,3 +200,20 @@ top-scan:      $(TOP_OUT)/4_scan.odb
 top-gplace:    $(TOP_OUT)/5_gplace.odb
 top-place:     $(TOP_OUT)/6_place.odb
 top-image:     $(TOP_OUT)/6_place_image.png
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+CHECK_FLOORPLAN := $(FLOW_OPENROAD) flow/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-ci
+check-floorplan: $(SLICE_OUT)/6_place.odb $(TOP_OUT)/6_place.odb
+	FLOW_SETTINGS=flow/sxr_slice.tcl CHECK_DB=$(SLICE_OUT)/6_place.odb $(CHECK_FLOORPLAN)
+	FLOW_SETTINGS=flow/qinling_sxr.tcl CHECK_DB=$(TOP_OUT)/6_place.odb $(CHECK_FLOORPLAN)
+
+# CI places the slice through global placement and not the top, which is
+# held to its settings alone there
+check-floorplan-ci: $(SLICE_OUT)/5_gplace.odb
+	FLOW_SETTINGS=flow/sxr_slice.tcl CHECK_DB=$(SLICE_OUT)/5_gplace.odb $(CHECK_FLOORPLAN)
+	FLOW_SETTINGS=flow/qinling_sxr.tcl CHECK_DB= $(CHECK_FLOORPLAN)

@@ -28,6 +28,38 @@ proc instances_of {master} {
   return [lsort -dictionary $found]
 }
 
+# Remove the part of every row that overlaps a box {x1 y1 x2 y2} in um. The
+# rows west and east of the box stay, each cut to whole sites.
+proc clear_rows {box} {
+  set block [ord::get_db_block]
+  lassign [lmap value $box {expr {round($value * $::dbu)}}] x1 y1 x2 y2
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] <= $y1 || [$bounds yMin] >= $y2 ||
+        [$bounds xMax] <= $x1 || [$bounds xMin] >= $x2} {
+      continue
+    }
+    set name    [$row getName]
+    set site    [$row getSite]
+    set orient  [$row getOrient]
+    set pitch   [$row getSpacing]
+    set count   [$row getSiteCount]
+    lassign [$row getOrigin] row_x row_y
+    odb::dbRow_destroy $row
+
+    set west_count [expr {max(0, ($x1 - $row_x) / $pitch)}]
+    if {$west_count > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL \
+        $west_count $pitch
+    }
+    set east_first [expr {max(0, ($x2 - $row_x + $pitch - 1) / $pitch)}]
+    if {$east_first < $count} {
+      odb::dbRow_create $block ${name}_east $site [expr {$row_x + $east_first * $pitch}] \
+        $row_y $orient HORIZONTAL [expr {$count - $east_first}] $pitch
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
@@ -67,7 +99,8 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
 source $tracks_script
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 
-# Named areas, as {x1 y1 x2 y2} in um
+# Lower edge of the north row, west edge of the east column and the
+# keep-out box {x1 y1 x2 y2}, in um
 set north_y   [expr {$south_y + $side + $spine}]
 set east_x    [expr {$side + $channel}]
 set keepout   [list $columns $north_y $width $height]
@@ -88,42 +121,6 @@ puts $report [format "%-32s %.1f (%.2f %%)" "Keep-out area (um2)" $keepout_area 
 close $report
 
 # ----------------------------------------------------------------------------
-# Rows
-# ----------------------------------------------------------------------------
-
-# Remove the part of every row that overlaps a box {x1 y1 x2 y2} in um. The
-# rows west and east of the box stay, each cut to whole sites.
-proc clear_rows {box} {
-  set block [ord::get_db_block]
-  lassign [lmap value $box {expr {round($value * $::dbu)}}] x1 y1 x2 y2
-  foreach row [$block getRows] {
-    set bounds [$row getBBox]
-    if {[$bounds yMax] <= $y1 || [$bounds yMin] >= $y2 ||
-        [$bounds xMax] <= $x1 || [$bounds xMin] >= $x2} {
-      continue
-    }
-    set name    [$row getName]
-    set site    [$row getSite]
-    set orient  [$row getOrient]
-    set pitch   [$row getSpacing]
-    set count   [$row getSiteCount]
-    lassign [$row getOrigin] row_x row_y
-    odb::dbRow_destroy $row
-
-    set west_count [expr {max(0, ($x1 - $row_x) / $pitch)}]
-    if {$west_count > 0} {
-      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL \
-        $west_count $pitch
-    }
-    set east_first [expr {max(0, ($x2 - $row_x + $pitch - 1) / $pitch)}]
-    if {$east_first < $count} {
-      odb::dbRow_create $block ${name}_east $site [expr {$row_x + $east_first * $pitch}] \
-        $row_y $orient HORIZONTAL [expr {$count - $east_first}] $pitch
-    }
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Slices
 # ----------------------------------------------------------------------------
 
@@ -136,6 +133,42 @@ foreach {name x y orient} [list u_slice0 0 $north_y R0 u_slice1 0 $south_y MX \
   set inst [$block findInst $name]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+
+# The abstract closes each layer only over the extent of the slice's own
+# shapes, which leaves its margins open. They are closed here as well, so
+# that the top crosses a slice on M6 and M7 alone. The side margins stop a
+# row short of the pin edge, where the spine's outer rail runs.
+set margins {}
+set pin_clear [expr {round($row_height * $dbu)}]
+foreach box [$slice_master getObstructions] {
+  set layer [[$box getTechLayer] getName]
+  if {[[$box getTechLayer] getType] ne "ROUTING"} {
+    continue
+  }
+  set slice_size [$slice_master getWidth]
+  foreach strip [list [list 0 $pin_clear [$box xMin] $slice_size] \
+                      [list [$box xMax] $pin_clear $slice_size $slice_size] \
+                      [list 0 0 $slice_size [$box yMin]] \
+                      [list 0 [$box yMax] $slice_size $slice_size]] {
+    lassign $strip x1 y1 x2 y2
+    if {$x2 > $x1 && $y2 > $y1} {
+      lappend margins $layer $x1 $y1 $x2 $y2
+    }
+  }
+}
+foreach name $slices {
+  set inst [$block findInst $name]
+  set origin_x [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  set origin_y [expr {double([[$inst getBBox] yMin]) / $dbu}]
+  foreach {layer x1 y1 x2 y2} $margins {
+    if {[$inst getOrient] eq "MX"} {
+      lassign [list [expr {$slice_size - $y2}] [expr {$slice_size - $y1}]] y1 y2
+    }
+    create_obstruction -layer $layer -region [list \
+      [expr {$origin_x + double($x1) / $dbu}] [expr {$origin_y + double($y1) / $dbu}] \
+      [expr {$origin_x + double($x2) / $dbu}] [expr {$origin_y + double($y2) / $dbu}]]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -151,8 +184,8 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# The spine's top row loses its part under the keep-out too, since the rail
-# on its upper edge would run half inside the obstructions
+# The rows go from the keep-out and from the part of the spine's top row
+# below it, whose upper rail would run half inside the obstructions
 clear_rows [list $columns [expr {$north_y - $row_height}] $width $height]
 
 # ----------------------------------------------------------------------------
@@ -186,20 +219,26 @@ foreach name [concat $slices $memories] {
 # Pins
 # ----------------------------------------------------------------------------
 
-# Supply straps on the pin layers, as pairs {start end} across the strap
-# direction, widened by the clearance that a pin needs
+# Supply strap pairs on the pin layers, as {start end} across the strap
+# direction, widened by the clearance that a pin needs. The power grid puts
+# the centre of each pair's first strap at the offset from the core's lower
+# left corner.
 proc strap_bands {layer} {
+  set core [[ord::get_db_block] getCoreArea]
   switch $layer {
     M6 { lassign [list $::m6_strap_width $::m6_strap_spacing $::m6_strap_pitch $::m6_strap_offset \
-                    $::height] width spacing pitch offset extent }
+                    [expr {double([$core yMin]) / $::dbu}] $::height] \
+           width spacing pitch offset origin extent }
     M7 { lassign [list $::m7_strap_width $::m7_strap_spacing $::m7_strap_pitch $::m7_strap_offset \
-                    $::width] width spacing pitch offset extent }
+                    [expr {double([$core xMin]) / $::dbu}] $::width] \
+           width spacing pitch offset origin extent }
   }
   set clearance 0.112
   set bands {}
-  for {set start $offset} {$start < $extent} {set start [expr {$start + $pitch}]} {
-    lappend bands [list [expr {$start - $clearance}] \
-      [expr {$start + 2 * $width + $spacing + $clearance}]]
+  set first [expr {$origin + $offset}]
+  for {set centre $first} {$centre < $extent} {set centre [expr {$centre + $pitch}]} {
+    lappend bands [list [expr {$centre - $width / 2 - $clearance}] \
+      [expr {$centre + 1.5 * $width + $spacing + $clearance}]]
   }
   return $bands
 }
@@ -274,6 +313,10 @@ proc edge_pins {edge from to patterns} {
     set slot [expr {$slot + $step}]
   }
 }
+
+# Every pin moves by up to a track onto the die edge, which place_pin reports
+# once for each
+suppress_message PPL 70
 
 # North edge, west half: APB and the clocks, resets and tick over the top of
 # the north channel, the north mesh link east of them toward the centre line

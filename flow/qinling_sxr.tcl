@@ -34,11 +34,11 @@ set floorplan_tcl     flow/qinling_sxr.floorplan.tcl
 set min_layer         M2
 set max_layer         M7
 
-# Outline: H = 2S + spine, W = 2S + channel + e, e x S = share x W x H
+# Outline: H = 2S + spine + one row, W = 2S + channel + e, with the east
+# strip e from e x S = share x W x H
 set spine_height      12.0
 set channel_width     10.0
 set keepout_share     0.08
-set channel_limit     12.0
 
 # Origins and the east strip lie on a 0.432 um grid in x, which holds whole
 # sites and the M3 and M5 tracks, so that the slices' M3 pins meet the top's
@@ -65,8 +65,9 @@ set memory_halo_other 1.08
 # ----------------------------------------------------------------------------
 
 # M5 straps in the top's own areas as in the slice, M6 and M7 straps over the
-# whole die outside the keep-out. The M6 pitch puts at least one pair over
-# the spine, and the M7 pitch leaves most tracks above the slices to signals.
+# whole die outside the keep-out. The M6 pitch puts one pair in the spine,
+# and its offset keeps every pair over a slice inside the slice's M5 pins.
+# The M7 pitch leaves most tracks above the slices to signals.
 set strap_width       0.120
 set strap_spacing     0.072
 set strap_pitch       2.976
@@ -98,13 +99,13 @@ set sync_first_stage  {*stage1*}
 # Placement
 # ----------------------------------------------------------------------------
 
-set sdc_func          flow/constraints/qinling_sxr.func.sdc
+set sdc_func            flow/constraints/qinling_sxr.func.sdc
+set place_density       0.60
+set slvt_limit          0.28
 
 # The resets are asserted asynchronously and bounded by set_max_delay alone
 set asynchronous_inputs {rst_n presetn}
-set place_density     0.60
-set slvt_limit        0.28
 
 # Repair may fill 87% of the core. The slices and memories take 75% of it,
-# so the top's own rows stay below about 75%.
-set repair_utilization 87
+# so the top's own cells stay below about 69% of the area left to them.
+set repair_utilization  87

@@ -27,6 +27,10 @@ package sxr_model;
   // covers the two-edge opening delay and the credit round trip.
   localparam longint SETTLE   = 24;
 
+  // Cycles within which the drain opens and closes an empty slot once it
+  // may open it
+  localparam longint EMPTY_SETTLE = 6;
+
   localparam int DIR_NORTH    = 0;
   localparam int DIR_EAST     = 1;
   localparam int DIR_SOUTH    = 2;
@@ -85,6 +89,12 @@ package sxr_model;
     return int'({neuron, weight});
   endfunction
 
+  // Event j of a slot sits in position j mod 12 of its row, and so in bank
+  // and lane j mod 4
+  function automatic int lane_key(int lane, int key);
+    return (lane << 18) | key;
+  endfunction
+
   // ==========================================================================
   // Round of a slot
   // ==========================================================================
@@ -94,25 +104,32 @@ package sxr_model;
   class sxr_round;
     int     label;
     int     count [int];
+    int     lane_count [int];
     int     total;
     int     remaining;
     int     accepted;
+    bit     lanes_known;
     int     rows;
     int     rows_freed;
     bit     discarded;
     longint open_cycle;
     longint discard_cycle;
+    longint ended_cycle;
+    longint last_accept;
 
     function new(int label_value, longint cycle);
       label         = label_value;
       total         = 0;
       remaining     = 0;
       accepted      = 0;
+      lanes_known   = 1'b1;
       rows          = 0;
       rows_freed    = 0;
       discarded     = 1'b0;
       open_cycle    = cycle;
       discard_cycle = 0;
+      ended_cycle   = 0;
+      last_accept   = 0;
     endfunction
   endclass
 
@@ -137,10 +154,21 @@ package sxr_model;
     int           slot_fill    [SLICES][SLOTS];
     int           slot_rows    [SLICES][SLOTS];
     int           slot_events  [SLICES][SLOTS][$];
+    int           slot_spikes  [SLICES][SLOTS];
+    bit           slot_shifted [SLICES][SLOTS];
+    bit           slot_ordered [SLICES][SLOTS];
     int           free_rows    [SLICES];
     int           least_free   [SLICES];
     sxr_round     rounds       [SLICES][$];
     longint       quiet_since  [SLICES];
+
+    // Events held at the core pins, valid and not taken
+    int           held_count   [SLICES];
+    int           held_label   [SLICES];
+
+    // Set by the bench while every spike reaches the slices in the order in
+    // which it was taken
+    bit           order_known;
 
     // Results
     int           errors;
@@ -160,7 +188,8 @@ package sxr_model;
           weight_word[s][i]  = '0;
         end
       end
-      errors  = 0;
+      errors      = 0;
+      order_known = 1'b0;
       reset_core(0);
     endfunction
 
@@ -188,11 +217,14 @@ package sxr_model;
           slot_fill[s][slot] = 0;
           slot_rows[s][slot] = 0;
           slot_events[s][slot].delete();
+          clear_slot_order(s, slot);
         end
         free_rows[s]  = ROWS;
         least_free[s] = ROWS;
         rounds[s].delete();
         quiet_since[s] = cycle;
+        held_count[s]  = 0;
+        held_label[s]  = 0;
         delivered[s]   = 0;
         discarded_delivered[s] = 0;
       end
@@ -326,10 +358,22 @@ package sxr_model;
       return event_key(neuron, weight);
     endfunction
 
+    // The lane of an event follows from its position in the slot, which
+    // depends on the order of the spikes before it. That order is known when
+    // every spike of the slot wrote a multiple of four events, when the slot
+    // took one spike, or when the bench says so.
+    function void clear_slot_order(int slice, int slot);
+      slot_spikes[slice][slot]  = 0;
+      slot_shifted[slice][slot] = 1'b0;
+      slot_ordered[slice][slot] = 1'b1;
+    endfunction
+
     function void spike(int slice, int index, int tick, int tick_before, int tick_after,
                         int switch_step, longint cycle);
       int count_value;
       int delay;
+      int slot;
+      int written;
       int step_keys [$];
       if (!desc_known[slice][index]) begin
         fail($sformatf("model: slice %0d descriptor %0d was never written", slice, index));
@@ -337,6 +381,8 @@ package sxr_model;
       end
       count_value = spike_count(slice, index);
       delay       = int'(descriptor[slice][index][40:37]);
+      slot        = (tick + delay) & 15;
+      written     = 0;
       for (int step = 0; step * LANES < count_value; step++) begin
         step_keys.delete();
         for (int lane = 0; lane < LANES; lane++) begin
@@ -344,8 +390,17 @@ package sxr_model;
             step_keys.push_back(synapse_key(slice, index, step * LANES + lane));
           end
         end
-        insert_step(slice, tick, delay, step_keys,
-                    (step < switch_step) ? tick_before : tick_after, cycle);
+        written += insert_step(slice, tick, delay, step_keys,
+                               (step < switch_step) ? tick_before : tick_after, cycle);
+      end
+      if (written > 0) begin
+        slot_spikes[slice][slot]++;
+        if (written % LANES != 0) begin
+          slot_shifted[slice][slot] = 1'b1;
+        end
+        if (!order_known) begin
+          slot_ordered[slice][slot] = 1'b0;
+        end
       end
     endfunction
 
@@ -353,20 +408,23 @@ package sxr_model;
     // Tail update of one step
     // ------------------------------------------------------------------------
 
-    function void insert_step(int slice, int tick, int delay, int keys [$], int judge_tick,
-                              longint cycle);
+    // Returns the number of lanes written
+    function int insert_step(int slice, int tick, int delay, int keys [$], int judge_tick,
+                             longint cycle);
       int lanes;
       int slot;
       int room;
-      lanes = keys.size();
+      int written;
+      lanes   = keys.size();
+      written = 0;
       if (((judge_tick - tick) & 15) >= delay) begin
         count(slice_counter(CNT_LATE, slice), lanes);
-        return;
+        return 0;
       end
       slot = (tick + delay) & 15;
       if (slot_pending(slice, slot)) begin
         count(slice_counter(CNT_BUSY, slice), lanes);
-        return;
+        return 0;
       end
       room = slot_rows[slice][slot] * ROW_EVENTS - slot_fill[slice][slot];
       if (lanes > room) begin
@@ -387,10 +445,12 @@ package sxr_model;
         if (lane < room) begin
           slot_events[slice][slot].push_back(keys[lane]);
           slot_fill[slice][slot]++;
+          written++;
         end else begin
           count(slice_counter(CNT_FULL, slice), 1);
         end
       end
+      return written;
     endfunction
 
     // Rows that a drain may already have read beyond those the model has
@@ -436,6 +496,9 @@ package sxr_model;
         if (!rounds[slice][i].discarded) begin
           unaccepted += rounds[slice][i].remaining;
           if (rounds[slice][i].label == slot) begin
+            if (rounds[slice][i].ended_cycle != 0) begin
+              return 1'b0;
+            end
             if (unaccepted <= IN_FLIGHT) begin
               fail($sformatf("model: slice %0d slot %0d may or may not be pending (bench timing)",
                              slice, slot));
@@ -445,6 +508,47 @@ package sxr_model;
         end
       end
       return 1'b0;
+    endfunction
+
+    // A round has surely ended once the rounds before it have, and every
+    // event it still owes is either taken or held at the core pins. An empty
+    // round ends a few cycles after the drain may open it.
+    function void mark_ended(int slice, longint cycle);
+      sxr_round round;
+      longint   previous_end;
+      longint   earliest;
+      bit       label_shared;
+      previous_end = 0;
+      foreach (rounds[slice][i]) begin
+        round = rounds[slice][i];
+        if (round.discarded) begin
+          previous_end = round.discard_cycle;
+          continue;
+        end
+        if (round.ended_cycle == 0) begin
+          earliest = (previous_end > round.open_cycle) ? previous_end : round.open_cycle;
+          label_shared = 1'b0;
+          for (int j = 0; j < i; j++) begin
+            if (rounds[slice][j].label == round.label) begin
+              label_shared = 1'b1;
+            end
+          end
+          if (round.total == 0) begin
+            if (cycle >= earliest + EMPTY_SETTLE) begin
+              round.ended_cycle = cycle;
+            end
+          end else if (round.remaining == 0) begin
+            round.ended_cycle = (round.last_accept > earliest) ? round.last_accept : earliest + 1;
+          end else if (!label_shared && held_label[slice] == round.label
+                       && held_count[slice] == round.remaining) begin
+            round.ended_cycle = cycle;
+          end
+        end
+        if (round.ended_cycle == 0) begin
+          return;
+        end
+        previous_end = round.ended_cycle;
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -463,7 +567,11 @@ package sxr_model;
         round = new(tick_now, cycle);
         foreach (slot_events[s][tick_now][i]) begin
           round.count[slot_events[s][tick_now][i]]++;
+          round.lane_count[lane_key(i % LANES, slot_events[s][tick_now][i])]++;
         end
+        round.lanes_known = slot_spikes[s][tick_now] <= 1 || !slot_shifted[s][tick_now]
+                            || slot_ordered[s][tick_now];
+        clear_slot_order(s, tick_now);
         round.total     = slot_fill[s][tick_now];
         round.remaining = slot_fill[s][tick_now];
         round.rows      = slot_rows[s][tick_now];
@@ -497,6 +605,11 @@ package sxr_model;
       quiet_since[slice] = cycle;
     endfunction
 
+    function void note_held(int slice, int count_value, int label);
+      held_count[slice] = count_value;
+      held_label[slice] = label;
+    endfunction
+
     function void accept(int slice, int lane, logic [9:0] neuron, logic [7:0] weight,
                          int tick, longint cycle);
       int       key;
@@ -512,8 +625,15 @@ package sxr_model;
         head = rounds[slice][0];
         if (head.label == tick && (head.remaining > 0 || head.discarded)) begin
           if (head.count.exists(key) && head.count[key] > 0) begin
+            if (head.lane_count.exists(lane_key(lane, key)) && head.lane_count[lane_key(lane, key)] > 0) begin
+              head.lane_count[lane_key(lane, key)]--;
+            end else if (head.lanes_known) begin
+              fail($sformatf("core %0d lane %0d: event neuron %0d weight %0d of tick %0d belongs on another lane (cycle %0d)",
+                             slice, lane, neuron, weight, tick, cycle));
+            end
             head.count[key]--;
             head.accepted++;
+            head.last_accept = cycle;
             if (!head.discarded) begin
               head.remaining--;
               free_read_rows(head, slice);
@@ -547,6 +667,7 @@ package sxr_model;
     function void update(longint cycle);
       sxr_round head;
       for (int s = 0; s < SLICES; s++) begin
+        mark_ended(s, cycle);
         while (rounds[s].size() > 0) begin
           head = rounds[s][0];
           if (head.discarded && cycle - head.discard_cycle >= 4 * SETTLE

@@ -231,6 +231,8 @@ module qinling_sxr_tb;
   // Event ports
   int          ready_low_pct  [4];
   bit          ready_hold_low [4];
+  bit          lane_hold_low  [4][4];
+  int          taken_by_lane  [4][4][16];
   bit          lane_held      [4][4];
   logic [17:0] lane_held_data [4][4];
   logic [3:0]  lane_held_tick [4][4];
@@ -240,6 +242,14 @@ module qinling_sxr_tb;
 
   // Links whose enable is being written
   logic [3:0]  link_changing;
+
+  // Flits seen on one mesh output while its arbiter is checked
+  bit          order_on;
+  int          order_output;
+  int          order_sources [$];
+
+  // Counter values taken out by clearing reads
+  logic [31:0] counter_taken  [COUNTERS];
 
   // Expansion estimate of each slice, for timing margins
   longint      busy_until     [4];
@@ -296,6 +306,8 @@ module qinling_sxr_tb;
     inj_gap_pct              = 0;
     accepted_total           = 0;
     link_changing            = 4'b0000;
+    order_on                 = 1'b0;
+    order_output             = 0;
     risk_margin              = 24;
     last_progress            = 0;
     run_limit                = 400000;
@@ -344,8 +356,13 @@ module qinling_sxr_tb;
         lane_held[i][l]      = 1'b0;
         lane_held_data[i][l] = '0;
         lane_held_tick[i][l] = '0;
+        lane_hold_low[i][l]  = 1'b0;
       end
     end
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_taken[i] = '0;
+    end
+    clear_taken_by_lane();
   end
 
   // ==========================================================================
@@ -369,6 +386,16 @@ module qinling_sxr_tb;
 
   function automatic void fail(string message);
     model.fail(message);
+  endfunction
+
+  function automatic void clear_taken_by_lane();
+    for (int c = 0; c < 4; c++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int t = 0; t < 16; t++) begin
+          taken_by_lane[c][l][t] = 0;
+        end
+      end
+    end
   endfunction
 
   function automatic longint next_advance_edge();
@@ -490,6 +517,19 @@ module qinling_sxr_tb;
     reset_assert_cycle = cycle;
   end
 
+  // The ports go quiet as rst_n falls, not at the next edge of clk. Samples
+  // are taken from just after the fall across that edge, and an injection
+  // offered there must not be taken.
+  always @(negedge rst_n) begin
+    if (bench_ready) begin
+      for (int sample = 0; sample < 5; sample++) begin
+        #0.02;
+        check_quiet_ports($sformatf("%0.2f ns after rst_n fell", 0.02 + 0.1 * sample));
+        #0.08;
+      end
+    end
+  end
+
   function automatic void enter_core_reset();
     core_in_reset = 1'b1;
     model.reset_core(cycle);
@@ -512,6 +552,9 @@ module qinling_sxr_tb;
       for (int l = 0; l < 4; l++) begin
         lane_held[d][l] = 1'b0;
       end
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_taken[i] = '0;
     end
   endfunction
 
@@ -565,6 +608,12 @@ module qinling_sxr_tb;
         mesh_in_valid[d]   = 1'b0;
         mesh_out_credit[d] = 1'b0;
         evt_ready[d]       = 4'b0000;
+
+        // A neighbor that missed this reset may still send
+        if (absent_tx[d].size() > 0) begin
+          mesh_in_valid[d] = 1'b1;
+          mesh_in_flit[d]  = absent_tx[d].pop_front();
+        end
       end
       drive_injection_in_reset();
     end
@@ -574,17 +623,25 @@ module qinling_sxr_tb;
     check_progress();
   endtask
 
-  // No credit, ready or valid output is high from the first edge in reset
+  // No credit, ready or valid output is high in core reset
   function automatic void check_quiet_in_reset();
+    check_quiet_ports($sformatf("cycle %0d", cycle));
+  endfunction
+
+  function automatic void check_quiet_ports(string when);
+    if (rst_n !== 1'b0) begin
+      return;
+    end
     for (int i = 0; i < 4; i++) begin
       if (mesh_in_credit[i] === 1'b1 || mesh_out_valid[i] === 1'b1) begin
-        fail($sformatf("link %0d: credit or valid high in core reset (cycle %0d)", i, cycle));
+        fail($sformatf("link %0d: credit or valid high in core reset (%s)", i, when));
       end
       if (inj_ready[i] === 1'b1) begin
-        fail($sformatf("core %0d: injection ready high in core reset (cycle %0d)", i, cycle));
+        fail($sformatf("core %0d: injection ready high in core reset%s (%s)", i,
+                       inj_valid[i] === 1'b1 ? ", flit offered" : "", when));
       end
       if (evt_valid[i] !== 4'b0000) begin
-        fail($sformatf("core %0d: event valid %b in core reset (cycle %0d)", i, evt_valid[i], cycle));
+        fail($sformatf("core %0d: event valid %b in core reset (%s)", i, evt_valid[i], when));
       end
     end
   endfunction
@@ -598,12 +655,14 @@ module qinling_sxr_tb;
     logic [9:0]  neuron;
     logic [7:0]  weight;
     bit          stalled;
+    int          held;
     for (int c = 0; c < 4; c++) begin
       ready_next = 4'b0000;
       for (int l = 0; l < 4; l++) begin
-        ready_next[l] = !ready_hold_low[c] && !chance(ready_low_pct[c]);
+        ready_next[l] = !ready_hold_low[c] && !lane_hold_low[c][l] && !chance(ready_low_pct[c]);
       end
       stalled = 1'b0;
+      held    = 0;
       if (evt_tick[c] != last_evt_tick[c] && last_evt_valid[c] != 4'b0000) begin
         fail($sformatf("core %0d: evt_tick changed from %0d to %0d while a lane was valid (cycle %0d)",
                        c, last_evt_tick[c], evt_tick[c], cycle));
@@ -622,6 +681,7 @@ module qinling_sxr_tb;
           if (ready_next[l]) begin
             model.accept(c, l, neuron, weight, int'(evt_tick[c]), cycle);
             accepted_total++;
+            taken_by_lane[c][l][evt_tick[c]]++;
             lane_held[c][l] = 1'b0;
             last_progress   = cycle;
           end else begin
@@ -629,6 +689,7 @@ module qinling_sxr_tb;
             lane_held_data[c][l] = {neuron, weight};
             lane_held_tick[c][l] = evt_tick[c];
             stalled              = 1'b1;
+            held++;
           end
         end else begin
           if (lane_held[c][l]) begin
@@ -641,6 +702,7 @@ module qinling_sxr_tb;
       if (stalled || evt_valid[c] != 4'b0000) begin
         model.note_activity(c, cycle);
       end
+      model.note_held(c, held, int'(evt_tick[c]));
       evt_ready[c] = ready_next;
     end
   endfunction
@@ -665,6 +727,9 @@ module qinling_sxr_tb;
         usable = credits_back[d] - (credit_pulse[d] ? 1 : 0);
         if (received[d] - usable > LINK_CREDITS) begin
           fail($sformatf("link %0d: flit %h sent without a credit (cycle %0d)", d, flit, cycle));
+        end
+        if (order_on && d == order_output) begin
+          order_sources.push_back(int'(flit[15:12]));
         end
         if (expected_out[d].exists(flit)) begin
           expected_out[d][flit]--;
@@ -1362,6 +1427,21 @@ module qinling_sxr_tb;
   task automatic counter_write(input int index, input logic [31:0] value);
     window_write(KIND_COUNTER, 0, index, 1, {96'h0, value});
     model.counter[index] = value;
+    counter_taken[index] = '0;
+  endtask
+
+  // A clearing read in traffic. What it returns is kept, and the counter
+  // must hold the rest of the model's count at the end.
+  task automatic counter_take(input int index);
+    logic [31:0] value;
+    reg_write(REG_CONTROL, 32'h1);
+    counter_read(index, value);
+    reg_write(REG_CONTROL, 32'h0);
+    counter_taken[index] += value;
+    if (counter_taken[index] > model.counter[index]) begin
+      fail($sformatf("counter %0d (%s): clearing reads return %0d, model has counted %0d", index,
+                     counter_name(index), counter_taken[index], model.counter[index]));
+    end
   endtask
 
   function automatic string counter_name(int index);
@@ -1381,9 +1461,9 @@ module qinling_sxr_tb;
     logic [31:0] value;
     for (int i = 0; i < COUNTERS; i++) begin
       counter_read(i, value);
-      if (value != model.counter[i]) begin
-        fail($sformatf("counter %0d (%s) reads %0d, model %0d", i, counter_name(i), value,
-                       model.counter[i]));
+      if (value != model.counter[i] - counter_taken[i]) begin
+        fail($sformatf("counter %0d (%s) reads %0d, model %0d less %0d taken by clearing reads", i,
+                       counter_name(i), value, model.counter[i], counter_taken[i]));
       end
     end
   endtask
@@ -1582,6 +1662,84 @@ module qinling_sxr_tb;
     wait_flits_out(4000);
   endtask
 
+  // A flit of the given source (bits 15:12) that leaves on the given output
+  function automatic logic [31:0] flit_toward(int direction, int source);
+    int dx;
+    int dy;
+    dx = 0;
+    dy = 0;
+    case (direction)
+      DIR_NORTH: dy = pick(1, 3);
+      DIR_EAST:  begin dx = pick(1, 7); dy = pick(-3, 3); end
+      DIR_SOUTH: dy = pick(-3, -1);
+      default:   begin dx = pick(-7, -1); dy = pick(-3, 3); end
+    endcase
+    flit_serial++;
+    return flit_word({4'(source), 12'(flit_serial)}, pick(0, 15), dx, dy, 5'(next_random()));
+  endfunction
+
+  // Seven inputs contend for one mesh output. Its credits are held until
+  // every input has a queue, and from then on each input must leave once
+  // in every seven flits for as long as all of them still have a flit.
+  task automatic check_round_robin(input int direction);
+    int sources [$];
+    int left    [8];
+    int first;
+    int checked;
+    int window;
+    int fewest;
+    wait_flits_out(4000);
+    hold_credits[direction] = 1'b1;
+    for (int source = 0; source < 8; source++) begin
+      left[source] = 0;
+      if (source != direction) begin
+        sources.push_back(source);
+        left[source] = 12;
+        for (int i = 0; i < 12; i++) begin
+          enqueue(source, flit_toward(direction, source));
+        end
+      end
+    end
+    order_sources.delete();
+    order_output = direction;
+    order_on     = 1'b1;
+    wait_cycles(150);
+    first = order_sources.size();
+    hold_credits[direction] = 1'b0;
+    wait_flits_out(4000);
+    order_on = 1'b0;
+
+    for (int i = 0; i < first; i++) begin
+      left[order_sources[i]]--;
+    end
+    window  = sources.size();
+    checked = 0;
+    for (int i = first; i < order_sources.size(); i++) begin
+      fewest = 12;
+      foreach (sources[k]) begin
+        if (left[sources[k]] < fewest) begin
+          fewest = left[sources[k]];
+        end
+      end
+      if (fewest == 0) begin
+        break;
+      end
+      for (int j = i - window + 1; j < i; j++) begin
+        if (j >= first && order_sources[j] == order_sources[i]) begin
+          fail($sformatf("link %0d: input %0d granted twice within %0d flits (flits %0d and %0d after release)",
+                         direction, order_sources[i], window, j - first, i - first));
+        end
+      end
+      left[order_sources[i]]--;
+      checked++;
+    end
+    if (checked < 4 * window) begin
+      fail($sformatf("bench: link %0d round-robin order checked on %0d flits only", direction, checked));
+    end
+    $display("link %0d: round-robin order held over %0d flits from %0d inputs", direction, checked,
+             window);
+  endtask
+
   task automatic test_basic();
     logic [31:0] data [4];
     configure_shared();
@@ -1595,6 +1753,13 @@ module qinling_sxr_tb;
     // Every input to every output, with hop updates and drops
     credit_delay_max = 3;
     directed_routes();
+
+    // Round-robin order at each mesh output
+    credit_delay_max = 1;
+    for (int direction = 0; direction < 4; direction++) begin
+      check_round_robin(direction);
+    end
+    credit_delay_max = 3;
 
     // One spike of every population from every source, and one for each
     // tag bit that differs from entry 0 alone
@@ -1621,7 +1786,15 @@ module qinling_sxr_tb;
     gen_late_pct     = 10;
     gen_margin       = 160;
     gen_on           = 1'b1;
-    wait_advances(5);
+    wait_advances(1);
+
+    // Clearing counter reads in traffic, whose increments must not be lost
+    counter_take(CNT_MAP_HIT);
+    counter_take(CNT_OFFMESH);
+    counter_take(slice_counter(CNT_LATE, pick(0, 3)));
+    counter_take(CNT_MAP_MISS);
+    counter_take(CNT_MAP_HIT);
+    wait_advances(2);
 
     // Withheld credits on two links. Spikes then come only from inputs
     // that carry no transit flits, which could block them for long.
@@ -1771,9 +1944,68 @@ module qinling_sxr_tb;
     inject_and_wait(2, 16'h0033, 0);
     wait_advances(6);
     drain(6000);
-    stop_ticks();
+    show_counters();
+
+    // Steps that start anywhere in a row fill most of the ring, and then
+    // slots end in a row that is partly full
+    dr1_odd_steps();
+    dr1_partial_rows();
     show_counters();
     check_counters();
+  endtask
+
+  task automatic dr1_odd_steps();
+    int counts [8];
+    counts = '{5, 7, 10, 13, 3, 1, 18, 11};
+    for (int s = 0; s < 4; s++) begin
+      for (int word = 1; word < 4; word++) begin
+        weight_write(s, word, random_word());
+      end
+      for (int i = 0; i < 8; i++) begin
+        descriptor_write(s, 15 + i, descriptor_word(4 * i, 97 * i + 13 * s, counts[i], 1 + i, 3, 1'b0));
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      map_write(9'h035 + 9'(i), map_word(1'b1, 7'h00, 4'b1111, 8'(15 + i)));
+    end
+    // One injection port keeps the spikes in order, so the model knows the
+    // position, and so the lane, of every event
+    stop_ticks();
+    model.order_known = 1'b1;
+    for (int round = 0; round < 10; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        inject_and_wait(0, 16'h0035 + 16'((3 * round + i) % 8), 0);
+      end
+    end
+    settle_spikes();
+    model.order_known = 1'b0;
+    start_ticks(320);
+    wait_advances(5);
+    drain(6000);
+  endtask
+
+  task automatic dr1_partial_rows();
+    int counts [7];
+    counts = '{4, 8, 16, 20, 28, 32, 44};
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 7; i++) begin
+        descriptor_write(s, 23 + i, descriptor_word(4 * (i % 3), 50 * i + 7 * s, counts[i], 2, 1 + i % 4, 1'b0));
+      end
+    end
+    for (int i = 0; i < 7; i++) begin
+      map_write(9'h03d + 9'(i), map_word(1'b1, 7'h00, 4'b1111, 8'(23 + i)));
+    end
+    for (int round = 0; round < 3; round++) begin
+      stop_ticks();
+      for (int i = 0; i < 7; i++) begin
+        inject_and_wait(i % 4, 16'h003d + 16'(i), 0);
+      end
+      settle_spikes();
+      start_ticks(320);
+      wait_advances(5);
+    end
+    drain(6000);
+    stop_ticks();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2136,6 +2368,41 @@ module qinling_sxr_tb;
       fail($sformatf("counter 5 reads %h after a clearing read", value));
     end
     model.counter[5] = 0;
+    reg_write(REG_CONTROL, 32'h0);
+    counter_window_all();
+  endtask
+
+  // Every counter written and read back, then emptied by clearing reads,
+  // with the design quiet
+  task automatic counter_window_all();
+    logic [31:0] written [COUNTERS];
+    logic [31:0] value;
+    for (int i = 0; i < COUNTERS; i++) begin
+      written[i] = (next_random() | 32'h0000_0100) ^ 32'(i);
+      counter_write(i, written[i]);
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_read(i, value);
+      if (value != written[i]) begin
+        fail($sformatf("counter %0d (%s) reads %h after a write of %h", i, counter_name(i), value,
+                       written[i]));
+      end
+    end
+    reg_write(REG_CONTROL, 32'h1);
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_read(i, value);
+      if (value != written[i]) begin
+        fail($sformatf("counter %0d (%s): clearing read returns %h, %h written", i, counter_name(i),
+                       value, written[i]));
+      end
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_read(i, value);
+      if (value != 32'h0) begin
+        fail($sformatf("counter %0d (%s) reads %h after a clearing read", i, counter_name(i), value));
+      end
+      model.counter[i] = '0;
+    end
     reg_write(REG_CONTROL, 32'h0);
   endtask
 
@@ -2514,11 +2781,16 @@ module qinling_sxr_tb;
     wait_advances(2);
     wait_cycles(pick(50, 150));
 
-    // Core reset alone, with every port quiet and commands refused
+    // Core reset alone, with every port quiet and commands refused. Every
+    // core offers a flit as rst_n falls.
+    @(negedge clk);
+    gen_on = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      inj_tx[c].push_back(spike_flit(POP_SLICE1, 0));
+    end
     @(negedge clk);
     #0.3;
     rst_n = 1'b0;
-    gen_on = 1'b0;
     repeat (5) @(posedge pclk);
     #1;
     reg_read(REG_STATUS, status);
@@ -2574,6 +2846,503 @@ module qinling_sxr_tb;
   endtask
 
   // ==========================================================================
+  // Counterexamples of the delay ring model (mc_ring)
+  // ==========================================================================
+
+  // Populations of the cases, with their count and delay. POP_TWO_ROWS and
+  // POP_LEAD go to every slice, the others to slice 0.
+  localparam logic [15:0] POP_ONE       = 16'h0070;   // 1, delay 1
+  localparam logic [15:0] POP_ROWS      = 16'h0072;   // 48, delay 1
+  localparam logic [15:0] POP_DELAY14   = 16'h0073;   // 4, delay 14
+  localparam logic [15:0] POP_DELAY15   = 16'h0074;   // 4, delay 15
+  localparam logic [15:0] POP_THREE     = 16'h0075;   // 3, delay 15
+  localparam logic [15:0] POP_SINGLE    = 16'h0076;   // 1, delay 15
+  localparam logic [15:0] POP_TWO_ROWS  = 16'h0077;   // 24, delay 2
+  localparam logic [15:0] POP_RING      = 16'h0078;   // 768, delay 15
+
+  // One to four events with delay 1, so the last one is on lane 0 to 3
+  localparam logic [15:0] POP_LEAD [4]  = '{16'h0071, 16'h0079, 16'h007a, 16'h007b};
+
+  // Cycles between tick pulses
+  localparam int CASE_TICK_GAP = 40;
+
+  // One tick pulse at least gap cycles after the last, and the wait for the
+  // advance that it causes
+  task automatic step_tick(input int gap);
+    longint sample_edge;
+    int     target;
+    sample_edge = cycle + 2;
+    if (last_advance_edge != 0 && sample_edge < last_advance_edge - 2 + gap) begin
+      sample_edge = last_advance_edge - 2 + gap;
+    end
+    target = advances + 1;
+    schedule_tick(sample_edge);
+    while (advances < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic reach_tick(input int value);
+    while (model.tick_now != value) begin
+      step_tick(CASE_TICK_GAP);
+    end
+  endtask
+
+  // Wait until every spike sent so far has left the tail-update stage
+  task automatic settle_spikes();
+    longint last;
+    while (!inputs_idle()) begin
+      @(negedge clk);
+    end
+    last = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (busy_until[s] > last) begin
+        last = busy_until[s];
+      end
+    end
+    while (cycle < last + risk_margin) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic int taken_in_tick(int core, int label);
+    int total;
+    total = 0;
+    for (int l = 0; l < 4; l++) begin
+      total += taken_by_lane[core][l][label];
+    end
+    return total;
+  endfunction
+
+  // The model's change of a counter against the change that a case plans
+  function automatic void expect_change(string name, int index, logic [31:0] start, int planned);
+    if (model.counter[index] - start != planned) begin
+      fail($sformatf("%s: model expects %0d %s drops, %0d planned", name, model.counter[index] - start,
+                     counter_name(index), planned));
+    end
+  endfunction
+
+  // The map counters and those of slice 0 against the model
+  task automatic check_slice0_counters();
+    logic [31:0] value;
+    for (int i = CNT_MAP_MISS; i <= CNT_DISCARD; i++) begin
+      counter_read(i, value);
+      if (value != model.counter[i] - counter_taken[i]) begin
+        fail($sformatf("counter %0d (%s) reads %0d, model %0d", i, counter_name(i), value,
+                       model.counter[i] - counter_taken[i]));
+      end
+    end
+  endtask
+
+  task automatic configure_ring_cases();
+    for (int s = 0; s < 4; s++) begin
+      for (int word = 0; word < 4; word++) begin
+        weight_write(s, word, random_word());
+      end
+      descriptor_write(s, 50, descriptor_word(0, 100 + s, 1, 1, 1, 1'b0));
+      descriptor_write(s, 56, descriptor_word(20, 700 + 8 * s, 24, 1, 2, 1'b0));
+      for (int count = 2; count <= 4; count++) begin
+        descriptor_write(s, 56 + count, descriptor_word(4 * count, 110 + 10 * count + s, count, 1, 1, 1'b0));
+      end
+    end
+    descriptor_write(0, 51, descriptor_word(0, 200, 48, 1, 1, 1'b0));
+    descriptor_write(0, 52, descriptor_word(4, 300, 4, 3, 14, 1'b0));
+    descriptor_write(0, 53, descriptor_word(8, 400, 4, 5, 15, 1'b0));
+    descriptor_write(0, 54, descriptor_word(12, 500, 3, 7, 15, 1'b0));
+    descriptor_write(0, 55, descriptor_word(16, 600, 1, 1, 15, 1'b0));
+    descriptor_write(0, 57, descriptor_word(32, 0, 768, 1, 15, 1'b1));
+    map_write(9'h070, map_word(1'b1, 7'h00, 4'b0001, 8'd50));
+    map_write(9'h071, map_word(1'b1, 7'h00, 4'b1111, 8'd50));
+    map_write(9'h072, map_word(1'b1, 7'h00, 4'b0001, 8'd51));
+    map_write(9'h073, map_word(1'b1, 7'h00, 4'b0001, 8'd52));
+    map_write(9'h074, map_word(1'b1, 7'h00, 4'b0001, 8'd53));
+    map_write(9'h075, map_word(1'b1, 7'h00, 4'b0001, 8'd54));
+    map_write(9'h076, map_word(1'b1, 7'h00, 4'b0001, 8'd55));
+    map_write(9'h077, map_word(1'b1, 7'h00, 4'b1111, 8'd56));
+    map_write(9'h078, map_word(1'b1, 7'h00, 4'b0001, 8'd57));
+    for (int count = 2; count <= 4; count++) begin
+      map_write(9'h077 + 9'(count), map_word(1'b1, 7'h00, 4'b1111, 8'(56 + count)));
+    end
+  endtask
+
+  // MC-1: a count-1, delay-1 spike captured at edge 1 with the tick pulse
+  // sampled at the given edge. At edge 8 the step sees the new T and is
+  // late; at 9 and 10 the event is delivered with the next tick.
+  task automatic mc1_case(input int pulse_edge);
+    longint      capture;
+    int          label;
+    bit          late;
+    logic [31:0] late_before;
+    wait_cycles(40);
+    capture     = cycle + 40;
+    late        = pulse_edge < 9;
+    label       = (model.tick_now + 1) & 15;
+    late_before = model.counter[slice_counter(CNT_LATE, 0)];
+    clear_taken_by_lane();
+    schedule_tick(capture + pulse_edge - 1);
+    send_exact_mesh(3, spike_flit(POP_ONE, 0), capture);
+    wait_cycles(60);
+    drain(2000);
+    expect_change($sformatf("MC-1, pulse at edge %0d", pulse_edge), slice_counter(CNT_LATE, 0),
+                  late_before, late ? 1 : 0);
+    if (taken_by_lane[0][0][label] != (late ? 0 : 1) || taken_in_tick(0, label) != (late ? 0 : 1)) begin
+      fail($sformatf("MC-1, pulse at edge %0d: core 0 took %0d events of tick %0d, %0d on lane 0",
+                     pulse_edge, taken_in_tick(0, label), label, taken_by_lane[0][0][label]));
+    end
+    check_slice0_counters();
+  endtask
+
+  // MC-2: steps into slots that wait unopened behind a stalled drain
+  task automatic mc2_waiting_slots();
+    logic [31:0] busy_before;
+
+    // Slot 3 takes 48 events, and core 0 takes none of them until T = 6
+    reach_tick(2);
+    wait_cycles(6);
+    inject_and_wait(0, POP_ROWS, 0);
+    settle_spikes();
+    ready_hold_low[0] = 1'b1;
+    clear_taken_by_lane();
+    reach_tick(6);
+
+    // Slot 4 from delay 14, and slot 5 from steps of three lanes and one
+    wait_cycles(6);
+    busy_before = model.counter[slice_counter(CNT_BUSY, 0)];
+    inject_and_wait(0, POP_DELAY14, 0);
+    inject_and_wait(1, POP_THREE, 0);
+    inject_and_wait(2, POP_SINGLE, 0);
+    settle_spikes();
+    expect_change("MC-2, slot waiting behind the drain", slice_counter(CNT_BUSY, 0), busy_before, 8);
+    ready_hold_low[0] = 1'b0;
+    wait_cycles(100);
+    if (taken_in_tick(0, 3) != 48) begin
+      fail($sformatf("MC-2: core 0 took %0d events of tick 3, 48 expected", taken_in_tick(0, 3)));
+    end
+    drain(3000);
+    check_slice0_counters();
+
+    // Slot 2 waits to open at T = 3 while slot 1 is still in its drain
+    reach_tick(0);
+    wait_cycles(6);
+    inject_and_wait(0, POP_ROWS, 0);
+    settle_spikes();
+    ready_hold_low[0] = 1'b1;
+    clear_taken_by_lane();
+    reach_tick(3);
+    wait_cycles(6);
+    busy_before = model.counter[slice_counter(CNT_BUSY, 0)];
+    inject_and_wait(3, POP_DELAY15, 0);
+    settle_spikes();
+    expect_change("MC-2, slot not yet opened", slice_counter(CNT_BUSY, 0), busy_before, 4);
+    ready_hold_low[0] = 1'b0;
+    wait_cycles(100);
+    if (taken_in_tick(0, 1) != 48) begin
+      fail($sformatf("MC-2: core 0 took %0d events of tick 1, 48 expected", taken_in_tick(0, 1)));
+    end
+    drain(3000);
+    check_slice0_counters();
+  endtask
+
+  // MC-3: the first group of a two-row slot waits on a stalled lane, which
+  // still holds the last event of the tick before. Every core runs the
+  // case, and the counterexample itself is the one of lane 0 from T = 0.
+  task automatic mc3_stalled_group(input int lane);
+    int first;
+    first = (model.tick_now + 1) & 15;
+    wait_cycles(6);
+    inject_and_wait(0, POP_LEAD[lane], 0);
+    inject_and_wait(1, POP_TWO_ROWS, 0);
+    settle_spikes();
+    for (int c = 0; c < 4; c++) begin
+      lane_hold_low[c][lane] = 1'b1;
+    end
+    clear_taken_by_lane();
+    step_tick(CASE_TICK_GAP);
+    step_tick(CASE_TICK_GAP);
+    wait_cycles(40);
+    for (int c = 0; c < 4; c++) begin
+      if (taken_in_tick(c, (first + 1) & 15) != 0) begin
+        fail($sformatf("MC-3: core %0d took %0d events of tick %0d while lane %0d held tick %0d", c,
+                       taken_in_tick(c, (first + 1) & 15), (first + 1) & 15, lane, first));
+      end
+      lane_hold_low[c][lane] = 1'b0;
+    end
+    wait_cycles(100);
+    for (int c = 0; c < 4; c++) begin
+      if (taken_in_tick(c, first) != lane + 1 || taken_by_lane[c][lane][first] != 1) begin
+        fail($sformatf("MC-3: core %0d took %0d events of tick %0d, %0d of them on lane %0d", c,
+                       taken_in_tick(c, first), first, taken_by_lane[c][lane][first], lane));
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (taken_by_lane[c][l][(first + 1) & 15] != 6) begin
+          fail($sformatf("MC-3: core %0d lane %0d took %0d events of tick %0d, six expected", c, l,
+                         taken_by_lane[c][l][(first + 1) & 15], (first + 1) & 15));
+        end
+      end
+    end
+    drain(3000);
+    check_slice0_counters();
+  endtask
+
+  // MC-4: a slot discarded after its drain has read three of its four
+  // rows, and then the whole ring in one slot
+  task automatic mc4_partly_read();
+    logic [31:0] discard_before;
+    logic [31:0] full_before;
+    reach_tick(0);
+    wait_cycles(6);
+    inject_and_wait(0, POP_ROWS, 0);
+    settle_spikes();
+    ready_hold_low[0] = 1'b1;
+    clear_taken_by_lane();
+    discard_before = model.counter[slice_counter(CNT_DISCARD, 0)];
+    repeat (17) begin
+      step_tick(CASE_TICK_GAP);
+    end
+    expect_change("MC-4", slice_counter(CNT_DISCARD, 0), discard_before, 1);
+
+    // The six events of each lane buffer still reach the core, with their
+    // tick, once ready returns at T = 18
+    step_tick(CASE_TICK_GAP);
+    ready_hold_low[0] = 1'b0;
+    wait_cycles(200);
+    if (model.discarded_delivered[0] != IN_FLIGHT) begin
+      fail($sformatf("MC-4: %0d events of the discarded slot reached core 0, %0d expected",
+                     model.discarded_delivered[0], IN_FLIGHT));
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (taken_by_lane[0][l][1] != IN_FLIGHT / 4) begin
+        fail($sformatf("MC-4: core 0 lane %0d took %0d events of the discarded slot, %0d expected", l,
+                       taken_by_lane[0][l][1], IN_FLIGHT / 4));
+      end
+    end
+    $display("MC-4: %0d events of the discarded slot taken with tick 1 at T = %0d", taken_in_tick(0, 1),
+             model.tick_now);
+
+    // 768 events of one spike need 64 distinct free rows
+    clear_taken_by_lane();
+    full_before = model.counter[slice_counter(CNT_FULL, 0)];
+    inject_and_wait(0, POP_RING, 0);
+    settle_spikes();
+    wait_cycles(40);
+    expect_change("MC-4, whole ring", slice_counter(CNT_FULL, 0), full_before, 0);
+    reach_tick(1);
+    wait_cycles(400);
+    for (int l = 0; l < 4; l++) begin
+      if (taken_by_lane[0][l][1] != 192) begin
+        fail($sformatf("MC-4: core 0 lane %0d took %0d events of the whole-ring spike, 192 expected",
+                       l, taken_by_lane[0][l][1]));
+      end
+    end
+    drain(3000);
+    check_slice0_counters();
+  endtask
+
+  // MC-5: lane 0 holds a tick 1 event for 15 ticks, which the interface
+  // allows, or for 16, one past it. In both the event stays presented and
+  // is taken once with its own tick.
+  task automatic mc5_held_event(input int stall_ticks);
+    logic [31:0] late_before;
+    reach_tick(0);
+    wait_cycles(6);
+    inject_and_wait(0, POP_ONE, 0);
+    settle_spikes();
+    lane_hold_low[0][0] = 1'b1;
+    clear_taken_by_lane();
+    late_before = model.counter[slice_counter(CNT_LATE, 0)];
+    repeat (stall_ticks + 1) begin
+      step_tick(CASE_TICK_GAP);
+    end
+    wait_cycles(10);
+    lane_hold_low[0][0] = 1'b0;
+    $display("MC-5: lane 0 of core 0 released at cycle %0d, T = %0d, %0d ticks after tick 1", cycle,
+             model.tick_now, stall_ticks);
+    wait_cycles(40);
+    if (taken_by_lane[0][0][1] != 1 || taken_in_tick(0, 1) != 1) begin
+      fail($sformatf("MC-5, %0d ticks: core 0 took %0d events of tick 1, %0d on lane 0", stall_ticks,
+                     taken_in_tick(0, 1), taken_by_lane[0][0][1]));
+    end
+    expect_change("MC-5", slice_counter(CNT_LATE, 0), late_before, 0);
+    drain(2000);
+    check_slice0_counters();
+  endtask
+
+  task automatic test_mc_ring();
+    configure_ring_cases();
+    link_write(4'b1000);
+
+    // T is 0 after reset
+    mc1_case(9);
+    mc1_case(10);
+    mc1_case(8);
+    mc2_waiting_slots();
+    reach_tick(0);
+    for (int lane = 0; lane < 4; lane++) begin
+      mc3_stalled_group(lane);
+    end
+    mc4_partly_read();
+    mc5_held_event(15);
+    mc5_held_event(16);
+    show_counters();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Counterexamples of the mesh link model (mc_link)
+  // ==========================================================================
+
+  // Wait until the APB side sees the core out of reset and idle
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    do begin
+      reg_read(REG_STATUS, status);
+    end while (status[2]);
+    wait_not_busy(status);
+  endtask
+
+  // Core reset of this tile and of the bench's neighbors, held for more
+  // than three pclk cycles
+  task automatic core_reset_pulse();
+    @(negedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    wait_cycles(40);
+    #0.2;
+    rst_n = 1'b1;
+    wait_core_ready();
+  endtask
+
+  // With the link idle, the design must hold exactly 8 credits for it
+  task automatic check_link_credits(input int direction);
+    int start;
+    wait_flits_out(4000);
+    while (credit_due[direction].size() > 0) begin
+      @(negedge clk);
+    end
+    hold_credits[direction] = 1'b1;
+    start = received[direction];
+    for (int i = 0; i < LINK_CREDITS + 2; i++) begin
+      enqueue(4 + i % 4, flit_toward(direction, 4 + i % 4));
+    end
+    wait_cycles(200);
+    if (received[direction] - start != LINK_CREDITS) begin
+      fail($sformatf("link %0d sent %0d flits on the credits it held when idle, %0d expected",
+                     direction, received[direction] - start, LINK_CREDITS));
+    end
+    hold_credits[direction] = 1'b0;
+    wait_flits_out(4000);
+  endtask
+
+  // Every credit the bench spent as a sender has come back
+  task automatic check_sender_credits(input string name);
+    wait_flits_out(4000);
+    wait_cycles(12);
+    for (int d = 0; d < 4; d++) begin
+      if (sender_credits[d] != LINK_CREDITS) begin
+        fail($sformatf("%s: the bench holds %0d credits for link %0d when idle, %0d expected", name,
+                       sender_credits[d], d, LINK_CREDITS));
+      end
+    end
+  endtask
+
+  // Flits of every kind, which an absent link must ignore
+  function automatic logic [31:0] ignored_flit(int index);
+    case (index % 4)
+      0:       return spike_flit(POP_ALL, 0);
+      1:       return flit_toward(DIR_NORTH, index % 8);
+      2:       return flit_toward(DIR_EAST, index % 8);
+      default: return flit_toward(index % 8 < 4 ? DIR_SOUTH : DIR_WEST, index % 8);
+    endcase
+  endfunction
+
+  task automatic test_mc_link();
+    configure_shared();
+    gen_pops.delete();
+    link_write(4'b1111);
+
+    // MC-6: the east neighbor holds three flits when the design is reset,
+    // and is reset with it
+    hold_credits[DIR_EAST] = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      enqueue(4 + i, flit_toward(DIR_EAST, 4 + i));
+    end
+    wait_flits_out(2000);
+    core_reset_pulse();
+    link_write(4'b1111);
+    for (int i = 0; i < 12; i++) begin
+      enqueue(4 + i % 4, flit_toward(DIR_EAST, 4 + i % 4));
+    end
+    wait_cycles(200);
+    if (received[DIR_EAST] != LINK_CREDITS) begin
+      fail($sformatf("MC-6: link 1 sent %0d flits after the reset with no credit returned, %0d expected",
+                     received[DIR_EAST], LINK_CREDITS));
+    end
+    hold_credits[DIR_EAST] = 1'b0;
+    wait_flits_out(4000);
+    check_link_credits(DIR_EAST);
+
+    // MC-7: every neighbor sends eight flits while the design alone is in
+    // reset, and eight more before its links are enabled again
+    @(negedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    wait_cycles(2);
+    for (int d = 0; d < 4; d++) begin
+      for (int i = 0; i < 8; i++) begin
+        absent_tx[d].push_back(ignored_flit(i + d));
+      end
+    end
+    wait_cycles(38);
+    #0.2;
+    rst_n = 1'b1;
+    wait_cycles(4);
+    for (int d = 0; d < 4; d++) begin
+      for (int i = 0; i < 8; i++) begin
+        absent_tx[d].push_back(ignored_flit(i + 2 * d));
+      end
+    end
+    wait_cycles(60);
+    wait_core_ready();
+    check_counters();
+    link_write(4'b1111);
+
+    // The link then works from both ends, with 8 credits each way
+    for (int d = 0; d < 4; d++) begin
+      for (int i = 0; i < 16; i++) begin
+        enqueue(d, flit_toward((d + 1 + i % 3) % 4, d));
+      end
+    end
+    check_sender_credits("MC-7");
+    for (int d = 0; d < 4; d++) begin
+      check_link_credits(d);
+    end
+
+    // MC-8: links enabled at both ends before traffic, and every credit
+    // back whenever a link is idle
+    gen_transit_pct  = 50;
+    gen_offmesh_pct  = 5;
+    credit_delay_max = 12;
+    for (int round = 0; round < 3; round++) begin
+      gen_on = 1'b1;
+      wait_cycles(600);
+      if (round == 1) begin
+        hold_credits[DIR_NORTH] = 1'b1;
+        hold_credits[DIR_WEST]  = 1'b1;
+        wait_cycles(200);
+        hold_credits[DIR_NORTH] = 1'b0;
+        hold_credits[DIR_WEST]  = 1'b0;
+      end
+      gen_on = 1'b0;
+      check_sender_credits("MC-8");
+      for (int d = 0; d < 4; d++) begin
+        check_link_credits(d);
+      end
+    end
+    show_counters();
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2616,7 +3385,7 @@ module qinling_sxr_tb;
     end
     $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
     if (!(test_name inside {"basic", "workload", "dr1", "dr2", "dr3", "dr4", "dr5", "dr6",
-                            "resets"})) begin
+                            "resets", "mc_ring", "mc_link"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2705,6 +3474,22 @@ module qinling_sxr_tb;
     wait_ready();
     if (test_name == "resets") begin
       test_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_ready();
+    if (test_name == "mc_ring") begin
+      test_mc_ring();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_ready();
+    if (test_name == "mc_link") begin
+      test_mc_link();
       end_run();
     end
   end

@@ -25,7 +25,9 @@ TB_RUNS    := "+test=basic +seed=1" \
               "+test=dr4 +seed=1" \
               "+test=dr5 +seed=1" \
               "+test=dr6 +seed=1" \
-              "+test=resets +seed=1"
+              "+test=resets +seed=1" \
+              "+test=mc_ring +seed=1" \
+              "+test=mc_link +seed=1"
 
 .PHONY: sim sim-one sim-build
 

@@ -36,15 +36,6 @@ foreach lib [concat [cell_liberty LVT $view] [cell_liberty SLVT $view] [macro_li
   read_liberty $lib
 }
 
-# A clock port's driving cell would enter every arc of the model (25 ps),
-# so the block's constraints are read with set_driving_cell set aside
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
-read_sdc $sdc_func
-rename set_driving_cell {}
-rename set_driving_cell_kept set_driving_cell
-source $rc_script
-
 # Propagated clocks once the block has a clock tree, that is once its clock
 # port drives anything other than registers, clock gates and memories
 set clock_net [[$block findBTerm clk] getNet]
@@ -55,6 +46,15 @@ foreach iterm [$clock_net getITerms] {
     set ::clock_tree_built 1
   }
 }
+
+# A clock port's driving cell would enter every arc of the model (25 ps),
+# so the block's constraints are read with set_driving_cell set aside
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_sdc $sdc_func
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+source $rc_script
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

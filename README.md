@@ -13,7 +13,35 @@ map, the APB register file and four placements of the hardened slice
 
 ## Status
 
-FIGURES
+The figures below come from the runs listed in `runs/README.rst`, made
+with the scripts and RTL of commit COMMIT. Cell counts and timing through the
+SRAMs rest on the kit's typical-only SRAM views and are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, SS, 5% OCV, 28 ps uncertainty | 937.2 ps | slice placed +111.0 ps WNS; top placed -2.9 ps WNS, -37.7 ps TNS | 002, 003 |
+| Slice after clock tree and routing | setup and hold met at SS and FF | setup +87.4 ps at SS, hold +13.6 ps at FF, 0 router violations | 004 |
+| Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
+| Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
+| Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
+| SLVT share | at most 28% of cells | slice 0%, top 1.3% | 002, 003 |
+| Slice utilization, square | 53% | 53.7% placed, 56.4% routed; 92.88 um square | 002, 004 |
+| Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194 | 003 |
+| Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98% | 003 |
+| Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 003 |
+| Pin sides | as specified | all 863 pins on their edges (floorplan check) | 003 |
+| Sign-off | SIGNOFF PASS at both levels | not run in full; see below | |
+
+Closed: the specification and interface, the reference model and the
+self-checking bench (ten runs, all passing), the Murphi models, the full RTL,
+constraints by level and mode, and the flow through detailed placement at
+both levels, with the slice also routed.
+
+Open: the full `signoff run` at either level (only its function, early and
+timing groups have run), the top's clock tree, routing and GDS, power and IR
+drop, DRC and LVS, flat timing and skew through the hierarchy on routed
+netlists, the ECO revision, and RTL freeze. The list of misses is in
+`signoff/pending`.
 
 The design is not signed off.
 
