@@ -50,7 +50,7 @@ The findings are given in the following table, most serious first.
        register, and reads a stale word.
      - Lateness is judged in the tail-update stage, and the drain opens slot T
        two edges after T advanced (specification 4.6).
-     - Bench run ``test=dr3`` (tail update in each of the last three cycles before T advances); RTL assertion ``read_write_apart``; Murphi counterexample MC-1
+     - Bench run ``test=dr3`` (tail update in each of the last three cycles before T advances); RTL assertion ``read_write_apart``; Murphi counterexample MC-1 in bench run ``test=mc_ring``
      - closed
    * - DR-4
      - high
@@ -59,7 +59,7 @@ The findings are given in the following table, most serious first.
      - Late test (T - t) mod 16 >= delay, busy and discard rules, every drop
        counted, events labelled with their slot's tick (specification 4.4 to
        4.6).
-     - Bench run ``test=dr4`` (ready held low across ticks, delay-14 and delay-15 spikes, late spikes, a discarded slot), checked against the model and the counters; Murphi counterexample MC-2
+     - Bench run ``test=dr4`` (ready held low across ticks, delay-14 and delay-15 spikes, late spikes, a discarded slot), checked against the model and the counters; Murphi counterexamples MC-2 to MC-4 in bench run ``test=mc_ring``
      - closed
    * - DR-5
      - high
@@ -77,7 +77,7 @@ The findings are given in the following table, most serious first.
        return and block the input buffer.
      - A link-enable register, reset to all absent, drops and counts flits
        routed to an absent link and ignores its credit input (interface 1.1).
-     - Bench run ``test=dr6`` (absent links in mid-traffic, deadlock watchdog, drop counter); Murphi counterexample MC-8
+     - Bench run ``test=dr6`` (absent links in mid-traffic, deadlock watchdog, drop counter); Murphi counterexamples MC-6 to MC-8 in bench run ``test=mc_link``
      - closed
    * - DR-7
      - high
@@ -150,3 +150,30 @@ are given in the following table.
        request (interface section 4).
      - Bench run ``test=dr5`` (APB reset alone after an odd and an even number of commands)
      - closed
+
+3. Findings of the model checking
+=================================
+
+The Murphi models raised one case that the design answers by a rule of use
+rather than by logic. It is given in the following table.
+
+.. list-table:: Model checking
+   :header-rows: 1
+   :widths: 6 7 30 27 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+     - Status
+   * - MC-5
+     - medium
+     - A core that holds ready low for 16 ticks takes the events already in
+       the port's lane buffers with a tick label that looks current.
+     - None in the logic. The interface (section 1.4) requires a core to take
+       every event within 15 ticks. The ring model still carries a flush of
+       the lane buffers that the design does not have.
+     - Bench run ``test=mc_ring`` checks the design's behaviour and a 15-tick
+       stall within the rule
+     - open: the model's core is not yet held to the 15-tick rule

@@ -232,30 +232,31 @@ first column names the counterexample that shows the rule is needed.
      - The read data of a row is held in a drain register until its last
        group is sent, and the next row is read at the edge at which that group
        is sent. A read in a fixed cycle of the row loses stalled groups.
-     - Missing. Qinling-SXR Specification, section 4.6, reads the next row
-       "in the third cycle of the current one".
+     - Stated (Qinling-SXR Specification, section 4.6).
    * - MC-4
      - The drain moves the slot's head row and row count as it returns each
        row, so that a discard returns exactly the rows the slot still owns.
-     - Missing.
+     - Stated (Qinling-SXR Specification, section 4.6).
    * - MC-5
      - At the edge at which T advances to slot s, every event of tick s still
        in the top's lane buffers is dropped there, its credit returned as it
        leaves and counted as late. Otherwise a stalled core takes it a full
        ring late with a tick that looks current.
-     - Missing. Qinling-SXR Interface, section 1.4, lets valid drop only on a
-       transfer.
+     - Not adopted. The design has no such flush. Qinling-SXR Interface,
+       section 1.4, instead requires a core to take every event within 15
+       ticks. The model still carries the flush (``STALE_FLUSH`` true), so at
+       this point it checks a variant of the design, and bringing the model's
+       core under the 15-tick rule is open.
    * - none
      - The free list is linked through the next-row table, with a head, a
        tail and a count, so a discard returns a whole slot in one cycle
        together with one drain return and one allocation. An allocation sees
        the list as it was before the cycle.
-     - Missing. Qinling-SXR Specification, section 4.3, names a 64-entry
-       free list.
+     - Stated (Qinling-SXR Specification, section 4.3).
    * - none
      - At an edge that discards the drain's own slot the drain neither sends
        nor reads.
-     - Missing.
+     - Stated (Qinling-SXR Specification, section 4.6).
    * - MC-6, MC-7
      - The core reset is applied to both ends of every link at once.
      - Stated (Qinling-SXR Interface, section 1.1).
@@ -263,7 +264,7 @@ first column names the counterexample that shows the rule is needed.
      - Link-enable bits are written after the core reset and before any core
        injects, with the same value at both ends of a link, and are not
        changed in traffic. Changing a link needs a core reset of the mesh.
-     - Missing.
+     - Stated (Qinling-SXR Interface, section 1.1).
 
 5. Counterexamples
 ==================
@@ -384,8 +385,10 @@ Edge  Inputs                                         State after the edge
 The bench runs a spike of tick 0, delay 1 and count 48, so slot 1 takes four
 rows. Core 0 holds every ready low from T = 1 to T = 18. The drain sends 24
 events, six on each lane, and has read the first three rows. At T = 17
-slot 1 is discarded (slice 0 discard counter 1), and the 24 events in the
-top's lane buffers are dropped as in MC-5 (slice 0 late counter 24). After
+slot 1 is discarded (slice 0 discard counter 1). The 24 events already in
+the top's lane buffers are not withdrawn, since the design has no flush
+(decision MC-5): they are taken with tick 1 once ready returns, and the late
+counter stays 0. After
 ready returns high, a spike of delay 15 and count 768 with no tick pulse for
 250 cycles must be delivered whole with no event dropped as full, which shows
 that the free list again holds 64 distinct rows.
@@ -407,9 +410,11 @@ Edge  Inputs                                         State after the edge
 ====  =============================================  ===========================================
 
 The bench runs a spike of tick 0, delay 1 and count 1. Core 0 holds lane 0
-ready low from T = 1 until ten cycles after T advances to 17. The event must
-be withdrawn at the edge at which T advances to 17 and counted as late
-(slice 0 late counter 1), and no event with tick 1 may be taken at T = 17.
+ready low from T = 1 until ten cycles after T advances to 17. Under the
+interface's 15-tick rule such a core is out of contract, and the bench checks
+the design's behaviour: the event is taken with tick 1 and the late counter
+stays 0. A variant that stalls for 15 ticks, within the contract, is checked
+to deliver the event with its own tick.
 
 5.6 MC-6, sending tile reset alone
 ----------------------------------

@@ -45,6 +45,37 @@ proc snake_key {inst} {
   return [list $row $along]
 }
 
+# A net left without loads loses its buffer or tie driver, and the buffer's
+# input net is then treated the same way
+proc remove_constant_driver {net} {
+  set loads 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "NULL"} {
+    return
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match TIE* $master]} {
+    return
+  }
+  set input NULL
+  if {[string match BUF* $master]} {
+    set input [[$inst findITerm A] getNet]
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {$input ne "NULL"} {
+    remove_constant_driver $input
+  }
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $scan_flop} {
@@ -90,19 +121,12 @@ dict for {clock chains} $scan_chains {
       error "scan: chain $chain has no scan ports"
     }
 
-    # The RTL ties each scan output low. The tie cell is removed and the last
-    # flop of the chain drives the port.
+    # The RTL ties each scan output low, and synthesis buffers the constant.
+    # The buffer, and the tie cell where it drives nothing else, are removed,
+    # and the last flop of the chain drives the port.
     set tied [$scan_out getNet]
     $scan_out disconnect
-    foreach iterm [$tied getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
-    }
+    remove_constant_driver $tied
 
     set previous [$scan_in getNet]
     set order [open $out/reports/scan_chain_$chain.txt w]
