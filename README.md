@@ -9,7 +9,7 @@ events to its four neuron cores. The top `qinling_sxr` holds the router, the
 map, the APB register file and four placements of the hardened slice
 `sxr_slice`; the design has 26 SRAM macros.
 
-![Placed slice](doc/images/sxr_slice_placed.png)
+![Placed top, with the four slices, the map SRAMs in the pocket and the keep-out at the north-east](doc/images/qinling_sxr_placed.png)
 
 ## Status
 
