@@ -29,3 +29,10 @@ placed database. The floorplan check passes on every channel, the keep-out,
 the 863 pins on their edges and the four top chains (3 x 1,770 flops on
 ``clk``, 236 on ``pclk``). The layout picture is
 ``doc/images/qinling_sxr_placed.png``.
+
+The floorplan check was seen to fail on bad inputs made for the purpose:
+
+.. code-block:: text
+
+   FAIL  settings/channel               14.0 um, limit 12.0 um
+   FAIL  macros/orientation             6 macros, rotated: 1 (u_map.g_bank\[1\].u_sram.g_256x32.u_macro R90)
