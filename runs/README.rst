@@ -12,13 +12,16 @@ reports at SS (setup) and FF (hold), 5% OCV and 28 ps uncertainty, with ideal
 clocks before the tree and propagated clocks after it. Overflow is global
 routing's, DRC the detailed router's violation count, and area the
 standard-cell area with taps. A dash marks a figure that the stage does not
-give. The records of the runs follow the table in files of their own.
+give. The commit is the first that holds the run's scripts and RTL. The
+scan-out fix of the stitching (commit 7a99b07) came after these runs and
+removes two buffers and their ties at each level. The records of the runs
+follow the table in files of their own.
 
 =====  ==============  ================  ========  =========  ========  ========  =====  ==========  ========
 Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC    Area (um2)  Commit
 =====  ==============  ================  ========  =========  ========  ========  =====  ==========  ========
 001    sxr_slice       synthesis         --        --         --        --        --     1,239.1     b94ac16
-002    sxr_slice       detailed place    +111.0    0.0        --        --        --     1,372.6     aa40d94
-003    qinling_sxr     detailed place    -2.9      -37.7      --        --        --     3,807.1     aa40d94
-004    sxr_slice       detailed route    +87.4     0.0        +13.6     0         0      1,535.7     aa40d94
+002    sxr_slice       detailed place    +111.0    0.0        --        --        --     1,372.6     b94ac16
+003    qinling_sxr     detailed place    -2.9      -37.7      --        --        --     3,807.1     ed2a844
+004    sxr_slice       detailed route    +87.4     0.0        +13.6     0         0      1,535.7     ed2a844
 =====  ==============  ================  ========  =========  ========  ========  =====  ==========  ========

@@ -13,8 +13,9 @@ map, the APB register file and four placements of the hardened slice
 
 ## Status
 
-The figures below come from the runs listed in `runs/README.rst`, made
-with the scripts and RTL of commit COMMIT. Cell counts and timing through the
+The figures below come from the runs listed in `runs/README.rst`, each of
+which names the commit of its scripts and RTL; the bench figures are from
+commit 47b03ea. Cell counts and timing through the
 SRAMs rest on the kit's typical-only SRAM views and are estimates.
 
 | Target | Specification | Measured | Run |
