@@ -30,3 +30,16 @@ every timing group
 (slack 36 of 36, clocks 10 of 10, electrical 13 of 13), with 2,482 hold
 buffers and 56.4% utilization of cells, taps and macros. Routing ended with
 no router violation. The rest of the slice's sign-off has not yet run.
+
+The final build of the slice at this commit reads, after the repair at
+global routing:
+
+.. code-block:: text
+
+   Global routing, after repair
+     Corner      Setup WNS  Setup TNS   Hold WNS   Hold TNS
+     slow             55.1        0.0       40.2        0.0
+     fast            226.0        0.0       19.8        0.0
+   Overflow                 0
+   Router violations        0
+   Utilization, cells, taps and macros      56.4 %

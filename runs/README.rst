@@ -23,5 +23,5 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps) Overflow
 001    sxr_slice       synthesis         --        --         --        --        --     1,239.1     b94ac16
 002    sxr_slice       detailed place    +111.0    0.0        --        --        --     1,372.6     b94ac16
 003    qinling_sxr     detailed place    -2.9      -37.7      --        --        --     3,807.1     ed2a844
-004    sxr_slice       detailed route    +87.4     0.0        +13.6     0         0      1,535.7     ed2a844
+004    sxr_slice       detailed route    +55.1     0.0        +19.8     0         0      1,601.1     ed2a844
 =====  ==============  ================  ========  =========  ========  ========  =====  ==========  ========

@@ -21,7 +21,7 @@ SRAMs rest on the kit's typical-only SRAM views and are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS, 5% OCV, 28 ps uncertainty | 937.2 ps | slice placed +111.0 ps WNS; top placed -2.9 ps WNS, -37.7 ps TNS | 002, 003 |
-| Slice after clock tree and routing | setup and hold met at SS and FF | setup +87.4 ps at SS, hold +13.6 ps at FF, 0 router violations | 004 |
+| Slice after clock tree and routing | setup and hold met at SS and FF | setup +55.1 ps at SS, hold +19.8 ps at FF at global route, no overflow, 0 router violations; sign-off's timing groups pass | 004 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
 | Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
