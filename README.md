@@ -38,8 +38,10 @@ self-checking bench (ten runs, all passing), the Murphi models, the full RTL,
 constraints by level and mode, and the flow through detailed placement at
 both levels, with the slice also routed.
 
-Open: the full `signoff run` at either level (only its function, early and
-timing groups have run), the top's clock tree, routing and GDS, power and IR
+Open: a whole `signoff run` at either level (a first run of the slice
+passed placement, grid, LVS, crossings and routing and failed structure and
+equivalence at its output ports, see `signoff/pending`; its timing groups pass
+alone), the top's clock tree, routing and GDS, power and IR
 drop, DRC and LVS, flat timing and skew through the hierarchy on routed
 netlists, the ECO revision, and RTL freeze. The list of misses is in
 `signoff/pending`.
