@@ -7,7 +7,7 @@ design  = "designs/sxr_slice.json"
 
 [files]
 synth = "build/flow/sxr_slice/1_synth.v"
-odb   = "build/flow/sxr_slice/6_place.odb"
+odb   = "build/flow/sxr_slice/final.odb"
 gds   = "build/flow/sxr_slice/final.gds"
 
 # ------------------------------------------------------------------------------

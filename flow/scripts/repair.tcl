@@ -18,30 +18,29 @@ report_corner_slack $report_file "Before repair, scan_en at 0"
 
 # Scan stitching joins each scan output straight to the last flop of its
 # chain. Such an output gets a buffer of its own at its pin, as every other
-# output has from synthesis.
+# output has a buffer or an inverter from synthesis. The driver and its
+# other loads move to a new net, because a net that keeps a port's name
+# must stay on that port, or the written netlist joins the two.
 set port_buffer_master [[ord::get_db] findMaster $buffer_cell]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {
     continue
   }
   set net [$bterm getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] &&
-      [llength [$net getITerms]] == 1} {
+  set iterms [$net getITerms]
+  set driver [[[[lindex $iterms 0] getInst] getMaster] getName]
+  if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} $driver]} {
     continue
   }
   set name [string map {[ _ ] {} \\ {}} [$bterm getName]]
+  set feed [odb::dbNet_create $block port_feed_$name]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $feed
+  }
   set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
-  set port_net [odb::dbNet_create $block port_net_$name]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
   set pin_box [$bterm getBBox]
   $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
   $buffer setPlacementStatus PLACED
