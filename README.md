@@ -38,10 +38,10 @@ self-checking bench (ten runs, all passing), the Murphi models, the full RTL,
 constraints by level and mode, and the flow through detailed placement at
 both levels, with the slice also routed.
 
-Open: a whole `signoff run` at either level (a first run of the slice
-passed placement, grid, LVS, crossings and routing and failed structure and
-equivalence at its output ports, see `signoff/pending`; its timing groups pass
-alone), the top's clock tree, routing and GDS, power and IR
+Open: SIGNOFF PASS at either level. The second whole run of the slice
+(commit 0c58393) passed 22 checks, layout, timing, DRC, LVS and IR drop
+(0.55%) among them, and missed gatesim, coverage, mutants, one unread input
+and the run record, listed in `signoff/pending`. Also open: the top's clock tree, routing and GDS, power and IR
 drop, DRC and LVS, flat timing and skew through the hierarchy on routed
 netlists, the ECO revision, and RTL freeze. The list of misses is in
 `signoff/pending`.
