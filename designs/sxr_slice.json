@@ -50,7 +50,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=basic +seed=1",
+      "+test=basic +seed=2",
+      "+test=workload +seed=1",
+      "+test=dr1 +seed=1",
+      "+test=dr2 +seed=1",
+      "+test=dr3 +seed=1",
+      "+test=dr4 +seed=1",
+      "+test=dr5 +seed=1",
+      "+test=dr6 +seed=1",
+      "+test=resets +seed=1",
+      "+test=mc_ring +seed=1",
+      "+test=mc_link +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -77,3 +77,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The slice has no reset synchronizer of its own: its resets arrive
+# synchronized from the top, whose synchronizers test_mode bypasses. The port
+# stands so that every slice has the same scan interface.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "scan-only port with no load in the slice; the top's reset synchronizers read it"

@@ -513,6 +513,20 @@ module qinling_sxr_tb;
   // Core reset as seen by the bench
   // ==========================================================================
 
+  // Power-up. Both resets stand high at time 0 and fall before the first
+  // clock edge, so that each synchronizer is cleared by an edge of its reset
+  // whatever state the simulator starts the design in. The bench checks
+  // nothing before that fall.
+  localparam real power_up_ns = 0.1;
+
+  initial begin
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    #(power_up_ns);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+  end
+
   always @(negedge rst_n) begin
     reset_assert_cycle = cycle;
   end
@@ -574,6 +588,10 @@ module qinling_sxr_tb;
   end
 
   task automatic engine_step();
+    if ($realtime < power_up_ns) begin
+      return;
+    end
+
     // Reset state
     if (!rst_n && !core_in_reset) begin
       enter_core_reset();
