@@ -76,48 +76,53 @@ slice-place:     $(SLICE_OUT)/6_place.odb
 slice-image:     $(SLICE_OUT)/6_place_image.png
 
 # ----------------------------------------------------------------------------
-# Slice partition, clock tree to GDS
+# Clock tree to GDS, at either level
 # ----------------------------------------------------------------------------
 
-SLICE_BACK_INPUTS := flow/scripts/load_corners.tcl flow/sxr_slice.tcl \
-                     flow/constraints/sxr_slice.func.sdc /opt/signoff/sdc.tcl $(FLOW_COMMON)
-
-$(eval $(call flow_stage,sxr_slice,7_cts.odb,\
-  $(SLICE_OUT)/6_place.odb flow/scripts/cts.tcl $(SLICE_BACK_INPUTS),\
+# $(1) level, $(2) its inputs from the placed stages on, $(3) GDS of its
+# hardened blocks
+define back_end
+$(eval $(call flow_stage,$(1),7_cts.odb,\
+  $(FLOW_OUT)/$(1)/6_place.odb flow/scripts/cts.tcl $(2),\
   $(FLOW_OPENROAD) flow/scripts/cts.tcl))
-$(eval $(call flow_stage,sxr_slice,8_repair.odb,\
-  $(SLICE_OUT)/7_cts.odb flow/scripts/repair.tcl $(SLICE_BACK_INPUTS),\
+$(eval $(call flow_stage,$(1),8_repair.odb,\
+  $(FLOW_OUT)/$(1)/7_cts.odb flow/scripts/repair.tcl $(2),\
   $(FLOW_OPENROAD) flow/scripts/repair.tcl))
-$(eval $(call flow_stage,sxr_slice,9_groute.odb,\
-  $(SLICE_OUT)/8_repair.odb flow/scripts/global_route.tcl $(SLICE_BACK_INPUTS),\
+$(eval $(call flow_stage,$(1),9_groute.odb,\
+  $(FLOW_OUT)/$(1)/8_repair.odb flow/scripts/global_route.tcl $(2),\
   $(FLOW_OPENROAD) flow/scripts/global_route.tcl))
-$(eval $(call flow_stage,sxr_slice,10_route.odb,\
-  $(SLICE_OUT)/9_groute.odb flow/scripts/route.tcl $(SLICE_BACK_INPUTS),\
+$(eval $(call flow_stage,$(1),10_route.odb,\
+  $(FLOW_OUT)/$(1)/9_groute.odb flow/scripts/route.tcl $(2),\
   $(FLOW_OPENROAD) flow/scripts/route.tcl))
-$(eval $(call flow_stage,sxr_slice,final.odb,\
-  $(SLICE_OUT)/10_route.odb flow/scripts/finish.tcl $(SLICE_INPUTS),\
+$(eval $(call flow_stage,$(1),final.odb,\
+  $(FLOW_OUT)/$(1)/10_route.odb flow/scripts/finish.tcl flow/scripts/load.tcl $(2),\
   $(FLOW_OPENROAD) flow/scripts/finish.tcl))
-$(eval $(call flow_stage,sxr_slice,final_image.png,\
-  $(SLICE_OUT)/final.odb flow/scripts/final_image.tcl $(SLICE_INPUTS),\
+$(eval $(call flow_stage,$(1),final_image.png,\
+  $(FLOW_OUT)/$(1)/final.odb flow/scripts/final_image.tcl flow/scripts/load.tcl $(2),\
   env QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/scripts/final_image.tcl))
-$(eval $(call flow_stage,sxr_slice,final_timing_func.txt,\
-  $(SLICE_OUT)/final.odb flow/scripts/final_timing.tcl $(SLICE_BACK_INPUTS),\
+$(eval $(call flow_stage,$(1),final_timing_func.txt,\
+  $(FLOW_OUT)/$(1)/final.odb flow/scripts/final_timing.tcl $(2),\
   env MODE=func $(FLOW_OPENROAD) flow/scripts/final_timing.tcl))
-$(eval $(call flow_stage,sxr_slice,final_timing_shift.txt,\
-  $(SLICE_OUT)/final.odb flow/scripts/final_timing.tcl flow/constraints/sxr_slice.shift.sdc \
-  $(SLICE_BACK_INPUTS),\
+$(eval $(call flow_stage,$(1),final_timing_shift.txt,\
+  $(FLOW_OUT)/$(1)/final.odb flow/scripts/final_timing.tcl flow/constraints/$(1).shift.sdc $(2),\
   env MODE=shift $(FLOW_OPENROAD) flow/scripts/final_timing.tcl))
 
 # The stream stage has a name of its own, since final.gds and final.odb
 # share a base name
-$(SLICE_OUT)/final.gds: $(SLICE_OUT)/final.gds.inputs
-	@flow/run_stage.sh $(SLICE_OUT) stream env DESIGN=sxr_slice FLOW_OUT=$(SLICE_OUT) \
-	  FLOW_SETTINGS=flow/sxr_slice.tcl $(FLOW_OPENROAD) flow/scripts/stream.tcl
+$(FLOW_OUT)/$(1)/final.gds: $(FLOW_OUT)/$(1)/final.gds.inputs
+	@flow/run_stage.sh $(FLOW_OUT)/$(1) stream env DESIGN=$(1) FLOW_OUT=$(FLOW_OUT)/$(1) \
+	  FLOW_SETTINGS=flow/$(1).tcl $(FLOW_OPENROAD) flow/scripts/stream.tcl
 
-$(SLICE_OUT)/final.gds.inputs: $(SLICE_OUT)/final.odb flow/scripts/stream.tcl flow/scripts/stream.py \
-  flow/sxr_slice.tcl $(FLOW_COMMON) flow-force
-	@mkdir -p $(@D)
-	@flow/stage_inputs.sh $@ 'command=stream final.def' -- $(filter-out flow-force,$^)
+$(FLOW_OUT)/$(1)/final.gds.inputs: $(FLOW_OUT)/$(1)/final.odb flow/scripts/stream.tcl \
+  flow/scripts/stream.py flow/$(1).tcl $(FLOW_COMMON) $(3) flow-force
+	@mkdir -p $$(@D)
+	@flow/stage_inputs.sh $$@ 'command=stream final.def' -- $$(filter-out flow-force,$$^)
+endef
+
+SLICE_BACK_INPUTS := flow/scripts/load_corners.tcl flow/sxr_slice.tcl \
+                     flow/constraints/sxr_slice.func.sdc /opt/signoff/sdc.tcl $(FLOW_COMMON)
+
+$(eval $(call back_end,sxr_slice,$(SLICE_BACK_INPUTS),))
 
 .PHONY: slice-back slice-cts slice-repair slice-groute slice-route slice-final slice-gds \
   slice-final-image slice-timing
@@ -141,7 +146,7 @@ TOP_RTL := rtl/common rtl/slice rtl/top
 # Slice views: an abstract and one timing model for each corner, each
 # written in an OpenROAD session of its own
 SLICE_VIEWS       := $(SLICE_OUT)/views
-SLICE_VIEW_SOURCE ?= $(SLICE_OUT)/6_place.odb
+SLICE_VIEW_SOURCE ?= $(SLICE_OUT)/final.odb
 
 # $(1) view file, $(2) view (lef or a corner)
 define slice_view
@@ -190,9 +195,31 @@ $(eval $(call flow_stage,qinling_sxr,6_place_image.png,\
   $(TOP_OUT)/6_place.odb flow/scripts/image.tcl $(TOP_INPUTS),\
   env QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/scripts/image.tcl))
 
-.PHONY: slice-views top top-synth top-floorplan top-pdn top-scan top-gplace top-place top-image
+TOP_BACK_INPUTS := flow/scripts/load_corners.tcl flow/qinling_sxr.tcl \
+                   flow/constraints/qinling_sxr.func.sdc /opt/signoff/sdc.tcl $(FLOW_COMMON) \
+                   $(SLICE_VIEW_FILES)
+
+$(eval $(call back_end,qinling_sxr,$(TOP_BACK_INPUTS),$(SLICE_OUT)/final.gds))
+
+# The routed top timed with the north link's pins where the ECO puts them
+$(eval $(call flow_stage,qinling_sxr,eco_pin_timing.txt,\
+  $(TOP_OUT)/final.odb flow/scripts/eco_pin_timing.tcl $(TOP_BACK_INPUTS),\
+  $(FLOW_OPENROAD) flow/scripts/eco_pin_timing.tcl))
+
+.PHONY: slice-views top top-synth top-floorplan top-pdn top-scan top-gplace top-place top-image \
+  top-back top-eco-pins top-cts top-repair top-groute top-route top-final top-gds top-final-image top-timing
 slice-views:   $(SLICE_VIEW_FILES)
 top:           top-place top-image slice-views
+top-back:      top-gds top-final-image top-timing top-eco-pins
+top-eco-pins:  $(TOP_OUT)/eco_pin_timing.txt
+top-cts:       $(TOP_OUT)/7_cts.odb
+top-repair:    $(TOP_OUT)/8_repair.odb
+top-groute:    $(TOP_OUT)/9_groute.odb
+top-route:     $(TOP_OUT)/10_route.odb
+top-final:     $(TOP_OUT)/final.odb
+top-gds:       $(TOP_OUT)/final.gds
+top-final-image: $(TOP_OUT)/final_image.png
+top-timing:    $(TOP_OUT)/final_timing_func.txt $(TOP_OUT)/final_timing_shift.txt
 top-synth:     $(TOP_OUT)/1_synth.v
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
 top-pdn:       $(TOP_OUT)/3_pdn.odb
@@ -217,3 +244,14 @@ check-floorplan: $(SLICE_OUT)/6_place.odb $(TOP_OUT)/6_place.odb
 check-floorplan-ci: $(SLICE_OUT)/5_gplace.odb
 	FLOW_SETTINGS=flow/sxr_slice.tcl CHECK_DB=$(SLICE_OUT)/5_gplace.odb $(CHECK_FLOORPLAN)
 	FLOW_SETTINGS=flow/qinling_sxr.tcl CHECK_DB= $(CHECK_FLOORPLAN)
+
+# ----------------------------------------------------------------------------
+# Supply feed points of the top
+# ----------------------------------------------------------------------------
+
+# Written into sign-off's configuration and committed, since sign-off reads
+# them from there
+.PHONY: feed-points
+feed-points: $(TOP_OUT)/3_pdn.odb
+	FLOW_SETTINGS=flow/qinling_sxr.tcl FEED_SOURCE=$(TOP_OUT)/3_pdn.odb \
+	  FEED_FILE=signoff/qinling_sxr.feed.toml $(FLOW_OPENROAD) flow/scripts/feed_points.tcl

@@ -135,42 +135,6 @@ foreach {name x y orient} [list u_slice0 0 $north_y R0 u_slice1 0 $south_y MX \
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
 
-# The abstract closes each layer only over the extent of the slice's own
-# shapes, which leaves its margins open. They are closed here as well, so
-# that the top crosses a slice on M6 and M7 alone. The side margins stop a
-# row short of the pin edge, where the spine's outer rail runs.
-set margins {}
-set pin_clear [expr {round($row_height * $dbu)}]
-foreach box [$slice_master getObstructions] {
-  set layer [[$box getTechLayer] getName]
-  if {[[$box getTechLayer] getType] ne "ROUTING"} {
-    continue
-  }
-  set slice_size [$slice_master getWidth]
-  foreach strip [list [list 0 $pin_clear [$box xMin] $slice_size] \
-                      [list [$box xMax] $pin_clear $slice_size $slice_size] \
-                      [list 0 0 $slice_size [$box yMin]] \
-                      [list 0 [$box yMax] $slice_size $slice_size]] {
-    lassign $strip x1 y1 x2 y2
-    if {$x2 > $x1 && $y2 > $y1} {
-      lappend margins $layer $x1 $y1 $x2 $y2
-    }
-  }
-}
-foreach name $slices {
-  set inst [$block findInst $name]
-  set origin_x [expr {double([[$inst getBBox] xMin]) / $dbu}]
-  set origin_y [expr {double([[$inst getBBox] yMin]) / $dbu}]
-  foreach {layer x1 y1 x2 y2} $margins {
-    if {[$inst getOrient] eq "MX"} {
-      lassign [list [expr {$slice_size - $y2}] [expr {$slice_size - $y1}]] y1 y2
-    }
-    create_obstruction -layer $layer -region [list \
-      [expr {$origin_x + double($x1) / $dbu}] [expr {$origin_y + double($y1) / $dbu}] \
-      [expr {$origin_x + double($x2) / $dbu}] [expr {$origin_y + double($y2) / $dbu}]]
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Keep-out
 # ----------------------------------------------------------------------------

@@ -19,10 +19,15 @@ set black_boxes       {sxr_slice}
 # Slice views
 # ----------------------------------------------------------------------------
 
-# Every stage reads the slow view, and sign-off reads all three
+# The views come from the routed slice, one corner a session. Stages with
+# one corner read the slow view; those with several read each corner's view
+# into its own corner.
 set slice_views       build/flow/sxr_slice/views
 set block_lefs        [list $slice_views/sxr_slice.lef]
 set block_liberty     [list $slice_views/sxr_slice_SS.lib]
+set block_corner_liberty [dict create SS $slice_views/sxr_slice_SS.lib \
+                            TT $slice_views/sxr_slice_TT.lib FF $slice_views/sxr_slice_FF.lib]
+set block_gds         [list build/flow/sxr_slice/final.gds]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -109,3 +114,19 @@ set asynchronous_inputs {rst_n presetn}
 # Repair may fill 87% of the core. The slices and memories take 75% of it,
 # so the top's own cells stay below about 69% of the area left to them.
 set repair_utilization  87
+
+# The top's pins face the slices' edges, where it has no rows, so an output
+# buffer added after the tree stands beside the output's driver
+set port_buffer_at_driver 1
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# The spine and the channel carry the top's traffic between the slices' pin
+# edges and the east strip. With a quarter of every layer held back, global
+# routing overflowed by one track in some 30 gcells of the spine's arms and
+# did not converge in 48 more iterations, while M6 stood at 19% and M7 at 3%
+# use. M6 and M7 are held back by 5% and M4 and M5 by 15%, which routes the
+# placed top without overflow in 100 s.
+set groute_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.05 M7 0.05}

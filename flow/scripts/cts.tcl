@@ -15,11 +15,12 @@ set block [ord::get_db_block]
 # The tree builder would give the memories a tree of their own and clock
 # them well ahead of the registers, so their clock pins are taken off the
 # net while the tree is built. Each entry holds the memory, its clock pins
-# and the net that they were on.
+# and the net that they were on. A hardened block stays on the net, and the
+# tree builder balances it by the clock-tree delay of its timing view.
 set memory_clocks {}
 set memory_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $macros} {
     continue
   }
   set iterms {}
@@ -79,7 +80,7 @@ proc channel_of {x y} {
 
 set channels {}
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-  if {![$iterm isInputSignal]} {
+  if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
     continue
   }
   lassign [$iterm getAvgXY] found x y

@@ -15,10 +15,16 @@ file delete -force $report_file
 # Global routing
 # ----------------------------------------------------------------------------
 
-# Signals on M2 to M5 and the tree on M4 and M5, nothing above the slice's
-# top layer. A quarter of every layer's tracks is held back for the
-# detailed router, as in the kit's own settings.
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+# Signals from the level's lowest to its highest layer, the tree from M4.
+# A quarter of every layer's tracks is held back for the detailed router, as
+# in the kit's own settings, unless the level's settings give
+# groute_adjustments as pairs of layers and shares.
+if {![info exists groute_adjustments]} {
+  set groute_adjustments [list $min_layer-$max_layer 0.25]
+}
+foreach {layers adjustment} $groute_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 pin_access
 
 utl::teeStringBegin
@@ -44,9 +50,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 75
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization $repair_utilization
 unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin 20 -max_utilization 75
+repair_timing -hold -hold_margin 20 -max_utilization $repair_utilization
 set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
 check_placement -verbose

@@ -24,10 +24,16 @@ if {![info exists session_corners]} {
 }
 set kit_corner [dict create slow SS typical TT fast FF]
 define_corners {*}$session_corners
+if {![info exists repair_utilization]} {
+  set repair_utilization 75
+}
 suppress_message STA 1212
 foreach corner $session_corners {
   set libs [concat [cell_liberty LVT [dict get $kit_corner $corner]] \
               [cell_liberty SLVT [dict get $kit_corner $corner]] [macro_liberty $macros]]
+  if {[info exists block_corner_liberty]} {
+    lappend libs [dict get $block_corner_liberty [dict get $kit_corner $corner]]
+  }
   foreach lib $libs {
     read_liberty -corner $corner $lib
   }

@@ -41,8 +41,20 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  set pin_box [$bterm getBBox]
-  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  # At the pin's place on the core's south edge, or beside the driver where
+  # the level's pins face other blocks rather than its own rows
+  if {[info exists port_buffer_at_driver] && $port_buffer_at_driver} {
+    set driver_box [[[lindex $iterms 0] getInst] getBBox]
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} {
+        set driver_box [[$iterm getInst] getBBox]
+      }
+    }
+    $buffer setLocation [$driver_box xMin] [$driver_box yMin]
+  } else {
+    set pin_box [$bterm getBBox]
+    $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  }
   $buffer setPlacementStatus PLACED
 }
 estimate_parasitics -placement
@@ -62,7 +74,7 @@ set_case_analysis 0 [get_ports $scan_enable]
 # ----------------------------------------------------------------------------
 
 # Routing costs the placed estimate some 20 ps on the longest paths
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 75
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization $repair_utilization
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -74,7 +86,7 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 75
 # by which flat timing at the top reads hold inside a block worse.
 set before [llength [$block getInsts]]
 unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin 15 -max_utilization 75
+repair_timing -hold -hold_margin 15 -max_utilization $repair_utilization
 report_corner_slack $report_file "After hold repair, scan_en free"
 set_case_analysis 0 [get_ports $scan_enable]
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]

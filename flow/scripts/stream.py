@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # Run by klayout -zz -r, with -rd for def_file, lef_files, gds_files,
-# tech_file, top, allow_empty and out_file.
+# block_gds_files, tech_file, top, allow_empty and out_file.
 
 import re
 import sys
@@ -30,6 +30,14 @@ for cell in layout.each_cell():
         cell.clear()
 for gds_file in gds_files.split():
     layout.read(gds_file)
+
+# A hardened block's GDS, streamed by this script at its own level, replaces
+# the block's emptied cell. It holds the same kit cells and vias by name, and
+# those are taken over whole.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for gds_file in block_gds_files.split():
+    layout.read(gds_file, block_options)
 
 streamed = pya.Layout()
 streamed.dbu = layout.dbu

@@ -11,12 +11,16 @@ set out $::env(FLOW_OUT)
 set cell_gds [list \
   $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
   $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+if {![info exists block_gds]} {
+  set block_gds {}
+}
 set lefs [concat [list $tech_lef] $cell_lefs [macro_lefs $macros]]
 
 exec klayout -zz \
   -rd def_file=$out/final.def \
   -rd lef_files=[join $lefs { }] \
   -rd gds_files=[join $cell_gds { }] \
+  -rd block_gds_files=[join $block_gds { }] \
   -rd tech_file=$platform_dir/KLayout/asap7.lyt \
   -rd top=$design \
   -rd allow_empty=fake.* \
