@@ -2,13 +2,13 @@
 # qinling_sxr.toml   Sign-off configuration of the top level
 # ==============================================================================
 
-include = "signoff/qinling_sxr.limits.toml"
+include = ["signoff/qinling_sxr.limits.toml", "signoff/qinling_sxr.feed.toml"]
 design  = "designs/qinling_sxr.json"
 patience = 4
 
 [files]
 synth = "build/flow/qinling_sxr/1_synth.v"
-odb   = "build/flow/qinling_sxr/6_place.odb"
+odb   = "build/flow/qinling_sxr/final.odb"
 gds   = "build/flow/qinling_sxr/final.gds"
 
 # ------------------------------------------------------------------------------
@@ -74,5 +74,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Throughput
 # ------------------------------------------------------------------------------
 
+# The supplies are fed at points on the M7 straps, listed with their
+# generator in the included feed file
 [power]
 workload = "test=workload,seed=1"
