@@ -37,11 +37,13 @@ verdict() {
   grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$log.raw"
 }
 
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, coverage and mutants
 step slice_function verdict "$out/slice_function" \
-  signoff run signoff/sxr_slice.toml --only lock,design,bench --out "$out/slice_function"
+  signoff run signoff/sxr_slice.toml --only lock,design,bench,coverage -j "$threads" \
+  --out "$out/slice_function"
 step top_function verdict "$out/top_function" \
-  signoff run signoff/qinling_sxr.toml --only lock,design,bench,mutants --out "$out/top_function"
+  signoff run signoff/qinling_sxr.toml --only lock,design,bench,coverage,mutants -j "$threads" \
+  --out "$out/top_function"
 
 # Slice flow through global placement; its stages stop on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an open supply pin
