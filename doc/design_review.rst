@@ -171,9 +171,12 @@ rather than by logic. It is given in the following table.
      - medium
      - A core that holds ready low for 16 ticks takes the events already in
        the port's lane buffers with a tick label that looks current.
-     - None in the logic. The interface (section 1.4) requires a core to take
-       every event within 15 ticks. The ring model still carries a flush of
-       the lane buffers that the design does not have.
-     - Bench run ``test=mc_ring`` checks the design's behaviour and a 15-tick
-       stall within the rule
-     - open: the model's core is not yet held to the 15-tick rule
+     - None in the logic. A core must take every event within 15 ticks
+       (interface section 1.4). The ring model has no flush of the lane
+       buffers, and its core is held to the rule, scaled to three ticks at
+       four slots.
+     - Murphi model ``slice_ring`` passes with the core held to the rule, and
+       counterexample MC-5 (``ring_core_stall``, a core that stalls past the
+       limit) fails; bench run ``test=mc_ring`` checks the design's behaviour
+       and a 15-tick stall within the rule
+     - closed

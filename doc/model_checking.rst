@@ -24,19 +24,20 @@ way, and each such variant is kept and must still fail (section 6).
 
 The models are reduced from the design as given in the following table.
 
-========================  ========  ======  ==============  ====================
-Item                      Design    Model   Constant        Model
-========================  ========  ======  ==============  ====================
-Link input buffer         8 flits   2       ``CAPACITY``    ``credit_link.m``
-Tick slots                16        4       ``SLOTS``       ``slice_ring.m``
-Ring rows                 64        4       ``ROWS``        ``slice_ring.m``
-Events in a row           12        2       ``ROW_EVENTS``  ``slice_ring.m``
-Lanes                     4         2       ``LANES``       ``slice_ring.m``
-Groups in a row           3         1       ``GROUPS``      ``slice_ring.m``
-Event credits a lane      6         2       ``CREDITS``     ``slice_ring.m``
-Cycles between advances   32 min.   2 min.  ``TICK_GAP``    ``slice_ring.m``
-Slot offset of a step     1 to 15   1 to 3  ``STEP_KINDS``  ``slice_ring.m``
-========================  ========  ======  ==============  ====================
+========================  ========  ======  ===============  ====================
+Item                      Design    Model   Constant         Model
+========================  ========  ======  ===============  ====================
+Link input buffer         8 flits   2       ``CAPACITY``     ``credit_link.m``
+Tick slots                16        4       ``SLOTS``        ``slice_ring.m``
+Ring rows                 64        4       ``ROWS``         ``slice_ring.m``
+Events in a row           12        2       ``ROW_EVENTS``   ``slice_ring.m``
+Lanes                     4         2       ``LANES``        ``slice_ring.m``
+Groups in a row           3         1       ``GROUPS``       ``slice_ring.m``
+Event credits a lane      6         2       ``CREDITS``      ``slice_ring.m``
+Cycles between advances   32 min.   2 min.  ``TICK_GAP``     ``slice_ring.m``
+Slot offset of a step     1 to 15   1 to 3  ``STEP_KINDS``   ``slice_ring.m``
+Ticks to take an event    15        3       ``TAKE_WITHIN``  ``slice_ring.m``
+========================  ========  ======  ===============  ====================
 
 The slot offset of a step is its delay less the spike's age, which is all
 that the tail update uses. The rows are a rumur scalarset, so states that
@@ -44,7 +45,9 @@ differ only in the naming of rows are explored once.
 
 A smaller tick gap admits every trace that the specified gap admits, so it
 checks a superset. With four slots a full ring is four ticks, and "16 ticks"
-in the specification reads as four ticks in the model.
+in the specification reads as four ticks in the model. The interface's limit
+of 15 ticks for a core to take an event is one tick short of a full ring, and
+reads as three ticks.
 
 1.2 Results
 -----------
@@ -56,7 +59,7 @@ The runs of ``make model`` are given in the following table, with rumur
 Model            State bits  States    Rules fired  Run time  Result
 ===============  ==========  ========  ===========  ========  ======
 ``credit_link``  51          45        115          < 1 s     pass
-``slice_ring``   180         372,366   12,204,374   70 s      pass
+``slice_ring``   180         225,300   6,089,258    38 s      pass
 ===============  ==========  ========  ===========  ========  ======
 
 A cover that is never reached counts as an error in rumur, so every cover
@@ -153,7 +156,13 @@ and the drain moves to the next slot. An empty slot is closed at the edge
 after it is opened.
 
 The top's lane buffers are part of the model. A lane buffer holds up to its
-credits of events, and the core takes them in order.
+credits of events, and the core takes them in order. Nothing is flushed from
+the buffers at a tick advance (``STALE_FLUSH`` false). The core is held to
+the rule of Qinling-SXR Interface, section 1.4, scaled to four slots. It can
+stall a lane for any number of edges, but takes an event at once when the
+event is three ticks old (``TAKE_WITHIN``). The rule itself lets such an
+event wait until T next advances. T can advance at any edge once the gap
+allows, so the model's core does not wait.
 
 3.3 Checks
 ----------
@@ -199,11 +208,10 @@ never returns.
 3.5 Results
 -----------
 
-The model passes with 372,366 states. The covers reached a busy drop into a
+The model passes with 225,300 states. The covers reached a busy drop into a
 slot that waits behind a stalled drain (Qinling-SXR Design Review, SR-1, at
 four slots), lanes dropped on an empty free list, slot T opened at the
-earliest allowed edge, a slot discarded while in its drain, and buffered
-events dropped when their slot came round.
+earliest allowed edge, and a slot discarded while in its drain.
 
 4. Decisions
 ============
@@ -238,15 +246,12 @@ first column names the counterexample that shows the rule is needed.
        row, so that a discard returns exactly the rows the slot still owns.
      - Stated (Qinling-SXR Specification, section 4.6).
    * - MC-5
-     - At the edge at which T advances to slot s, every event of tick s still
-       in the top's lane buffers is dropped there, its credit returned as it
-       leaves and counted as late. Otherwise a stalled core takes it a full
-       ring late with a tick that looks current.
-     - Not adopted. The design has no such flush. Qinling-SXR Interface,
-       section 1.4, instead requires a core to take every event within 15
-       ticks. The model still carries the flush (``STALE_FLUSH`` true), so at
-       this point it checks a variant of the design, and bringing the model's
-       core under the 15-tick rule is open.
+     - The top's lane buffers are not flushed when T comes round to the slot
+       of the events they hold. A core must instead take every event within
+       15 ticks of its tick. A core that stalls longer takes the event a full
+       ring late with a tick that looks current. The model's core keeps to
+       the rule at three ticks, and the model passes without a flush.
+     - Stated (Qinling-SXR Interface, section 1.4).
    * - none
      - The free list is linked through the next-row table, with a head, a
        tail and a count, so a discard returns a whole slot in one cycle
@@ -377,9 +382,11 @@ Edge  Inputs                                         State after the edge
 6     none                                           two events sent, row b read and returned
 7     T advances to 3                                two events sent, row c read and returned,
                                                      every credit spent
-9     T advances to 4                                core still takes nothing
-11    T advances to 5, slot 1 comes round            discard returns rows a, b and c, which are
-                                                     already free
+9     T advances to 4                                core still takes nothing, the four
+                                                     buffered events are three ticks old
+10    core takes lanes 0 and 1                       two events taken
+11    T advances to 5, slot 1 comes round, core      discard returns rows a, b and c, which are
+      takes lanes 0 and 1                            already free
 ====  =============================================  ===========================================
 
 The bench runs a spike of tick 0, delay 1 and count 48, so slot 1 takes four
@@ -396,7 +403,8 @@ that the free list again holds 64 distinct rows.
 5.5 MC-5, event taken a full ring late
 --------------------------------------
 
-The trace with ``STALE_FLUSH`` false is given in the following table.
+The trace with ``TAKE_WITHIN`` 4, where the core can hold an event for a full
+ring, is given in the following table.
 
 ====  =============================================  ===========================================
 Edge  Inputs                                         State after the edge
@@ -404,17 +412,21 @@ Edge  Inputs                                         State after the edge
 1     step for slot 1, one lane, T advances to 1     slot 1 holds one event
 3     T advances to 2                                drain opens slot 1
 4     none                                           event sent on lane 0, core holds ready low
-5-9   T advances to 3, 4 and 5 (slot 1 again)        event still in the lane 0 buffer
+5, 7  T advances to 3 and 4                          event still in the lane 0 buffer, three
+                                                     ticks old at T = 4
+8     none, core takes nothing                       event held past the limit of the rule
+9     T advances to 5 (slot 1 again)                 event a full ring old
 10    core takes lane 0                              event taken with tick 1 at T = 5, a full
                                                      ring late
 ====  =============================================  ===========================================
 
-The bench runs a spike of tick 0, delay 1 and count 1. Core 0 holds lane 0
-ready low from T = 1 until ten cycles after T advances to 17. Under the
-interface's 15-tick rule such a core is out of contract, and the bench checks
-the design's behaviour: the event is taken with tick 1 and the late counter
-stays 0. A variant that stalls for 15 ticks, within the contract, is checked
-to deliver the event with its own tick.
+With ``TAKE_WITHIN`` 3 the core takes the event at edge 8, and the model
+passes. The bench runs a spike of tick 0, delay 1 and count 1. Core 0 holds
+lane 0 ready low from T = 1 until ten cycles after T advances to 17. Such a
+core breaks the 15-tick rule, and the bench checks that the design still
+delivers the event once with tick 1 and leaves the late counter at 0. A
+second run releases ready after T advances to 16, within the rule, and the
+event must be delivered once with its own tick.
 
 5.6 MC-6, sending tile reset alone
 ----------------------------------
@@ -501,16 +513,17 @@ MC-3    ``ring_read_ahead``           ``READ_ON_SEND`` false  read register relo
                                                               events
 MC-4    ``ring_head_fixed``           ``HEAD_FOLLOWS`` false  discard returns rows that are already free, or
                                                               every row has exactly one owner
-MC-5    ``ring_no_flush``             ``STALE_FLUSH`` false   core accepts an event early or a full ring late
+MC-5    ``ring_core_stall``           ``TAKE_WITHIN`` 4       core accepts an event early or a full ring late
 MC-6    ``link_sender_reset``         ``RESET_ALONE`` 1       credit arrives at a full credit counter
 MC-7    ``link_receiver_reset``       ``RESET_ALONE`` 2       no credit leak on an idle present link
 MC-8    ``link_enable_in_traffic``    ``LIVE_ENABLE`` true    no credit leak on an idle present link
 ======  ============================  ======================  ================================================
 
-The counterexample runs take about 100 s in all. With more than one thread
-the search order varies, so a variant can stop at another state of the same
-fault than the trace shown here. ``THREADS=1`` gives the traces above in
-about seven minutes, the longest variant taking 243 s.
+The counterexample runs take about 70 s in all, the longest variant
+(``ring_head_fixed``) taking 22 s. With more than one thread the search order
+varies, so a variant can stop at another state of the same fault than the
+trace shown here. ``THREADS=1`` gives the traces above in about seven
+minutes, the longest variant taking 231 s.
 The rumur package is installed by hand and the models are not part of CI.
 
 7. What the models leave out
@@ -542,4 +555,6 @@ The ring model leaves out the following:
   and any reset after the first
 - spikes more than 3 ticks old, which alias like spikes more than 15 ticks
   old in the design
+- a core that holds an event three ticks old for part of that tick, which
+  the rule allows (section 3.2)
 - sizes past those of section 1.1

@@ -49,7 +49,7 @@ run-%: $(BUILD)/%.verifier
 # Counterexamples
 # ============================================================================
 
-# Each variant sets one rule of a model back to the reading that failed, and
+# Each variant sets one constant of a model to a reading that fails, and
 # must fail with one of the listed messages. With more than one thread the
 # search order varies, so a variant may stop at either symptom of its fault.
 define variant
@@ -77,10 +77,10 @@ $(eval $(call variant,ring_open_early,slice_ring,OPEN_DELAY,1,bank read and writ
 $(eval $(call variant,ring_busy_drain_only,slice_ring,BUSY_WAITING,false,write lands in a row that its slot does not own|bank read and write meet on one row))
 $(eval $(call variant,ring_read_ahead,slice_ring,READ_ON_SEND,false,read register reloaded while it holds unsent events))
 $(eval $(call variant,ring_head_fixed,slice_ring,HEAD_FOLLOWS,false,discard returns rows that are already free|every row has exactly one owner))
-$(eval $(call variant,ring_no_flush,slice_ring,STALE_FLUSH,false,core accepts an event early or a full ring late))
+$(eval $(call variant,ring_core_stall,slice_ring,TAKE_WITHIN,4,core accepts an event early or a full ring late))
 
 .PHONY: $(addprefix counterexample-,link_sender_reset link_receiver_reset link_enable_in_traffic \
-          ring_open_early ring_busy_drain_only ring_read_ahead ring_head_fixed ring_no_flush)
+          ring_open_early ring_busy_drain_only ring_read_ahead ring_head_fixed ring_core_stall)
 
 clean:
 	rm -rf $(BUILD)

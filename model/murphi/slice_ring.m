@@ -13,13 +13,14 @@ const
   SINCE_MAX    : 1;       -- edges since an advance that the drain must tell
   STEP_KINDS   : 6;       -- 3 slot offsets x LANES lane counts
   TAKE_KINDS   : 3;       -- 2^LANES - 1 lane masks
+  TAKE_WITHIN  : 3;       -- ticks within which the core takes an event, 15
 
   -- rules under test, each set as the specification or the model decides
   OPEN_DELAY   : 2;       -- edges from T advance to the first read of slot T
   BUSY_WAITING : true;    -- a step into a slot that waits for its drain is dropped
   READ_ON_SEND : true;    -- next row is read with the send of the last group
   HEAD_FOLLOWS : true;    -- the drain moves the slot head as rows return
-  STALE_FLUSH  : true;    -- top drops buffered events whose slot came round
+  STALE_FLUSH  : false;   -- top drops buffered events whose slot came round
 
 type
   slot_t   : 0..SLOTS-1;
@@ -332,11 +333,17 @@ end;
 -- T + offset, offset 1 to 3, with 1 to LANES valid lanes. A late step
 -- changes no state and is left out. take is the mask of lanes on which the
 -- core takes the buffered event in this cycle.
+--
+-- The core can stall a lane, but takes an event at once when it is
+-- TAKE_WITHIN ticks old. T can advance at any edge that the gap allows, and
+-- that advance would carry the event past the interface limit.
 ruleset step : 0..STEP_KINDS; advance : boolean; take : 0..TAKE_KINDS do
 rule "clock edge"
   (!advance | since_tick >= TICK_GAP - 1)
   & forall l : lane_t do
-      lane_taken(take, l) -> lane_buffer[l].count > 0
+      (lane_taken(take, l) -> lane_buffer[l].count > 0)
+      & (lane_buffer[l].count > 0 & lane_buffer[l].due[0] <= -TAKE_WITHIN
+         -> lane_taken(take, l))
     end
 ==>
 var
@@ -578,7 +585,6 @@ begin
         if lane_buffer[l].count > 0 then
           if slot_of(lane_buffer[l].due[0]) = 1 then
             lane_buffer[l].stale := true;
-            cover "buffered events of a slot that came round dropped" true;
           end;
         end;
       end;
