@@ -370,12 +370,19 @@ south channel, west mesh and cores 0 and 1 on the west edge, and east mesh and
 cores 2 and 3 on the east edge below the keep-out. Slices route in M1 to M5,
 and the top crosses them in M6 and M7.
 
+The top of the north channel, the 20 um below the north edge between slices 0
+and 2, holds 112 spare cells for a metal-only change of the north link: 64
+BUFx4, 16 BUFx8, 16 INVx2, 8 NAND2xp5 and 8 NOR2xp33, with their inputs tied
+low. They are placed from the first layout and kept from repair.
+
 8. Power
 ========
 
 Every supply is 0.7 V nominal on one domain. Slices have M1 and M2 rails and
 M5 straps, with their supply pins on M5. The top adds M6 and M7 straps over
 the whole die except the keep-out, which connect down to the slices' M5 pins
-and to the top's own M5 straps. The top is fed at points on its M7 straps.
+and to the top's own M5 straps. The top is fed at points on its M7 straps
+where the chip's grid above meets them, on every second strap of each net and
+43.2 um apart along it, 27 points a net.
 The 3% static drop is shared out as 1.5% inside a slice and 1.5% at the top,
 and each SRAM macro is taken at 1.5 mW.

@@ -239,6 +239,12 @@ check-floorplan: $(SLICE_OUT)/6_place.odb $(TOP_OUT)/6_place.odb
 	FLOW_SETTINGS=flow/sxr_slice.tcl CHECK_DB=$(SLICE_OUT)/6_place.odb $(CHECK_FLOORPLAN)
 	FLOW_SETTINGS=flow/qinling_sxr.tcl CHECK_DB=$(TOP_OUT)/6_place.odb $(CHECK_FLOORPLAN)
 
+# Both levels as routed
+.PHONY: check-floorplan-final
+check-floorplan-final: $(SLICE_OUT)/final.odb $(TOP_OUT)/final.odb
+	FLOW_SETTINGS=flow/sxr_slice.tcl CHECK_DB=$(SLICE_OUT)/final.odb $(CHECK_FLOORPLAN)
+	FLOW_SETTINGS=flow/qinling_sxr.tcl CHECK_DB=$(TOP_OUT)/final.odb $(CHECK_FLOORPLAN)
+
 # CI places the slice through global placement and not the top, which is
 # held to its settings alone there
 check-floorplan-ci: $(SLICE_OUT)/5_gplace.odb

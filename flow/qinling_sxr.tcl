@@ -111,9 +111,28 @@ set slvt_limit          0.28
 # The resets are asserted asynchronously and bounded by set_max_delay alone
 set asynchronous_inputs {rst_n presetn}
 
+# Spare cells for a metal-only change of the north link, at the top of the
+# north channel where its port registers sit
+set spare_cells   {BUFx4_ASAP7_75t_L 64 BUFx8_ASAP7_75t_L 16 INVx2_ASAP7_75t_L 16 \
+                   NAND2xp5_ASAP7_75t_L 8 NOR2xp33_ASAP7_75t_L 8}
+set spare_between {u_slice0 u_slice2}
+set spare_depth   20.0
+
 # Repair may fill 87% of the core. The slices and memories take 75% of it,
 # so the top's own cells stay below about 69% of the area left to them.
 set repair_utilization  87
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder takes the clock gates, 91 at the top, as macro sinks
+# beside the slices, and by default clusters them by fours within 186 um.
+# The gated registers then came 600 ps behind the root at SS, against 240 ps
+# at the slices' pins. Clusters of the leaf size bring every register of the
+# top within 358 to 461 ps, and the slices' pins to 187 to 213 ps, ahead of
+# their own 195 ps of tree.
+set cts_macro_clustering {-macro_clustering_size 12 -macro_clustering_max_diameter 25}
 
 # The top's pins face the slices' edges, where it has no rows, so an output
 # buffer added after the tree stands beside the output's driver

@@ -129,9 +129,12 @@ detailed_placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 
+if {![info exists cts_macro_clustering]} {
+  set cts_macro_clustering {}
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
-  -dont_use_dummy_load -repair_clock_nets
+  {*}$cts_macro_clustering -dont_use_dummy_load -repair_clock_nets
 
 # ----------------------------------------------------------------------------
 # Memories on the register tree

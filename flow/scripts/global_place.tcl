@@ -152,6 +152,79 @@ dict for {clock chains} $scan_chains {
 }
 close $report
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A level that names spare cells gets them in a box between two of its
+# blocks, reaching down from the die's north edge, so that a later
+# metal-only change finds gates where it needs them. Their inputs are tied
+# low, a tie cell for every eight, and they are kept from repair.
+if {[info exists spare_cells]} {
+  lassign $spare_between west_block east_block
+  set die [$block getDieArea]
+  set x0 [[[$block findInst $west_block] getBBox] xMax]
+  set x1 [[[$block findInst $east_block] getBBox] xMin]
+  set y1 [expr {[$die yMax] - round($row_height * $dbu)}]
+  set y0 [expr {$y1 - round($spare_depth * $dbu)}]
+
+  set spares {}
+  foreach {cell count} $spare_cells {
+    set master [[ord::get_db] findMaster $cell]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend spares [odb::dbInst_create $block $master spare_${cell}_$index]
+    }
+  }
+
+  set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
+  set placed_spares {}
+  set index 0
+  foreach spare $spares {
+    if {$index % 8 == 0} {
+      set tie [odb::dbInst_create $block $tie_master spare_tie_[expr {$index / 8}]]
+      set tie_net [odb::dbNet_create $block spare_tie_net_[expr {$index / 8}]]
+      [$tie findITerm [lindex $tie_low 1]] connect $tie_net
+      lappend placed_spares $tie
+    }
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $tie_net
+      }
+    }
+    lappend placed_spares $spare
+    incr index
+  }
+
+  # A grid of six columns over the box, legalized with the rest
+  set columns 6
+  set rows [expr {int(ceil(double([llength $placed_spares]) / $columns))}]
+  set index 0
+  foreach inst $placed_spares {
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    set x [expr {$x0 + ($x1 - $x0) * (2 * $column + 1) / (2 * $columns)}]
+    set y [expr {$y1 - ($y1 - $y0) * (2 * $row + 1) / (2 * $rows)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+
+  # Global connection skips cells that are kept from repair, so the
+  # supplies are joined first
+  global_connect
+  foreach inst $placed_spares {
+    $inst setDoNotTouch 1
+  }
+
+  set report [open $out/reports/spares.txt w]
+  puts $report [format "%-32s %d" "Spare cells" [llength $spares]]
+  puts $report [format "%-32s %d" "Tie cells of spares" [expr {[llength $placed_spares] - [llength $spares]}]]
+  puts $report [format "%-32s %.2f to %.2f, %.2f to %.2f" "Box, x and y (um)" \
+    [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] \
+    [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+  close $report
+}
+
 connect_supplies
 check_constraints
 save_checkpoint 5_gplace

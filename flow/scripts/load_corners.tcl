@@ -62,9 +62,25 @@ proc read_constraints {sdc} {
   }
 }
 
+# A level's asynchronous inputs are bounded by set_max_delay and carry no
+# input delay, so only they may be listed as missing one
 proc check_constraints {} {
-  if {![check_setup]} {
+  if {![info exists ::asynchronous_inputs]} {
+    if {![check_setup]} {
+      error "constraints: check_setup found unconstrained or unclocked logic"
+    }
+    return
+  }
+  if {![check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
     error "constraints: check_setup found unconstrained or unclocked logic"
+  }
+  utl::teeStringBegin
+  check_setup -verbose -no_input_delay
+  set messages [utl::teeStringEnd]
+  foreach line [lrange [split [string trim $messages] "\n"] 1 end] {
+    if {[string trim $line] ni $::asynchronous_inputs} {
+      error "constraints: input [string trim $line] has no input delay"
+    }
   }
 }
 
