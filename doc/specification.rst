@@ -322,8 +322,10 @@ Scan and test              40%     4,000 (shift clock)
 =========================  ======  ===========
 
 The top's tree is balanced against the slices' insertion delay, so the skew
-between any two registers of the hierarchy stays within 100 ps. The macros'
-clock pins hang on the register tree.
+between any two registers of the hierarchy stays within 100 ps. A slice
+counts in that balance at its clock pin plus the mean register arrival inside
+it, and leaves that arrive early get delay buffers ahead of their drivers.
+The macros' clock pins hang on the register tree.
 
 7. Floorplan
 ============

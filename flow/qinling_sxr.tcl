@@ -134,6 +134,14 @@ set repair_utilization  87
 # their own 195 ps of tree.
 set cts_macro_clustering {-macro_clustering_size 12 -macro_clustering_max_diameter 25}
 
+# Even so the top's registers spread over about 100 ps, 13 to 15 buffers
+# below the root. Leaves more than 10 ps ahead of the 98th percentile get
+# BUFx4 delay buffers of about 22 ps each at SS, which brought the spread to
+# about 40 ps at placement. A slice counts as a leaf at its pin plus the
+# mean register arrival inside it at SS.
+set clock_balance    {BUFx4_ASAP7_75t_L 22.0 10.0}
+set block_clock_tree {sxr_slice 195.0}
+
 # The top's pins face the slices' edges, where it has no rows, so an output
 # buffer added after the tree stands beside the output's driver
 set port_buffer_at_driver 1

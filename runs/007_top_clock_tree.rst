@@ -53,3 +53,34 @@ inside the span of the top's registers. That span itself, about 100 ps at
 placement, comes from the tree's depth: registers sit 13 to 15 buffers below
 the root, against 4 for the slices' pins, and the other settings moved the
 whole span without narrowing it. The M7 estimate only rescales the same tree.
+
+A routed trial of that tree (repair stage at commit d9e9e69) showed what the
+span costs. Hold at the top's ports and between early and late register
+groups needed 7,540 hold buffers, and repair still left hold at -37.3 ps (SS)
+and -52.6 ps (FF). The worst path is typical:
+
+.. code-block:: text
+
+   349.0  clock network delay (propagated)          mean arrival, the input's budget reference
+     0.0  input external delay
+   426.1  v hold9348/Y (BUFx2_ASAP7_75t_L)          three hold buffers already
+   450.3  clock network delay (propagated)          u_mesh_e.pin_flit[30]/CLK
+   -37.3  slack (VIOLATED)
+
+The tree stage therefore balances the top's leaves by delay after the build
+(``clock_balance`` in the top's settings). Each leaf whose latest register
+arrives more than 10 ps ahead of the 98th percentile of all leaves gets
+BUFx4 delay buffers ahead of its driver, about 22 ps each at SS, and a slice
+counts as a leaf at its clock pin plus its own 195 ps. On the same placement,
+in a scratch session:
+
+=============================  ==========  =========================
+Tree                           Buffers     Leaf arrivals at SS (ps)
+=============================  ==========  =========================
+macro clusters of 12           746         358 to 461
+and balanced by delay          746 + 1,239 443 to 479
+=============================  ==========  =========================
+
+Repeating the balance with a target taken afresh each time only raised every
+leaf by about 20 ps a pass, since the added buffers load the nets above the
+latest leaves, so the target is fixed once.

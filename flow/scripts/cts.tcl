@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
     if {[get_property $pin is_clock]} {
       lappend iterms [$inst findITerm [get_property $pin lib_pin_name]]
-      lappend memory_pins $pin
+      lappend memory_pins [get_full_name $pin]
     }
   }
   if {[llength $iterms] == 0} {
@@ -239,6 +239,71 @@ foreach entry $memory_clocks {
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Balance by delay
+# ----------------------------------------------------------------------------
+
+# Where the tree builder leaves the leaves of a level spread too far, a
+# level's settings ask for balance: each leaf whose latest register
+# arrives more than the tolerance ahead of the target gets a chain of delay
+# buffers ahead of its driver (for a block, ahead of its clock pin). The
+# target is the 98th percentile of the leaves' latest arrivals at SS, and a
+# second pass mends what the first left.
+proc leaf_arrivals {} {
+  set leaves {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_full_name [get_property $pin clocks]] ne "clk"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_property $cell ref_name] in [dict keys $::block_clock_tree]} {
+      set arrival [expr {$arrival + [dict get $::block_clock_tree [get_property $cell ref_name]]}]
+      dict lappend leaves [get_full_name $pin] $arrival
+    } else {
+      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $arrival
+    }
+  }
+  return $leaves
+}
+
+set balance_buffers 0
+if {[info exists clock_balance]} {
+  lassign $clock_balance delay_cell step tolerance
+  set_propagated_clock [all_clocks]
+
+  set latest {}
+  dict for {leaf arrivals} [leaf_arrivals] {
+    lappend latest [tcl::mathfunc::max {*}$arrivals]
+  }
+  set target [lindex [lsort -real $latest] [expr {int(0.98 * [llength $latest])}]]
+
+  foreach pass {1 2} {
+    dict for {leaf arrivals} [leaf_arrivals] {
+      set deficit [expr {$target - [tcl::mathfunc::max {*}$arrivals]}]
+      if {$deficit < $tolerance} {
+        continue
+      }
+      set load [get_pins -quiet $leaf]
+      if {$load eq ""} {
+        set driver [get_cells -of_objects \
+          [get_pins -of_objects [get_nets $leaf] -filter "direction==output"]]
+        set input [expr {[string match ICG* [get_property $driver ref_name]] ? "CLK" : "A"}]
+        set load [get_pins [get_full_name $driver]/$input]
+      }
+      for {set count [expr {max(1, round($deficit / $step))}]} {$count > 0} {incr count -1} {
+        insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $load]] \
+          -load_pins [list [get_full_name $load]] -buffer_name clkbuf_balance \
+          -net_name clknet_balance
+        incr balance_buffers
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  check_placement -verbose
+}
 connect_supplies
 
 # ----------------------------------------------------------------------------
@@ -258,7 +323,7 @@ foreach inst [$block getInsts] {
 set typical [list [sta::find_scene typical]]
 set slew [dict create flops 0.0 memories 0.0]
 foreach {kind pins} [list flops [all_registers -edge_triggered -clock_pins] \
-                       memories $memory_pins] {
+                       memories [get_pins $memory_pins]] {
   foreach pin $pins {
     if {$kind eq "flops" && [string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
@@ -275,6 +340,7 @@ foreach {kind pins} [list flops [all_registers -edge_triggered -clock_pins] \
 
 set report [open $out/reports/cts_summary.txt w]
 puts $report [format "%-40s %d" "Clock buffers" $clock_cells]
+puts $report [format "%-40s %d" "Delay buffers for balance" $balance_buffers]
 puts $report [format "%-40s %.1f" "Worst clock slew at flops, TT (ps)" [dict get $slew flops]]
 puts $report [format "%-40s %.1f" "Worst clock slew at memories, TT (ps)" [dict get $slew memories]]
 puts $report ""
