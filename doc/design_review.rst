@@ -93,8 +93,8 @@ The findings are given in the following table, most serious first.
        pin places.
      - 12 um spine, pins along slice edges on M6 and M7, map SRAMs in the
        pocket (specification 7.2).
-     - Floorplan check in CI
-     - open
+     - Floorplan check in CI, and on both routed levels
+     - closed
    * - DR-9
      - medium
      - A macro turned by 90 degrees puts its supply stripes along the straps,
@@ -102,13 +102,13 @@ The findings are given in the following table, most serious first.
      - Macros unrotated or mirrored, the weight SRAM as a wall, the outline
        derived from the measured area (specification 7.1).
      - Cell count at first synthesis in the run records, floorplan check
-     - open
+     - closed
    * - DR-10
      - medium
      - With three lanes a step can span two weight words.
      - Two or four lanes only.
      - Lane count and cell counts in the run records
-     - open
+     - closed
 
 2. Findings of the second review
 ================================

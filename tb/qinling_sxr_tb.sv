@@ -2631,6 +2631,45 @@ module qinling_sxr_tb;
     end
   endtask
 
+  // Descriptor reads while every slice expands a queue of spikes. Each read
+  // takes the descriptor memory for a cycle and leaves its word on the
+  // memory output, which the descriptor of the next spike, already fetched,
+  // must not pick up.
+  task automatic window_reads_in_traffic();
+    logic [31:0] data [4];
+    int          slice;
+    for (int s = 0; s < 4; s++) begin
+      for (int word = 0; word < 3; word++) begin
+        weight_write(s, word, random_word());
+      end
+      descriptor_write(s, 70, descriptor_word(0, 80 * s, 40, 3, 1, 1'b0));
+      descriptor_write(s, 71, descriptor_word(4, 600 + 40 * s, 8, 7, 2, 1'b0));
+    end
+    map_write(9'h07e, map_word(1'b1, 7'h00, 4'b1111, 8'd70));
+    start_ticks(400);
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 4;
+      window_setup(KIND_DESCRIPTOR, slice, 71, 0, '0);
+      wait_advances(1);
+      wait_cycles(20);
+      for (int i = 0; i < 8; i++) begin
+        enqueue(4 + i % 4, spike_flit(16'h007e, 0));
+      end
+
+      // The window is set up ahead, so that the command reaches the slice
+      // while it still expands the burst
+      command(1'b0);
+      read_result(2, data);
+      if ({data[1], data[0]} != model.descriptor[slice][71]) begin
+        fail($sformatf("slice %0d descriptor 71 reads %h in traffic", slice, {data[1], data[0]}));
+      end
+    end
+    wait_advances(2);
+    drain(3000);
+    stop_ticks();
+    check_counters();
+  endtask
+
   task automatic test_dr5();
     logic [31:0] data [4];
     logic [31:0] status;
@@ -2639,6 +2678,7 @@ module qinling_sxr_tb;
     logic [31:0] unused;
     check_register_map();
     check_window_readback();
+    window_reads_in_traffic();
 
     // Traffic used around the resets
     weight_write(0, 0, random_word());
@@ -2867,8 +2907,8 @@ module qinling_sxr_tb;
   // Counterexamples of the delay ring model (mc_ring)
   // ==========================================================================
 
-  // Populations of the cases, with their count and delay. POP_TWO_ROWS and
-  // POP_LEAD go to every slice, the others to slice 0.
+  // Populations of the cases, with their count and delay. POP_TWO_ROWS,
+  // POP_FILL, POP_FIVE and POP_LEAD go to every slice, the others to slice 0.
   localparam logic [15:0] POP_ONE       = 16'h0070;   // 1, delay 1
   localparam logic [15:0] POP_ROWS      = 16'h0072;   // 48, delay 1
   localparam logic [15:0] POP_DELAY14   = 16'h0073;   // 4, delay 14
@@ -2877,6 +2917,8 @@ module qinling_sxr_tb;
   localparam logic [15:0] POP_SINGLE    = 16'h0076;   // 1, delay 15
   localparam logic [15:0] POP_TWO_ROWS  = 16'h0077;   // 24, delay 2
   localparam logic [15:0] POP_RING      = 16'h0078;   // 768, delay 15
+  localparam logic [15:0] POP_FILL      = 16'h007c;   // 30, delay 1
+  localparam logic [15:0] POP_FIVE      = 16'h007d;   // 5, delay 1
 
   // One to four events with delay 1, so the last one is on lane 0 to 3
   localparam logic [15:0] POP_LEAD [4]  = '{16'h0071, 16'h0079, 16'h007a, 16'h007b};
@@ -2969,6 +3011,10 @@ module qinling_sxr_tb;
     descriptor_write(0, 54, descriptor_word(12, 500, 3, 7, 15, 1'b0));
     descriptor_write(0, 55, descriptor_word(16, 600, 1, 1, 15, 1'b0));
     descriptor_write(0, 57, descriptor_word(32, 0, 768, 1, 15, 1'b1));
+    for (int s = 0; s < 4; s++) begin
+      descriptor_write(s, 61, descriptor_word(16, 300 + 40 * s, 30, 1, 1, 1'b0));
+      descriptor_write(s, 62, descriptor_word(52, 900 + 20 * s, 5, 3, 1, 1'b0));
+    end
     map_write(9'h070, map_word(1'b1, 7'h00, 4'b0001, 8'd50));
     map_write(9'h071, map_word(1'b1, 7'h00, 4'b1111, 8'd50));
     map_write(9'h072, map_word(1'b1, 7'h00, 4'b0001, 8'd51));
@@ -2981,6 +3027,8 @@ module qinling_sxr_tb;
     for (int count = 2; count <= 4; count++) begin
       map_write(9'h077 + 9'(count), map_word(1'b1, 7'h00, 4'b1111, 8'(56 + count)));
     end
+    map_write(9'h07c, map_word(1'b1, 7'h00, 4'b1111, 8'd61));
+    map_write(9'h07d, map_word(1'b1, 7'h00, 4'b1111, 8'd62));
   endtask
 
   // MC-1: a count-1, delay-1 spike captured at edge 1 with the tick pulse
@@ -3185,6 +3233,87 @@ module qinling_sxr_tb;
     check_slice0_counters();
   endtask
 
+  // Every slot of every slice is discarded while it holds rows, and is then
+  // filled again, first after its discard and a lap later after a drain that
+  // ended mid-row. Each round of a slot must start from an empty slot,
+  // whatever the round before it left behind.
+  task automatic ring_every_slot();
+    logic [31:0] discard_before [4];
+    logic [31:0] drops_before   [4][3];
+    int          expected;
+
+    // One spike into each slot while the cores take nothing
+    reach_tick(0);
+    for (int c = 0; c < 4; c++) begin
+      ready_hold_low[c] = 1'b1;
+      discard_before[c] = model.counter[slice_counter(CNT_DISCARD, c)];
+    end
+    clear_taken_by_lane();
+    for (int spike = 0; spike < 16; spike++) begin
+      wait_cycles(6);
+      inject_and_wait(spike % 4, POP_FILL, 0);
+      settle_spikes();
+      step_tick(CASE_TICK_GAP);
+    end
+
+    // On the next lap each slot is discarded as T reaches it, slot 0 last
+    repeat (16) begin
+      step_tick(CASE_TICK_GAP);
+    end
+    for (int c = 0; c < 4; c++) begin
+      expect_change($sformatf("every slot discarded, slice %0d", c), slice_counter(CNT_DISCARD, c),
+                    discard_before[c], 16);
+    end
+
+    // Only the events that slot 1 sent before the stall arrive, six a lane
+    wait_cycles(60);
+    for (int c = 0; c < 4; c++) begin
+      ready_hold_low[c] = 1'b0;
+    end
+    wait_cycles(150);
+    for (int c = 0; c < 4; c++) begin
+      for (int label = 0; label < 16; label++) begin
+        expected = (label == 1) ? IN_FLIGHT / 4 : 0;
+        for (int l = 0; l < 4; l++) begin
+          if (taken_by_lane[c][l][label] != expected) begin
+            fail($sformatf("every slot discarded: core %0d lane %0d took %0d events of tick %0d, %0d expected",
+                           c, l, taken_by_lane[c][l][label], label, expected));
+          end
+        end
+      end
+    end
+    check_slice0_counters();
+
+    // Two laps of five events into every slot
+    clear_taken_by_lane();
+    for (int c = 0; c < 4; c++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        drops_before[c][kind] = model.counter[slice_counter(CNT_LATE + kind, c)];
+      end
+    end
+    for (int spike = 0; spike < 32; spike++) begin
+      wait_cycles(6);
+      inject_and_wait(spike % 4, POP_FIVE, 0);
+      settle_spikes();
+      step_tick(CASE_TICK_GAP);
+    end
+    wait_cycles(100);
+    for (int c = 0; c < 4; c++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        expect_change($sformatf("slots refilled, slice %0d", c), slice_counter(CNT_LATE + kind, c),
+                      drops_before[c][kind], 0);
+      end
+      for (int label = 0; label < 16; label++) begin
+        if (taken_in_tick(c, label) != 10) begin
+          fail($sformatf("slots refilled: core %0d took %0d events of tick %0d, 10 expected", c,
+                         taken_in_tick(c, label), label));
+        end
+      end
+    end
+    drain(3000);
+    check_slice0_counters();
+  endtask
+
   task automatic test_mc_ring();
     configure_ring_cases();
     link_write(4'b1000);
@@ -3201,6 +3330,7 @@ module qinling_sxr_tb;
     mc4_partly_read();
     mc5_held_event(15);
     mc5_held_event(16);
+    ring_every_slot();
     show_counters();
     check_counters();
   endtask
