@@ -157,3 +157,14 @@ set port_buffer_at_driver 1
 # use. M6 and M7 are held back by 5% and M4 and M5 by 15%, which routes the
 # placed top without overflow in 100 s.
 set groute_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.05 M7 0.05}
+
+# ----------------------------------------------------------------------------
+# Repair on global routing
+# ----------------------------------------------------------------------------
+
+# Hold repair on global-routing parasitics ran for over an hour at the top
+# without ending, while repair after the tree had met hold with a 15 ps
+# margin, so global routing repairs setup alone here. Long-wire buffers over
+# a slice may lie 50 um from the nearest row.
+set groute_hold_repair    0
+set legalize_displacement {3000 600}

@@ -24,4 +24,7 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps) Overflow
 002    sxr_slice       detailed place    +111.0    0.0        --        --        --     1,372.6     b94ac16
 003    qinling_sxr     detailed place    -2.9      -37.7      --        --        --     3,807.1     ed2a844
 004    sxr_slice       detailed route    +55.1     0.0        +19.8     0         0      1,601.1     ed2a844
+006    qinling_sxr     global route      --        --         --        0         --     --          c932363
+007    qinling_sxr     clock tree        -39.8     -3,965.7   -61.2     --        --     --          d07dbb2
+010    sxr_slice       sign-off          +95.1     0.0        +14.4     0         0      1,551.1     c80eff9
 =====  ==============  ================  ========  =========  ========  ========  =====  ==========  ========

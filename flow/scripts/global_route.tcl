@@ -51,10 +51,19 @@ unset_case_analysis [get_ports $scan_enable]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization $repair_utilization
-unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin 20 -max_utilization $repair_utilization
-set_case_analysis 0 [get_ports $scan_enable]
-detailed_placement
+if {![info exists groute_hold_repair] || $groute_hold_repair} {
+  unset_case_analysis [get_ports $scan_enable]
+  repair_timing -hold -hold_margin 20 -max_utilization $repair_utilization
+  set_case_analysis 0 [get_ports $scan_enable]
+}
+
+# Buffers that repair puts on long wires can land over a block, far from
+# any row, so a level may widen the legalizer's search
+if {[info exists legalize_displacement]} {
+  detailed_placement -max_displacement $legalize_displacement
+} else {
+  detailed_placement
+}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 

@@ -13,40 +13,41 @@ map, the APB register file and four placements of the hardened slice
 
 ## Status
 
-The figures below come from the runs listed in `runs/README.rst`, each of
-which names the commit of its scripts and RTL; the bench figures are from
-commit 47b03ea. Cell counts and timing through the
-SRAMs rest on the kit's typical-only SRAM views and are estimates.
+The slice's figures come from its whole sign-off run (runs/010, commit
+c80eff9), and the top's from the runs named in the table, each listed in
+`runs/README.rst`. Timing through the SRAMs rests on the kit's typical-only
+SRAM views with a 10% derate, so it is an estimate. RTL freeze was declared
+at commit 6f7e78e, the last commit that changed `rtl/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 28 ps uncertainty | 937.2 ps | slice placed +111.0 ps WNS; top placed -2.9 ps WNS, -37.7 ps TNS | 002, 003 |
-| Slice after clock tree and routing | setup and hold met at SS and FF | setup +55.1 ps at SS, hold +19.8 ps at FF at global route, no overflow, 0 router violations; sign-off's timing groups pass | 004 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 6 not applicable | 010 |
+| Slice timing, func | setup at SS, hold at SS and FF | setup +95.1 ps (SS), hold +34.2 ps (SS), +14.4 ps (FF) | 010 |
+| Slice clock | skew within the hierarchy's 100 ps | latency 194.9 ps, skew 22.4 ps, port registers 12.1 ps (SS) | 010 |
+| Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
+| Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
+| Top layout | routed, GDS | TOP_LAYOUT | TOP_RUN |
+| Top sign-off | SIGNOFF PASS | TOP_SIGNOFF | TOP_RUN |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 010, CI |
+| Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
 | Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
-| SLVT share | at most 28% of cells | slice 0%, top 1.3% | 002, 003 |
-| Slice utilization, square | 53% | 53.7% placed, 56.4% routed; 92.88 um square | 002, 004 |
+| SLVT share | at most 28% of cells | slice 0%, top TOP_SLVT | 010 |
+| Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010 |
 | Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194 | 003 |
 | Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98% | 003 |
 | Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 003 |
 | Pin sides | as specified | all 863 pins on their edges (floorplan check) | 003 |
-| Sign-off | SIGNOFF PASS at both levels | not run in full; see below | |
 
 Closed: the specification and interface, the reference model and the
-self-checking bench (ten runs, all passing), the Murphi models, the full RTL,
-constraints by level and mode, and the flow through detailed placement at
-both levels, with the slice also routed.
+self-checking bench (12 runs), the Murphi models (the ring model's core now
+held to the 15-tick rule), the RTL (frozen), constraints by level and mode,
+the slice from RTL to GDS with SIGNOFF PASS, and coverage in CI.
 
-Open: SIGNOFF PASS at either level. The second whole run of the slice
-(commit 0c58393) passed 22 checks, layout, timing, DRC, LVS and IR drop
-(0.55%) among them, and missed gatesim, coverage, mutants, one unread input
-and the run record, listed in `signoff/pending`. Also open: the top's clock tree, routing and GDS, power and IR
-drop, DRC and LVS, flat timing and skew through the hierarchy on routed
-netlists, the ECO revision, and RTL freeze. The list of misses is in
-`signoff/pending`.
+Open: TOP_OPEN Every open item is listed in `signoff/pending`.
 
-The design is not signed off.
+The design is not signed off at the top.
 
 ## Layout of the repository
 
@@ -75,9 +76,10 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` on the slice and the top (with
-mutants at the top), the slice flow through global placement, `signoff run
---early` on both levels and the floorplan check. Other targets:
+It runs `signoff run --only lock,design,bench,coverage` on the slice and the
+top (with mutants at the top), the slice flow through global placement,
+`signoff run --early` on both levels and the floorplan check, in about 15
+minutes at 8 threads. Other targets:
 
 | Target | Does |
 |---|---|
@@ -85,6 +87,19 @@ mutants at the top), the slice flow through global placement, `signoff run
 | `make model` | the Murphi models (outside CI) |
 | `make slice` | the slice from synthesis to detailed placement |
 | `make top` | the top from synthesis to detailed placement |
+| `make slice-back`, `make top-back` | clock tree, repair, routing, fill, GDS and final timing of each level |
+| `make top-eco-pins` | the routed top timed with the north link's pins at their ECO positions |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the top and its slice in `build/handoff` |
+| `make checks` | the project's own checks: four-state reset, scan shift, SLVT, utilization, flat timing, skew |
+| `make feed-points` | the supply feed points of the top, written into its sign-off configuration |
+| `signoff run signoff/sxr_slice.toml`, then `signoff/qinling_sxr.toml` | the sign-off of each level |
 
 `build/` is a local folder (in practice a link to a cache folder); a stage is
-redone only when the content of its inputs changes.
+redone only when the content of its inputs changes. The flow runs at a fixed
+4 threads (`THREADS`), at which its results repeat exactly. The constraints
+source the sign-off command's `sdc.tcl` for the mean clock arrival at the
+port registers, so an integrator needs that file or its `at_mean_arrival`
+procedure.
+
+From RTL freeze on, an RTL change needs a reason from a report, a review or
+a failing test, written in its commit and in `runs/`.
