@@ -16,8 +16,14 @@ set block [ord::get_db_block]
 # Every gap in the rows is filled before the router runs. Decap cells carry
 # M1 shapes of their own, which the router then keeps its wires clear of.
 # Plain fill takes the gaps of one to three sites that no decap fits.
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler takes cells of the flavor of each gap's neighbours, so both
+# flavors in use are listed
+set fill_cells {}
+foreach flavor {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
 filler_placement -prefix FILL_ $fill_cells
 check_placement -verbose
 connect_supplies
