@@ -93,7 +93,7 @@ The findings are given in the following table, most serious first.
        pin places.
      - 12 um spine, pins along slice edges on M6 and M7, map SRAMs in the
        pocket (specification 7.2).
-     - Floorplan check in CI, and on both routed levels
+     - Floorplan check in CI
      - closed
    * - DR-9
      - medium

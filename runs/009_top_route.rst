@@ -44,3 +44,29 @@ setup alone, and hold is left to sign-off's figures and a later ECO. A
 second attempt then stopped in legalization, where two long-wire buffers
 over a slice lay beyond the default search (DPL-0036), so the top widens
 that search.
+
+With both changes global routing ended without overflow, and its setup
+repair left the following figures, on global-routing parasitics:
+
+.. code-block:: text
+
+   Global routing, after repair
+     slow            -25.2     -300.9       -2.5       -6.0
+     fast            148.8        0.0      -57.9    -8247.8
+   Overflow                 0
+
+Detailed routing of that database was started in a scratch folder from the
+committed scripts and settings, and had reached 60% of its first pass with
+8,415 violations after 32 minutes when the session's time ran out, so the
+top has no routed database or GDS yet. A whole sign-off run of the top was
+not made. Its function groups ran by ``--only`` on the synthesized top and
+passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed    (lines 99.3%, branches 98.1%)
+   PASS  mutants      2 of 2 items passed    (29 of 30, control 19 of 20)

@@ -26,5 +26,6 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps) Overflow
 004    sxr_slice       detailed route    +55.1     0.0        +19.8     0         0      1,601.1     ed2a844
 006    qinling_sxr     global route      --        --         --        0         --     --          c932363
 007    qinling_sxr     clock tree        -39.8     -3,965.7   -61.2     --        --     --          d07dbb2
+009    qinling_sxr     global route      -25.2     -300.9     -57.9     0         --     --          4d8e3db
 010    sxr_slice       sign-off          +95.1     0.0        +14.4     0         0      1,551.1     c80eff9
 =====  ==============  ================  ========  =========  ========  ========  =====  ==========  ========

@@ -26,14 +26,14 @@ at commit 6f7e78e, the last commit that changed `rtl/`.
 | Slice clock | skew within the hierarchy's 100 ps | latency 194.9 ps, skew 22.4 ps, port registers 12.1 ps (SS) | 010 |
 | Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
-| Top layout | routed, GDS | TOP_LAYOUT | TOP_RUN |
-| Top sign-off | SIGNOFF PASS | TOP_SIGNOFF | TOP_RUN |
+| Top layout | routed, GDS | tree balanced by delay, repaired, routed globally with no overflow (setup -25.2 ps at SS, hold -57.9 ps at FF); detailed routing and GDS not yet done | 007, 009 |
+| Top sign-off | SIGNOFF PASS | not run in full; lock, design, size, bench, coverage and mutants pass by `--only` | 009 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 010, CI |
 | Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
 | Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
-| SLVT share | at most 28% of cells | slice 0%, top TOP_SLVT | 010 |
+| SLVT share | at most 28% of cells | slice 0%, top 1.8% after repair | 010, 009 |
 | Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010 |
 | Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194 | 003 |
 | Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98% | 003 |
@@ -45,7 +45,12 @@ self-checking bench (12 runs), the Murphi models (the ring model's core now
 held to the 15-tick rule), the RTL (frozen), constraints by level and mode,
 the slice from RTL to GDS with SIGNOFF PASS, and coverage in CI.
 
-Open: TOP_OPEN Every open item is listed in `signoff/pending`.
+Open: the top's detailed routing, fill and GDS, its whole sign-off run
+(power, IR drop, DRC, LVS, slack at every corner, clocks), hold at FF on the
+top, which global routing does not repair there, flat timing and skew
+through the hierarchy on the routed netlists, the timing run with the north
+link's ECO pins (DR-7), and the routed slice's utilization (56.4% against
+53%). Every open item is listed in `signoff/pending`.
 
 The design is not signed off at the top.
 
