@@ -67,9 +67,10 @@ chains="$out/chains.txt"
 awk 'NR > 1 { print $1, $5, ($6 == "inverted") }' "$report" > "$chains"
 
 # At the top, chains 0 to 7 run through the slices, and slice S chain C is
-# top chain 2S + C. They are judged here only with LINK_SLICE=1, which links
-# the slice netlist in. Otherwise the slice is a stub of its ports, and its
-# chains are judged at the slice level.
+# top chain 2S + C. The slice netlist is linked in, so that all twelve
+# chains shift through both levels' netlists (about 15 minutes in Icarus).
+# LINK_SLICE=0 leaves the slice a stub of its ports for a quick look at the
+# top's own four chains, which is no check of the other eight.
 if [[ $level == qinling_sxr ]]; then
   slice_netlist="${SLICE_NETLIST:-}"
   if [[ -z $slice_netlist ]]; then
@@ -78,7 +79,7 @@ if [[ $level == qinling_sxr ]]; then
     slice_netlist="$out/sxr_slice.v"
     write_netlist "$slice_checkpoint" "$slice_netlist"
   fi
-  if [[ ${LINK_SLICE:-0} == 1 ]]; then
+  if [[ ${LINK_SLICE:-1} == 1 ]]; then
     sources+=("$slice_netlist")
     for slice in 0 1 2 3; do
       awk -v slice="$slice" 'NR > 1 { print 2 * slice + $1, $5, ($6 == "inverted") }' \

@@ -39,11 +39,13 @@ proc report_north {title} {
   puts $report [format "  %-8s %-8s %12s %12s" Corner Ports "Setup (ps)" "Hold (ps)"]
   foreach corner $::session_corners {
     foreach {kind ports} [list inputs $::north_inputs outputs $::north_outputs] {
-      set setup 1e9
-      set hold 1e9
-      foreach port $ports {
-        set setup [expr {min($setup, [sta::time_sta_ui [get_property $port slack_max]])}]
-        set hold [expr {min($hold, [sta::time_sta_ui [get_property $port slack_min]])}]
+      set side [expr {$kind eq "inputs" ? "-from" : "-to"}]
+      foreach {delay name} {max setup min hold} {
+        set paths [find_timing_paths $side $ports -path_delay $delay -scenes $corner]
+        if {[llength $paths] == 0} {
+          error "eco pins: no $delay path at the north $kind, corner $corner"
+        }
+        set $name [get_property [lindex $paths 0] slack]
       }
       puts $report [format "  %-8s %-8s %12.1f %12.1f" $corner $kind $setup $hold]
     }
@@ -57,6 +59,7 @@ proc report_north {title} {
 # ----------------------------------------------------------------------------
 
 # Both positions are timed on global routing, so that the two compare
+pin_access
 global_route -congestion_report_file $out/reports/eco_pin_congestion_base.rpt
 estimate_parasitics -global_routing
 tighten_north_budgets
