@@ -80,7 +80,8 @@ slice-image:     $(SLICE_OUT)/6_place_image.png
 # ----------------------------------------------------------------------------
 
 # $(1) level, $(2) its inputs from the placed stages on, $(3) GDS of its
-# hardened blocks
+# hardened blocks, $(4) the stage that detailed routing starts from where
+# it is not global routing
 define back_end
 $(eval $(call flow_stage,$(1),7_cts.odb,\
   $(FLOW_OUT)/$(1)/6_place.odb flow/scripts/cts.tcl $(2),\
@@ -92,8 +93,8 @@ $(eval $(call flow_stage,$(1),9_groute.odb,\
   $(FLOW_OUT)/$(1)/8_repair.odb flow/scripts/global_route.tcl $(2),\
   $(FLOW_OPENROAD) flow/scripts/global_route.tcl))
 $(eval $(call flow_stage,$(1),10_route.odb,\
-  $(FLOW_OUT)/$(1)/9_groute.odb flow/scripts/route.tcl $(2),\
-  $(FLOW_OPENROAD) flow/scripts/route.tcl))
+  $(FLOW_OUT)/$(1)/$(or $(4),9_groute).odb flow/scripts/route.tcl $(2),\
+  $(if $(4),env ROUTE_SOURCE=$(4)) $(FLOW_OPENROAD) flow/scripts/route.tcl))
 $(eval $(call flow_stage,$(1),final.odb,\
   $(FLOW_OUT)/$(1)/10_route.odb flow/scripts/finish.tcl flow/scripts/load.tcl $(2),\
   $(FLOW_OPENROAD) flow/scripts/finish.tcl))
@@ -199,7 +200,13 @@ TOP_BACK_INPUTS := flow/scripts/load_corners.tcl flow/qinling_sxr.tcl \
                    flow/constraints/qinling_sxr.func.sdc /opt/signoff/sdc.tcl $(FLOW_COMMON) \
                    $(SLICE_VIEW_FILES)
 
-$(eval $(call back_end,qinling_sxr,$(TOP_BACK_INPUTS),$(SLICE_OUT)/final.gds))
+# Global routing repairs setup alone at the top; hold is repaired after it
+# in a session of its own, and detailed routing starts from there
+$(eval $(call flow_stage,qinling_sxr,9_hold.odb,\
+  $(TOP_OUT)/9_groute.odb flow/scripts/groute_hold.tcl $(TOP_BACK_INPUTS),\
+  $(FLOW_OPENROAD) flow/scripts/groute_hold.tcl))
+
+$(eval $(call back_end,qinling_sxr,$(TOP_BACK_INPUTS),$(SLICE_OUT)/final.gds,9_hold))
 
 # The routed top timed with the north link's pins where the ECO puts them
 $(eval $(call flow_stage,qinling_sxr,eco_pin_timing.txt,\
@@ -207,7 +214,7 @@ $(eval $(call flow_stage,qinling_sxr,eco_pin_timing.txt,\
   $(FLOW_OPENROAD) flow/scripts/eco_pin_timing.tcl))
 
 .PHONY: slice-views top top-synth top-floorplan top-pdn top-scan top-gplace top-place top-image \
-  top-back top-eco-pins top-cts top-repair top-groute top-route top-final top-gds top-final-image top-timing
+  top-back top-eco-pins top-cts top-repair top-groute top-hold top-route top-final top-gds top-final-image top-timing
 slice-views:   $(SLICE_VIEW_FILES)
 top:           top-place top-image slice-views
 top-back:      top-gds top-final-image top-timing top-eco-pins
@@ -215,6 +222,7 @@ top-eco-pins:  $(TOP_OUT)/eco_pin_timing.txt
 top-cts:       $(TOP_OUT)/7_cts.odb
 top-repair:    $(TOP_OUT)/8_repair.odb
 top-groute:    $(TOP_OUT)/9_groute.odb
+top-hold:      $(TOP_OUT)/9_hold.odb
 top-route:     $(TOP_OUT)/10_route.odb
 top-final:     $(TOP_OUT)/final.odb
 top-gds:       $(TOP_OUT)/final.gds

@@ -5,7 +5,12 @@
 set session_corners {slow fast}
 source flow/scripts/load_corners.tcl
 set ::clock_tree_built 1
-open_checkpoint 9_groute global_routing
+# Global routing, or the stage after it where the level has one
+set source 9_groute
+if {[info exists ::env(ROUTE_SOURCE)]} {
+  set source $::env(ROUTE_SOURCE)
+}
+open_checkpoint $source global_routing
 
 set block [ord::get_db_block]
 
