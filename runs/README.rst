@@ -17,15 +17,18 @@ scan-out fix of the stitching (commit 7a99b07) came after these runs and
 removes two buffers and their ties at each level. The records of the runs
 follow the table in files of their own.
 
-=====  ==============  ================  ========  =========  ========  ========  =====  ==========  ========
-Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC    Area (um2)  Commit
-=====  ==============  ================  ========  =========  ========  ========  =====  ==========  ========
-001    sxr_slice       synthesis         --        --         --        --        --     1,239.1     b94ac16
-002    sxr_slice       detailed place    +111.0    0.0        --        --        --     1,372.6     b94ac16
-003    qinling_sxr     detailed place    -2.9      -37.7      --        --        --     3,807.1     ed2a844
-004    sxr_slice       detailed route    +55.1     0.0        +19.8     0         0      1,601.1     ed2a844
-006    qinling_sxr     global route      --        --         --        0         --     --          c932363
-007    qinling_sxr     clock tree        -39.8     -3,965.7   -61.2     --        --     --          d07dbb2
-009    qinling_sxr     global route      -25.2     -300.9     -57.9     0         --     --          4d8e3db
-010    sxr_slice       sign-off          +95.1     0.0        +14.4     0         0      1,551.1     c80eff9
-=====  ==============  ================  ========  =========  ========  ========  =====  ==========  ========
+=====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
+Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC     Area (um2)  Commit
+=====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
+001    sxr_slice       synthesis         --        --         --         --        --      1,239.1     b94ac16
+002    sxr_slice       detailed place    +111.0    0.0        --         --        --      1,372.6     b94ac16
+003    qinling_sxr     detailed place    -2.9      -37.7      --         --        --      3,807.1     ed2a844
+004    sxr_slice       detailed route    +55.1     0.0        +19.8      0         0       1,601.1     ed2a844
+006    qinling_sxr     global route      --        --         --         0         --      --          c932363
+007    qinling_sxr     clock tree        -39.8     -3,965.7   -61.2      --        --      --          d07dbb2
+009    qinling_sxr     global route      -25.2     -300.9     -57.9      0         --      --          4d8e3db
+010    sxr_slice       sign-off          +95.1     0.0        +14.4      0         0       1,551.1     c80eff9
+011    qinling_sxr     tree, global rt   -182.8    -12,931.9  -100.7     0         --      --          a1f368d
+012    qinling_sxr     hold after GR     -9.0      -57.9      +12.6      --        --      --          a1f368d
+013    qinling_sxr     route, 1st pass   --        --         --         --        19,781  --          b2d29e6
+=====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========

@@ -14,10 +14,14 @@ map, the APB register file and four placements of the hardened slice
 ## Status
 
 The slice's figures come from its whole sign-off run (runs/010, commit
-c80eff9), and the top's from the runs named in the table, each listed in
-`runs/README.rst`. Timing through the SRAMs rests on the kit's typical-only
-SRAM views with a 10% derate, so it is an estimate. RTL freeze was declared
-at commit 6f7e78e, the last commit that changed `rtl/`.
+c80eff9). Its routed database was rebuilt by the flow since, from the
+current scripts, and came out byte for byte the same (`final.odb`, SHA-256
+50368edc...). The top's figures come from the runs named in the table,
+each listed in `runs/README.rst`; the top has not been detailed-routed, so
+it has no GDS and no whole sign-off run. Timing through the SRAMs rests on
+the kit's typical-only SRAM views with a 10% derate, so it is an estimate.
+RTL freeze was declared at commit 6f7e78e, the last commit that changed
+`rtl/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,8 +30,9 @@ at commit 6f7e78e, the last commit that changed `rtl/`.
 | Slice clock | skew within the hierarchy's 100 ps | latency 194.9 ps, skew 22.4 ps, port registers 12.1 ps (SS) | 010 |
 | Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
-| Top layout | routed, GDS | tree balanced by delay, repaired, routed globally with no overflow (setup -25.2 ps at SS, hold -57.9 ps at FF); detailed routing and GDS not yet done | 007, 009 |
-| Top sign-off | SIGNOFF PASS | not run in full; lock, design, size, bench, coverage and mutants pass by `--only` | 009 |
+| Top layout | routed, GDS | placed, tree, repaired, routed globally with no overflow; hold repaired after global routing: setup -9.0 ps at SS, hold +12.6 ps at FF on global-routing parasitics; detailed routing not converged (19,781 violations after its first pass, 62% in the spine); no GDS | 009, 012, 013 |
+| Top sign-off | SIGNOFF PASS | not run in full, since there is no routed top; lock, design, size, bench, coverage and mutants pass by `--only` | 009 |
+| Top hold buffers | -- | 9,742 after the tree, 5,660 after global routing | 009, 012 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 010, CI |
 | Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
@@ -35,22 +40,31 @@ at commit 6f7e78e, the last commit that changed `rtl/`.
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
 | SLVT share | at most 28% of cells | slice 0%, top 1.8% after repair | 010, 009 |
 | Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010 |
+| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the repaired top with the routed slice's netlist | 010, 013 |
 | Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194 | 003 |
 | Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98% | 003 |
 | Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 003 |
 | Pin sides | as specified | all 863 pins on their edges (floorplan check) | 003 |
 
 Closed: the specification and interface, the reference model and the
-self-checking bench (12 runs), the Murphi models (the ring model's core now
-held to the 15-tick rule), the RTL (frozen), constraints by level and mode,
-the slice from RTL to GDS with SIGNOFF PASS, and coverage in CI.
+self-checking bench (12 runs), the Murphi models, the RTL (frozen),
+constraints by level and mode, the slice from RTL to GDS with SIGNOFF PASS,
+coverage in CI, and the scan-shift check through all twelve of the top's
+chains.
 
-Open: the top's detailed routing, fill and GDS, its whole sign-off run
-(power, IR drop, DRC, LVS, slack at every corner, clocks), hold at FF on the
-top, which global routing does not repair there, flat timing and skew
-through the hierarchy on the routed netlists, the timing run with the north
-link's ECO pins (DR-7), and the routed slice's utilization (56.4% against
-53%). Every open item is listed in `signoff/pending`.
+Open: the top's detailed routing, fill and GDS, and so its whole sign-off
+run (power, IR drop, DRC, LVS, slack at every corner, clocks), flat timing
+and skew through the hierarchy, the timing run of the routed top with the
+north link's ECO pins (DR-7), and the routed slice's utilization (56.4%
+against 53%). Every open item is listed in `signoff/pending`.
+
+What stands in the way of the top's route, from runs 011 and 013: the spine
+is crowded (about 68% of its rows, a third of it hold buffers), and the
+tree's last level runs round the slices, so that hold is lost between
+placement and global routing and more buffers go in. The next steps are
+the kit's HB delay cells for hold, scan chains stitched leaf by leaf, a
+lower placement density in the spine, and a tree whose last level stays
+inside a channel.
 
 The design is not signed off at the top.
 
@@ -92,7 +106,7 @@ minutes at 8 threads. Other targets:
 | `make model` | the Murphi models (outside CI) |
 | `make slice` | the slice from synthesis to detailed placement |
 | `make top` | the top from synthesis to detailed placement |
-| `make slice-back`, `make top-back` | clock tree, repair, routing, fill, GDS and final timing of each level |
+| `make slice-back`, `make top-back` | clock tree, repair, routing, fill, GDS and final timing of each level (the top repairs hold after global routing in a stage of its own, `make top-hold`) |
 | `make top-eco-pins` | the routed top timed with the north link's pins at their ECO positions |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the top and its slice in `build/handoff` |
 | `make checks` | the project's own checks: four-state reset, scan shift, SLVT, utilization, flat timing, skew |
@@ -101,7 +115,9 @@ minutes at 8 threads. Other targets:
 
 `build/` is a local folder (in practice a link to a cache folder); a stage is
 redone only when the content of its inputs changes. The flow runs at a fixed
-4 threads (`THREADS`), at which its results repeat exactly. The constraints
+4 threads (`THREADS`). At that count the placed, tree and repaired
+databases repeat byte for byte; global routing repeats its figures but not
+its bytes, and the slice's route from it came out the same again. The constraints
 source the sign-off command's `sdc.tcl` for the mean clock arrival at the
 port registers, so an integrator needs that file or its `at_mean_arrival`
 procedure.
