@@ -72,10 +72,19 @@ The stage as committed, run on the top's global route of run 013 (a copy of
 
    Hold buffers added       5660
 
+``make top-hold`` at commit a1f368d then built the stage in the flow's own
+folder from the top's stages 1 to 9 and gave the same figures, in 13
+minutes.
+
+The project's SLVT check (``make check-slvt``) counts 895 SLVT cells of 40,970
+(2.2%, limit 28%) on the stage's database.
+
 Hold at FF is met with 12.6 ps on global-routing parasitics, setup misses
 by 9.0 ps at SS, and the top now carries 15,402 hold buffers (9,742 after
 the tree and 5,660 here). The hold margin of 20 ps was not kept in full
 once the new nets were routed (30.1 ps at SS, 12.6 ps at FF). Detailed
 routing starts from this stage at the top (``make top-hold``, then
-``top-route``); that route has not been run (run 013 shows why the spine
-would be worse with these buffers).
+``top-route``); that route has not been run. Of the 5,660 new buffers, 1,631
+stand in the spine and 724 in the vertical channel, the two channels where
+run 013's violations gather; cells then cover 70.6% of the spine's area
+(66.3% before).

@@ -30,7 +30,7 @@ RTL freeze was declared at commit 6f7e78e, the last commit that changed
 | Slice clock | skew within the hierarchy's 100 ps | latency 194.9 ps, skew 22.4 ps, port registers 12.1 ps (SS) | 010 |
 | Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
-| Top layout | routed, GDS | placed, tree, repaired, routed globally with no overflow; hold repaired after global routing: setup -9.0 ps at SS, hold +12.6 ps at FF on global-routing parasitics; detailed routing not converged (19,781 violations after its first pass, 62% in the spine); no GDS | 009, 012, 013 |
+| Top layout | routed, GDS | placed, tree, repaired, routed globally with no overflow; hold repaired after global routing: setup -9.0 ps at SS, hold +12.6 ps at FF on global-routing parasitics; detailed routing not converged (19,781 violations after its first pass, 62% in the band of the spine); no GDS | 009, 012, 013 |
 | Top sign-off | SIGNOFF PASS | not run in full, since there is no routed top; lock, design, size, bench, coverage and mutants pass by `--only` | 009 |
 | Top hold buffers | -- | 9,742 after the tree, 5,660 after global routing | 009, 012 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
@@ -38,7 +38,7 @@ RTL freeze was declared at commit 6f7e78e, the last commit that changed
 | Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
 | Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
-| SLVT share | at most 28% of cells | slice 0%, top 1.8% after repair | 010, 009 |
+| SLVT share | at most 28% of cells | slice 0%, top 2.2% after the hold stage (1.8% after repair) | 010, 012 |
 | Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010 |
 | Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the repaired top with the routed slice's netlist | 010, 013 |
 | Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194 | 003 |
@@ -59,7 +59,7 @@ north link's ECO pins (DR-7), and the routed slice's utilization (56.4%
 against 53%). Every open item is listed in `signoff/pending`.
 
 What stands in the way of the top's route, from runs 011 and 013: the spine
-is crowded (about 68% of its rows, a third of it hold buffers), and the
+is crowded (66% of its area in cells, a seventh of that hold buffers), and the
 tree's last level runs round the slices, so that hold is lost between
 placement and global routing and more buffers go in. The next steps are
 the kit's HB delay cells for hold, scan chains stitched leaf by leaf, a
