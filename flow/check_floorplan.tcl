@@ -363,15 +363,26 @@ if {$design eq "qinling_sxr"} {
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Clock port behind a flop's clock pin, through clock gates
-proc clock_port {iterm} {
+# Clock port behind a flop's clock pin, through clock gates and, once the
+# tree is built, through its buffers
+proc clock_port {iterm {depth 0}} {
   set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > 64} {
+    return ""
+  }
   foreach bterm [$net getBTerms] {
     return [$bterm getName]
   }
   foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      return [clock_port [[$driver getInst] findITerm CLK]]
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [clock_port [[$driver getInst] findITerm CLK] [expr {$depth + 1}]]
+    }
+    if {[string match BUF* $master]} {
+      return [clock_port [[$driver getInst] findITerm A] [expr {$depth + 1}]]
     }
   }
   return ""

@@ -77,7 +77,14 @@ folder from the top's stages 1 to 9 and gave the same figures, in 13
 minutes.
 
 The project's SLVT check (``make check-slvt``) counts 895 SLVT cells of 40,970
-(2.2%, limit 28%) on the stage's database.
+(2.2%, limit 28%) on the stage's database, and the floorplan check
+(``flow/check_floorplan.tcl``) passes on it: spine 11.880 um, channels
+10.368 um, keep-out 40.176 x 92.880 um (7.98%) with no instance inside,
+all 863 pins on their edges, the four top chains on their clocks. The
+check followed a flop's clock only through clock gates, so that once the
+tree was built it found no clock for any chain and failed them; it now
+follows the tree's buffers too, and with chain 11 listed under ``clk`` in
+a copy of the settings it fails that chain (236 flops on pclk).
 
 Hold at FF is met with 12.6 ps on global-routing parasitics, setup misses
 by 9.0 ps at SS, and the top now carries 15,402 hold buffers (9,742 after

@@ -42,9 +42,9 @@ RTL freeze was declared at commit 6f7e78e, the last commit that changed
 | Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010 |
 | Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the repaired top with the routed slice's netlist | 010, 013 |
 | Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194 | 003 |
-| Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98% | 003 |
-| Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 003 |
-| Pin sides | as specified | all 863 pins on their edges (floorplan check) | 003 |
+| Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98% | 003, 012 |
+| Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 003, 012 |
+| Pin sides | as specified | all 863 pins on their edges (floorplan check) | 003, 012 |
 
 Closed: the specification and interface, the reference model and the
 self-checking bench (12 runs), the Murphi models, the RTL (frozen),
