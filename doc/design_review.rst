@@ -86,6 +86,12 @@ The findings are given in the following table, most serious first.
      - The north port registers stay at the top of the north channel, and the
        base layout is timed with the ECO pin positions at 52%.
      - Timing run of the routed base with the ECO pin positions
+       (``make top-eco-pins``). Not yet on a routed top: on the top after
+       its hold stage, on global-routing parasitics with 52% budgets, the
+       north outputs read setup +6.4 ps at SS at their base pins and
+       -18.0 ps at the ECO pins (x 119.4 to 194.9 um); the north inputs
+       keep +149.4 ps, and hold stays above +10 ps at both corners
+       (runs/012).
      - open
    * - DR-8
      - high

@@ -95,3 +95,31 @@ routing starts from this stage at the top (``make top-hold``, then
 stand in the spine and 724 in the vertical channel, the two channels where
 run 013's violations gather; cells then cover 70.6% of the spine's area
 (66.3% before).
+
+ECO pin positions (DR-7)
+========================
+
+``flow/scripts/eco_pin_timing.tcl`` (the ``top-eco-pins`` stage's script)
+was run on the stage's database in place of a routed top, since there is
+none. It times the top on global routing with the north link's budgets at
+52% of the cycle, first at the base pins and then with the pins moved to
+the east half of the north edge:
+
+.. code-block:: text
+
+   North link at its base pins, global routing, budget 488 ps
+     Corner   Ports      Setup (ps)    Hold (ps)
+     slow     inputs          164.4         35.4
+     slow     outputs           6.4        112.3
+     fast     inputs          280.2         10.2
+     fast     outputs         195.8         50.8
+   North link at the ECO pins (x 119.4 to 194.9 um), global routing
+     slow     inputs          149.4         58.2
+     slow     outputs         -18.0        115.9
+     fast     inputs          268.0         22.6
+     fast     outputs         172.6         53.8
+
+The ECO's margin is therefore negative on the north outputs (-18.0 ps at
+SS), and positive elsewhere. The first version of the script read port
+slack properties that come back unset and would have reported no figure;
+it was mended before this run.

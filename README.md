@@ -33,6 +33,7 @@ RTL freeze was declared at commit 6f7e78e, the last commit that changed
 | Top layout | routed, GDS | placed, tree, repaired, routed globally with no overflow; hold repaired after global routing: setup -9.0 ps at SS, hold +12.6 ps at FF on global-routing parasitics; detailed routing not converged (19,781 violations after its first pass, 62% in the band of the spine); no GDS | 009, 012, 013 |
 | Top sign-off | SIGNOFF PASS | not run in full, since there is no routed top; lock, design, size, bench, coverage and mutants pass by `--only` | 009 |
 | Top hold buffers | -- | 9,742 after the tree, 5,660 after global routing | 009, 012 |
+| ECO pin timing (DR-7) | margin known on the routed top | not routed; after the hold stage, on global routing with 52% budgets: north outputs -18.0 ps setup at SS at the ECO pins (+6.4 ps at the base pins), inputs and hold pass | 012 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 010, CI |
 | Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
