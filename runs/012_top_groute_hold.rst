@@ -121,5 +121,5 @@ the east half of the north edge:
 
 The ECO's margin is therefore negative on the north outputs (-18.0 ps at
 SS), and positive elsewhere. The first version of the script read port
-slack properties that come back unset and would have reported no figure;
-it was mended before this run.
+slack properties that come back unset, and printed its start value (1e9
+ps) for every figure; it was mended before this run.

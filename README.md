@@ -17,7 +17,8 @@ The slice's figures come from its whole sign-off run (runs/010, commit
 c80eff9). Its routed database was rebuilt by the flow since, from the
 current scripts, and came out byte for byte the same (`final.odb`, SHA-256
 50368edc...). The top's figures come from the runs named in the table,
-each listed in `runs/README.rst`; the top has not been detailed-routed, so
+each listed in `runs/README.rst` (runs 011 and 012 at commit a1f368d, run
+013 at b2d29e6, the DR-7 figures at 5bd0379); the top has not been detailed-routed, so
 it has no GDS and no whole sign-off run. Timing through the SRAMs rests on
 the kit's typical-only SRAM views with a 10% derate, so it is an estimate.
 RTL freeze was declared at commit 6f7e78e, the last commit that changed
