@@ -125,5 +125,5 @@ and hold at the top stays open after global routing in this pass.
 Script: ``runs/011_clock_arrivals.tcl`` (stage 7 of the top, the flow's
 session setup, ``pin_access``, ``global_route`` and ``estimate_parasitics
 -global_routing`` with the top's layer adjustments, arrivals from the
-sign-off SDC helpers). The distance trial added ``-distance_between_buffers
+sign-off SDC's procedures). The distance trial added ``-distance_between_buffers
 60`` to the tree's command for that run only.
