@@ -142,6 +142,22 @@ set cts_macro_clustering {-macro_clustering_size 12 -macro_clustering_max_diamet
 set clock_balance    {BUFx4_ASAP7_75t_L 22.0 10.0}
 set block_clock_tree {sxr_slice 195.0}
 
+# Global placement stitched each chain in snake order, blind to the tree,
+# and 3,939 of the top's 5,533 shift paths joined flops on two different
+# leaf nets. The scan input's hold check stands with scan_en at 0 too. After
+# the tree, such paths read hold slack at FF from -50.0 ps (median +3.9 ps),
+# and those within one leaf net from +12.8 ps (median +19.1 ps). Hold repair
+# put 9,742 buffers on the top after the tree and 5,660 after global
+# routing; 10,862 of them stood behind a flop's output, and 4,617 scan
+# inputs were fed by one. Once the tree is built, each chain is put in order
+# leaf net by leaf net; it keeps its flops, ports and length, and 630 shift
+# paths still join two leaf nets. Tried on the tree's database (leaf nets
+# then in nearest-neighbour order), hold repair after the tree added 4,173
+# buffers. The kit's delay cells (HB1xp67 to HB4xp67, barred by the
+# platform's *xp* pattern) brought that to 2,028, all HB4xp67, but setup at
+# SS fell from -16.1 to -30.1 ps after the repair, so they stay barred.
+set post_cts_tcl flow/scripts/scan_restitch.tcl
+
 # The top's pins face the slices' edges, where it has no rows, so an output
 # buffer added after the tree stands beside the output's driver
 set port_buffer_at_driver 1

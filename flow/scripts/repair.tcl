@@ -10,6 +10,12 @@ open_checkpoint 7_cts
 set block [ord::get_db_block]
 set report_file $out/reports/repair_summary.txt
 file delete -force $report_file $out/reports/repair_timing.txt
+
+# A level's own step once the tree is built, ahead of every repair
+if {[info exists post_cts_tcl]} {
+  source $post_cts_tcl
+  estimate_parasitics -placement
+}
 report_corner_slack $report_file "Before repair, scan_en at 0"
 
 # ----------------------------------------------------------------------------
