@@ -1,0 +1,116 @@
+.. ============================================================================
+.. 014_top_scan_order.rst   Top scan chains ordered by clock leaf
+.. ============================================================================
+
+====================================================
+Run 014: Top scan chains put in order by clock leaf
+====================================================
+
+Run 013's detailed route gathered its violations where the top's cells
+stand densest, in the spine and the vertical channel, and hold buffers were
+over a third of the top's cells there. This run finds what those buffers
+stood between, and cuts their number at the cause.
+
+What the hold buffers repair
+============================
+
+``runs/014_hold_buffers.tcl`` follows every chain of hold buffers in the top
+after its hold stage (the ``9_hold`` database of run 012, commit a1f368d)
+back to its driver and forward to its sinks:
+
+.. code-block:: text
+
+   Hold buffers                          15402
+   Buffers by the driver at the start of their chain (100 or more)
+     flop:QN                             10864
+     logic                                1900
+     port:core0_inj_flit                   125
+     port:core2_inj_flit                   213
+     port:core3_inj_flit                   248
+     port:mesh_e_in_flit                   307
+     port:mesh_n_in_flit                   223
+     port:mesh_s_in_flit                   224
+     port:mesh_w_in_flit                   244
+     sxr_slice:cfg_rdata                   122
+     sxr_slice:evt_neuron                  243
+     sxr_slice:evt_weight                  204
+   Sink pins fed by a hold buffer
+     flop:D                               1442
+     flop:SE                               102
+     flop:SI                              4617
+     logic                                2715
+
+Seven in ten buffers start at a flop's output, and 4,617 of the top's
+5,533 scan inputs that follow a scan flop are fed by a hold buffer. The
+scan input's hold check stands in both modes (the cell's check has no
+condition on SE), so these paths are repaired with ``scan_en`` at 0 as
+well.
+
+``runs/014_shift_hold.tcl`` reads the hold slack at FF of every shift path
+on the tree's database (``7_cts``, scan_en free), split by whether both
+flops hang on one leaf net of the tree:
+
+.. code-block:: text
+
+   Shift-path hold slack at FF, 7_cts, scan_en free
+     one leaf net        1594 paths  min   12.8  p10   15.8  median   19.1 ps
+     two leaf nets       3939 paths  min  -50.0  p10  -13.6  median    3.9 ps
+
+Global placement stitches each chain in a snake of eight-row bands, which
+knows nothing of the tree; seven in ten shift paths then join two leaf nets
+and carry their skew. Within one leaf net a shift path has 12.8 ps or more
+of hold slack before repair.
+
+Scan order by leaf net
+======================
+
+``flow/scripts/scan_restitch.tcl`` runs in the repair stage, right after
+the tree, through the level's ``post_cts_tcl`` setting (the top sets it,
+the slice does not). Each chain keeps its flops, ports and length, so its
+polarity and the scan-shift check's expectations stay; its flops are put in
+order one leaf net after the other, the leaf nets in a short tour of their
+centroids from the chain's first flop, the flops of each leaf net by
+nearest neighbour. A synchronizer's first stage is kept from the chain's
+end as before. On the tree's database (``build/scratch/rst_d``):
+
+.. code-block:: text
+
+   Chain   Length  Leaf nets    Links apart    Links after  Wire before   Wire after
+   8         1770        188           1324            187       4709.0       4421.0
+   9         1770        210           1085            209       5347.6       4602.9
+   10        1770        212           1368            211       2890.7       5118.1
+   11         236         24            170             23        729.1       1002.8
+
+Links apart are shift paths between two leaf nets; wire is the sum of the
+links' Manhattan lengths between cell centres, in um. The chains' wire
+grows by 1.5 mm in all (11%), against 399 mm in the top's global route.
+
+Trials of the repair stage
+==========================
+
+The repair stage (``flow/scripts/repair.tcl``) was run in scratch folders
+on the tree's database of commit 88d2db8, at 4 threads, with the scan order
+and, in one trial, the kit's HB delay cells freed for hold repair (the
+platform's ``*xp*`` pattern bars them). The first two trials ordered the
+leaf nets by nearest neighbour alone; the committed script adds the 2-opt
+step, which changes the chains' wire by under 2%.
+
+.. code-block:: text
+
+   Trial                       Hold cells added   Setup WNS SS  Setup TNS   Hold WNS FF
+   as before (flow)                  9742              -12.0        -335.3       13.5
+   HB cells free, old order          4836  HB4       -30.2        -906.1        8.8
+   leaf order                        4173  BUFx2     -16.1        -692.2       13.5
+   leaf order, HB cells free         2028  HB4       -30.1      -1,264.8        8.8
+
+The leaf order alone takes 5,569 cells (57%) off the repair stage's hold
+buffers for 4.1 ps of setup at SS, which the setup repair after global
+routing works on. The delay cells halve the count again, but every one
+chosen was HB4xp67, and setup at SS lost another 14 ps. They stay barred;
+the leaf order is in the flow from commit 0c9d6ae.
+
+The top rebuilt with it
+=======================
+
+Not yet run to the end. The rebuild of the top with the leaf order, at 8
+threads, is recorded here once its global routing and hold stage have run.
