@@ -2,7 +2,14 @@
 # flow.mk   Implementation flow targets by level and stage
 # ============================================================================
 
+# Each level is built at a thread count of its own, which its stamps record,
+# since a run repeats exactly only at one count: the slice at THREADS, the
+# top at 8
 THREADS       ?= 4
+SLICE_THREADS ?= $(THREADS)
+TOP_THREADS   ?= 8
+LEVEL_THREADS_sxr_slice   = $(SLICE_THREADS)
+LEVEL_THREADS_qinling_sxr = $(TOP_THREADS)
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_OUT      := build/flow
 FLOW_OPENROAD := openroad -no_init -no_splash -exit
@@ -23,12 +30,12 @@ export FLOW_HOME
 define flow_stage
 $$(FLOW_OUT)/$(1)/$(2): $$(FLOW_OUT)/$(1)/$(2).inputs
 	@flow/run_stage.sh $$(FLOW_OUT)/$(1) $$(basename $(2)) env DESIGN=$(1) \
-	  FLOW_OUT=$$(FLOW_OUT)/$(1) FLOW_SETTINGS=flow/$(1).tcl THREADS=$$(THREADS) $(4)
+	  FLOW_OUT=$$(FLOW_OUT)/$(1) FLOW_SETTINGS=flow/$(1).tcl THREADS=$$(LEVEL_THREADS_$(1)) $(4)
 
 $$(FLOW_OUT)/$(1)/$(2).inputs: $(3) flow-force
 	@mkdir -p $$(@D)
 	@flow/stage_inputs.sh $$@ 'command=$(strip $(4))' \
-	  $$(if $$(findstring openroad,$(4)),threads=$$(THREADS)) -- $$(filter-out flow-force,$$^)
+	  $$(if $$(findstring openroad,$(4)),threads=$$(LEVEL_THREADS_$(1))) -- $$(filter-out flow-force,$$^)
 endef
 
 .PHONY: flow-force
@@ -153,12 +160,12 @@ SLICE_VIEW_SOURCE ?= $(SLICE_OUT)/final.odb
 define slice_view
 $$(SLICE_VIEWS)/$(1): $$(SLICE_VIEWS)/$(1).inputs
 	@flow/run_stage.sh $$(SLICE_OUT) views_$(2) env DESIGN=sxr_slice FLOW_OUT=$$(SLICE_OUT) \
-	  FLOW_SETTINGS=flow/sxr_slice.tcl THREADS=$$(THREADS) VIEW=$(2) \
+	  FLOW_SETTINGS=flow/sxr_slice.tcl THREADS=$$(SLICE_THREADS) VIEW=$(2) \
 	  VIEW_SOURCE=$$(SLICE_VIEW_SOURCE) $$(FLOW_OPENROAD) flow/scripts/views.tcl
 
 $$(SLICE_VIEWS)/$(1).inputs: $$(SLICE_VIEW_SOURCE) flow/scripts/views.tcl $$(SLICE_INPUTS) flow-force
 	@mkdir -p $$(@D)
-	@flow/stage_inputs.sh $$@ 'command=views $(2) from $$(SLICE_VIEW_SOURCE)' threads=$$(THREADS) \
+	@flow/stage_inputs.sh $$@ 'command=views $(2) from $$(SLICE_VIEW_SOURCE)' threads=$$(SLICE_THREADS) \
 	  -- $$(filter-out flow-force,$$^)
 endef
 
@@ -271,12 +278,12 @@ HANDOFF := build/handoff
 define top_view
 $$(TOP_OUT)/views/$(1): $$(TOP_OUT)/views/$(1).inputs
 	@flow/run_stage.sh $$(TOP_OUT) views_$(2) env DESIGN=qinling_sxr FLOW_OUT=$$(TOP_OUT) \
-	  FLOW_SETTINGS=flow/qinling_sxr.tcl THREADS=$$(THREADS) VIEW=$(2) \
+	  FLOW_SETTINGS=flow/qinling_sxr.tcl THREADS=$$(TOP_THREADS) VIEW=$(2) \
 	  VIEW_SOURCE=$$(TOP_OUT)/final.odb $$(FLOW_OPENROAD) flow/scripts/views.tcl
 
 $$(TOP_OUT)/views/$(1).inputs: $$(TOP_OUT)/final.odb flow/scripts/views.tcl $$(TOP_INPUTS) flow-force
 	@mkdir -p $$(@D)
-	@flow/stage_inputs.sh $$@ 'command=views $(2) from final.odb' threads=$$(THREADS) \
+	@flow/stage_inputs.sh $$@ 'command=views $(2) from final.odb' threads=$$(TOP_THREADS) \
 	  -- $$(filter-out flow-force,$$^)
 endef
 
