@@ -154,11 +154,16 @@ dict for {clock chains} $scan_chains {
       set ::restitch_at($inst) [restitch_center $inst]
     }
 
-    # Leaf nets in a short tour of their centroids: nearest neighbour from
-    # the first flop's place, then shortened by reversing stretches of it
-    # (2-opt) while that saves more than a site. Within each leaf net its
-    # flops by nearest neighbour from the previous flop. Ties go to the
-    # lower name, so that the order repeats.
+    # The chain starts and ends where it did, at the flops beside its scan
+    # ports (placement's buffers to the scan output stay). Its leaf nets go
+    # in a short tour of their centroids from the first flop's leaf net to
+    # the last flop's: nearest neighbour, then shortened by reversing
+    # stretches of it (2-opt) while that saves more than a site. Within each
+    # leaf net its flops go by nearest neighbour from the previous flop.
+    # Ties go to the lower name, so that the order repeats.
+    set last [lindex $members end]
+    set first_leaf [[[$first findITerm CLK] getNet] getName]
+    set last_leaf [[[$last findITerm CLK] getNet] getName]
     set leaf_names [lsort [dict keys $leaves]]
     foreach leaf $leaf_names {
       set sum_x 0
@@ -171,9 +176,10 @@ dict for {clock chains} $scan_chains {
       }
       set centroid($leaf) [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
     }
-    set at [restitch_center $first]
-    set tour {}
-    set left $leaf_names
+    set tour [list $first_leaf]
+    set at $centroid($first_leaf)
+    set left [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $leaf_names \
+      $first_leaf] $last_leaf]
     while {[llength $left] > 0} {
       set best_leaf {}
       set best_distance {}
@@ -188,24 +194,23 @@ dict for {clock chains} $scan_chains {
       set left [lsearch -all -inline -not -exact $left $best_leaf]
       set at $centroid($best_leaf)
     }
+    if {$last_leaf ne $first_leaf} {
+      lappend tour $last_leaf
+    }
     set site [[lindex [$block getRows] 0] getSite]
     set site_width [$site getWidth]
     set count [llength $tour]
     set improved 1
     while {$improved} {
       set improved 0
-      for {set i 1} {$i < $count - 1} {incr i} {
-        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      for {set i 1} {$i < $count - 2} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $count - 1} {incr j} {
           set a $centroid([lindex $tour [expr {$i - 1}]])
           set b $centroid([lindex $tour $i])
           set c $centroid([lindex $tour $j])
-          set old [restitch_distance $a $b]
-          set new [restitch_distance $a $c]
-          if {$j < $count - 1} {
-            set e $centroid([lindex $tour [expr {$j + 1}]])
-            set old [expr {$old + [restitch_distance $c $e]}]
-            set new [expr {$new + [restitch_distance $b $e]}]
-          }
+          set e $centroid([lindex $tour [expr {$j + 1}]])
+          set old [expr {[restitch_distance $a $b] + [restitch_distance $c $e]}]
+          set new [expr {[restitch_distance $a $c] + [restitch_distance $b $e]}]
           if {$new < $old - $site_width} {
             set tour [concat [lrange $tour 0 [expr {$i - 1}]] [lreverse [lrange $tour $i $j]] \
               [lrange $tour [expr {$j + 1}] end]]
@@ -215,11 +220,17 @@ dict for {clock chains} $scan_chains {
       }
     }
 
-    set at [restitch_center $first]
-    set order {}
+    # The first flop opens its leaf net and the last flop closes its own
+    set at $::restitch_at($first)
+    set order [list $first]
     foreach leaf $tour {
-      set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-        [dict get $leaves $leaf]]
+      set flops {}
+      foreach inst [dict get $leaves $leaf] {
+        if {$inst ne $first && $inst ne $last} {
+          lappend flops $inst
+        }
+      }
+      set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
       while {[llength $flops] > 0} {
         set best 0
         set best_distance {}
@@ -237,6 +248,9 @@ dict for {clock chains} $scan_chains {
         lappend order $inst
         set at $::restitch_at($inst)
       }
+    }
+    if {$last ne $first} {
+      lappend order $last
     }
 
     # A synchronizer's first stage may be metastable, so it never ends a chain
