@@ -67,23 +67,33 @@ Scan order by leaf net
 ``flow/scripts/scan_restitch.tcl`` runs in the repair stage, right after
 the tree, through the level's ``post_cts_tcl`` setting (the top sets it,
 the slice does not). Each chain keeps its flops, ports and length, so its
-polarity and the scan-shift check's expectations stay; its flops are put in
-order one leaf net after the other, the leaf nets in a short tour of their
-centroids from the chain's first flop, the flops of each leaf net by
-nearest neighbour. A synchronizer's first stage is kept from the chain's
-end as before. On the tree's database (``build/scratch/rst_d``):
+polarity and the scan-shift check's expectations stay, and it keeps its
+first and last flops, which stand beside its scan ports. The other flops
+are put in order one leaf net after the other: the leaf nets in a short
+tour of their centroids from the first flop's leaf net to the last flop's
+(nearest neighbour, then 2-opt), the flops of each leaf net by nearest
+neighbour. A synchronizer's first stage is kept from the chain's end as
+before. On the tree's database (``build/scratch/rst_d``, commit e2fc645):
 
 .. code-block:: text
 
    Chain   Length  Leaf nets    Links apart    Links after  Wire before   Wire after
-   8         1770        188           1324            187       4709.0       4421.0
-   9         1770        210           1085            209       5347.6       4602.9
-   10        1770        212           1368            211       2890.7       5118.1
-   11         236         24            170             23        729.1       1002.8
+   8         1770        188           1324            187       4709.0       4486.7
+   9         1770        210           1085            209       5347.6       4479.9
+   10        1770        212           1368            211       2890.7       5182.9
+   11         236         24            170             23        729.1        969.0
 
 Links apart are shift paths between two leaf nets; wire is the sum of the
 links' Manhattan lengths between cell centres, in um. The chains' wire
-grows by 1.5 mm in all (11%), against 399 mm in the top's global route.
+grows by 1.4 mm in all (10.5%), against 399 mm in the top's global route.
+
+A first version of the tour (commit 0c9d6ae) let a chain end at any flop.
+Chain 9 then ended far from the buffers that placement had put ahead of
+its scan output, and the worst setup path at FF became ``scan_out[9]``
+(+135.4 ps, against +229.0 ps before); the repair stage built with it
+added 4,155 hold buffers (setup -15.7 ps at SS, hold +7.6 ps at FF after
+repair). That build was stopped at global routing and the version of
+commit e2fc645 keeps both ends.
 
 Trials of the repair stage
 ==========================
@@ -91,9 +101,9 @@ Trials of the repair stage
 The repair stage (``flow/scripts/repair.tcl``) was run in scratch folders
 on the tree's database of commit 88d2db8, at 4 threads, with the scan order
 and, in one trial, the kit's HB delay cells freed for hold repair (the
-platform's ``*xp*`` pattern bars them). The first two trials ordered the
-leaf nets by nearest neighbour alone; the committed script adds the 2-opt
-step, which changes the chains' wire by under 2%.
+platform's ``*xp*`` pattern bars them). These trials ordered the leaf nets
+by nearest neighbour alone, without the 2-opt step or the fixed ends, which
+changes the chains' wire by under 2%.
 
 .. code-block:: text
 
@@ -107,7 +117,8 @@ The leaf order alone takes 5,569 cells (57%) off the repair stage's hold
 buffers for 4.1 ps of setup at SS, which the setup repair after global
 routing works on. The delay cells halve the count again, but every one
 chosen was HB4xp67, and setup at SS lost another 14 ps. They stay barred;
-the leaf order is in the flow from commit 0c9d6ae.
+the leaf order is in the flow from commit 0c9d6ae, in its present form from
+e2fc645.
 
 The top rebuilt with it
 =======================
