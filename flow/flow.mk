@@ -10,6 +10,11 @@ SLICE_THREADS ?= $(THREADS)
 TOP_THREADS   ?= 8
 LEVEL_THREADS_sxr_slice   = $(SLICE_THREADS)
 LEVEL_THREADS_qinling_sxr = $(TOP_THREADS)
+
+# The top's detailed route runs alone on the machine, at 12
+TOP_ROUTE_THREADS ?= 12
+STAGE_THREADS_qinling_sxr_10_route.odb = $(TOP_ROUTE_THREADS)
+stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(LEVEL_THREADS_$(1)))
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_OUT      := build/flow
 FLOW_OPENROAD := openroad -no_init -no_splash -exit
@@ -30,12 +35,12 @@ export FLOW_HOME
 define flow_stage
 $$(FLOW_OUT)/$(1)/$(2): $$(FLOW_OUT)/$(1)/$(2).inputs
 	@flow/run_stage.sh $$(FLOW_OUT)/$(1) $$(basename $(2)) env DESIGN=$(1) \
-	  FLOW_OUT=$$(FLOW_OUT)/$(1) FLOW_SETTINGS=flow/$(1).tcl THREADS=$$(LEVEL_THREADS_$(1)) $(4)
+	  FLOW_OUT=$$(FLOW_OUT)/$(1) FLOW_SETTINGS=flow/$(1).tcl THREADS=$$(call stage_threads,$(1),$(2)) $(4)
 
 $$(FLOW_OUT)/$(1)/$(2).inputs: $(3) flow-force
 	@mkdir -p $$(@D)
 	@flow/stage_inputs.sh $$@ 'command=$(strip $(4))' \
-	  $$(if $$(findstring openroad,$(4)),threads=$$(LEVEL_THREADS_$(1))) -- $$(filter-out flow-force,$$^)
+	  $$(if $$(findstring openroad,$(4)),threads=$$(call stage_threads,$(1),$(2))) -- $$(filter-out flow-force,$$^)
 endef
 
 .PHONY: flow-force
