@@ -85,11 +85,15 @@ report_corner_slack $report_file "Global routing of the new nets, before setup r
 
 # The new nets are longer on their routes than on the placed estimate, and
 # some of the buffers stand on paths that setup binds, chiefly from input
-# ports. Setup is repaired once more inside the incremental routing, without
-# taking buffers out, so that the hold buffers stay.
+# ports. Setup is repaired once more inside the incremental routing, by
+# sizing, threshold swaps and pin swaps alone: buffers are neither taken out,
+# so that the hold buffers stay, nor put in. The nets that this touches
+# had routes before. Buffers and clones added here gave new nets in the
+# spine, which the incremental router could not route without overflow
+# (GRT-0116, run 014).
 global_route -start_incremental
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal \
-  -max_utilization $repair_utilization
+  -sequence "vt_swap,sizeup,swap" -max_utilization $repair_utilization
 if {[info exists legalize_displacement]} {
   detailed_placement -max_displacement $legalize_displacement
 } else {
