@@ -123,5 +123,90 @@ e2fc645.
 The top rebuilt with it
 =======================
 
-Not yet run to the end. The rebuild of the top with the leaf order, at 8
-threads, is recorded here once its global routing and hold stage have run.
+``make top-back`` at commit e2fc645 rebuilt the top from synthesis at 8
+threads; stages 1 to 7 came out byte for byte as at 4 threads
+(``7_cts.odb`` SHA-256 790ff8d0...). The repair stage:
+
+.. code-block:: text
+
+   After repair, scan_en at 0        Setup WNS  Setup TNS   Hold WNS   Hold TNS
+     slow                                -12.0     -457.4       16.9        0.0
+     fast                                228.7        0.0        7.6        0.0
+   Cells added by hold repair           4158     (9,742 before)
+
+``runs/014_spine_cover.tcl`` sums the cell area (taps in, fill out) by
+region:
+
+.. code-block:: text
+
+   Database                 Rows cover   Spine cover   Spine hold buffers
+   8_repair, this run          58.8%        59.6%            1,592
+   9_hold, run 012             70.6%        70.6%            5,293
+
+Global routing (``9_groute``, 709 s) had no overflow:
+
+.. code-block:: text
+
+   Global routing, before repair     Setup WNS  Setup TNS   Hold WNS   Hold TNS
+     slow                                -27.4     -914.3       -5.8       -5.8
+     fast                                224.4        0.0      -23.4    -2864.0
+   Global routing, after repair
+     slow                                  1.5        0.0       -3.1       -3.1
+     fast                                225.3        0.0      -23.4    -2290.2
+
+Setup is met at SS on global routing for the first time (it was -25.2 ps
+in run 012), and the hold loss at FF from placement to global routing
+fell from 57.9 + 13.5 to 23.4 + 7.6 ps.
+
+The hold stage first failed. Its hold repair and the routing of the new
+nets went through (hold +25.2 ps at SS and +16.7 ps at FF, setup -17.2 ps
+at SS, TNS -44.5 ps), but the setup repair after it added 28 buffers and
+4 clones, and the incremental global router could not route their nets
+without overflow (GRT-0116). That repair now sizes and swaps only (commit
+0fa8e6b).
+
+Rebuilt with that change (``make top-back`` at commit 0fa8e6b, 831 s):
+
+.. code-block:: text
+
+   Global routing, after hold and setup repair
+                                     Setup WNS  Setup TNS   Hold WNS   Hold TNS
+     slow                                  2.0        0.0       25.2        0.0
+     fast                                227.9        0.0       16.1        0.0
+   Hold buffers added                    5303     (5,660 in run 012)
+
+Setup and hold are both met on global-routing parasitics at SS and FF,
+against -9.0 ps of setup in run 012. The top now carries 9,461 hold
+buffers (15,402 in run 012), and its cells cover 64.3% of its rows and
+65.5% of the spine (70.6% and 70.6% in run 012). ``runs/014_hold_buffers.tcl``
+on this database:
+
+.. code-block:: text
+
+   Hold buffers                           9461
+   Buffers by the driver at the start of their chain (100 or more)
+     flop:QN                              5329
+     logic                                1608
+     port:core0_inj_flit                   189
+     port:core1_inj_flit                   123
+     port:core3_inj_flit                   227
+     port:mesh_e_in_flit                   329
+     port:mesh_n_in_flit                   223
+     port:mesh_s_in_flit                   224
+     port:mesh_w_in_flit                   303
+     sxr_slice:cfg_rdata                   115
+     sxr_slice:evt_neuron                  177
+     sxr_slice:evt_weight                  140
+   Sink pins fed by a hold buffer
+     flop:D                               1311
+     flop:SE                               106
+     flop:SI                              3950
+     logic                                2158
+
+Most of the hold stage's buffers again went on shift paths: a shift path
+within one leaf net has 12.8 ps or more of hold slack at FF after the
+tree (median 19.1 ps), less on global routing, and the stage's margin is
+20 ps, so most get one buffer. The margin covers the step from global-routing to extracted
+parasitics; whether it can be smaller for shift paths is for the sign-off
+figures of the routed top to show.
+
