@@ -203,10 +203,89 @@ on this database:
      flop:SI                              3950
      logic                                2158
 
-Most of the hold stage's buffers again went on shift paths: a shift path
-within one leaf net has 12.8 ps or more of hold slack at FF after the
-tree (median 19.1 ps), less on global routing, and the stage's margin is
-20 ps, so most get one buffer. The margin covers the step from global-routing to extracted
-parasitics; whether it can be smaller for shift paths is for the sign-off
-figures of the routed top to show.
+Most of the hold stage's buffers again went on shift paths.
+``runs/014_shift_hold.tcl`` on the top's global route (``9_groute``, with
+``PARASITICS=global_routing``) counts only the shift paths that no buffer
+splits yet:
+
+.. code-block:: text
+
+   Shift-path hold slack at FF, 7_cts, placement parasitics, scan_en free
+     one leaf net   1594 paths  min 12.8  p10 15.8  median 19.1 ps  below 10:    0  below 20:  975
+     two leaf nets  3939 paths  min -50.0 p10 -13.6 median  3.9 ps  below 10: 3122  below 20: 3755
+   Shift-path hold slack at FF, 9_groute, global_routing parasitics, scan_en free
+     one leaf net   4814 paths  min 14.2  p10 16.2  median 17.9 ps  below 10:    0  below 20: 3274
+     two leaf nets    66 paths  min  1.2  p10 13.9  median 21.3 ps  below 10:    3  below 20:   29
+
+Every shift path within one leaf net has 14.2 ps or more, and 3,274 of
+them lie below the hold stage's 20 ps margin, so each got a buffer.
+
+Trial: a 12 ps margin in the hold stage
+---------------------------------------
+
+The hold stage was run once more on the same global route in a scratch
+folder (``build/scratch/hold12``, 3 threads), with its margin at 12 ps in
+place of 20 (the stage's comment puts extraction about 10 ps below global
+routing for hold):
+
+.. code-block:: text
+
+   Global routing, after hold and setup repair
+                                     Setup WNS  Setup TNS   Hold WNS   Hold TNS
+     slow                                  1.9        0.0       25.2        0.0
+     fast                                223.4        0.0       11.8        0.0
+   Hold buffers added                    1193     (5,303 at 20 ps)
+   Rows cover 60.3%, spine cover 61.2%, 5,351 hold buffers in the top
+
+That takes 4,110 cells off the top (11% of its rows' cells) for a hold
+figure of +11.8 ps at FF on global routing. It is not in the flow: the
+detailed route below had started from the 20 ps database, and the step
+from global routing to extraction at the top is not yet measured.
+
+Other checks on the hold stage's database
+=========================================
+
+- Scan shift (``tests/scan_shift.sh`` with ``CHECKPOINT`` set to the hold
+  stage's database, routed slice netlist linked): all 12 chains shift,
+  0 failing, so the restitched chains hold their lengths and polarities.
+- SLVT (``make check-slvt``): 785 of 34,795 cells (2.3%), limit 28%.
+- ECO pin timing (``flow/scripts/eco_pin_timing.tcl`` on a copy of the
+  database in ``build/scratch/ecopin3``, global routing, 52% budgets):
+
+.. code-block:: text
+
+   North link at its base pins, global routing, budget 488 ps
+     Corner   Ports      Setup (ps)    Hold (ps)
+     slow     inputs          171.5         35.1
+     slow     outputs          25.0        106.1
+     fast     inputs          282.0         14.2
+     fast     outputs         205.6         46.3
+   North link at the ECO pins (x 119.4 to 194.9 um), global routing, budget 488 ps
+     slow     inputs          150.8         54.5
+     slow     outputs           8.8        110.2
+     fast     inputs          268.3         28.5
+     fast     outputs         193.5         48.8
+
+The ECO's margin on global routing is now positive at every corner: +8.8
+ps of setup at SS on the north outputs at the ECO pins (-18.0 ps in run
+012). It is still to be measured on the routed top.
+
+Detailed routing
+================
+
+``make top-back`` went on from the hold stage into detailed routing at 12
+threads (commit 0809391 for the thread count; the route's scripts are
+those of commit 0fa8e6b):
+
+.. code-block:: text
+
+   Iteration   Violations   Time (min)
+   0               22,990       35.9
+   1                6,397       52.0
+
+Pass 0 gave more violations than run 013's (19,781, from a database with
+some 5,000 more cells), so its count says little of how the route
+converges; the first repair pass cut it by 72%. The violations of pass 0
+in run 013 lay in rows 4 um apart in y (95.7, 99.7 and 103.7 um), the edges
+of the router's work regions, which the later passes shift.
 
