@@ -285,7 +285,10 @@ those of commit 0fa8e6b):
 
 Pass 0 gave more violations than run 013's (19,781, from a database with
 some 5,000 more cells), so its count says little of how the route
-converges; the first repair pass cut it by 72%. The violations of pass 0
-in run 013 lay in rows 4 um apart in y (95.7, 99.7 and 103.7 um), the edges
-of the router's work regions, which the later passes shift.
+converges; the first repair pass cut it by 72%. Of run 013's pass-0
+violations, 4,193 lay within 0.3 um of y = 95.75, 99.75 and 103.75 um,
+three bands 4 um apart in the spine where no supply strap or other fixed
+shape runs. Global routing's tiles in this design are 0.57 um
+tall, and 4 um is seven of them; that these bands are where the detailed
+router's work regions meet is a reading, not checked.
 
