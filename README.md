@@ -16,13 +16,15 @@ map, the APB register file and four placements of the hardened slice
 The slice's figures come from its whole sign-off run (runs/010, commit
 c80eff9). Its routed database was rebuilt by the flow since, from the
 current scripts, and came out byte for byte the same (`final.odb`, SHA-256
-50368edc...). The top's figures come from the runs named in the table,
-each listed in `runs/README.rst` (runs 011 and 012 at commit a1f368d, run
-013 at b2d29e6, the DR-7 figures at 5bd0379); the top has not been detailed-routed, so
-it has no GDS and no whole sign-off run. Timing through the SRAMs rests on
-the kit's typical-only SRAM views with a 10% derate, so it is an estimate.
-RTL freeze was declared at commit 6f7e78e, the last commit that changed
-`rtl/`.
+50368edc...). The top's figures come from run 014 (`runs/README.rst`),
+made by `make top-back` at commit 0fa8e6b: the scan chains put in order by
+clock leaf after the tree, repair, global routing and the hold stage. The
+top's detailed route from that database had run two passes (6,397
+violations left) when this was written, so the top has no routed
+database, no GDS and no whole sign-off run. Timing through the SRAMs
+rests on the kit's typical-only SRAM views with a 10% derate, so it is an
+estimate. RTL freeze was declared at commit 6f7e78e, the last commit that
+changed `rtl/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,18 +33,18 @@ RTL freeze was declared at commit 6f7e78e, the last commit that changed
 | Slice clock | skew within the hierarchy's 100 ps | latency 194.9 ps, skew 22.4 ps, port registers 12.1 ps (SS) | 010 |
 | Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
-| Top layout | routed, GDS | placed, tree, repaired, routed globally with no overflow; hold repaired after global routing: setup -9.0 ps at SS, hold +12.6 ps at FF on global-routing parasitics; detailed routing not converged (19,781 violations after its first pass, 62% in the band of the spine); no GDS | 009, 012, 013 |
-| Top sign-off | SIGNOFF PASS | not run in full, since there is no routed top; lock, design, size, bench, coverage and mutants pass by `--only` | 009 |
-| Top hold buffers | -- | 9,742 after the tree, 5,660 after global routing | 009, 012 |
-| ECO pin timing (DR-7) | margin known on the routed top | not routed; after the hold stage, on global routing with 52% budgets: north outputs -18.0 ps setup at SS at the ECO pins (+6.4 ps at the base pins), inputs and hold pass | 012 |
+| Top layout | routed, GDS | placed, tree, repaired, routed globally with no overflow; after the hold stage setup +2.0 ps at SS and hold +16.1 ps at FF on global-routing parasitics; detailed routing not finished (22,990 violations after its first pass, 6,397 after its second, 36 and 52 minutes at 12 threads); no GDS | 014 |
+| Top sign-off | SIGNOFF PASS | not run in full, since there is no routed top; lock, design, size, bench, coverage and mutants pass by `--only` | 009, CI |
+| Top hold buffers | -- | 4,158 after the tree, 5,303 after global routing, 9,461 in all (15,402 before the scan order by leaf) | 014 |
+| ECO pin timing (DR-7) | margin known on the routed top | not routed; after the hold stage, on global routing with 52% budgets: north outputs +8.8 ps setup at SS at the ECO pins (+25.0 ps at the base pins), inputs and hold pass | 014 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 010, CI |
 | Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
 | Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
-| SLVT share | at most 28% of cells | slice 0%, top 2.2% after the hold stage (1.8% after repair) | 010, 012 |
+| SLVT share | at most 28% of cells | slice 0%, top 2.3% after the hold stage | 010, 014 |
 | Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010 |
-| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the repaired top with the routed slice's netlist | 010, 013 |
+| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the top's hold stage with the routed slice's netlist | 010, 014 |
 | Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194 | 003 |
 | Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98% | 003, 012 |
 | Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 003, 012 |
@@ -60,13 +62,13 @@ and skew through the hierarchy, the timing run of the routed top with the
 north link's ECO pins (DR-7), and the routed slice's utilization (56.4%
 against 53%). Every open item is listed in `signoff/pending`.
 
-What stands in the way of the top's route, from runs 011 and 013: the spine
-is crowded (66% of its area in cells, a seventh of that hold buffers), and the
-tree's last level runs round the slices, so that hold is lost between
-placement and global routing and more buffers go in. The next steps are
-the kit's HB delay cells for hold, scan chains stitched leaf by leaf, a
-lower placement density in the spine, and a tree whose last level stays
-inside a channel.
+What stands in the way of the top's route (runs 013 and 014): the spine
+is crowded, and the router needs about 50 minutes a pass at 12 threads.
+Putting the scan chains in order by clock leaf took the top from 15,402 to
+9,461 hold buffers and its cells from 70.6% to 65.5% of the spine. A trial
+of the hold stage with a 12 ps margin in place of 20 adds 1,193 buffers in
+place of 5,303 (spine 61.2%, hold +11.8 ps at FF on global routing); it is
+the next step, with the route from it, then the top's sign-off.
 
 The design is not signed off at the top.
 
@@ -116,10 +118,13 @@ minutes at 8 threads. Other targets:
 | `signoff run signoff/sxr_slice.toml`, then `signoff/qinling_sxr.toml` | the sign-off of each level |
 
 `build/` is a local folder (in practice a link to a cache folder); a stage is
-redone only when the content of its inputs changes. The flow runs at a fixed
-4 threads (`THREADS`). At that count the placed, tree and repaired
-databases repeat byte for byte; global routing repeats its figures but not
-its bytes, and the slice's route from it came out the same again. The constraints
+redone only when the content of its inputs changes. Each level runs at a
+fixed thread count, recorded in its stages' stamps: the slice at 4
+(`THREADS`), the top at 8 (`TOP_THREADS`) and its detailed route at 12
+(`TOP_ROUTE_THREADS`). The slice's placed, tree and repaired databases
+repeat byte for byte, its global routing repeats its figures but not its
+bytes, and its route from it came out the same again; the top's stages up
+to the tree came out the same at 8 threads as at 4. The constraints
 source the sign-off command's `sdc.tcl` for the mean clock arrival at the
 port registers, so an integrator needs that file or its `at_mean_arrival`
 procedure.
