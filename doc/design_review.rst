@@ -88,10 +88,11 @@ The findings are given in the following table, most serious first.
      - Timing run of the routed base with the ECO pin positions
        (``make top-eco-pins``). Not yet on a routed top: on the top after
        its hold stage, on global-routing parasitics with 52% budgets, the
-       north outputs read setup +6.4 ps at SS at their base pins and
-       -18.0 ps at the ECO pins (x 119.4 to 194.9 um); the north inputs
-       keep +149.4 ps, and hold stays above +10 ps at both corners
-       (runs/012).
+       north outputs read setup +25.0 ps at SS at their base pins and
+       +8.8 ps at the ECO pins (x 119.4 to 194.9 um); the north inputs
+       keep +150.8 ps, and hold stays above +14 ps at both corners
+       (runs/014; -18.0 ps at the ECO pins in runs/012, before the scan
+       chains were put in order by clock leaf).
      - open
    * - DR-8
      - high
