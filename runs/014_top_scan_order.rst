@@ -249,6 +249,10 @@ Other checks on the hold stage's database
   stage's database, routed slice netlist linked): all 12 chains shift,
   0 failing, so the restitched chains hold their lengths and polarities.
 - SLVT (``make check-slvt``): 785 of 34,795 cells (2.3%), limit 28%.
+- Floorplan check (``flow/check_floorplan.tcl``): 0 failed; spine, channels,
+  keep-out (7.98%, empty) and all 863 pins as before, chains 8 to 11 on
+  their clocks and ending at their ports, none on a synchronizer's first
+  stage.
 - ECO pin timing (``flow/scripts/eco_pin_timing.tcl`` on a copy of the
   database in ``build/scratch/ecopin3``, global routing, 52% budgets):
 
