@@ -274,6 +274,32 @@ The ECO's margin on global routing is now positive at every corner: +8.8
 ps of setup at SS on the north outputs at the ECO pins (-18.0 ps in run
 012). It is still to be measured on the routed top.
 
+Trial: global routing with more of M2 and M3 held back
+-------------------------------------------------------
+
+Run 013 found most of the router's violations on M2 and M3 in the spine,
+where the cells' pins take those tracks. ``runs/014_groute_layers.tcl``
+routed the repair stage's database globally (2 threads, 5.3 minutes) with
+M2 held back by 50% and M3 by 40% in place of 25% each, the other layers
+as in the flow:
+
+.. code-block:: text
+
+   Layer   Demand, flow (9_groute)   Demand, M2 0.5 and M3 0.4
+   M2              99,730                   75,583
+   M3             140,359                  123,510
+   M4              79,493                   92,753
+   M5              71,086                   92,281
+   M6              92,019                  102,436
+   M7              40,952                   86,949
+   Total          523,639                  573,512
+   Overflow             0                        0
+
+It routes with no overflow, moves a quarter of M2's demand and an eighth
+of M3's to the layers above, and costs 9.5% more demand in all (vias and
+detours). It is not in the flow; the detailed router's figures on it are
+not yet known.
+
 Detailed routing
 ================
 
@@ -286,6 +312,7 @@ those of commit 0fa8e6b):
    Iteration   Violations   Time (min)
    0               22,990       35.9
    1                6,397       52.0
+   2                5,298       41.9
 
 Pass 0 gave more violations than run 013's (19,781, from a database with
 some 5,000 more cells), so its count says little of how the route
