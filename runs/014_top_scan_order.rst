@@ -42,9 +42,9 @@ back to its driver and forward to its sinks:
 
 Seven in ten buffers start at a flop's output, and 4,617 of the top's
 5,533 scan inputs that follow a scan flop are fed by a hold buffer. The
-scan input's hold check stands in both modes (the cell's check has no
-condition on SE), so these paths are repaired with ``scan_en`` at 0 as
-well.
+scan input's hold check stands in both modes (SDFHx1's Liberty view has
+an unconditional hold check on SI besides the two conditioned on SE), so
+these paths are repaired with ``scan_en`` at 0 as well.
 
 ``runs/014_shift_hold.tcl`` reads the hold slack at FF of every shift path
 on the tree's database (``7_cts``, scan_en free), split by whether both
