@@ -65,10 +65,13 @@ against 53%). Every open item is listed in `signoff/pending`.
 What stands in the way of the top's route (runs 013 and 014): the spine
 is crowded, and the router needs 30 to 50 minutes a pass at 12 threads.
 Putting the scan chains in order by clock leaf took the top from 15,402 to
-9,461 hold buffers and its cells from 70.6% to 65.5% of the spine. A trial
-of the hold stage with a 12 ps margin in place of 20 adds 1,193 buffers in
-place of 5,303 (spine 61.2%, hold +11.8 ps at FF on global routing); it is
-the next step, with the route from it, then the top's sign-off.
+9,461 hold buffers and its cells from 70.6% to 65.5% of the spine, and its
+route now falls pass by pass (22,990, 6,397, 5,298, 1,483). If it ends
+clean, the top's sign-off run follows. Two trials in run 014 are ready as
+the next changes: the hold stage with a 12 ps margin in place of 20 (1,193
+buffers in place of 5,303, spine 61.2%, hold +11.8 ps at FF on global
+routing), and global routing with M2 and M3 held back by 50% and 40% (no
+overflow, a quarter of M2's demand moved up).
 
 The design is not signed off at the top.
 
