@@ -155,8 +155,9 @@ Global routing (``9_groute``, 709 s) had no overflow:
      fast                                225.3        0.0      -23.4    -2290.2
 
 Setup is met at SS on global routing for the first time (it was -25.2 ps
-in run 012), and the hold loss at FF from placement to global routing
-fell from 57.9 + 13.5 to 23.4 + 7.6 ps.
+in runs 009 and 012), and hold at FF lost 31.0 ps from the repair after
+the tree to global routing (+7.6 to -23.4 ps), against 71.4 ps before
+(+13.5 to -57.9 ps).
 
 The hold stage first failed. Its hold repair and the routing of the new
 nets went through (hold +25.2 ps at SS and +16.7 ps at FF, setup -17.2 ps
