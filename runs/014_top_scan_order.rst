@@ -316,12 +316,13 @@ those of commit 0fa8e6b):
    2                5,298       41.9
    3                1,483       28.0
    4                1,112       22.1
+   5                  776       18.3
 
 Pass 0 gave more violations than run 013's (19,781, from a database with
 some 5,000 more cells), so its count says little of how the route
-converges; the next four passes cut it to 6,397, 5,298, 1,483 and 1,112.
-The route was still running when this record was last written (pass 5 at
-40% with 1,088 violations); the router runs at most 64 passes by default, and the
+converges; the next five passes cut it to 6,397, 5,298, 1,483, 1,112 and
+776. The route was still running when this record was last written (the
+seventh pass had begun); the router runs at most 64 passes by default, and the
 stage then fails on any violation left. Of run 013's pass-0
 violations, 4,193 lay within 0.3 um of y = 95.75, 99.75 and 103.75 um,
 three bands 4 um apart in the spine where no supply strap or other fixed

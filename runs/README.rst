@@ -32,5 +32,5 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 012    qinling_sxr     hold after GR     -9.0      -57.9      +12.6      --        --      --          a1f368d
 013    qinling_sxr     route, 1st pass   --        --         --         --        19,781  --          b2d29e6
 014    qinling_sxr     hold after GR     +2.0      0.0        +16.1      0         --      --          0fa8e6b
-014    qinling_sxr     route, 5th pass   --        --         --         --        1,112   --          0fa8e6b
+014    qinling_sxr     route, 6th pass   --        --         --         --        776     --          0fa8e6b
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========

@@ -19,7 +19,7 @@ current scripts, and came out byte for byte the same (`final.odb`, SHA-256
 50368edc...). The top's figures come from run 014 (`runs/README.rst`),
 made by `make top-back` at commit 0fa8e6b: the scan chains put in order by
 clock leaf after the tree, repair, global routing and the hold stage. The
-top's detailed route from that database had run five passes (1,112
+top's detailed route from that database had run six passes (776
 violations left) when this was written, so the top has no routed
 database, no GDS and no whole sign-off run. Timing through the SRAMs
 rests on the kit's typical-only SRAM views with a 10% derate, so it is an
@@ -33,7 +33,7 @@ changed `rtl/`.
 | Slice clock | skew within the hierarchy's 100 ps | latency 194.9 ps, skew 22.4 ps, port registers 12.1 ps (SS) | 010 |
 | Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
-| Top layout | routed, GDS | placed, tree, repaired, routed globally with no overflow; after the hold stage setup +2.0 ps at SS and hold +16.1 ps at FF on global-routing parasitics; detailed routing not finished (22,990, 6,397, 5,298, 1,483 and 1,112 violations after its first five passes, 36, 52, 42, 28 and 22 minutes at 12 threads); no GDS | 014 |
+| Top layout | routed, GDS | placed, tree, repaired, routed globally with no overflow; after the hold stage setup +2.0 ps at SS and hold +16.1 ps at FF on global-routing parasitics; detailed routing not finished (22,990, 6,397, 5,298, 1,483, 1,112 and 776 violations after its first six passes, 36, 52, 42, 28, 22 and 18 minutes at 12 threads); no GDS | 014 |
 | Top sign-off | SIGNOFF PASS | not run in full, since there is no routed top; lock, design, size, bench, coverage and mutants pass by `--only` | 009, CI |
 | Top hold buffers | -- | 4,158 after the tree, 5,303 after global routing, 9,461 in all (15,402 before the scan order by leaf) | 014 |
 | ECO pin timing (DR-7) | margin known on the routed top | not routed; after the hold stage, on global routing with 52% budgets: north outputs +8.8 ps setup at SS at the ECO pins (+25.0 ps at the base pins), inputs and hold pass | 014 |
@@ -66,8 +66,8 @@ What stands in the way of the top's route (runs 013 and 014): the spine
 is crowded, and the router needs 30 to 50 minutes a pass at 12 threads.
 Putting the scan chains in order by clock leaf took the top from 15,402 to
 9,461 hold buffers and its cells from 70.6% to 65.5% of the spine, and its
-route now falls pass by pass (22,990, 6,397, 5,298, 1,483, 1,112), more
-slowly in its later passes. If it ends
+route now falls pass by pass (22,990, 6,397, 5,298, 1,483, 1,112, 776),
+more slowly in its later passes. If it ends
 clean, the top's sign-off run follows. Two trials in run 014 are ready as
 the next changes: the hold stage with a 12 ps margin in place of 20 (1,193
 buffers in place of 5,303, spine 61.2%, hold +11.8 ps at FF on global
