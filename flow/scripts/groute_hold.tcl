@@ -21,9 +21,10 @@ set report_file $out/reports/groute_hold_summary.txt
 file delete -force $report_file
 report_corner_slack $report_file "Global routing, before hold repair"
 
-# As in the global-routing stage of a level that repairs hold there: 20 ps
-# of margin, since extraction reads hold about 10 ps worse than global
-# routing does
+# Extraction reads hold about 10 ps worse than global routing does, so the
+# margin is 12 ps. With 20 ps (run 014) the stage put one buffer on most of
+# the top's shift paths within one leaf net, which read 14.2 ps or more at
+# FF on global routing (3,274 of 4,814 below 20 ps), 5,303 buffers in all.
 set locked {}
 set locked_names {}
 foreach inst [$block getInsts] {
@@ -36,7 +37,7 @@ foreach inst [$block getInsts] {
 set locked_names [lsort $locked_names]
 set before [llength [$block getInsts]]
 unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin 20 -max_utilization $repair_utilization
+repair_timing -hold -hold_margin 12 -max_utilization $repair_utilization
 report_corner_slack $report_file "After hold repair, scan_en free, new nets on the placed estimate"
 set_case_analysis 0 [get_ports $scan_enable]
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
