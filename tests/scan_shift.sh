@@ -28,13 +28,15 @@ mkdir -p "$out"
 # ----------------------------------------------------------------------------
 
 # Chains are stitched in global placement (stage 5), so the latest
-# checkpoint from there on is taken
+# checkpoint from there on is taken. Two stages share number 9 (global
+# routing, then its hold stage, 9_hold); the glob lists 9_groute first,
+# so a tie goes to the later file
 latest_stitched() {
   local best="" stage=0 file number
   for file in "$flow/$1"/[0-9]*_*.odb; do
     [[ $(basename "$file") =~ ^([0-9]+)_[a-z_]+\.odb$ ]] || continue
     number=${BASH_REMATCH[1]}
-    if ((number >= 5 && number > stage)); then
+    if ((number >= 5 && number >= stage)); then
       best=$file
       stage=$number
     fi
