@@ -6,10 +6,15 @@ include = ["signoff/qinling_sxr.limits.toml", "signoff/qinling_sxr.feed.toml"]
 design  = "designs/qinling_sxr.json"
 patience = 4
 
+# The flow's folder of the top; -D top_out=DIR judges another build of it,
+# such as a diagnostic one kept outside the flow's folder
+[vars]
+top_out = "build/flow/qinling_sxr"
+
 [files]
-synth = "build/flow/qinling_sxr/1_synth.v"
-odb   = "build/flow/qinling_sxr/final.odb"
-gds   = "build/flow/qinling_sxr/final.gds"
+synth = "$top_out/1_synth.v"
+odb   = "$top_out/final.odb"
+gds   = "$top_out/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
