@@ -86,13 +86,14 @@ The findings are given in the following table, most serious first.
      - The north port registers stay at the top of the north channel, and the
        base layout is timed with the ECO pin positions at 52%.
      - Timing run of the routed base with the ECO pin positions
-       (``make top-eco-pins``). Not yet on a routed top: on the top after
-       its hold stage, on global-routing parasitics with 52% budgets, the
-       north outputs read setup +25.0 ps at SS at their base pins and
-       +8.8 ps at the ECO pins (x 119.4 to 194.9 um); the north inputs
-       keep +150.8 ps, and hold stays above +14 ps at both corners
-       (runs/014; -18.0 ps at the ECO pins in runs/012, before the scan
-       chains were put in order by clock leaf).
+       (``make top-eco-pins``). Not yet on a clean routed top: on the top
+       routed to 2 router violations (runs/015, outside the flow's
+       folder), with the pins moved and routed globally again and 52%
+       budgets, the north outputs read setup +32.9 ps at SS at their base
+       pins and +40.1 ps at the ECO pins (x 119.4 to 194.9 um); the north
+       inputs keep +166.2 ps, and hold stays at +11.6 ps or more at both
+       corners (+8.8 ps at the ECO pins on the hold stage's global route,
+       runs/014).
      - open
    * - DR-8
      - high

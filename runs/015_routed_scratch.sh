@@ -1,7 +1,7 @@
 #!/bin/bash
 # Diagnostic: the routed top with its two router violations left, through
 # the finish, timing, image and ECO-pin stages, outside the flow's folder
-cd /work/main
+cd "$(dirname "$0")/.."
 S=build/scratch/routed015
 E="env DESIGN=qinling_sxr FLOW_OUT=$S FLOW_SETTINGS=flow/qinling_sxr.tcl"
 flow/run_stage.sh $S final $E THREADS=12 openroad -no_init -no_splash -exit flow/scripts/finish.tcl || exit 1

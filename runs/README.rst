@@ -33,4 +33,6 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 013    qinling_sxr     route, 1st pass   --        --         --         --        19,781  --          b2d29e6
 014    qinling_sxr     hold after GR     +2.0      0.0        +16.1      0         --      --          0fa8e6b
 014    qinling_sxr     route, 6th pass   --        --         --         --        776     --          0fa8e6b
+015    qinling_sxr     hold after GR     +1.9      0.0        +11.8      0         --      --          4b45c3d
+015    qinling_sxr     route, 64 passes  -18.3     -267.3     +2.3       --        2       4,547.4     4b45c3d
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========

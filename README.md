@@ -16,12 +16,14 @@ map, the APB register file and four placements of the hardened slice
 The slice's figures come from its whole sign-off run (runs/010, commit
 c80eff9). Its routed database was rebuilt by the flow since, from the
 current scripts, and came out byte for byte the same (`final.odb`, SHA-256
-50368edc...). The top's figures come from run 014 (`runs/README.rst`),
-made by `make top-back` at commit 0fa8e6b: the scan chains put in order by
-clock leaf after the tree, repair, global routing and the hold stage. The
-top's detailed route from that database had run six passes (776
-violations left) when this was written, so the top has no routed
-database, no GDS and no whole sign-off run. Timing through the SRAMs
+50368edc...). The top's figures come from run 015 (`runs/README.rst`),
+made by `make top-back` at commit 4b45c3d: the scan chains put in order by
+clock leaf after the tree, repair, global routing and the hold stage with
+12 ps of margin. Its detailed route ended with 2 metal-spacing violations
+against hardened blocks after 64 passes, so the route stage fails and the
+flow has no routed top, GDS or whole sign-off run of it. The top's
+extracted figures below come from that failed database, taken through the
+finish and timing stages outside the flow's folder (run 015). Timing through the SRAMs
 rests on the kit's typical-only SRAM views with a 10% derate, so it is an
 estimate. RTL freeze was declared at commit 6f7e78e, the last commit that
 changed `rtl/`.
@@ -33,16 +35,17 @@ changed `rtl/`.
 | Slice clock | skew within the hierarchy's 100 ps | latency 194.9 ps, skew 22.4 ps, port registers 12.1 ps (SS) | 010 |
 | Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
-| Top layout | routed, GDS | placed, tree, repaired, routed globally with no overflow; after the hold stage setup +2.0 ps at SS and hold +16.1 ps at FF on global-routing parasitics; detailed routing not finished (22,990, 6,397, 5,298, 1,483, 1,112 and 776 violations after its first six passes, 36, 52, 42, 28, 22 and 18 minutes at 12 threads); no GDS | 014 |
-| Top sign-off | SIGNOFF PASS | not run in full, since there is no routed top; lock, design, size, bench, coverage and mutants pass by `--only` | 009, CI |
-| Top hold buffers | -- | 4,158 after the tree, 5,303 after global routing, 9,461 in all (15,402 before the scan order by leaf) | 014 |
-| ECO pin timing (DR-7) | margin known on the routed top | not routed; after the hold stage, on global routing with 52% budgets: north outputs +8.8 ps setup at SS at the ECO pins (+25.0 ps at the base pins), inputs and hold pass | 014 |
+| Top layout | routed, GDS | placed, tree, repaired, routed globally with no overflow; detailed route 19,016 violations after pass 0, 2 left from pass 8 to pass 64 (232.8 min at 12 threads); the stage fails on them; no GDS from the flow | 015 |
+| Top sign-off | SIGNOFF PASS | not run on a flow build (no clean route); a run of the failed routed database outside the flow was started, see runs/015; lock, design, size, bench, coverage and mutants pass by `--only` | 009, 015 |
+| Top timing, func, extracted | setup at SS, hold at FF | from the failed routed database: setup -18.3 ps SS (TNS -267.3), hold +4.5 SS, +2.3 ps FF; shift hold +2.3 ps FF | 015 |
+| Top hold buffers | -- | 4,158 after the tree, 1,193 after global routing, 5,351 in all (9,461 at 20 ps margin, 15,402 before the scan order by leaf) | 015 |
+| ECO pin timing (DR-7) | margin known on the routed top | on the top routed to 2 violations, pins moved and routed globally again, 52% budgets: north outputs +40.1 ps setup at SS at the ECO pins (+32.9 ps at the base pins), inputs +166.2 ps, hold >= +11.6 ps | 015 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 010, CI |
 | Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
 | Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
-| SLVT share | at most 28% of cells | slice 0%, top 2.3% after the hold stage | 010, 014 |
+| SLVT share | at most 28% of cells | slice 0%, top 2.4% after the hold stage | 010, 015 |
 | Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010 |
 | Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the top's hold stage with the routed slice's netlist | 010, 014 |
 | Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194 | 003 |
@@ -62,17 +65,16 @@ and skew through the hierarchy, the timing run of the routed top with the
 north link's ECO pins (DR-7), and the routed slice's utilization (56.4%
 against 53%). Every open item is listed in `signoff/pending`.
 
-What stands in the way of the top's route (runs 013 and 014): the spine
-is crowded, and the router needs 30 to 50 minutes a pass at 12 threads.
-Putting the scan chains in order by clock leaf took the top from 15,402 to
-9,461 hold buffers and its cells from 70.6% to 65.5% of the spine, and its
-route now falls pass by pass (22,990, 6,397, 5,298, 1,483, 1,112, 776),
-more slowly in its later passes. If it ends
-clean, the top's sign-off run follows. Two trials in run 014 are ready as
-the next changes: the hold stage with a 12 ps margin in place of 20 (1,193
-buffers in place of 5,303, spine 61.2%, hold +11.8 ps at FF on global
-routing), and global routing with M2 and M3 held back by 50% and 40% (no
-overflow, a quarter of M2's demand moved up).
+What stands in the way of the top's route (run 015): with the hold
+stage's margin at 12 ps the top carries 5,351 hold buffers and the router's
+passes fell from 19,016 to 2 violations in eight passes, but the last two
+(a top wire at the slice's edge on M2, a map SRAM's read-data wire beside
+the next bank on M4) stayed to the 64th pass. They need an ECO stage on the
+routed database, which is not written. On that database setup misses by
+18.3 ps at SS, and hold at FF has 2.3 ps: global routing read both about
+20 and 10 ps better. The next changes are the ECO stage for the two
+markers, setup repair with margin for the step to extraction, and the
+trial of run 014 that holds back M2 and M3 in global routing.
 
 The design is not signed off at the top.
 
