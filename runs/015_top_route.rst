@@ -140,6 +140,35 @@ The script moves the pins and routes globally again, so these figures are
 on global-routing parasitics over the routed database's placement. The
 picture of the routed top is ``doc/images/qinling_sxr_route_r015.png``.
 
-A whole ``signoff run`` of this build (``-D top_out=build/scratch/routed015``,
-output in ``build/signoff/qinling_sxr_r015``) was started at the end of
-the session; its verdict is given below if it finished.
+A whole ``signoff run`` of this build (``-D top_out=build/scratch/routed015
+-j 10``, output in ``build/signoff/qinling_sxr_r015``, not recorded) ended
+SIGNOFF FAIL: 19 groups passed (among them placement, grid, size, macros,
+design, equiv, parasitics, corners, bench, coverage, exceptions,
+constrained, rtl, sdc, power 188.0 mW, mutants); open: routing, slack
+(setup -18.3 ps at SS, hold +2.3 ps at FF); failed:
+
+.. code-block:: text
+
+   structure   5 unread inputs not allowed: apb_paddr[1:0], apb_pprot[2:0]
+   crossings   405 crossings with no [[crossing]] entry (pclk and clk)
+   electrical  slew over 0.32 ns on 89 pins at SS (worst 0.407 ns)
+   lvs, drc    u_slice1 and u_slice3 not at their places in the GDS
+               (the stream's merge of the mirrored slices); 2 M4 markers at
+               (153.76, 0.13) um at the south edge
+   clocks      port skew 47.3 ps at SS (limit 46.9), clock slew 61.7 ps at TT
+               (limit 60) on 6 of 5,550 pins
+   gatesim     an RTL assertion of the slice (sxr_ring_ctrl free_empty_matches)
+               fires in the top's gate-level runs
+   ir          VDD 11.6%, VSS 29.5% (limit 1.5%), with the feed points of
+               signoff/qinling_sxr.feed.toml
+   record      no row of the top in runs/signoff.csv (not run with --record)
+
+The project's own checks on the same build: flat timing through the
+hierarchy (``make check-flat-timing TOP_SIGNOFF=build/signoff/qinling_sxr_r015``)
+func SS setup -18.3 ps (FAIL), func FF hold +2.3 ps, shift SS setup
++363.2 ps, shift FF hold +2.3 ps; skew through the hierarchy
+(``make check-skew``) clk 97.2 ps at SS and 69.3 ps at FF, pclk 43.6 and
+31.9 ps (limit 100 ps, PASS); floorplan check on its ``final.odb`` 0 failed
+(spine 11.88 um, channels 10.37 um, keep-out 7.98% empty, 863 pins on their
+edges, chains 8 to 11 on their clocks). The scan-shift check on its netlist
+was started and its result is not recorded here.
