@@ -152,13 +152,31 @@ foreach layer [$tech getLayers] {
 # below it, whose upper rail would run half inside the obstructions
 clear_rows [list $columns [expr {$north_y - $row_height}] $width $height]
 
+# The spine's lowest and highest rows have their outer rail on a slice's
+# edge. The M5 straps stop short of the slices, so that rail got no via
+# over either slice's width and was fed only from the vertical channel
+# and the east strip: sign-off read 29.5% of VSS drop at a hold buffer at
+# the spine's west end (run 015). Neither row is kept.
+clear_rows [list 0 [expr {$south_y + $side}] $width [expr {$south_y + $side + $row_height}]]
+clear_rows [list 0 [expr {$north_y - $row_height}] $width $north_y]
+
+# The south pins' vias came down to M4 in the strip below the first row,
+# where sign-off's deck marked M4.S.1 and M4.AUX.3 at (153.76, 0.13) um
+# (run 015). The strip is closed to M2 to M5 up to the first row's rail.
+foreach layer {M2 M3 M4 M5} {
+  create_obstruction -region [list 0 0 $width $edge_strip] -layer $layer
+}
+
 # ----------------------------------------------------------------------------
 # Map memories
 # ----------------------------------------------------------------------------
 
 # Both map memories stand in the pocket against slice 3, mirrored so that
 # their M4 pins face east into the pocket's logic, the upper one a halo
-# below the spine. Origins lie on the M4 pitch in y.
+# below the spine. Origins lie on the M4 pitch in y. Stacked edge to edge,
+# the lower memory's top shapes stood beside the upper one's lowest pin,
+# and the router left an M4 spacing violation at the access to that pin
+# (run 015), so a gap of memory_gap stands between them.
 set memories [instances_of fakeram7_256x32]
 if {[llength $memories] != 2} {
   error "top floorplan: expected 2 map memories, found [llength $memories]"
@@ -172,11 +190,25 @@ foreach memory $memories {
   clear_rows [list [expr {$columns - $memory_halo_other}] [expr {$memory_y - $memory_halo_other}] \
     [expr {$columns + $memory_width + $memory_halo_pins}] \
     [expr {$memory_y + $memory_height + $memory_halo_other}]]
-  set memory_y [expr {$memory_y - $memory_height}]
+  set memory_y [snap_down [expr {$memory_y - $memory_height - $memory_gap}] 0.048]
 }
 
 foreach name [concat $slices $memories] {
   [$block findInst $name] setPlacementStatus FIRM
+}
+
+# A slice's abstract leaves its edge margin (die to core) open on M1 and
+# M2, and its rails there end at the core. The top's router ran an M2 wire
+# into that margin, 13 nm from a rail's end (run 015). The top takes no
+# route inside a slice's outline on the layers given, which hold no slice
+# pin.
+foreach name $slices {
+  set box [[$block findInst $name] getBBox]
+  set region [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  foreach layer $slice_obstruction_layers {
+    create_obstruction -region $region -layer $layer
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -64,6 +64,13 @@ set macro_halo_x      0.0
 set macro_halo_y      0.0
 set memory_halo_pins  2.16
 set memory_halo_other 1.08
+set memory_gap        0.96
+
+# Layers closed to the top's routes over the slices' outlines
+set slice_obstruction_layers {M1 M2}
+
+# Height of the strip below the first row that is closed to M2 to M5
+set edge_strip        0.216
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -184,3 +191,11 @@ set groute_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.05 M7 0.05}
 # a slice may lie 50 um from the nearest row.
 set groute_hold_repair    0
 set legalize_displacement {3000 600}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# Passes of the detailed router. In run 015 the violations fell to 17 by
+# pass 7 and the last two stood unchanged from pass 8 to 64.
+set route_end_iter 30

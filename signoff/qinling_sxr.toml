@@ -65,6 +65,42 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "each reset is asserted at the pin and released through a two-flop synchronizer of its own clock"
 
+# Command toggles
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.request", "u_config.acknowledge"]
+reason = "the Qinling-SXR Interface, section 4, has the command cross to clk as a request toggle and return as an acknowledge toggle, each through a two-flop synchronizer"
+
+# Reset levels
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_reset.stage2", "u_core_reset.stage2"]
+reason = "the Qinling-SXR Interface, section 4, passes each domain's reset state to the other domain as a level through a two-flop synchronizer"
+
+# Window words into the engine
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.u_apb_regs.window", "u_config.u_apb_regs.window_write", "u_config.clear_on_read", "u_config.u_apb_regs.g_data[*].word"]
+reason = "the Qinling-SXR Interface, section 4, holds TARGET, INDEX, CONTROL and the data words stable while a command is in flight, and the engine copies them only when the synchronized request starts the command"
+
+# Result words into the data registers
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.result_data", "map_cmd_wdata"]
+reason = "the Qinling-SXR Interface, section 4, holds the result words stable from the acknowledge until the next request, and the APB side loads them only when the synchronized acknowledge ends a read command"
+
+# ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+
+# The interface specification's APB port table: the registers are whole
+# words, so the byte offset is ignored, and the register file makes no
+# distinction by protection type
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "APB4 byte offset of a word-wide register file and protection type, both ignored by the interface specification"
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------

@@ -37,8 +37,12 @@ connect_supplies
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# The router stops after route_end_iter passes (64 by default): in run 015
+# two violations stood from pass 8 to pass 64, 87 minutes of the top's
+# route. What stands after the last pass fails the stage.
+set end_iter [expr {[info exists route_end_iter] ? $route_end_iter : 64}]
 detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/route_maze.log \
-  -verbose 1
+  -droute_end_iter $end_iter -verbose 1
 
 set violations 0
 if {[file exists $out/reports/route_drc.rpt]} {

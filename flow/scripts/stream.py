@@ -64,7 +64,9 @@ for cell in streamed.each_cell():
 if errors:
     sys.exit(f"stream: {errors} errors, nothing written")
 
+# No time stamps, so that the same layout streams to the same bytes
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
 streamed.write(out_file, save_options)
 print(f"stream: wrote {out_file}")

@@ -14,7 +14,16 @@ set cell_gds [list \
 if {![info exists block_gds]} {
   set block_gds {}
 }
-set lefs [concat [list $tech_lef] $cell_lefs [macro_lefs $macros]]
+if {![info exists block_lefs]} {
+  set block_lefs {}
+}
+
+# The DEF reader places a mirrored instance by its LEF's size. Without the
+# blocks' abstracts it took them as empty, and each slice standing MX
+# landed a whole side below its place (run 015). It reads a relative LEF
+# path from the DEF's folder, so every path is made absolute.
+set lefs [concat [list $tech_lef] $cell_lefs [macro_lefs $macros] $block_lefs]
+set lefs [lmap lef $lefs {file normalize $lef}]
 
 exec klayout -zz \
   -rd def_file=$out/final.def \
