@@ -163,7 +163,10 @@ set block_clock_tree {sxr_slice 195.0}
 # buffers. The kit's delay cells (HB1xp67 to HB4xp67, barred by the
 # platform's *xp* pattern) brought that to 2,028, all HB4xp67, but setup at
 # SS fell from -16.1 to -30.1 ps after the repair, so they stay barred.
-set post_cts_tcl flow/scripts/scan_restitch.tcl
+set post_cts_tcl flow/qinling_sxr.post_cts.tcl
+
+# The pclk tree's leaf buffers are moved to their flops
+set leaf_buffer_reach 20.0
 
 # The top's pins face the slices' edges, where it has no rows, so an output
 # buffer added after the tree stands beside the output's driver
