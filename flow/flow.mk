@@ -93,7 +93,8 @@ slice-image:     $(SLICE_OUT)/6_place_image.png
 
 # $(1) level, $(2) its inputs from the placed stages on, $(3) GDS of its
 # hardened blocks, $(4) the stage that detailed routing starts from where
-# it is not global routing
+# it is not global routing, $(5) the stage that the final database is taken
+# from where it is not detailed routing
 define back_end
 $(eval $(call flow_stage,$(1),7_cts.odb,\
   $(FLOW_OUT)/$(1)/6_place.odb flow/scripts/cts.tcl $(2),\
@@ -108,8 +109,8 @@ $(eval $(call flow_stage,$(1),10_route.odb,\
   $(FLOW_OUT)/$(1)/$(or $(4),9_groute).odb flow/scripts/route.tcl $(2),\
   $(if $(4),env ROUTE_SOURCE=$(4)) $(FLOW_OPENROAD) flow/scripts/route.tcl))
 $(eval $(call flow_stage,$(1),final.odb,\
-  $(FLOW_OUT)/$(1)/10_route.odb flow/scripts/finish.tcl flow/scripts/load.tcl $(2),\
-  $(FLOW_OPENROAD) flow/scripts/finish.tcl))
+  $(FLOW_OUT)/$(1)/$(or $(5),10_route).odb flow/scripts/finish.tcl flow/scripts/load.tcl $(2),\
+  $(if $(5),env FINISH_SOURCE=$(5)) $(FLOW_OPENROAD) flow/scripts/finish.tcl))
 $(eval $(call flow_stage,$(1),final_image.png,\
   $(FLOW_OUT)/$(1)/final.odb flow/scripts/final_image.tcl flow/scripts/load.tcl $(2),\
   env QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/scripts/final_image.tcl))
@@ -219,7 +220,12 @@ $(eval $(call flow_stage,qinling_sxr,9_hold.odb,\
   $(TOP_OUT)/9_groute.odb flow/scripts/groute_hold.tcl $(TOP_BACK_INPUTS),\
   $(FLOW_OPENROAD) flow/scripts/groute_hold.tcl))
 
-$(eval $(call back_end,qinling_sxr,$(TOP_BACK_INPUTS),$(SLICE_OUT)/final.gds,9_hold))
+$(eval $(call back_end,qinling_sxr,$(TOP_BACK_INPUTS),$(SLICE_OUT)/final.gds,9_hold,10_eco))
+
+# Threshold swaps on the routed top's extracted timing, which change no wire
+$(eval $(call flow_stage,qinling_sxr,10_eco.odb,\
+  $(TOP_OUT)/10_route.odb flow/scripts/route_eco.tcl $(TOP_BACK_INPUTS),\
+  $(FLOW_OPENROAD) flow/scripts/route_eco.tcl))
 
 # The routed top timed with the north link's pins where the ECO puts them
 $(eval $(call flow_stage,qinling_sxr,eco_pin_timing.txt,\
@@ -227,7 +233,7 @@ $(eval $(call flow_stage,qinling_sxr,eco_pin_timing.txt,\
   $(FLOW_OPENROAD) flow/scripts/eco_pin_timing.tcl))
 
 .PHONY: slice-views top top-synth top-floorplan top-pdn top-scan top-gplace top-place top-image \
-  top-back top-eco-pins top-cts top-repair top-groute top-hold top-route top-final top-gds top-final-image top-timing
+  top-back top-eco-pins top-cts top-repair top-groute top-hold top-route top-eco top-final top-gds top-final-image top-timing
 slice-views:   $(SLICE_VIEW_FILES)
 top:           top-place top-image slice-views
 top-back:      top-gds top-final-image top-timing top-eco-pins
@@ -237,6 +243,7 @@ top-repair:    $(TOP_OUT)/8_repair.odb
 top-groute:    $(TOP_OUT)/9_groute.odb
 top-hold:      $(TOP_OUT)/9_hold.odb
 top-route:     $(TOP_OUT)/10_route.odb
+top-eco:       $(TOP_OUT)/10_eco.odb
 top-final:     $(TOP_OUT)/final.odb
 top-gds:       $(TOP_OUT)/final.gds
 top-final-image: $(TOP_OUT)/final_image.png

@@ -160,6 +160,10 @@ clear_rows [list $columns [expr {$north_y - $row_height}] $width $height]
 clear_rows [list 0 [expr {$south_y + $side}] $width [expr {$south_y + $side + $row_height}]]
 clear_rows [list 0 [expr {$north_y - $row_height}] $width $north_y]
 
+# The lowest row's VSS rail in the channel and the pocket lies below the
+# first M5 straps' ends, with one via in each, so that row is not kept
+clear_rows [list 0 $south_y $width [expr {$south_y + $row_height}]]
+
 # The south pins' vias came down to M4 in the strip below the first row,
 # where sign-off's deck marked M4.S.1 and M4.AUX.3 at (153.76, 0.13) um
 # (run 015). The strip is closed to M2 to M5 up to the first row's rail.

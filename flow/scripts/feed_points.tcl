@@ -12,10 +12,10 @@ read_db $::env(FEED_SOURCE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The chip's grid above the tile meets every second strap of each net, at the
-# same pitch along the strap. The first point stands half a pitch from the
-# die's south edge.
-set feed_pitch [expr {2 * $m7_strap_pitch}]
+# The chip's grid above the tile meets every strap of each net along rows
+# chip_grid_pitch apart. The first row stands half a pitch from the die's
+# south edge.
+set feed_pitch $chip_grid_pitch
 
 set lines {}
 foreach net_name {VDD VSS} {
@@ -34,18 +34,14 @@ foreach net_name {VDD VSS} {
   }
 
   set points {}
-  set index 0
   foreach strap [lsort -integer -index 0 $straps] {
-    if {$index % 2 == 0} {
-      lassign $strap x0 x1 y0 y1
-      set x [expr {($x0 + $x1) / 2.0 / $dbu}]
-      for {set y [expr {$feed_pitch / 2}]} {$y * $dbu < $y1} {set y [expr {$y + $feed_pitch}]} {
-        if {$y * $dbu > $y0} {
-          lappend points [format {["M7", %.3f, %.3f]} $x $y]
-        }
+    lassign $strap x0 x1 y0 y1
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    for {set y [expr {$feed_pitch / 2}]} {$y * $dbu < $y1} {set y [expr {$y + $feed_pitch}]} {
+      if {$y * $dbu > $y0} {
+        lappend points [format {["M7", %.3f, %.3f]} $x $y]
       }
     }
-    incr index
   }
   lappend lines "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
   puts "feed points: $net_name [llength $points] on [llength $straps] straps"

@@ -2,8 +2,13 @@
 # finish.tcl   Final database, DEF and netlist of the routed block
 # ============================================================================
 
+# The routed database, or the stage after it where the level has one
 source flow/scripts/load.tcl
-read_db $out/10_route.odb
+set source 10_route
+if {[info exists ::env(FINISH_SOURCE)]} {
+  set source $::env(FINISH_SOURCE)
+}
+read_db $out/$source.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
