@@ -51,12 +51,10 @@ set keepout_share     0.08
 set grid_x            0.432
 
 # Pins on the die edge: vertical layer on the north and south edges,
-# horizontal layer on the west and east edges, every third track. At every
-# fourth, the north edge's 161 pins found only 140 tracks clear of the
-# M7 straps at their 5.4 um pitch.
+# horizontal layer on the west and east edges, every fourth track
 set pin_layer_ns      M7
 set pin_layer_we      M6
-set pin_step_tracks   3
+set pin_step_tracks   4
 set pin_length        0.192
 
 # Rows stop at the slices and the keep-out. At a memory they stop 2.16 um
@@ -91,15 +89,14 @@ set m6_strap_pitch    10.8
 set m6_strap_offset   1.4
 set m7_strap_width    0.544
 set m7_strap_spacing  0.096
-set m7_strap_pitch    5.4
+set m7_strap_pitch    21.6
 set m7_strap_offset   4.0
 set pdn_tcl           flow/qinling_sxr.pdn.tcl
 
-# The M7 straps carry the feed points' current along the die. At a pitch of
-# 21.6 um sign-off read 11.6% of VDD drop at u_slice3 (run 015), and the
-# strap term alone was about 50 mV. At 5.4 um they take 22% of M7, whose
-# signals used about 3% of it. The chip's grid above meets every M7 strap
-# of each net along rows 43.2 um apart, where the top is fed.
+# The chip's grid above meets every M7 strap of each net along rows 43.2 um
+# apart, where the top is fed. M7 straps at 5.4 um, against the 11.6% of
+# VDD drop read at 21.6 um (run 015), took the setup slack at SS on global
+# routing from about -25 to -255 ps (run 016), so the pitch stays.
 set chip_grid_pitch   43.2
 
 # ----------------------------------------------------------------------------
