@@ -188,3 +188,47 @@ rather than by logic. It is given in the following table.
        limit) fails; bench run ``test=mc_ring`` checks the design's behaviour
        and a 15-tick stall within the rule
      - closed
+
+4. Findings of the sign-off runs
+================================
+
+Reading the top's crossings and its gate-level runs for sign-off raised two
+cases. Neither has a fix in the frozen RTL, and both are given in the
+following table.
+
+.. list-table:: Sign-off runs
+   :header-rows: 1
+   :widths: 6 7 30 27 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+     - Status
+   * - SO-1
+     - low
+     - A core reset during a command. The acknowledge is loaded from the
+       request one clk edge after the core reset asserts, and it reaches
+       pclk through a synchronizer of its own, apart from the core reset
+       level's. Both paths are bounded only at one clk period, so the APB
+       side can see the acknowledge a pclk cycle before the core reset
+       level. The command then completes instead of aborting, ERROR stays
+       clear and a read returns stale result words.
+     - None in the frozen RTL. A third stage on the acknowledge's
+       synchronizer alone would order the two.
+     - Not covered. Bench run ``test=dr5`` exercises only the usual order.
+     - open
+   * - SO-2
+     - low
+     - The slice registers its reset at the pin with no reset of its own,
+       and every slice assertion is disabled on that register. A
+       gate-level run of the top that starts its registers at random or at
+       one values checks a slice that is not yet reset at the first clk
+       edge, and the assertions fire (``free_empty_matches``,
+       ``rows_conserved``). The logic is reset at the next edge, while the
+       top is still in reset.
+     - None in the logic. The top's gate-level runs take the slice's routed
+       netlist as its model, which holds no assertion.
+     - ``signoff run`` group gatesim of the top
+     - open

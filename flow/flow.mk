@@ -183,6 +183,11 @@ $(eval $(call slice_view,sxr_slice_FF.lib,FF))
 SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,sxr_slice.lef sxr_slice_SS.lib sxr_slice_TT.lib \
                       sxr_slice_FF.lib)
 
+# The slice's netlist without physical cells, the model of its gate-level
+# simulation at the top
+$(eval $(call slice_view,sxr_slice.v,netlist))
+SLICE_NETLIST := $(SLICE_VIEWS)/sxr_slice.v
+
 TOP_INPUTS := flow/scripts/load.tcl flow/qinling_sxr.tcl flow/constraints/qinling_sxr.func.sdc \
               /opt/signoff/sdc.tcl $(FLOW_COMMON) $(SLICE_VIEWS)/sxr_slice.lef \
               $(SLICE_VIEWS)/sxr_slice_SS.lib
@@ -234,7 +239,7 @@ $(eval $(call flow_stage,qinling_sxr,eco_pin_timing.txt,\
 
 .PHONY: slice-views top top-synth top-floorplan top-pdn top-scan top-gplace top-place top-image \
   top-back top-eco-pins top-cts top-repair top-groute top-hold top-route top-eco top-final top-gds top-final-image top-timing
-slice-views:   $(SLICE_VIEW_FILES)
+slice-views:   $(SLICE_VIEW_FILES) $(SLICE_NETLIST)
 top:           top-place top-image slice-views
 top-back:      top-gds top-final-image top-timing top-eco-pins
 top-eco-pins:  $(TOP_OUT)/eco_pin_timing.txt
@@ -308,7 +313,7 @@ $(eval $(call top_view,qinling_sxr_FF.lib,FF))
 .PHONY: handoff
 handoff: $(addprefix $(TOP_OUT)/views/,qinling_sxr.lef qinling_sxr_SS.lib qinling_sxr_TT.lib \
            qinling_sxr_FF.lib) $(TOP_OUT)/final.gds $(TOP_OUT)/final_timing_func.txt \
-           $(TOP_OUT)/final_timing_shift.txt
+           $(TOP_OUT)/final_timing_shift.txt $(SLICE_NETLIST)
 	mkdir -p $(HANDOFF)
 	cp $(TOP_OUT)/views/qinling_sxr.lef $(TOP_OUT)/views/qinling_sxr_*.lib $(HANDOFF)/
 	cp $(TOP_OUT)/final.gds $(HANDOFF)/qinling_sxr.gds
@@ -316,7 +321,7 @@ handoff: $(addprefix $(TOP_OUT)/views/,qinling_sxr.lef qinling_sxr_SS.lib qinlin
 	cp $(TOP_OUT)/final_func.spef $(HANDOFF)/qinling_sxr_func.spef
 	cp $(TOP_OUT)/final_shift.spef $(HANDOFF)/qinling_sxr_shift.spef
 	cp flow/constraints/qinling_sxr.func.sdc flow/constraints/qinling_sxr.shift.sdc $(HANDOFF)/
-	cp $(SLICE_VIEW_FILES) $(HANDOFF)/
+	cp $(SLICE_VIEW_FILES) $(SLICE_NETLIST) $(HANDOFF)/
 	cp $(SLICE_OUT)/final.gds $(HANDOFF)/sxr_slice.gds
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 

@@ -49,11 +49,15 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# The top's gate-level runs simulate the routed slice's netlist. From its
+# RTL, whose reset is registered at the pin with no reset of its own, the
+# slice's assertions checked a slice not yet reset at the first edge.
 [[macro]]
-name = "sxr_slice"
-lef  = "build/flow/sxr_slice/views/sxr_slice.lef"
-gds  = "build/flow/sxr_slice/final.gds"
-lib  = { slow = "build/flow/sxr_slice/views/sxr_slice_SS.lib", typical = "build/flow/sxr_slice/views/sxr_slice_TT.lib", fast = "build/flow/sxr_slice/views/sxr_slice_FF.lib" }
+name  = "sxr_slice"
+model = ["build/flow/sxr_slice/views/sxr_slice.v"]
+lef   = "build/flow/sxr_slice/views/sxr_slice.lef"
+gds   = "build/flow/sxr_slice/final.gds"
+lib   = { slow = "build/flow/sxr_slice/views/sxr_slice_SS.lib", typical = "build/flow/sxr_slice/views/sxr_slice_TT.lib", fast = "build/flow/sxr_slice/views/sxr_slice_FF.lib" }
 
 # ------------------------------------------------------------------------------
 # Clock-domain crossings

@@ -26,6 +26,25 @@ if {$view eq "lef"} {
 }
 
 # ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+# Fill, decap and tap cells have no Liberty and no model, so the netlist for
+# gate-level simulation at the level above leaves them out
+if {$view eq "netlist"} {
+  set physical {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master] && $master ni $physical} {
+      lappend physical $master
+    }
+  }
+  write_verilog -remove_cells $physical $views/$design.v.partial
+  file rename -force $views/$design.v.partial $views/$design.v
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
 
