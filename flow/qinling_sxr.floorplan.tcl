@@ -152,18 +152,6 @@ foreach layer [$tech getLayers] {
 # below it, whose upper rail would run half inside the obstructions
 clear_rows [list $columns [expr {$north_y - $row_height}] $width $height]
 
-# The spine's lowest and highest rows have their outer rail on a slice's
-# edge. The M5 straps stop short of the slices, so that rail got no via
-# over either slice's width and was fed only from the vertical channel
-# and the east strip: sign-off read 29.5% of VSS drop at a hold buffer at
-# the spine's west end (run 015). Neither row is kept.
-clear_rows [list 0 [expr {$south_y + $side}] $width [expr {$south_y + $side + $row_height}]]
-clear_rows [list 0 [expr {$north_y - $row_height}] $width $north_y]
-
-# The lowest row's VSS rail in the channel and the pocket lies below the
-# first M5 straps' ends, with one via in each, so that row is not kept
-clear_rows [list 0 $south_y $width [expr {$south_y + $row_height}]]
-
 # The south pins' vias came down to M4 in the strip below the first row,
 # where sign-off's deck marked M4.S.1 and M4.AUX.3 at (153.76, 0.13) um
 # (run 015). The strip is closed to M2 to M5 up to the first row's rail.

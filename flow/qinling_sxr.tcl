@@ -94,9 +94,7 @@ set m7_strap_offset   4.0
 set pdn_tcl           flow/qinling_sxr.pdn.tcl
 
 # The chip's grid above meets every M7 strap of each net along rows 43.2 um
-# apart, where the top is fed. M7 straps at 5.4 um, against the 11.6% of
-# VDD drop read at 21.6 um (run 015), took the setup slack at SS on global
-# routing from about -25 to -255 ps (run 016), so the pitch stays.
+# apart, where the top is fed
 set chip_grid_pitch   43.2
 
 # ----------------------------------------------------------------------------
@@ -169,10 +167,7 @@ set block_clock_tree {sxr_slice 195.0}
 # buffers. The kit's delay cells (HB1xp67 to HB4xp67, barred by the
 # platform's *xp* pattern) brought that to 2,028, all HB4xp67, but setup at
 # SS fell from -16.1 to -30.1 ps after the repair, so they stay barred.
-set post_cts_tcl flow/qinling_sxr.post_cts.tcl
-
-# The pclk tree's leaf buffers are moved to their flops
-set leaf_buffer_reach 20.0
+set post_cts_tcl flow/scripts/scan_restitch.tcl
 
 # The top's pins face the slices' edges, where it has no rows, so an output
 # buffer added after the tree stands beside the output's driver

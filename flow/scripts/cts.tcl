@@ -249,28 +249,9 @@ estimate_parasitics -placement
 # arrives more than the tolerance ahead of the target gets a chain of delay
 # buffers ahead of its driver (for a block, ahead of its clock pin). The
 # target is the 98th percentile of the leaves' latest arrivals at SS, and a
-# second pass mends what the first left. A net of the tree may drive both
-# registers and further buffers, so the leaves go in order of arrival and
-# each one's arrival is read again just before its chain goes in. Read
-# once a pass, a leaf below a delayed net got both delays and stood 280 ps
-# late (run 016).
-proc leaf_latest {leaf} {
-  set latest {}
-  foreach name [dict get $::leaf_pins $leaf] {
-    set pin [get_pins $name]
-    set arrival [get_property $pin arrival_max_rise]
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[dict exists $::block_clock_tree $cell]} {
-      set arrival [expr {$arrival + [dict get $::block_clock_tree $cell]}]
-    }
-    lappend latest $arrival
-  }
-  return [tcl::mathfunc::max {*}$latest]
-}
-
+# second pass mends what the first left.
 proc leaf_arrivals {} {
   set leaves {}
-  set ::leaf_pins {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_full_name [get_property $pin clocks]] ne "clk"} {
@@ -280,10 +261,8 @@ proc leaf_arrivals {} {
     if {[get_property $cell ref_name] in [dict keys $::block_clock_tree]} {
       set arrival [expr {$arrival + [dict get $::block_clock_tree [get_property $cell ref_name]]}]
       dict lappend leaves [get_full_name $pin] $arrival
-      dict lappend ::leaf_pins [get_full_name $pin] [get_full_name $pin]
     } else {
       dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $arrival
-      dict lappend ::leaf_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
     }
   }
   return $leaves
@@ -301,13 +280,8 @@ if {[info exists clock_balance]} {
   set target [lindex [lsort -real $latest] [expr {int(0.98 * [llength $latest])}]]
 
   foreach pass {1 2} {
-    set order {}
     dict for {leaf arrivals} [leaf_arrivals] {
-      lappend order [list $leaf [tcl::mathfunc::max {*}$arrivals]]
-    }
-    foreach entry [lsort -real -index 1 $order] {
-      set leaf [lindex $entry 0]
-      set deficit [expr {$target - [leaf_latest $leaf]}]
+      set deficit [expr {$target - [tcl::mathfunc::max {*}$arrivals]}]
       if {$deficit < $tolerance} {
         continue
       }

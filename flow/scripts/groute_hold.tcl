@@ -92,14 +92,7 @@ report_corner_slack $report_file "Global routing of the new nets, before setup r
 # had routes before. Buffers and clones added here gave new nets in the
 # spine, which the incremental router could not route without overflow
 # (GRT-0116, run 014).
-# Slew and capacitance are repaired again with 20% margin, over every net
-# and the hold buffers' nets with them: the top repaired to the limits on
-# global routing read 0.407 ns of slew at SS on extraction, against
-# 0.32 ns (run 015).
 global_route -start_incremental
-unset_case_analysis [get_ports $scan_enable]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal \
   -sequence "vt_swap,sizeup,swap" -max_utilization $repair_utilization
 if {[info exists legalize_displacement]} {
