@@ -193,11 +193,15 @@ foreach name [concat $slices $memories] {
 # M2, and its rails there end at the core. The top's router ran an M2 wire
 # into that margin, 13 nm from a rail's end (run 015). The top takes no
 # route inside a slice's outline on the layers given, which hold no slice
-# pin.
+# pin. The closed box stops a row short of the slice's north and south
+# edges, where the spine's outer rails run, which the power grid would
+# otherwise cut.
 foreach name $slices {
   set box [[$block findInst $name] getBBox]
-  set region [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-                [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  set region [list [expr {double([$box xMin]) / $dbu}] \
+                [expr {double([$box yMin]) / $dbu + $row_height}] \
+                [expr {double([$box xMax]) / $dbu}] \
+                [expr {double([$box yMax]) / $dbu - $row_height}]]
   foreach layer $slice_obstruction_layers {
     create_obstruction -region $region -layer $layer
   }
