@@ -7,9 +7,11 @@ design  = "designs/qinling_sxr.json"
 patience = 4
 
 # The flow's folder of the top; -D top_out=DIR judges another build of it,
-# such as a diagnostic one kept outside the flow's folder
+# such as a diagnostic one kept outside the flow's folder. slice_model is
+# the slice netlist that the top's gate-level runs simulate.
 [vars]
-top_out = "build/flow/qinling_sxr"
+top_out     = "build/flow/qinling_sxr"
+slice_model = "build/flow/sxr_slice/views/sxr_slice.v"
 
 [files]
 synth = "$top_out/1_synth.v"
@@ -54,7 +56,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # slice's assertions checked a slice not yet reset at the first edge.
 [[macro]]
 name  = "sxr_slice"
-model = ["build/flow/sxr_slice/views/sxr_slice.v"]
+model = ["$slice_model"]
 lef   = "build/flow/sxr_slice/views/sxr_slice.lef"
 gds   = "build/flow/sxr_slice/final.gds"
 lib   = { slow = "build/flow/sxr_slice/views/sxr_slice_SS.lib", typical = "build/flow/sxr_slice/views/sxr_slice_TT.lib", fast = "build/flow/sxr_slice/views/sxr_slice_FF.lib" }

@@ -41,20 +41,25 @@ verdict() {
 step slice_function verdict "$out/slice_function" \
   signoff run signoff/sxr_slice.toml --only lock,design,bench,coverage -j "$threads" \
   --out "$out/slice_function"
-step top_function verdict "$out/top_function" \
-  signoff run signoff/qinling_sxr.toml --only lock,design,bench,coverage,mutants -j "$threads" \
-  --out "$out/top_function"
 
 # Slice flow through global placement; its stages stop on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an open supply pin
 step slice_gplace make slice-gplace THREADS="$threads"
 step top_synth make top-synth THREADS="$threads"
 
+# CI has no routed slice. The top's function groups simulate the slice's
+# RTL, and read only the ports of its model, here the synthesized netlist.
+slice_model=build/flow/sxr_slice/1_synth.v
+step top_function verdict "$out/top_function" \
+  signoff run signoff/qinling_sxr.toml -D slice_model=$slice_model \
+  --only lock,design,bench,coverage,mutants -j "$threads" --out "$out/top_function"
+
 # Early sign-off of each level's constraints and taps
 step slice_early verdict "$out/slice_early" \
   signoff run signoff/sxr_slice.toml --early build/flow/sxr_slice/5_gplace.odb --out "$out/slice_early"
 step top_early verdict "$out/top_early" \
-  signoff run signoff/qinling_sxr.toml --early build/flow/qinling_sxr/1_synth.v --out "$out/top_early"
+  signoff run signoff/qinling_sxr.toml -D slice_model=$slice_model \
+  --early build/flow/qinling_sxr/1_synth.v --out "$out/top_early"
 
 # Floorplan and scan targets of the placed slice and the flow's settings
 step floorplan_check make check-floorplan-ci THREADS="$threads"
