@@ -35,4 +35,7 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 014    qinling_sxr     route, 6th pass   --        --         --         --        776     --          0fa8e6b
 015    qinling_sxr     hold after GR     +1.9      0.0        +11.8      0         --      --          4b45c3d
 015    qinling_sxr     route, 64 passes  -18.3     -267.3     +2.3       --        2       4,547.4     4b45c3d
+016    sxr_slice       sign-off          +95.1     0.0        +14.4      0         0       1,551.1     f5a0508
+016    qinling_sxr     repair, tree      -42.4     -4,611.5   -26.4      --        --      --          7e4c088
+016    qinling_sxr     hold after GR     -137.2    -18,573.1  -58.0      0         --      --          7e4c088
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========

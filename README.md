@@ -14,19 +14,18 @@ map, the APB register file and four placements of the hardened slice
 ## Status
 
 The slice's figures come from its whole sign-off run (runs/010, commit
-c80eff9). Its routed database was rebuilt by the flow since, from the
-current scripts, and came out byte for byte the same (`final.odb`, SHA-256
-50368edc...). The top's figures come from run 015 (`runs/README.rst`),
-made by `make top-back` at commit 4b45c3d: the scan chains put in order by
-clock leaf after the tree, repair, global routing and the hold stage with
-12 ps of margin. Its detailed route ended with 2 metal-spacing violations
-against hardened blocks after 64 passes, so the route stage fails and the
-flow has no routed top, GDS or whole sign-off run of it. The top's
-extracted figures below come from that failed database, taken through the
-finish and timing stages outside the flow's folder (run 015). Timing through the SRAMs
-rests on the kit's typical-only SRAM views with a 10% derate, so it is an
-estimate. RTL freeze was declared at commit 6f7e78e, the last commit that
-changed `rtl/`.
+c80eff9), repeated with the same figures on its rebuild in run 016 (the
+routed database byte for byte as before, `final.odb` SHA-256
+50368edc...). The top's layout figures come from run 016
+(`runs/016_top_rebuild.rst`), made by `make top-back` at commit 7e4c088:
+run 015's placement set-up with the map memories 0.96 um apart, M1 and M2
+closed over the slices and the strip under the first row closed on M2 to
+M5. ROUTE_STATUS The top's extracted figures in the table still come from
+run 015's routed database with 2 router violations, taken through the
+finish and timing stages outside the flow's folder. Timing through the
+SRAMs rests on the kit's typical-only SRAM views with a 10% derate, so it
+is an estimate. RTL freeze was declared at commit 6f7e78e, the last
+commit that changed `rtl/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,22 +58,36 @@ constraints by level and mode, the slice from RTL to GDS with SIGNOFF PASS,
 coverage in CI, and the scan-shift check through all twelve of the top's
 chains.
 
-Open: the top's detailed routing, fill and GDS, and so its whole sign-off
-run (power, IR drop, DRC, LVS, slack at every corner, clocks), flat timing
-and skew through the hierarchy, the timing run of the routed top with the
-north link's ECO pins (DR-7), and the routed slice's utilization (56.4%
-against 53%). Every open item is listed in `signoff/pending`.
+Open: the top's timing (run 016's build reads setup -137.2 ps at SS and
+hold -58.0 ps at FF on global routing, against run 015's +1.9 and +11.8),
+its detailed route, fill, GDS and whole sign-off run, flat timing and skew
+through the hierarchy on it, the timing run with the north link's ECO pins
+(DR-7), static IR drop (run 015: VDD 11.6%, VSS 29.5%; the feed points now
+meet every M7 strap, an estimate of about 4.5% for VDD, still over 1.5%),
+and the routed slice's utilization (56.4% against 53%). Every open item is
+listed in `signoff/pending`.
 
-What stands in the way of the top's route (run 015): with the hold
-stage's margin at 12 ps the top carries 5,351 hold buffers and the router's
-passes fell from 19,016 to 2 violations in eight passes, but the last two
-(a top wire at the slice's edge on M2, a map SRAM's read-data wire beside
-the next bank on M4) stayed to the 64th pass. They need an ECO stage on the
-routed database, which is not written. On that database setup misses by
-18.3 ps at SS, and hold at FF has 2.3 ps: global routing read both about
-20 and 10 ps better. The next changes are the ECO stage for the two
-markers, setup repair with margin for the step to extraction, and the
-trial of run 014 that holds back M2 and M3 in global routing.
+Fixed since run 015 and shown on the placed top: the stream of the mirrored
+slices (they stood a side too low in the GDS), unread APB inputs allowed
+(structure passes), the pclk and clk crossings listed (409, 0 unlisted,
+crossings passes), and the slice's routed netlist as its model in the top's
+gate-level runs (gatesim 24 of 24 on the placed top). A post-route stage
+(`10_eco`) swaps LVT cells for SLVT twins on the extracted top without
+touching a wire. Tried and not kept (run 016): removing the spine's edge
+rows against the VSS drop, moving the pclk leaf buffers to their flops
+against the clock slew, M7 straps at 5.4 um against the VDD drop and a
+balance step that reads each leaf afresh. Those builds did not reach a
+globally routed database (DPL-0036 in the repair on global routing, or hold
+-177.2 ps after the tree).
+
+What stands in the way of timing (run 016): the balance step's spread and
+long nets. The worst path launches from the switch's grant registers after
+four balance buffers on their channel branch, 64 ps after its capture
+register, and two of its gates drive wires of about 150 ps at SS. Hold at
+FF misses from u_slice2's outputs to the core-2 port registers. The next
+work is the top's tree (a balance that follows the hierarchy rather than
+the 98th percentile), the spine's long nets, and IR: M7 straps at a finer
+pitch together with the chip grid's rows.
 
 The design is not signed off at the top.
 
