@@ -148,3 +148,15 @@ The only changes against run 015 before the tree are the memory gap and
 the routing obstructions, so the spread of the balance step and of the
 global routes between two placements is large at the top, and the tree
 and the spine's long nets are the next work.
+
+Its detailed route (12 threads) went as follows up to this record:
+
+.. code-block:: text
+
+   Iteration   Violations   Time (min)   Run 015
+   0               22,446       18.9      19,016   28.8
+   1                5,573       27.5       3,923   41.4
+   2                4,287       20.4       3,267   31.4
+   3                  708       15.3         357   20.3
+   4                  240        6.6          72    9.6
+   5 to 7      140, 72, 56                  50, 20, 17

@@ -20,7 +20,10 @@ routed database byte for byte as before, `final.odb` SHA-256
 (`runs/016_top_rebuild.rst`), made by `make top-back` at commit 7e4c088:
 run 015's placement set-up with the map memories 0.96 um apart, M1 and M2
 closed over the slices and the strip under the first row closed on M2 to
-M5. Its global routing has no overflow; its detailed route was running at this commit, so the flow still has no routed top, GDS or whole sign-off run of it. The top's extracted figures in the table still come from
+M5. Its global routing has no overflow. Its detailed route was running at
+this commit, at 56 violations after pass 7 (22,446 after pass 0), so the
+flow still has no routed top, GDS or whole sign-off run of it. The top's
+extracted figures in the table still come from
 run 015's routed database with 2 router violations, taken through the
 finish and timing stages outside the flow's folder. Timing through the
 SRAMs rests on the kit's typical-only SRAM views with a 10% derate, so it
