@@ -149,7 +149,8 @@ the routing obstructions, so the spread of the balance step and of the
 global routes between two placements is large at the top, and the tree
 and the spine's long nets are the next work.
 
-Its detailed route (12 threads) went as follows up to this record:
+Its detailed route (12 threads) reached 0 violations after 22 passes, in
+10,211 s (run 015: 2 left after 64 passes, 13,966 s):
 
 .. code-block:: text
 
@@ -159,4 +160,79 @@ Its detailed route (12 threads) went as follows up to this record:
    2                4,287       20.4       3,267   31.4
    3                  708       15.3         357   20.3
    4                  240        6.6          72    9.6
-   5 to 7      140, 72, 56                  50, 20, 17
+   5 to 11     140, 72, 56, 21, 21, 8, 8    50, 20, 17, 2 ...
+   12 to 20    1 at every pass              2 to pass 64
+   21                   0
+
+So the flow has its first routed top, with fill, GDS and final timing
+(``make top-back`` at 7e4c088, picture ``doc/images/qinling_sxr_route_r016.png``).
+The SLVT swap stage found little to take, since the worst paths were
+SLVT already:
+
+.. code-block:: text
+
+   10_eco, extracted          Setup WNS  Setup TNS   Hold WNS   Hold TNS
+     slow, before the swaps      -149.8   -23581.5       13.1        0.0
+     slow, after 324 swaps       -148.0   -23103.6       13.1        0.0
+     fast, after                  159.9        0.0       -3.4       -7.1
+
+   Final timing, func          slow       typical    fast
+     Setup WNS                 -149.8       51.2     157.5
+     Hold WNS                    13.1       10.5      -3.4
+   Final timing, shift
+     Setup WNS                  455.1      611.6     696.2
+     Hold WNS                    15.6       16.5      -3.4
+
+   Kind        Count   Area (um2)
+   cells       32091       4609.2
+   taps         2531         73.8
+   decap       16077       2480.0
+   fill        17685        369.9
+   macros          6      35209.0
+   Hold buffers 6366, utilization with macros 85.5%, SLVT 1,409 of 32,071 (4.4%)
+
+Sign-off of the routed top
+==========================
+
+``signoff run signoff/qinling_sxr.toml --record -j 8`` on this build ended
+SIGNOFF FAIL, with 21 groups passed (among them lock, structure, crossings,
+equiv, rtl, design, bench, coverage, mutants, macros, grid, placement,
+power 188.49 mW, sdc, constrained, exceptions, corners, parasitics,
+levels). Gatesim, DRC and LVS passed their checks and failed only on their
+pending rows, which nothing failed under any more, so those rows went:
+the mirrored slices now stand at their places in the GDS, the south
+strip's M4 markers are gone, and the slice's netlist model runs clean.
+Open:
+
+.. code-block:: text
+
+   routing     4 shorts of VSS to the slices' M2 obstructions, on the spine's
+               outer rails at x 46.44 um over each slice
+   slack       setup -149.8 ps SS (280 endpoints), hold -3.4 ps FF (3 paths
+               from u_slice2's outputs to core-2 port registers)
+   clocks      port skew 71.4 ps against 46.9 (74 of 956 port registers),
+               clock slew 60.1 ps at TT on 2 pclk pins
+   electrical  slew over 0.32 ns on 87 pins at SS, worst 0.414 ns
+   ir          VDD 8.57% at u_slice1, VSS 31.8% at (0.405, 93.15) um
+
+The project's own checks on it:
+
+.. code-block:: text
+
+   Scan shift, 12 chains of the routed top       0 failing           PASS
+   Floorplan check on final.odb                  0 failed            PASS
+   SLVT share                                    4.4%, limit 28%     PASS
+   Flat timing func SS                           setup -149.8 ps     FAIL
+   Flat timing func FF, hold                     +1.8 ps             PASS
+   Flat timing shift SS / FF, hold               +23.5 / +5.9 ps     PASS
+   Skew through the hierarchy, clk SS / FF       111.6 / 111.7 ps    FAIL (100)
+   Skew, pclk SS                                 41.2 ps             PASS
+   ECO pins (DR-7), north outputs setup at SS    -14.0 ps (-18.0 at base pins)
+   ECO pins, inputs setup at SS, hold            +181.8 ps, >= +8.3 ps
+
+Hold at FF reads -3.4 ps with the slice's timing views and +1.8 ps flat.
+The clock tree takes part in the setup, port-skew and skew misses. The
+registers' arrivals at SS spread from 463.5 to 575.1 ps around a mean of
+502.0 ps (the skew script), and on global routing the worst setup path
+lost 64 ps to it. The tree and its balance step are the next work,
+together with the spine's long nets, the grid's M7 pitch and the spine's outer rails.

@@ -38,4 +38,5 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 016    sxr_slice       sign-off          +95.1     0.0        +14.4      0         0       1,551.1     f5a0508
 016    qinling_sxr     repair, tree      -42.4     -4,611.5   -26.4      --        --      --          7e4c088
 016    qinling_sxr     hold after GR     -137.2    -18,573.1  -58.0      0         --      --          7e4c088
+016    qinling_sxr     route, sign-off   -149.8    -22,109.2  -3.4       --        0       4,683.0     7e4c088
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========

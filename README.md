@@ -16,81 +16,70 @@ map, the APB register file and four placements of the hardened slice
 The slice's figures come from its whole sign-off run (runs/010, commit
 c80eff9), repeated with the same figures on its rebuild in run 016 (the
 routed database byte for byte as before, `final.odb` SHA-256
-50368edc...). The top's layout figures come from run 016
-(`runs/016_top_rebuild.rst`), made by `make top-back` at commit 7e4c088:
-run 015's placement set-up with the map memories 0.96 um apart, M1 and M2
-closed over the slices and the strip under the first row closed on M2 to
-M5. Its global routing has no overflow. Its detailed route was running at
-this commit, at 56 violations after pass 7 (22,446 after pass 0), so the
-flow still has no routed top, GDS or whole sign-off run of it. The top's
-extracted figures in the table still come from
-run 015's routed database with 2 router violations, taken through the
-finish and timing stages outside the flow's folder. Timing through the
-SRAMs rests on the kit's typical-only SRAM views with a 10% derate, so it
-is an estimate. RTL freeze was declared at commit 6f7e78e, the last
-commit that changed `rtl/`.
+50368edc...). The top's figures come from run 016
+(`runs/016_top_rebuild.rst`), made by `make top-back` at commit 7e4c088
+(top at 8 threads, its route at 12), and its whole sign-off run. It is the
+flow's first routed top: the detailed route ends with 0 violations after
+22 passes, and the flow writes its fill, GDS, final timing and ECO-pin
+timing. Timing through the SRAMs rests on the kit's typical-only SRAM
+views with a 10% derate, so it is an estimate. RTL freeze was declared at
+commit 6f7e78e, the last commit that changed `rtl/`.
+
+![Routed top, run 016](doc/images/qinling_sxr_route_r016.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 6 not applicable | 010 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, 7 not applicable | 010, 016 |
 | Slice timing, func | setup at SS, hold at SS and FF | setup +95.1 ps (SS), hold +34.2 ps (SS), +14.4 ps (FF) | 010 |
 | Slice clock | skew within the hierarchy's 100 ps | latency 194.9 ps, skew 22.4 ps, port registers 12.1 ps (SS) | 010 |
 | Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
-| Top layout | routed, GDS | placed, tree, repaired, routed globally with no overflow; detailed route 19,016 violations after pass 0, 2 left from pass 8 to pass 64 (232.8 min at 12 threads); the stage fails on them; no GDS from the flow | 015 |
-| Top sign-off | SIGNOFF PASS | not run on a flow build (no clean route); a run of the failed routed database outside the flow was started, see runs/015; lock, design, size, bench, coverage and mutants pass by `--only` | 009, 015 |
-| Top timing, func, extracted | setup at SS, hold at FF | from the failed routed database: setup -18.3 ps SS (TNS -267.3), hold +4.5 SS, +2.3 ps FF; shift hold +2.3 ps FF | 015 |
-| Top hold buffers | -- | 4,158 after the tree, 1,193 after global routing, 5,351 in all (9,461 at 20 ps margin, 15,402 before the scan order by leaf) | 015 |
-| ECO pin timing (DR-7) | margin known on the routed top | on the top routed to 2 violations, pins moved and routed globally again, 52% budgets: north outputs +40.1 ps setup at SS at the ECO pins (+32.9 ps at the base pins), inputs +166.2 ps, hold >= +11.6 ps | 015 |
+| Top layout | routed, GDS | routed with 0 router violations (22 passes, 170 min at 12 threads), fill, GDS; 4 shorts of the VSS grid to the slices' M2 obstructions found by sign-off | 016 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 groups passed; open routing, slack, clocks, electrical, IR drop; gatesim, DRC and LVS pass their checks | 016 |
+| Top timing, func, extracted | setup at SS, hold at FF | setup -149.8 ps SS (TNS -22.1 ns), +51.2 TT, +157.5 FF; hold +13.1 SS, +10.5 TT, -3.4 ps FF | 016 |
+| Top timing, shift | setup at SS, hold at FF | setup +455.1 ps SS, hold -3.4 ps FF | 016 |
+| Flat timing through the hierarchy | setup at SS, hold at FF | func setup -149.8 ps SS (fail), hold +1.8 ps FF; shift hold +23.5 SS, +5.9 ps FF | 016 |
+| Skew through the hierarchy | at most 100 ps | clk 111.6 ps SS, 111.7 ps FF (fail); pclk 41.2 ps | 016 |
+| Top clocks | port registers within 46.9 ps, clock slew 60 ps at TT | port skew 71.4 ps (74 of 956 over), clock slew 60.1 ps on 2 pclk pins | 016 |
+| Top power and IR drop | at most 1.5% | 188.5 mW; VDD 8.57%, VSS 31.8% | 016 |
+| Top DRC and LVS | no marker beyond a stock block's | DRC passes on the 96 of 480 windows the deck ran (58,931 markers in 17 stock rules not judged), LVS passes (metal and vias traced to the cells' and slices' pins, no device extraction) | 016 |
+| Top hold buffers | -- | 6,366 | 016 |
+| ECO pin timing (DR-7) | margin known on the routed top | 52% budgets, pins moved and routed globally again: north outputs -14.0 ps setup at SS at the ECO pins (-18.0 at the base pins), inputs +181.8 ps, hold >= +8.3 ps | 016 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 010, CI |
 | Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
 | Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
-| SLVT share | at most 28% of cells | slice 0%, top 2.4% after the hold stage | 010, 015 |
+| SLVT share | at most 28% of cells | slice 0%, top 4.4% routed | 010, 016 |
 | Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010 |
-| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the top's hold stage with the routed slice's netlist | 010, 014 |
-| Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194 | 003 |
-| Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98% | 003, 012 |
-| Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 003, 012 |
-| Pin sides | as specified | all 863 pins on their edges (floorplan check) | 003, 012 |
+| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the routed top | 010, 016 |
+| Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194, measured on the routed top | 016 |
+| Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98%, empty | 016 |
+| Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 016 |
+| Pin sides | as specified | all 863 pins on their edges (floorplan check on the routed top) | 016 |
 
 Closed: the specification and interface, the reference model and the
 self-checking bench (12 runs), the Murphi models, the RTL (frozen),
 constraints by level and mode, the slice from RTL to GDS with SIGNOFF PASS,
-coverage in CI, and the scan-shift check through all twelve of the top's
-chains.
+the top from RTL to a routed GDS by the flow, coverage in CI, and the
+scan-shift check through all twelve of the top's chains on the routed top.
 
-Open: the top's timing (run 016's build reads setup -137.2 ps at SS and
-hold -58.0 ps at FF on global routing, against run 015's +1.9 and +11.8),
-its detailed route, fill, GDS and whole sign-off run, flat timing and skew
-through the hierarchy on it, the timing run with the north link's ECO pins
-(DR-7), static IR drop (run 015: VDD 11.6%, VSS 29.5%; the feed points now
-meet every M7 strap, an estimate of about 4.5% for VDD, still over 1.5%),
-and the routed slice's utilization (56.4% against 53%). Every open item is
-listed in `signoff/pending`.
+Open, each listed in `signoff/pending`: the top's setup (-149.8 ps at SS)
+and hold at FF (-3.4 ps), its clock skew (111.6 ps through the hierarchy,
+71.4 ps at the port registers), slew on 87 pins, IR drop (VDD 8.57%, VSS
+31.8%), 4 grid shorts at the slices' edges, the ECO pins' margin (-14.0 ps)
+and the routed slice's utilization (56.4% against 53%).
 
-Fixed since run 015 and shown on the placed top: the stream of the mirrored
-slices (they stood a side too low in the GDS), unread APB inputs allowed
-(structure passes), the pclk and clk crossings listed (409, 0 unlisted,
-crossings passes), and the slice's routed netlist as its model in the top's
-gate-level runs (gatesim 24 of 24 on the placed top). A post-route stage
-(`10_eco`) swaps LVT cells for SLVT twins on the extracted top without
-touching a wire. Tried and not kept (run 016): removing the spine's edge
-rows against the VSS drop, moving the pclk leaf buffers to their flops
-against the clock slew, M7 straps at 5.4 um against the VDD drop and a
-balance step that reads each leaf afresh. Those builds did not reach a
-globally routed database (DPL-0036 in the repair on global routing, or hold
--177.2 ps after the tree).
-
-What stands in the way of timing (run 016): the balance step's spread and
-long nets. The worst path launches from the switch's grant registers after
-four balance buffers on their channel branch, 64 ps after its capture
-register, and two of its gates drive wires of about 150 ps at SS. Hold at
-FF misses from u_slice2's outputs to the core-2 port registers. The next
-work is the top's tree (a balance that follows the hierarchy rather than
-the 98th percentile), the spine's long nets, and IR: M7 straps at a finer
-pitch together with the chip grid's rows.
+What stands in the way: the top's clock tree and the spine's long nets.
+The registers' arrivals spread from 463.5 to 575.1 ps at SS, and the worst
+setup path launches after four balance buffers, 64 ps after its capture on
+global routing, and crosses two wires of about 150 ps. The VDD drop is the
+M7 straps' resistance between feed points (21.6 um pitch); a build with M7
+at 5.4 um did not reach global routing (run 016). The VSS drop and the
+shorts are on the spine's outer rails, which lie on the slices' edges
+without vias over the slices; removing those rows was tried in the same
+builds. A core reset during a command can complete it (design review
+SO-1, not covered by the bench).
 
 The design is not signed off at the top.
 
