@@ -121,8 +121,9 @@ minutes at 8 threads. Other targets:
 | `make model` | the Murphi models (outside CI) |
 | `make slice` | the slice from synthesis to detailed placement |
 | `make top` | the top from synthesis to detailed placement |
-| `make slice-back`, `make top-back` | clock tree, repair, routing, fill, GDS and final timing of each level (the top repairs hold after global routing in a stage of its own, `make top-hold`) |
+| `make slice-back`, `make top-back` | clock tree, repair, routing, fill, GDS and final timing of each level (the top repairs hold after global routing in a stage of its own, `make top-hold`, and swaps LVT cells for their SLVT twins on its extracted routed database, `make top-eco`) |
 | `make top-eco-pins` | the routed top timed with the north link's pins at their ECO positions |
+| `make slice-views` | the slice's abstract, timing model by corner and netlist without physical cells, each from a session of its own |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the top and its slice in `build/handoff` |
 | `make checks` | the project's own checks: four-state reset, scan shift, SLVT, utilization, flat timing, skew |
 | `make feed-points` | the supply feed points of the top, written into its sign-off configuration |
