@@ -112,7 +112,7 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage` on the slice and the
 top (with mutants at the top), the slice flow through global placement,
-`signoff run --early` on both levels and the floorplan check, in about 15
+`signoff run --early` on both levels and the floorplan check, in about 6
 minutes at 8 threads. Other targets:
 
 | Target | Does |
