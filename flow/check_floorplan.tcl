@@ -96,12 +96,15 @@ set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
 set blocks {}
+# Fill and decap, which the route stage adds, are not counted
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  } elseif {[$master isBlock]} {
     lappend blocks $inst
     set macro_area [expr {$macro_area + $area}]
   } else {

@@ -221,6 +221,7 @@ The project's own checks on it:
 
    Scan shift, 12 chains of the routed top       0 failing           PASS
    Floorplan check on final.odb                  0 failed            PASS
+   Floorplan check, slice's final.odb            utilization 56.4%   FAIL (53 +/- 2)
    SLVT share                                    4.4%, limit 28%     PASS
    Flat timing func SS                           setup -149.8 ps     FAIL
    Flat timing func FF, hold                     +1.8 ps             PASS
@@ -230,7 +231,10 @@ The project's own checks on it:
    ECO pins (DR-7), north outputs setup at SS    -14.0 ps (-18.0 at base pins)
    ECO pins, inputs setup at SS, hold            +181.8 ps, >= +8.3 ps
 
-Hold at FF reads -3.4 ps with the slice's timing views and +1.8 ps flat.
+The floorplan check had counted the slice's fill and decap as used area
+(91.3%); it now leaves them out, as the utilization script does, and
+fails on the routed slice's known 56.4%. Hold at FF reads -3.4 ps with
+the slice's timing views and +1.8 ps flat.
 The clock tree takes part in the setup, port-skew and skew misses. The
 registers' arrivals at SS spread from 463.5 to 575.1 ps around a mean of
 502.0 ps (the skew script), and on global routing the worst setup path
