@@ -4,15 +4,15 @@
 
 # Each level is built at a thread count of its own, which its stamps record,
 # since a run repeats exactly only at one count: the slice at THREADS, the
-# top at 8
+# top at 7, so that two top builds share the machine's 15 cores
 THREADS       ?= 4
 SLICE_THREADS ?= $(THREADS)
-TOP_THREADS   ?= 8
+TOP_THREADS   ?= 7
 LEVEL_THREADS_sxr_slice   = $(SLICE_THREADS)
 LEVEL_THREADS_qinling_sxr = $(TOP_THREADS)
 
-# The top's detailed route runs alone on the machine, at 12
-TOP_ROUTE_THREADS ?= 12
+# The top's detailed route runs alone on the machine, at 14
+TOP_ROUTE_THREADS ?= 14
 STAGE_THREADS_qinling_sxr_10_route.odb = $(TOP_ROUTE_THREADS)
 stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(LEVEL_THREADS_$(1)))
 FLOW_HOME     ?= /opt/orfs/flow

@@ -59,9 +59,13 @@ set pin_length        0.192
 
 # Rows stop at the slices and the keep-out. At a memory they stop 2.16 um
 # from its pin edge, so that every M4 pin can be reached, and 1.08 um from
-# its other edges.
+# its other edges. Over a slice's width the spine's outermost row is left
+# out (a halo of one row in y): its outer rail lay on the slice's edge, 9 nm
+# inside the slice's M2 obstruction (sign-off's 4 VSS shorts in run 016),
+# and no via joined it to an M5 strap there (VSS drop 31.8% at the spine's
+# west end). The spine keeps 42 rows over the slices and 44 in the channel.
 set macro_halo_x      0.0
-set macro_halo_y      0.0
+set macro_halo_y      0.27
 set memory_halo_pins  2.16
 set memory_halo_other 1.08
 set memory_gap        0.96
@@ -145,6 +149,13 @@ set repair_utilization  87
 # their own 195 ps of tree.
 set cts_macro_clustering {-macro_clustering_size 12 -macro_clustering_max_diameter 25}
 
+# The tree builder spread the branch points of the top's one register net
+# over the die's box, and a buffer legalized into the channel drove the
+# pocket's leaves across slice 3 (150 ps of wire, run 016). The spine, the
+# channel, the pocket and the strip below the map memories each get a
+# buffer and a subtree of their own.
+set clock_regions     all
+
 # Even so the top's registers spread over about 100 ps, 13 to 15 buffers
 # below the root. Leaves more than 10 ps ahead of the 98th percentile get
 # BUFx4 delay buffers of about 22 ps each at SS, which brought the spread to
@@ -195,6 +206,12 @@ set groute_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.05 M7 0.05}
 # a slice may lie 50 um from the nearest row.
 set groute_hold_repair    0
 set legalize_displacement {3000 600}
+set legalize_retries      4
+
+# Extraction read slews over the kit's 320 ps limit on 87 pins of the routed
+# top (run 016), long nets that global routing had read below it, so repair
+# on global routing keeps a 20% margin.
+set groute_electrical_margin 20
 
 # ----------------------------------------------------------------------------
 # Detailed routing

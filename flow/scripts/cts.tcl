@@ -41,15 +41,26 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Channels between memories
+# Regions between blocks
 # ----------------------------------------------------------------------------
 
 # No horizontal clock layer crosses a memory, so a tree net that joins the
 # two sides of a memory column detours around its end. In the lane channel
-# that put 70 registers 50 ps behind the mean once routed. The sinks of a
-# channel closed by memories on both sides therefore get a buffer of their
-# own, and the tree builder gives that buffer a subtree inside the channel
-# and balances it against the rest, as it does behind a clock gate.
+# that put 70 registers 50 ps behind the mean once routed. The tree builder
+# also spreads one net's branch points over the die's box, blind to the
+# blocks: at the top a level-4 buffer for the pocket's registers was
+# legalized into the vertical channel and drove them across slice 3, 111 um
+# away, which put 60 registers 150 ps behind it once routed (run 016). The
+# sinks are parted by the blocks beside them at their height: the facing
+# edges of the nearest blocks west and east, or none. Each channel closed by
+# blocks on both sides gets a buffer of its own at its sinks' centre, and
+# the tree builder gives that buffer a subtree inside the channel and
+# balances it against the rest, as it does behind a clock gate. A level
+# whose settings set clock_regions to all does so for every region, open
+# sides included (at the top: channel, pocket and spine).
+if {![info exists clock_regions]} {
+  set clock_regions channels
+}
 set walls {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -58,7 +69,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Facing edges of the nearest memories west and east of a point, at its
+# Facing edges of the nearest blocks west and east of a point, at its
 # height, as a key. A missing side is -1 or none.
 proc channel_of {x y} {
   set west -1
@@ -85,7 +96,8 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   }
   lassign [$iterm getAvgXY] found x y
   set channel [channel_of $x $y]
-  if {[lindex $channel 0] >= 0 && [lindex $channel 1] ne "none"} {
+  if {$clock_regions eq "all" ||
+      ([lindex $channel 0] >= 0 && [lindex $channel 1] ne "none")} {
     dict lappend channels $channel $iterm
   }
 }

@@ -45,10 +45,40 @@ report_corner_slack $report_file "Global routing, before repair"
 # ----------------------------------------------------------------------------
 
 # As after the tree, with 5 ps more hold margin, since extraction still
-# reads hold about 10 ps worse than global routing does
+# reads hold about 10 ps worse than global routing does. A level may ask
+# for a slew and capacitance margin (groute_electrical_margin, in percent),
+# since extraction reads the long nets' slews above global routing's.
+#
+# The incremental router legalizes each buffer that repair inserts within
+# 500 sites and 100 rows of the place that repair chose. A long-wire buffer
+# in the middle of a slice lies farther from any row, and two top builds
+# stopped there (DPL-0036, run 016). Such a buffer is left where it failed,
+# the legalizer places it with the level's wider search inside the same
+# incremental session, the router takes the moved nets again, and repair
+# goes on from there, at most legalize_retries times.
+if {![info exists groute_electrical_margin]} {
+  set groute_electrical_margin 0
+}
+if {![info exists legalize_retries]} {
+  set legalize_retries 0
+}
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable]
-repair_design
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {repair_design -slew_margin $groute_electrical_margin \
+                 -cap_margin $groute_electrical_margin} message]} {
+    break
+  }
+  if {![string match *DPL-0036* $message] || $attempt >= $legalize_retries} {
+    error $message
+  }
+  puts "global route: repair_design stopped at a buffer beyond the legalizer's\
+    reach (attempt [expr {$attempt + 1}]); legalizing with $legalize_displacement"
+  detailed_placement -max_displacement $legalize_displacement
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization $repair_utilization
 if {![info exists groute_hold_repair] || $groute_hold_repair} {
