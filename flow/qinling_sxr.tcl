@@ -178,7 +178,13 @@ set block_clock_tree {sxr_slice 195.0}
 # buffers. The kit's delay cells (HB1xp67 to HB4xp67, barred by the
 # platform's *xp* pattern) brought that to 2,028, all HB4xp67, but setup at
 # SS fell from -16.1 to -30.1 ps after the repair, so they stay barred.
-set post_cts_tcl flow/scripts/scan_restitch.tcl
+set post_cts_tcl flow/qinling_sxr.post_cts.tcl
+
+# The pclk tree's leaf buffers stood 27 to 52 um from their flops at the
+# tree builder's branch points, and their clock-pin slew reached 78.5 ps at
+# TT on the placed tree (limit 60 ps). A leaf buffer farther than this from
+# its flops' centre moves there.
+set leaf_buffer_reach 20.0
 
 # The top's pins face the slices' edges, where it has no rows, so an output
 # buffer added after the tree stands beside the output's driver
@@ -208,10 +214,16 @@ set groute_hold_repair    0
 set legalize_displacement {3000 600}
 set legalize_retries      4
 
+# With the resizer's 151 um wire length, repair on global routing put four
+# buffers over the slices at each of three attempts, each legalized up to
+# 64 um away, which lengthened the nets it split again (run 017). Repair
+# after the tree splits at 151 um; here only nets over 300 um are split.
+set groute_max_wire_length 300
+
 # Extraction read slews over the kit's 320 ps limit on 87 pins of the routed
 # top (run 016), long nets that global routing had read below it, so repair
-# on global routing keeps a 20% margin.
-set groute_electrical_margin 20
+# on global routing keeps a 10% margin.
+set groute_electrical_margin 10
 
 # ----------------------------------------------------------------------------
 # Detailed routing

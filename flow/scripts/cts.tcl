@@ -104,6 +104,37 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 
 set channel_buffer BUFx12f_ASAP7_75t_L
 set channel_buffer_master [[ord::get_db] findMaster $channel_buffer]
+set root [[$block findBTerm clk] getNet]
+
+# With every region on a buffer of its own, the region buffers hang from
+# one more buffer at the centre of all their sinks, so that the tree
+# builder's delay buffers, which bring the registers to the slices' late
+# insertion, stand once on a common trunk rather than once on each region's
+# branch. Under the 5% derate a path between two regions loses a tenth of
+# the clock latency below their common point: run 016's worst path joined
+# its regions 100 ps below the root and lost some 30 ps there.
+if {$clock_regions eq "all"} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  dict for {channel iterms} $channels {
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  set buffer [odb::dbInst_create $block $channel_buffer_master clkbuf_regs_root]
+  set net [odb::dbNet_create $block clknet_regs_root]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  $buffer setPlacementStatus PLACED
+  set root $net
+}
+
 set index 0
 dict for {channel iterms} $channels {
   set sum_x 0.0
@@ -116,7 +147,6 @@ dict for {channel iterms} $channels {
   set buffer [odb::dbInst_create $block $channel_buffer_master clkbuf_channel_$index]
   set net [odb::dbNet_create $block clknet_channel_$index]
   $net setSigType CLOCK
-  set root [[$block findBTerm clk] getNet]
   [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {

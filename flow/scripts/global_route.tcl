@@ -55,18 +55,26 @@ report_corner_slack $report_file "Global routing, before repair"
 # stopped there (DPL-0036, run 016). Such a buffer is left where it failed,
 # the legalizer places it with the level's wider search inside the same
 # incremental session, the router takes the moved nets again, and repair
-# goes on from there, at most legalize_retries times.
+# goes on from there, at most legalize_retries times. Since repair after the
+# tree has already split every net at the resizer's wire length on the
+# placed estimate, a level may give repair here a longer one
+# (groute_max_wire_length, in um), so that it splits only the nets whose
+# global route made them far longer.
 if {![info exists groute_electrical_margin]} {
   set groute_electrical_margin 0
 }
 if {![info exists legalize_retries]} {
   set legalize_retries 0
 }
+set wire_length_args {}
+if {[info exists groute_max_wire_length]} {
+  set wire_length_args [list -max_wire_length $groute_max_wire_length]
+}
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable]
 for {set attempt 0} {1} {incr attempt} {
   if {![catch {repair_design -slew_margin $groute_electrical_margin \
-                 -cap_margin $groute_electrical_margin} message]} {
+                 -cap_margin $groute_electrical_margin {*}$wire_length_args} message]} {
     break
   }
   if {![string match *DPL-0036* $message] || $attempt >= $legalize_retries} {
