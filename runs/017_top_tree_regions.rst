@@ -1,0 +1,125 @@
+.. ============================================================================
+.. 017_top_tree_regions.rst   Clock regions, spine edge rows, repair on GR
+.. ============================================================================
+
+==========================================================
+Run 017: Clock regions, spine edge rows and repair on GR
+==========================================================
+
+Run 016's routed top failed sign-off on slack, skew, clocks, electrical,
+routing and IR drop. This run reads the causes on its databases and builds
+the top again with the fixes. The slice is unchanged (its stages were not
+rebuilt; the top reads its views of run 016).
+
+What run 016's routed top showed
+================================
+
+Clock tree
+----------
+
+The skew script's arrivals at SS (``build/own-checks/clock_skew``) spread
+from 463.5 to 575.1 ps. The 60 latest registers (head registers, event
+lane 2.3, the east injection input) all hang from one leaf net in the
+pocket. Traced up the tree on the extracted routed top
+(``runs/017_clock_trace.tcl``):
+
+.. code-block:: text
+
+   Cell                         Place (um)       Out (ps)  Fanout
+   clkbuf_leaf_147_clk_regs     (213.1,  32.7)    574.0    12
+   clkbuf_balance5782           (213.1,  33.2)    543.3     1
+   clkbuf_balance4497           (213.1,  32.9)    512.9     1
+   clkbuf_4_8__f_clk_regs       (102.2,  37.3)    335.6    10
+   clkbuf_3_4_0_clk_regs        (102.2,  56.4)    309.1     2
+
+The tree builder spreads the branch points of the top's one register net
+over the die's box, blind to the slices, and the legalizer put the
+level-4 buffer of the pocket's leaves into the vertical channel. It
+drove ten leaves 111 um away across slice 3, about 150 ps of wire once
+routed, which the placed estimate had not shown (the balance step even
+gave that leaf two delay buffers).
+
+Worst setup path
+----------------
+
+The worst path, ``u_switch.grant_q[36]`` to ``head_route[3]``, launches at
+494.2 ps and captures at 417.0 ps under the 5% derate, and its logic runs
+from the hub (x 102 um) to the pocket (x 209 um), back to the hub and to
+the pocket again, over two wires of 172.5 and 147.8 ps. The regions of
+the path have their common clock point 100 ps below the root.
+
+VSS shorts and VSS drop
+-----------------------
+
+The slices' abstracts close M1 to M5 from their lower edge (y 0 in the
+slice's frame). The spine's outermost rows put a VSS rail on each slice's
+edge, 9 nm inside that obstruction (sign-off's 4 shorts), and no M5 strap
+of the top reaches a rail over a slice to join it, so those rails were fed
+from the channel and the die's west edge only (VSS 31.8% at the spine's
+west end).
+
+VDD drop
+--------
+
+Sign-off's VDD drop is worst at the slices (u_slice1 8.57%, its single
+node at the slice's centre), and the top's own cells read a median of
+12.4 mV (1.8%), so the whole upper grid is short, not one spot. A grid
+model of the placed floorplan with the slices' 41.9 mW and the memories'
+load alone (``runs/017_grid_model.tcl``, not sign-off's model: it reads
+98.7 mV at the slices where sign-off reads 60 mV) gave, relative to run
+016's grid:
+
+.. code-block:: text
+
+   M7 grid                                   Slice drop   Change
+   21.6 um pitch, 0.544 um, feed 43.2 um      98.7 mV        --
+   twice as wide (1.088 um)                   76.6 mV      -22%
+   feed rows 21.6 um apart                    81.1 mV      -18%
+   10.8 um pitch                              60.3 mV      -39%
+   10.8 um pitch, 1.088 um                    45.8 mV      -54%
+   10.8 um pitch, 1.088 um, feed 21.6 um      38.2 mV      -61%
+
+No grid of these reaches the top's 1.5% share from 8.57%; the model's
+floor lies in how the slice's load meets its pins, which was not
+resolved here.
+
+Fixes in the build
+==================
+
+- Clock regions (``clock_regions all`` at the top, ``flow/scripts/cts.tcl``):
+  the register sinks are parted by the blocks beside them at their
+  height (spine, channel, pocket, the strip below the map memories), each
+  part gets a buffer at its sinks' centre, and those buffers hang from one
+  register root. The tree builder then builds each region's subtree inside
+  it. On the placed tree the leaves' latest arrivals (slices at their pin
+  plus 195 ps) spread 43.2 ps at SS against 39.1 ps in run 016 on the same
+  estimate, which had hidden run 016's 150 ps wire.
+- The spine's outermost row over each slice is left out (``macro_halo_y``
+  of one row): no rail lies on a slice's edge, and the outer rails now
+  meet the spine's M5 straps. The spine keeps 42 rows over the slices and
+  44 in the channel, since its height is held at 11.88 um by the 12 um
+  channel limit.
+- Repair on global routing: the incremental router legalizes each new
+  buffer within 27 um, and a buffer over a slice's middle lies farther
+  (DPL-0036 in two builds of run 016). The stage now legalizes it with the
+  wider search and repairs again; with the resizer's 151 um wire length
+  that did not converge (four new buffers over the slices at each of
+  three attempts, each legalized up to 64 um away), so repair on global
+  routing splits only nets over 300 um, after repair on the placed tree
+  split every net at 151 um. It keeps a 10% slew margin.
+- The pclk tree's leaf buffers move to their flops when farther than
+  20 um (clock-pin slew 78.5 ps at TT on the placed tree, limit 60).
+- The top runs at 7 threads (two builds side by side) and its route at 14.
+
+Builds that did not reach detailed routing
+==========================================
+
+.. code-block:: text
+
+   Build                                       After repair (SS)   Global routing
+   regions, edge rows, 151 um, 20% margin       -46.8 / -23.9       -179.2 before repair;
+                                                                    repair did not converge (DPL-0036 x3)
+   + pclk leaves, M7 10.8 um, placement         -80.0 / +19.0       overflow, 32 extra passes
+     net weight 4                                                    in 14 min, stopped
+
+The second build's overflow was not traced to either change.
