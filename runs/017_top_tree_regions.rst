@@ -123,3 +123,36 @@ Builds that did not reach detailed routing
      net weight 4                                                    in 14 min, stopped
 
 The second build's overflow was not traced to either change.
+
+The build routed
+================
+
+``make top-back`` at commit 9ced7b1 (the slice's views of run 016; the top
+at 7 threads, its route at 14) went through global routing and the hold
+stage:
+
+.. code-block:: text
+
+   Stage                           Setup WNS  Setup TNS   Hold WNS   Hold TNS
+   Repair after the tree, SS           -44.1    -4461.0      +21.2        0.0
+   Repair after the tree, FF          +232.3        0.0      +12.6        0.0
+   Global routing, before repair      -137.8   -33274.5      -43.5     -784.7
+   Global routing, after repair       -144.8   -11746.4      -41.7     -887.1
+   Hold stage, SS                     -144.2   -10164.7      +16.8        0.0
+   Hold stage, FF                     +184.5        0.0       +5.5        0.0
+
+Against run 016 the hold stage meets hold at both corners with 925 hold
+buffers instead of 2,972, and the setup TNS halves; the worst setup slack
+stays near -144 ps. The placed tree's balance step took 454 delay buffers
+(1,522 in run 016) and 1,217 clock buffers in all (2,268).
+
+The worst path on global routing (``u_switch.grant_q[35]`` to
+``u_inject2.skid_flit[11]``) loses 238.9 ps on one net, ``net1776``, from
+the spine at (125.4, 93.6) um to the pocket at (223.5, 42.3) um, about
+150 um apart and 42.6 fF. Its global route (guides written from the hold
+stage's database, ``runs/017_route_guides.tcl``) takes 97 boxes that weave
+along the spine between M3 and M7, with a via stack at nearly every gcell,
+around the spine's congestion; the placed estimate reads such a net at the
+mean layer resistance. The long spine-to-pocket nets and their layers are
+the next work: a layer range of their own (M6 and M7 only, over the
+slices) or a route along the spine's upper layers.
