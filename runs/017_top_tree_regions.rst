@@ -156,3 +156,14 @@ around the spine's congestion; the placed estimate reads such a net at the
 mean layer resistance. The long spine-to-pocket nets and their layers are
 the next work: a layer range of their own (M6 and M7 only, over the
 slices) or a route along the spine's upper layers.
+
+Slice with the changed scripts
+==============================
+
+The changes to ``cts.tcl`` and ``global_route.tcl`` are the slice's inputs
+too, with defaults that keep its behaviour. ``make slice-back slice-views
+FLOW_OUT=build/flow_check THREADS=4`` rebuilt the slice from synthesis in a
+folder of its own: ``final.odb`` (SHA-256 50368edc...), ``final.gds``, the
+abstract, the three timing views and the netlist view came out byte for
+byte as run 016's, and its global routing database again differed in bytes
+only.

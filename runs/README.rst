@@ -39,4 +39,6 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 016    qinling_sxr     repair, tree      -42.4     -4,611.5   -26.4      --        --      --          7e4c088
 016    qinling_sxr     hold after GR     -137.2    -18,573.1  -58.0      0         --      --          7e4c088
 016    qinling_sxr     route, sign-off   -149.8    -22,109.2  -3.4       --        0       4,683.0     7e4c088
+017    qinling_sxr     repair, tree      -44.1     -4,461.0   +12.6      --        --      --          9ced7b1
+017    qinling_sxr     hold after GR     -144.2    -10,164.7  +5.5       0         --      --          9ced7b1
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
