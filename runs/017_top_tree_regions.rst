@@ -167,3 +167,31 @@ folder of its own: ``final.odb`` (SHA-256 50368edc...), ``final.gds``, the
 abstract, the three timing views and the netlist view came out byte for
 byte as run 016's, and its global routing database again differed in bytes
 only.
+
+Detailed route
+==============
+
+The detailed route of the hold stage's database, at 14 threads, began at
+01:28 and ran its passes as follows (run 016's at 12 threads beside it):
+
+.. code-block:: text
+
+   Pass   Violations   Time (min)   Run 016
+   0          21,150       12.7      22,446
+   1           5,263       16.5       5,573
+   2           3,966       11.5       4,287
+   3             718        9.1         708
+   4             380        6.9         240
+   5             170        7.5         140
+   6             126        6.1          72
+   7             109        5.2          56
+   8              75        6.6          21
+   9              48       18.6          21
+   10             42       15.9           8
+   11             42       14.7           8
+
+From pass 9 on each pass took some 16 minutes, most of it one worker's
+box, and the count stood at 42. With the 30-pass limit the route would
+have needed about five more hours, past the end of the session that ran
+it, so no routed database, extraction, sign-off or own check of this
+build exists; the figures of run 016 stand.

@@ -71,15 +71,33 @@ and hold at FF (-3.4 ps), its clock skew (111.6 ps through the hierarchy,
 and the routed slice's utilization (56.4% against 53%).
 
 What stands in the way: the top's clock tree and the spine's long nets.
-The registers' arrivals spread from 463.5 to 575.1 ps at SS, and the worst
-setup path launches after four balance buffers, 64 ps after its capture on
-global routing, and crosses two wires of about 150 ps. The VDD drop is the
-M7 straps' resistance between feed points (21.6 um pitch); a build with M7
-at 5.4 um did not reach global routing (run 016). The VSS drop and the
-shorts are on the spine's outer rails, which lie on the slices' edges
-without vias over the slices; removing those rows was tried in the same
-builds. A core reset during a command can complete it (design review
-SO-1, not covered by the bench).
+In run 016 the registers' arrivals spread from 463.5 to 575.1 ps at SS,
+and the worst setup path launched 64 ps after its capture on global
+routing and crossed two wires of about 150 ps. The VDD drop is the upper
+grid's: the top's own cells read a median of 1.8%, and no M7 pitch, width
+or feed-row variant in run 017's grid model comes within the 1.5% share.
+The two builds of run 016 that stopped at DPL-0036 had repair on global
+routing put long-wire buffers over a slice's middle, beyond the
+legalizer's reach (run 017). A core reset during a command can complete it (design
+review SO-1, not covered by the bench).
+
+Run 017 (`runs/017_top_tree_regions.rst`, flow at commit 9ced7b1) answers
+some of these in the flow, and has not yet reached a routed top, so the
+top's figures above stay run 016's. It parts the top's register tree by the
+regions between the slices (spine, channel, pocket) under one register root,
+since run 016's tree drove the pocket's leaves from the vertical channel
+across slice 3 (150 ps of wire); leaves the spine's outermost row out over
+each slice, so that no rail lies on a slice's edge (the 4 shorts) and the
+outer rails meet M5 straps (the VSS drop); moves the pclk leaf buffers to
+their flops; and makes repair on global routing legalize a buffer stranded
+over a slice and split only nets over 300 um. Its hold stage meets hold at
+SS and FF (+16.8 and +5.5 ps, 925 hold buffers against 2,972) with setup
+-144.2 ps at SS (TNS -10.2 ns against -18.6). Its worst path loses 239 ps
+on one spine-to-pocket net whose global route weaves between M3 and M7
+along the congested spine. Its detailed route (14 threads) stood at 42
+violations after 12 passes of about 16 minutes each when this commit was
+made. Two grid variants with the M7 straps 10.8 um apart (a grid model gave
+39% less drop at the slices) overflowed global routing and were stopped.
 
 The design is not signed off at the top.
 
@@ -132,10 +150,11 @@ minutes at 8 threads. Other targets:
 `build/` is a local folder (in practice a link to a cache folder); a stage is
 redone only when the content of its inputs changes. Each level runs at a
 fixed thread count, recorded in its stages' stamps: the slice at 4
-(`THREADS`), the top at 8 (`TOP_THREADS`) and its detailed route at 12
-(`TOP_ROUTE_THREADS`). The slice's placed, tree and repaired databases
+(`THREADS`), the top at 7 (`TOP_THREADS`; run 016 was made at 8) and its
+detailed route at 14 (`TOP_ROUTE_THREADS`; 12 in run 016). The slice's placed, tree and repaired databases
 repeat byte for byte, its global routing repeats its figures but not its
-bytes, and its route from it came out the same again; the top's stages up
+bytes, and its route from it came out the same again (last in run 017, from
+synthesis in a folder of its own); the top's stages up
 to the tree came out the same at 8 threads as at 4. The constraints
 source the sign-off command's `sdc.tcl` for the mean clock arrival at the
 port registers, so an integrator needs that file or its `at_mean_arrival`
