@@ -41,4 +41,5 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 016    qinling_sxr     route, sign-off   -149.8    -22,109.2  -3.4       --        0       4,683.0     7e4c088
 017    qinling_sxr     repair, tree      -44.1     -4,461.0   +12.6      --        --      --          9ced7b1
 017    qinling_sxr     hold after GR     -144.2    -10,164.7  +5.5       0         --      --          9ced7b1
+017    qinling_sxr     route, sign-off   -109.1    -9,260.1   +3.2       --        1       4,422.9     9ced7b1
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========

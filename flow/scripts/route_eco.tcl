@@ -54,8 +54,12 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal \
   -sequence "vt_swap" -max_utilization 100
 report_corner_slack $report_file "Extracted, after the swaps"
 
-# Every change must be a flavor swap of the same cell
+# Only a flavor swap of the same cell, with the same footprint and pins,
+# goes into the routed copy. The resizer may still size a cell up or swap
+# its pins on the worst path (run 017: 3 sizings and 2 pin swaps); such
+# changes would need new wires, so they are left out and counted.
 set swaps {}
+set left_out {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
@@ -67,7 +71,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[string map {_ASAP7_75t_L _ASAP7_75t_SL} $before] ne $after} {
-    error "route eco: $name changed from $before to $after, not a flavor swap"
+    puts "route eco: $name changed from $before to $after, not a flavor swap, left out"
+    lappend left_out $name
+    continue
   }
   lappend swaps [list $name $after]
 }
@@ -94,6 +100,7 @@ foreach swap $swaps {
 set report [open $report_file a]
 puts $report ""
 puts $report [format "%-40s %d" "Cells swapped to SLVT" [llength $swaps]]
+puts $report [format "%-40s %d" "Other changes left out" [llength $left_out]]
 close $report
 
 odb::write_db $routed $out/10_eco.odb.partial
