@@ -14,18 +14,21 @@ map, the APB register file and four placements of the hardened slice
 ## Status
 
 The slice's figures come from its whole sign-off run (runs/010, commit
-c80eff9), repeated with the same figures on its rebuild in run 016 (the
-routed database byte for byte as before, `final.odb` SHA-256
-50368edc...). The top's figures come from run 016
-(`runs/016_top_rebuild.rst`), made by `make top-back` at commit 7e4c088
-(top at 8 threads, its route at 12), and its whole sign-off run. It is the
-flow's first routed top: the detailed route ends with 0 violations after
-22 passes, and the flow writes its fill, GDS, final timing and ECO-pin
-timing. Timing through the SRAMs rests on the kit's typical-only SRAM
-views with a 10% derate, so it is an estimate. RTL freeze was declared at
-commit 6f7e78e, the last commit that changed `rtl/`.
+c80eff9), repeated with the same figures on its rebuild in run 016; in run
+017 the slice was rebuilt again from synthesis with the changed scripts,
+and its routed database, GDS and views came out byte for byte as before
+(`final.odb` SHA-256 50368edc...). The top's figures come from run 017
+(`runs/017_top_tree_regions.rst`): the flow at commit 9ced7b1 (top at 7
+threads, its route at 14) and the ECO stage of commit 5d6712f, and its
+whole sign-off run. Its detailed route ended its 30 passes with one
+violation; the stage fails on that by rule, so its database was taken on
+by hand to the ECO, fill, GDS and timing stages (a rebuild by make stops
+at the route stage). Timing through the SRAMs rests on the kit's
+typical-only SRAM views with a 10% derate, so it is an estimate. RTL
+freeze was declared at commit 6f7e78e, the last commit that changed
+`rtl/`.
 
-![Routed top, run 016](doc/images/qinling_sxr_route_r016.png)
+![Routed top, run 017](doc/images/qinling_sxr_route_r017.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,70 +37,65 @@ commit 6f7e78e, the last commit that changed `rtl/`.
 | Slice clock | skew within the hierarchy's 100 ps | latency 194.9 ps, skew 22.4 ps, port registers 12.1 ps (SS) | 010 |
 | Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
-| Top layout | routed, GDS | routed with 0 router violations (22 passes, 170 min at 12 threads), fill, GDS; 4 shorts of the VSS grid to the slices' M2 obstructions found by sign-off | 016 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 groups passed; open routing, slack, clocks, electrical, IR drop; gatesim, DRC and LVS pass their checks | 016 |
-| Top timing, func, extracted | setup at SS, hold at FF | setup -149.8 ps SS (TNS -22.1 ns), +51.2 TT, +157.5 FF; hold +13.1 SS, +10.5 TT, -3.4 ps FF | 016 |
-| Top timing, shift | setup at SS, hold at FF | setup +455.1 ps SS, hold -3.4 ps FF | 016 |
-| Flat timing through the hierarchy | setup at SS, hold at FF | func setup -149.8 ps SS (fail), hold +1.8 ps FF; shift hold +23.5 SS, +5.9 ps FF | 016 |
-| Skew through the hierarchy | at most 100 ps | clk 111.6 ps SS, 111.7 ps FF (fail); pclk 41.2 ps | 016 |
-| Top clocks | port registers within 46.9 ps, clock slew 60 ps at TT | port skew 71.4 ps (74 of 956 over), clock slew 60.1 ps on 2 pclk pins | 016 |
-| Top power and IR drop | at most 1.5% | 188.5 mW; VDD 8.57%, VSS 31.8% | 016 |
-| Top DRC and LVS | no marker beyond a stock block's | DRC passes on the 96 of 480 windows the deck ran (58,931 markers in 17 stock rules not judged), LVS passes (metal and vias traced to the cells' and slices' pins, no device extraction) | 016 |
-| Top hold buffers | -- | 6,366 | 016 |
-| ECO pin timing (DR-7) | margin known on the routed top | 52% budgets, pins moved and routed globally again: north outputs -14.0 ps setup at SS at the ECO pins (-18.0 at the base pins), inputs +181.8 ps, hold >= +8.3 ps | 016 |
+| Top layout | routed, GDS | routed with 1 router violation left after 30 passes (an M4 spacing to u_slice2's abstract in the north channel), fill, GDS | 017 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 groups passed; open routing (1 spacing), slack, electrical, IR drop; clocks, gatesim, DRC and LVS pass | 017 |
+| Top timing, func, extracted | setup at SS, hold at FF | setup -109.1 ps SS (TNS -9.26 ns, 147 endpoints), +104.8 TT, +206.2 FF; hold +9.5 SS, +8.2 TT, +3.2 ps FF | 017 |
+| Top timing, shift | setup at SS, hold at FF | setup +453.1 ps SS, hold +9.3 SS, +4.6 ps FF | 017 |
+| Flat timing through the hierarchy | setup at SS, hold at FF | func setup -109.1 ps SS (fail), hold +4.6 ps FF; shift hold +33.0 SS, +4.6 ps FF | 017 |
+| Skew through the hierarchy | at most 100 ps | clk 61.9 ps SS (432.9 to 494.8 ps), 44.5 ps FF; pclk 49.4 ps | 017 |
+| Top clocks | port registers within 46.9 ps, clock slew 60 ps at TT | port skew 23.4 ps (0 of 958 over), clock slew 45.9 ps | 017 |
+| Top power and IR drop | at most 1.5% | 187.1 mW; VDD 8.55%, VSS 8.55% | 017 |
+| Top electrical | slew 0.32 ns, port buffers | slew over on 26 pins at SS (worst 0.454 ns); 9 ports without a buffer | 017 |
+| Top DRC and LVS | no marker beyond a stock block's | DRC passes on the windows the deck ran, LVS passes (metal and vias traced to the cells' and slices' pins, no device extraction) | 017 |
+| Top hold buffers | -- | 3,854 | 017 |
+| ECO pin timing (DR-7) | margin known on the routed top | 52% budgets, pins moved and routed globally again: north outputs +64.5 ps setup at SS at the ECO pins (+56.9 at the base pins), inputs +157.1 ps, hold >= +14.2 ps | 017 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 010, CI |
 | Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
 | Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
-| SLVT share | at most 28% of cells | slice 0%, top 4.4% routed | 010, 016 |
+| SLVT share | at most 28% of cells | slice 0%, top 3.2% routed | 010, 017 |
 | Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010 |
-| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the routed top | 010, 016 |
-| Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194, measured on the routed top | 016 |
-| Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98%, empty | 016 |
-| Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 016 |
-| Pin sides | as specified | all 863 pins on their edges (floorplan check on the routed top) | 016 |
+| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the routed top | 010, 017 |
+| Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194, measured on the routed top | 017 |
+| Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98%, empty | 017 |
+| Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 017 |
+| Pin sides | as specified | all 863 pins on their edges (floorplan check on the routed top) | 017 |
 
 Closed: the specification and interface, the reference model and the
 self-checking bench (12 runs), the Murphi models, the RTL (frozen),
 constraints by level and mode, the slice from RTL to GDS with SIGNOFF PASS,
-the top from RTL to a routed GDS by the flow, coverage in CI, and the
-scan-shift check through all twelve of the top's chains on the routed top.
+the top from RTL to a routed GDS by the flow, coverage in CI, the
+scan-shift check through all twelve of the top's chains on the routed top,
+the top's clocks group, skew through the hierarchy, hold at every corner
+of the routed top, and the ECO pins' margin (design review DR-7).
 
-Open, each listed in `signoff/pending`: the top's setup (-149.8 ps at SS)
-and hold at FF (-3.4 ps), its clock skew (111.6 ps through the hierarchy,
-71.4 ps at the port registers), slew on 87 pins, IR drop (VDD 8.57%, VSS
-31.8%), 4 grid shorts at the slices' edges, the ECO pins' margin (-14.0 ps)
-and the routed slice's utilization (56.4% against 53%).
+Open, each listed in `signoff/pending`: the top's setup (-109.1 ps at SS,
+also in flat timing), the router's last violation, slew on 26 pins and 9
+ports without a buffer, IR drop (VDD and VSS 8.55% against 1.5%), and the
+routed slice's utilization (56.4% against 53%).
 
-What stands in the way: the top's clock tree and the spine's long nets.
-In run 016 the registers' arrivals spread from 463.5 to 575.1 ps at SS,
-and the worst setup path launched 64 ps after its capture on global
-routing and crossed two wires of about 150 ps. The VDD drop is the upper
-grid's: the top's own cells read a median of 1.8%, and no M7 pitch, width
-or feed-row variant in run 017's grid model comes within the 1.5% share.
-The two builds of run 016 that stopped at DPL-0036 had repair on global
-routing put long-wire buffers over a slice's middle, beyond the
-legalizer's reach (run 017). A core reset during a command can complete it (design
+What stands in the way: the spine's long nets to the pocket. The worst
+path loses some 240 ps on one net of 150 um and 42.6 fF, whose global
+route weaves between M3 and M7 along the congested spine, and the same
+net holds the worst slews. The route stage's last violation needs a
+script of its own, since a second detailed route of a routed database
+routes every net again (run 016). The IR drop is the upper grid's as a
+whole: no M7 pitch, width or feed-row variant in run 017's grid model
+comes within the 1.5% share, and the M7 straps at 10.8 um overflowed
+global routing. A core reset during a command can complete it (design
 review SO-1, not covered by the bench).
 
-Run 017 (`runs/017_top_tree_regions.rst`, flow at commit 9ced7b1) answers
-some of these in the flow, and has not yet reached a routed top, so the
-top's figures above stay run 016's. It parts the top's register tree by the
-regions between the slices (spine, channel, pocket) under one register root,
-since run 016's tree drove the pocket's leaves from the vertical channel
-across slice 3 (150 ps of wire); leaves the spine's outermost row out over
-each slice, so that no rail lies on a slice's edge (the 4 shorts) and the
-outer rails meet M5 straps (the VSS drop); moves the pclk leaf buffers to
-their flops; and makes repair on global routing legalize a buffer stranded
-over a slice and split only nets over 300 um. Its hold stage meets hold at
-SS and FF (+16.8 and +5.5 ps, 925 hold buffers against 2,972) with setup
--144.2 ps at SS (TNS -10.2 ns against -18.6). Its worst path loses 239 ps
-on one spine-to-pocket net whose global route weaves between M3 and M7
-along the congested spine. Its detailed route (14 threads) stood at 42
-violations after 12 passes of about 16 minutes each when this commit was
-made. Two grid variants with the M7 straps 10.8 um apart (a grid model gave
-39% less drop at the slices) overflowed global routing and were stopped.
+Run 017 changed the flow as follows against run 016: the top's register
+tree is parted by the regions between the slices (spine, channel, pocket)
+under one register root, since run 016's tree drove the pocket's leaves
+from the vertical channel across slice 3 (150 ps of wire); the spine's
+outermost row is left out over each slice, so no rail lies on a slice's
+edge (run 016's 4 shorts) and the outer rails meet M5 straps (its VSS
+31.8%); the pclk leaf buffers move to their flops; repair on global routing
+legalizes a buffer stranded over a slice and splits only nets over 300 um
+(run 016's builds that stopped at DPL-0036); and the ECO stage leaves a
+sizing or pin swap out of the routed copy.
 
 The design is not signed off at the top.
 
@@ -130,8 +128,9 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,coverage` on the slice and the
 top (with mutants at the top), the slice flow through global placement,
-`signoff run --early` on both levels and the floorplan check, in about 6
-minutes at 8 threads. Other targets:
+`signoff run --early` on both levels and the floorplan check, in 6 to 8
+minutes at 8 threads (a clean clone of 73fbf43 passed 7 of 7 in under 8
+minutes beside a running route). Other targets:
 
 | Target | Does |
 |---|---|
