@@ -121,8 +121,14 @@ Builds that did not reach detailed routing
                                                                     repair did not converge (DPL-0036 x3)
    + pclk leaves, M7 10.8 um, placement         -80.0 / +19.0       overflow, 32 extra passes
      net weight 4                                                    in 14 min, stopped
+   routed build (below) with M7 10.8 um only    -37.5 / -28.0       overflow, 35 extra passes,
+                                                                    stopped
 
-The second build's overflow was not traced to either change.
+The two builds with M7 straps 10.8 um apart both overflowed global
+routing, the second with no other change against the routed build, so the
+denser M7 grid is taken as the cause (M7's derated tracks fell by 6%,
+which the spine's nets between the slices need). The slack pairs above
+are setup and hold at SS.
 
 The build routed
 ================
