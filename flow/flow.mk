@@ -11,9 +11,12 @@ TOP_THREADS   ?= 7
 LEVEL_THREADS_sxr_slice   = $(SLICE_THREADS)
 LEVEL_THREADS_qinling_sxr = $(TOP_THREADS)
 
-# The top's detailed route runs alone on the machine, at 14
+# The top's detailed route runs alone on the machine, at 14, and its ECO
+# stage, whose router pass takes the whole die again, at 8
 TOP_ROUTE_THREADS ?= 14
+TOP_ECO_THREADS   ?= 8
 STAGE_THREADS_qinling_sxr_10_route.odb = $(TOP_ROUTE_THREADS)
+STAGE_THREADS_qinling_sxr_10_eco.odb   = $(TOP_ECO_THREADS)
 stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(LEVEL_THREADS_$(1)))
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_OUT      := build/flow
@@ -94,7 +97,8 @@ slice-image:     $(SLICE_OUT)/6_place_image.png
 # $(1) level, $(2) its inputs from the placed stages on, $(3) GDS of its
 # hardened blocks, $(4) the stage that detailed routing starts from where
 # it is not global routing, $(5) the stage that the final database is taken
-# from where it is not detailed routing
+# from where it is not detailed routing, $(6) how many router violations
+# the route stage may hand to that stage (none by default)
 define back_end
 $(eval $(call flow_stage,$(1),7_cts.odb,\
   $(FLOW_OUT)/$(1)/6_place.odb flow/scripts/cts.tcl $(2),\
@@ -107,7 +111,8 @@ $(eval $(call flow_stage,$(1),9_groute.odb,\
   $(FLOW_OPENROAD) flow/scripts/global_route.tcl))
 $(eval $(call flow_stage,$(1),10_route.odb,\
   $(FLOW_OUT)/$(1)/$(or $(4),9_groute).odb flow/scripts/route.tcl $(2),\
-  $(if $(4),env ROUTE_SOURCE=$(4)) $(FLOW_OPENROAD) flow/scripts/route.tcl))
+  $(if $(4)$(6),env) $(if $(4),ROUTE_SOURCE=$(4)) $(if $(6),ROUTE_VIOLATIONS_TO_ECO=$(6)) \
+  $(FLOW_OPENROAD) flow/scripts/route.tcl))
 $(eval $(call flow_stage,$(1),final.odb,\
   $(FLOW_OUT)/$(1)/$(or $(5),10_route).odb flow/scripts/finish.tcl flow/scripts/load.tcl $(2),\
   $(if $(5),env FINISH_SOURCE=$(5)) $(FLOW_OPENROAD) flow/scripts/finish.tcl))
@@ -225,11 +230,13 @@ $(eval $(call flow_stage,qinling_sxr,9_hold.odb,\
   $(TOP_OUT)/9_groute.odb flow/scripts/groute_hold.tcl $(TOP_BACK_INPUTS),\
   $(FLOW_OPENROAD) flow/scripts/groute_hold.tcl))
 
-$(eval $(call back_end,qinling_sxr,$(TOP_BACK_INPUTS),$(SLICE_OUT)/final.gds,9_hold,10_eco))
+$(eval $(call back_end,qinling_sxr,$(TOP_BACK_INPUTS),$(SLICE_OUT)/final.gds,9_hold,10_eco,20))
 
-# Threshold swaps on the routed top's extracted timing, which change no wire
+# Repairs on the routed top's extracted timing (port buffers, slew, setup
+# and hold), with the changed nets and those that the route stage left with
+# a violation routed again
 $(eval $(call flow_stage,qinling_sxr,10_eco.odb,\
-  $(TOP_OUT)/10_route.odb flow/scripts/route_eco.tcl $(TOP_BACK_INPUTS),\
+  $(TOP_OUT)/10_route.odb flow/scripts/route_eco.tcl flow/scripts/extract.tcl $(TOP_BACK_INPUTS),\
   $(FLOW_OPENROAD) flow/scripts/route_eco.tcl))
 
 # The routed top timed with the north link's pins where the ECO puts them

@@ -39,7 +39,7 @@ connect_supplies
 
 # The router stops after route_end_iter passes (64 by default): in run 015
 # two violations stood from pass 8 to pass 64, 87 minutes of the top's
-# route. What stands after the last pass fails the stage.
+# route.
 set end_iter [expr {[info exists route_end_iter] ? $route_end_iter : 64}]
 detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/route_maze.log \
   -droute_end_iter $end_iter -verbose 1
@@ -68,7 +68,14 @@ puts $report [format "%-32s %d" "Fill cells" $fillers]
 puts $report [format "%-32s %d" "Router violations" $violations]
 close $report
 
-if {$violations > 0} {
+# A level whose ECO stage follows the route hands it up to
+# ROUTE_VIOLATIONS_TO_ECO violations, whose nets the ECO routes again; the
+# ECO stage fails on any that it leaves. Otherwise any violation fails here.
+set route_violations_to_eco 0
+if {[info exists ::env(ROUTE_VIOLATIONS_TO_ECO)]} {
+  set route_violations_to_eco $::env(ROUTE_VIOLATIONS_TO_ECO)
+}
+if {$violations > $route_violations_to_eco} {
   write_db $out/10_route.failed.odb
   error "route: $violations violations after detailed routing"
 }

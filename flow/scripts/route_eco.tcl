@@ -1,107 +1,435 @@
 # ============================================================================
-# route_eco.tcl   Threshold swaps on the routed block's extracted timing
+# route_eco.tcl   Timing, slew, port-buffer and router repairs on the routed
+#                 block's extracted timing
 # ============================================================================
 
 # Setup read about 20 ps worse at SS on extraction than on global routing
-# (run 015), and repair before routing may not use SLVT. Here the routed
-# block is extracted and repair_timing may only swap LVT cells for their
-# SLVT twins, whose footprint and pins are the same, so no wire changes.
-# The swaps are applied to a fresh copy of the routed database, since
-# extraction writes into the one it reads.
+# (run 015), and on the top the long nets between the spine and the pocket
+# lost far more once their detailed routes were known (run 017: some 240 ps
+# on one net of 150 um). Here the routed block is extracted, and repair works
+# on those parasitics:
+#   - input ports that reach logic without a buffer get one;
+#   - repair_design mends slew and capacitance;
+#   - repair_timing mends setup, swapping LVT cells for SLVT first, then
+#     sizing and buffering, and then hold;
+#   - nets that the route stage left with a violation are routed again.
+# Every cell that was there keeps its place: new cells go into the gaps
+# that the fill leaves once it is taken out, and the fill is put back. Only
+# the nets whose pins changed are routed again. The router then sees the
+# guides of those nets alone: a net with both a wire and a guide is routed
+# afresh beside its wire (run 011).
+#
+# A flavor swap (LVT to SLVT of the same cell) has the same footprint and
+# pins, so it needs no new wire.
 
 set session_corners {slow fast}
 source flow/scripts/load_corners.tcl
 read_db $out/10_route.odb
+set_dont_use $dont_use_cells
 source $rc_script
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set report_file $out/reports/route_eco_summary.txt
 file delete -force $report_file
+
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 10
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 5
+}
+if {![info exists eco_route_attempts]} {
+  set eco_route_attempts 8
+}
+if {![info exists groute_adjustments]} {
+  set groute_adjustments [list $min_layer-$max_layer 0.25]
+}
+foreach {layers adjustment} $groute_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# The routed state
+# ----------------------------------------------------------------------------
+
+# Each cell's master and place, and each signal net's pins, so that what
+# repair changes can be found afterwards
+set before_inst [dict create]
+foreach inst [$block getInsts] {
+  dict set before_inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc signal_net {net} {
+  expr {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}}
+}
+set before_net [dict create]
+set guides [dict create]
+foreach net [$block getNets] {
+  if {![signal_net $net]} {
+    continue
+  }
+  dict set before_net [$net getName] [net_pins $net]
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via_layer [$guide getViaLayer]
+    lappend boxes [list [$guide getLayer] $via_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                     [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  dict set guides [$net getName] $boxes
+}
+
+# Nets with a violation that the route stage left
+set violation_nets {}
+if {[file exists $out/reports/route_drc.rpt]} {
+  set drc [open $out/reports/route_drc.rpt]
+  foreach line [split [read $drc] "\n"] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name] && $name ni $violation_nets} {
+          lappend violation_nets $name
+        }
+      }
+    }
+  }
+  close $drc
+}
+
+# ----------------------------------------------------------------------------
+# Room for new cells
+# ----------------------------------------------------------------------------
+
+# Fill and decap come out, and every other cell is locked, so that the
+# legalizer puts new and resized cells into the gaps and moves nothing else.
+# They come out ahead of the parasitics: an instance removed once these are
+# loaded leaves the estimator inconsistent (EST-0104).
+set fill_cells {}
+foreach flavor {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+set removed_fill 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    odb::dbInst_destroy $inst
+    incr removed_fill
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The resizer's swaps mark nets for the global router, which needs its
-# routes loaded for that, and keeps them. Extraction then replaces the
-# parasitics.
-estimate_parasitics -global_routing
-global_route -start_incremental
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/route_eco.spef
-proc read_parasitics {} {
-  foreach corner $::session_corners {
-    read_spef -corner $corner $::out/route_eco.spef
-  }
+# Every unchanged net takes its extracted parasitics, and a net that repair
+# changes takes the placement estimate. The global router's estimate would
+# need its routes in this session, and on the routed top one net's stored
+# guides missed a pin, which stopped repair (RSZ-0074). Extraction rewrites
+# the wires of the database that it reads, and the router then found some
+# 500,000 violations among them in its first pass (run 018), so it runs on
+# the route stage's database in a session of its own.
+exec env EXTRACT_SOURCE=$out/10_route.odb EXTRACT_SPEF=$out/route_eco.spef \
+  openroad -no_init -no_splash -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
+estimate_parasitics -placement
+foreach corner $session_corners {
+  read_spef -corner $corner $out/route_eco.spef
 }
-read_parasitics
 set ::clock_tree_built 1
 read_constraints $sdc_func
-read_parasitics
-report_corner_slack $report_file "Extracted, before the swaps"
-
-# ----------------------------------------------------------------------------
-# Threshold swaps
-# ----------------------------------------------------------------------------
-
-set_dont_use $dont_use_cells
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+foreach corner $session_corners {
+  read_spef -corner $corner $out/route_eco.spef
 }
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal \
-  -sequence "vt_swap" -max_utilization 100
-report_corner_slack $report_file "Extracted, after the swaps"
+report_corner_slack $report_file "Extracted, before repair"
 
-# Only a flavor swap of the same cell, with the same footprint and pins,
-# goes into the routed copy. The resizer may still size a cell up or swap
-# its pins on the worst path (run 017: 3 sizings and 2 pin swaps); such
-# changes would need new wires, so they are left out and counted.
-set swaps {}
-set left_out {}
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Slew and capacitance first, then setup, then hold. The scan enable stays
+# at its case value in the first two, so that its tree is not taken apart,
+# and is released for hold, whose shift paths it selects.
+set eco_utilization 100
+repair_design -max_utilization $eco_utilization
+report_corner_slack $report_file "After repair_design"
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $eco_utilization
+report_corner_slack $report_file "After setup repair"
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_utilization
+set_case_analysis 0 [get_ports $scan_enable]
+report_corner_slack $report_file "After hold repair"
+
+# ----------------------------------------------------------------------------
+# Input port buffers
+# ----------------------------------------------------------------------------
+
+# An input that reaches a logic cell directly (rather than a buffer or a
+# block's pin) gets a buffer that drives all its loads, beside their centre.
+# A clock input meets only its tree's buffers. This comes after repair:
+# a cell made through the database once the parasitics are loaded leaves
+# the estimator inconsistent (EST-0104), so no estimate follows it.
+set port_buffer_master [[ord::get_db] findMaster $buffer_cell]
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  if {![signal_net $net]} {
+    continue
+  }
+  set logic 0
+  set xs 0
+  set ys 0
+  set loads [$net getITerms]
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|HB)} [$master getName]]} {
+      set logic 1
+    }
+    set box [[$iterm getInst] getBBox]
+    incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$logic} {
+    continue
+  }
+  set count [llength $loads]
+  set x [expr {$xs / $count}]
+  set y [expr {$ys / $count}]
+  set name [string map {[ _ ] {} \\ {}} [$bterm getName]]
+  set feed [odb::dbNet_create $block port_load_$name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $feed
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr input_buffers
+}
+
+# A cell that repair sized up stands where it stood and may overlap its
+# neighbours: it is released to the legalizer with the new cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    error "route eco: new instance $name"
+  if {[dict exists $before_inst $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    set master [lindex [dict get $before_inst $name] 0]
+    set now [[$inst getMaster] getName]
+    if {$now ne $master && [string map {_ASAP7_75t_L _ASAP7_75t_SL} $master] ne $now} {
+      $inst setPlacementStatus PLACED
+    }
   }
-  set before [dict get $masters $name]
-  set after [[$inst getMaster] getName]
-  if {$before eq $after} {
-    continue
-  }
-  if {[string map {_ASAP7_75t_L _ASAP7_75t_SL} $before] ne $after} {
-    puts "route eco: $name changed from $before to $after, not a flavor swap, left out"
-    lappend left_out $name
-    continue
-  }
-  lappend swaps [list $name $after]
 }
-if {[llength [$block getInsts]] != [dict size $masters]} {
-  error "route eco: instances were removed"
+
+if {[info exists legalize_displacement]} {
+  detailed_placement -max_displacement $legalize_displacement
+} else {
+  detailed_placement
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# What changed
+# ----------------------------------------------------------------------------
+
+set new_cells 0
+set resized 0
+set swapped 0
+set moved 0
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_inst $name]} {
+    incr new_cells
+    lappend changed_insts $inst
+    continue
+  }
+  lassign [dict get $before_inst $name] master x y
+  lassign [$inst getLocation] nx ny
+  set now [[$inst getMaster] getName]
+  if {$nx != $x || $ny != $y} {
+    incr moved
+    lappend changed_insts $inst
+  } elseif {$now ne $master} {
+    if {[string map {_ASAP7_75t_L _ASAP7_75t_SL} $master] eq $now} {
+      incr swapped
+    } else {
+      incr resized
+      lappend changed_insts $inst
+    }
+  }
+}
+set removed_cells [expr {[dict size $before_inst] - $removed_fill - ([llength [$block getInsts]] - $new_cells)}]
+
+# Nets to route again: those whose pins changed, those on a new, moved or
+# resized cell, and those that the route stage left with a violation
+set reroute [dict create]
+foreach net [$block getNets] {
+  if {![signal_net $net]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]} {
+    dict set reroute $name 1
+  }
+}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [signal_net $net]} {
+      dict set reroute [$net getName] 1
+    }
+  }
+}
+foreach name $violation_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set reroute $name 1
+  }
+}
+
+# Each such net loses its wire
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# The global router takes every net, so that the changed ones meet the
+# others' demand; only the changed nets keep its guides.
+utl::teeStringBegin
+global_route -congestion_report_file $out/reports/congestion_eco.rpt -verbose
+set messages [utl::teeStringEnd]
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
+  error "route eco: no overflow figure in the global router's report"
+}
+if {$overflow > 0} {
+  error "route eco: global routing overflow of $overflow"
+}
+
+# Every other net keeps its wire and loses its guides
+foreach net [$block getNets] {
+  if {[signal_net $net] && ![dict exists $reroute [$net getName]]} {
+    $net clearGuides
+  }
 }
 
 # ----------------------------------------------------------------------------
-# Swapped database
+# Fill and detailed routing
 # ----------------------------------------------------------------------------
 
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $out/10_route.odb
-set routed_block [[$routed getChip] getBlock]
-foreach swap $swaps {
-  lassign $swap name master_name
-  set inst [$routed_block findInst $name]
-  set master [$routed findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
-    error "route eco: swap of $name to $master_name failed"
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
   }
 }
+filler_placement -prefix FILL_ $fill_cells
+check_placement -verbose
+connect_supplies
+write_db $out/10_eco_placed.odb
+
+# The router may find that an untouched net whose wire meets a new one has
+# a pin without an access point (DRT-1231), since it computes access only
+# for the nets that it routes. That net then loses its wire, gets its old
+# guides back, and the router runs again.
+proc restore_guides {net} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  foreach record [dict get $::guides [$net getName]] {
+    lassign $record layer via_layer x0 y0 x1 y1 congested jumper term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+}
+set end_iter [expr {[info exists route_end_iter] ? $route_end_iter : 64}]
+set access_nets {}
+for {set attempt 1} {1} {incr attempt} {
+  file delete -force $out/reports/route_eco_drc.rpt
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/reports/route_eco_drc.rpt \
+                       -droute_end_iter $end_iter -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins {}
+  foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    lappend pins $pin_name
+  }
+  if {[llength $pins] == 0 || $attempt >= $eco_route_attempts} {
+    error "route eco: $message"
+  }
+  # The router prints the database's names, whose brackets are escaped
+  foreach pin_name [lsort -unique $pins] {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "route eco: no instance for $pin_name after DRT-1231"
+    }
+    set pin [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      error "route eco: no net on $pin_name after DRT-1231"
+    }
+    set net [$pin getNet]
+    if {[dict exists $reroute [$net getName]]} {
+      error "route eco: $pin_name of a net that is routed again has no access point"
+    }
+    puts "route eco: $pin_name has no access point; its net [$net getName] is routed again"
+    lappend access_nets [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    restore_guides $net
+    dict set reroute [$net getName] 1
+  }
+}
+
+set violations 0
+if {[file exists $out/reports/route_eco_drc.rpt]} {
+  set drc [open $out/reports/route_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
 
 set report [open $report_file a]
 puts $report ""
-puts $report [format "%-40s %d" "Cells swapped to SLVT" [llength $swaps]]
-puts $report [format "%-40s %d" "Other changes left out" [llength $left_out]]
+puts $report [format "%-44s %d" "Fill and decap taken out" $removed_fill]
+puts $report [format "%-44s %d" "Input ports buffered" $input_buffers]
+puts $report [format "%-44s %d" "New cells (with the port buffers)" $new_cells]
+puts $report [format "%-44s %d" "Cells removed" $removed_cells]
+puts $report [format "%-44s %d" "Cells resized" $resized]
+puts $report [format "%-44s %d" "Cells swapped to SLVT" $swapped]
+puts $report [format "%-44s %d" "Cells moved" $moved]
+puts $report [format "%-44s %d" "Nets left with a violation by the route" [llength $violation_nets]]
+puts $report [format "%-44s %d" "Nets routed again" [dict size $reroute]]
+puts $report [format "%-44s %d" "Nets routed again for pin access" [llength $access_nets]]
+puts $report [format "%-44s %d" "Router violations" $violations]
 close $report
 
-odb::write_db $routed $out/10_eco.odb.partial
-file rename -force $out/10_eco.odb.partial $out/10_eco.odb
+if {$violations > 0} {
+  write_db $out/10_eco.failed.odb
+  error "route eco: $violations violations after detailed routing"
+}
+save_checkpoint 10_eco
