@@ -120,8 +120,11 @@ foreach flavor {L SL} {
   }
 }
 set removed_fill 0
+set fill_records {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $fill_cells} {
+    lappend fill_records [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+                            [$inst getOrient]]
     odb::dbInst_destroy $inst
     incr removed_fill
   }
@@ -160,13 +163,16 @@ report_corner_slack $report_file "Extracted, before repair"
 # Repair
 # ----------------------------------------------------------------------------
 
-# Slew and capacitance first, then setup, then hold. The scan enable stays
+# Slew and capacitance first, then setup, then hold. Pin swaps are left
+# out: each routes two nets again for a few picoseconds (run 018: 62 swaps
+# in the first trial). The scan enable stays
 # at its case value in the first two, so that its tree is not taken apart,
 # and is released for hold, whose shift paths it selects.
 set eco_utilization 100
 repair_design -max_utilization $eco_utilization
 report_corner_slack $report_file "After repair_design"
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $eco_utilization
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap \
+  -max_utilization $eco_utilization
 report_corner_slack $report_file "After setup repair"
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_utilization
@@ -340,7 +346,48 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-filler_placement -prefix FILL_ $fill_cells
+
+# The route stage's fill goes back where no new, sized or moved cell now
+# stands, so that every untouched wire meets the same cells as when it was
+# routed. A decap carries M1 shapes of its own, and one put into a changed
+# gap could meet a wire that is not routed again; the changed gaps are
+# therefore filled with plain fill cells, which have only the rails.
+set busy [dict create]
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  dict lappend busy [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored_fill 0
+foreach record $fill_records {
+  lassign $record name master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set width [$master getWidth]
+  set clash 0
+  if {[dict exists $busy $y]} {
+    foreach span [dict get $busy $y] {
+      lassign $span x0 x1
+      if {$x < $x1 && $x + $width > $x0} {
+        set clash 1
+        break
+      }
+    }
+  }
+  if {$clash} {
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored_fill
+}
+set plain_fill {}
+foreach flavor {L SL} {
+  foreach cell {FILLER FILLERxp5} {
+    lappend plain_fill ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement -prefix FILL_ECO_ $plain_fill
 check_placement -verbose
 connect_supplies
 write_db $out/10_eco_placed.odb
@@ -416,6 +463,7 @@ if {[file exists $out/reports/route_eco_drc.rpt]} {
 set report [open $report_file a]
 puts $report ""
 puts $report [format "%-44s %d" "Fill and decap taken out" $removed_fill]
+puts $report [format "%-44s %d" "Fill and decap put back in place" $restored_fill]
 puts $report [format "%-44s %d" "Input ports buffered" $input_buffers]
 puts $report [format "%-44s %d" "New cells (with the port buffers)" $new_cells]
 puts $report [format "%-44s %d" "Cells removed" $removed_cells]
