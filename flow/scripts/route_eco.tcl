@@ -381,13 +381,69 @@ foreach record $fill_records {
   $inst setPlacementStatus PLACED
   incr restored_fill
 }
-set plain_fill {}
-foreach flavor {L SL} {
-  foreach cell {FILLER FILLERxp5} {
-    lappend plain_fill ${cell}_ASAP7_75t_$flavor
+
+# The legalizer's filler takes fill cells for empty space, so it cannot
+# fill around the fill put back. The gaps are found here instead, row by
+# row, in the rows that hold a new, sized or moved cell or held a cell that
+# moved or went, and each is filled with FILLER cells of two sites and one
+# FILLERxp5 where the gap is odd.
+set rows_of_interest [dict create]
+foreach inst $changed_insts {
+  dict set rows_of_interest [[$inst getBBox] yMin] 1
+}
+foreach name [dict keys $before_inst] {
+  set inst [$block findInst $name]
+  set record [dict get $before_inst $name]
+  if {[lindex $record 0] in $fill_cells} {
+    continue
+  }
+  if {$inst eq "NULL" || [$inst getLocation] ne [lrange $record 1 2]} {
+    dict set rows_of_interest [lindex $record 2] 1
   }
 }
-filler_placement -prefix FILL_ECO_ $plain_fill
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[dict exists $rows_of_interest [$box yMin]]} {
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set filler_two [[ord::get_db] findMaster FILLER_ASAP7_75t_L]
+set filler_one [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_L]
+set gap_fill 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set y [$row_box yMin]
+  if {![dict exists $rows_of_interest $y]} {
+    continue
+  }
+  set site_width [[$row getSite] getWidth]
+  set spans {}
+  if {[dict exists $occupied $y]} {
+    set spans [lsort -integer -index 0 [dict get $occupied $y]]
+  }
+  set cursor [$row_box xMin]
+  foreach span [concat $spans [list [list [$row_box xMax] [$row_box xMax]]]] {
+    lassign $span x0 x1
+    if {$x0 > [$row_box xMax]} {
+      set x0 [$row_box xMax]
+    }
+    while {$cursor < $x0} {
+      set master [expr {$x0 - $cursor >= 2 * $site_width ? $filler_two : $filler_one}]
+      if {$x0 - $cursor < [$master getWidth]} {
+        error "route eco: a gap of [expr {$x0 - $cursor}] dbu at ($cursor, $y) is narrower than a site"
+      }
+      set inst [odb::dbInst_create $block $master FILL_ECO_[incr gap_fill]]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $cursor $y
+      $inst setPlacementStatus PLACED
+      set cursor [expr {$cursor + [$master getWidth]}]
+    }
+    if {$x1 > $cursor} {
+      set cursor $x1
+    }
+  }
+}
 check_placement -verbose
 connect_supplies
 write_db $out/10_eco_placed.odb
@@ -464,6 +520,7 @@ set report [open $report_file a]
 puts $report ""
 puts $report [format "%-44s %d" "Fill and decap taken out" $removed_fill]
 puts $report [format "%-44s %d" "Fill and decap put back in place" $restored_fill]
+puts $report [format "%-44s %d" "Plain fill cells in changed gaps" $gap_fill]
 puts $report [format "%-44s %d" "Input ports buffered" $input_buffers]
 puts $report [format "%-44s %d" "New cells (with the port buffers)" $new_cells]
 puts $report [format "%-44s %d" "Cells removed" $removed_cells]
