@@ -42,4 +42,6 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 017    qinling_sxr     repair, tree      -44.1     -4,461.0   +12.6      --        --      --          9ced7b1
 017    qinling_sxr     hold after GR     -144.2    -10,164.7  +5.5       0         --      --          9ced7b1
 017    qinling_sxr     route, sign-off   -109.1    -9,260.1   +3.2       --        1       4,422.9     9ced7b1
+018    qinling_sxr     route (rebuilt)   --        --         --         --        1       --          c606ddb
+018    qinling_sxr     ECO repair, est.  -36.4     -2,410.9   +5.1       --        --      --          c606ddb
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========

@@ -78,13 +78,27 @@ routed slice's utilization (56.4% against 53%).
 What stands in the way: the spine's long nets to the pocket. The worst
 path loses some 240 ps on one net of 150 um and 42.6 fF, whose global
 route weaves between M3 and M7 along the congested spine, and the same
-net holds the worst slews. The route stage's last violation needs a
-script of its own, since a second detailed route of a routed database
-routes every net again (run 016). The IR drop is the upper grid's as a
-whole: no M7 pitch, width or feed-row variant in run 017's grid model
-comes within the 1.5% share, and the M7 straps at 10.8 um overflowed
-global routing. A core reset during a command can complete it (design
-review SO-1, not covered by the bench).
+net holds the worst slews. The IR drop is the upper grid's as a whole: in
+run 017 the top's own cells reach 5.5% (median 1.7%), no M7 pitch, width
+or feed-row variant in run 017's grid model comes within the 1.5% share,
+and the M7 straps at 10.8 um overflowed global routing. A core reset
+during a command can complete it (design review SO-1, not covered by the
+bench).
+
+Run 018 (`runs/018_top_route_eco.rst`, commits c606ddb to 8f73158)
+turns the top's ECO stage into a repair of the routed database: on
+parasitics extracted in a session of its own, it mends slew, setup and
+hold with every placed cell locked, buffers the input ports that meet
+logic, puts the route stage's fill back, and routes again only the nets
+whose pins changed and those that the route stage left with a violation;
+the route stage now hands the top's ECO stage up to 20 violations instead
+of failing. Its repair took setup at SS from -109.0 to -36.4 ps on the
+placement estimate of the changed nets. No trial of the stage has yet
+finished its detailed route (the first converged too slowly, the second
+stopped in its fill step), so the top's figures above stay run 017's, and
+a rebuild by make now stops at the ECO stage. The route stage rebuilt by
+make gave run 017's routed database byte for byte (SHA-256 9a2440e9...),
+so the top's stages up to the route are made by make from this checkout.
 
 Run 017 changed the flow as follows against run 016: the top's register
 tree is parted by the regions between the slices (spine, channel, pocket)
@@ -138,7 +152,7 @@ minutes). Other targets:
 | `make model` | the Murphi models (outside CI) |
 | `make slice` | the slice from synthesis to detailed placement |
 | `make top` | the top from synthesis to detailed placement |
-| `make slice-back`, `make top-back` | clock tree, repair, routing, fill, GDS and final timing of each level (the top repairs hold after global routing in a stage of its own, `make top-hold`, and swaps LVT cells for their SLVT twins on its extracted routed database, `make top-eco`) |
+| `make slice-back`, `make top-back` | clock tree, repair, routing, fill, GDS and final timing of each level (the top repairs hold after global routing in a stage of its own, `make top-hold`, and repairs its routed database on extracted parasitics, routing only the changed nets again, `make top-eco`) |
 | `make top-eco-pins` | the routed top timed with the north link's pins at their ECO positions |
 | `make slice-views` | the slice's abstract, timing model by corner and netlist without physical cells, each from a session of its own |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the top and its slice in `build/handoff` |
@@ -149,8 +163,9 @@ minutes). Other targets:
 `build/` is a local folder (in practice a link to a cache folder); a stage is
 redone only when the content of its inputs changes. Each level runs at a
 fixed thread count, recorded in its stages' stamps: the slice at 4
-(`THREADS`), the top at 7 (`TOP_THREADS`; run 016 was made at 8) and its
-detailed route at 14 (`TOP_ROUTE_THREADS`; 12 in run 016). The slice's placed, tree and repaired databases
+(`THREADS`), the top at 7 (`TOP_THREADS`; run 016 was made at 8), its
+detailed route at 14 (`TOP_ROUTE_THREADS`; 12 in run 016) and its ECO
+stage at 8 (`TOP_ECO_THREADS`). The slice's placed, tree and repaired databases
 repeat byte for byte, its global routing repeats its figures but not its
 bytes, and its route from it came out the same again (last in run 017, from
 synthesis in a folder of its own); the top's stages up
