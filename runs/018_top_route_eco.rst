@@ -94,8 +94,7 @@ byte: SHA-256 9a2440e9..., 10,789 s at 14 threads, 1 violation handed on).
                          62 pin swaps, 9 hold buffers (hold FF +3.2 -> +5.1)
    93a01e2, 8 threads    -109.0 -> -38.1 ps (TNS -1,899.2), no pin swaps  stopped:
                                                                       DPL-0033
-   8f73158, 8 threads    as 93a01e2                                    running at
-                                                                      this commit
+   8f73158, 8 threads    as 93a01e2                                    see below
 
 Router passes of the first trial (c606ddb), under a second 14-thread route
 on the machine, about 15 to 20 minutes a pass:
@@ -116,10 +115,28 @@ nets again. Commit 93a01e2 puts the route stage's fill back where no
 changed cell stands and fills changed gaps with plain fill only, and
 leaves pin swaps out; its run stopped because the legalizer's filler takes
 fill cells for empty space and filled over the fill put back (DPL-0033).
-Commit 8f73158 fills the changed gaps row by row in the script. A variant
-that keeps every other net's guides (so that the router can route again an
-untouched net that meets a new wire) runs beside it in a scratch folder;
-it is not part of the flow.
+Commit 8f73158 fills the changed gaps row by row in the script; its fill
+step passed. Made by ``make top-back`` (the flow's stage, other nets'
+guides cleared, 8 threads) and, beside it in a scratch folder, a variant
+that keeps every other net's guides so that the router may route again an
+untouched net that meets a new wire (7 threads; not part of the flow):
+
+.. code-block:: text
+
+   Trial            Pass 0   Pass 1   Then
+   flow, 8f73158    3,045    1,678    DRT-1231 in pass 2 on the same two
+                                      nets as the first trial; second
+                                      attempt at 70% of its pass 0 (3,315)
+                                      when the session ended
+   keep guides      2,803    DRT-1231 in pass 1 on the same two nets;
+                             second attempt at 30% of its pass 0 (2,623)
+
+Both stopped with the session. The fill change took some 300 to 600
+violations off the first passes, and keeping the guides changed neither
+the counts much nor the DRT-1231 stops. The two nets are now known; they
+stop every trial at the same place, so the next step is to find such nets
+before the router runs (pins of untouched nets beside changed cells), and
+to read the violation report of a pass to see what holds the count up.
 
 Not done in this run
 ====================
