@@ -95,7 +95,8 @@ the route stage now hands the top's ECO stage up to 20 violations instead
 of failing. Its repair took setup at SS from -109.0 to -36.4 ps on the
 placement estimate of the changed nets. No trial of the stage has yet
 finished its detailed route (the first converged too slowly, the second
-stopped in its fill step), so the top's figures above stay run 017's, and
+stopped in its fill step, and the third, by make, stopped twice on a pin
+without an access point and was ended with the session), so the top's figures above stay run 017's, and
 a rebuild by make now stops at the ECO stage. The route stage rebuilt by
 make gave run 017's routed database byte for byte (SHA-256 9a2440e9...),
 so the top's stages up to the route are made by make from this checkout.
