@@ -236,7 +236,8 @@ $(eval $(call back_end,qinling_sxr,$(TOP_BACK_INPUTS),$(SLICE_OUT)/final.gds,9_h
 # and hold), with the changed nets and those that the route stage left with
 # a violation routed again
 $(eval $(call flow_stage,qinling_sxr,10_eco.odb,\
-  $(TOP_OUT)/10_route.odb flow/scripts/route_eco.tcl flow/scripts/extract.tcl $(TOP_BACK_INPUTS),\
+  $(TOP_OUT)/10_route.odb flow/scripts/route_eco.tcl flow/scripts/route_eco_route.tcl \
+  flow/scripts/extract.tcl $(TOP_BACK_INPUTS),\
   $(FLOW_OPENROAD) flow/scripts/route_eco.tcl))
 
 # The routed top timed with the north link's pins where the ECO puts them
