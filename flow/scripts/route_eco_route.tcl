@@ -4,7 +4,8 @@
 
 # Sourced by route_eco.tcl once the changed nets have lost their wires and
 # have guides. Reads: block, out, reroute (a dict of the nets routed again),
-# eco_route_attempts, eco_route_rounds and route_end_iter.
+# eco_route_attempts, eco_route_rounds, route_end_iter and, if set,
+# eco_round_end_iter.
 #
 # The router keeps every wire that has no guide, and can move only the nets
 # that have one. Two things stop it:
@@ -54,7 +55,8 @@ proc eco_report_nets {file} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
       continue
     }
-    foreach source $sources {
+    # Split on blanks, not as a Tcl list, which would drop the backslashes
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {![string match net:* $source]} {
         continue
       }
@@ -100,7 +102,12 @@ proc eco_access_nets {log} {
   return [lsort -unique $names]
 }
 
+# A round but the last stops after round_end_iter passes: in run 019's
+# first round the count fell from 1,753 to 72 in eight passes and to 67 in
+# the seventeen after, which took a quarter of an hour; the nets left then
+# get fresh guides for the next round instead.
 set end_iter [expr {[info exists route_end_iter] ? $route_end_iter : 64}]
+set round_end_iter [expr {[info exists eco_round_end_iter] ? $eco_round_end_iter : 10}]
 set access_nets {}
 set round_nets {}
 set route_rounds {}
@@ -110,8 +117,9 @@ for {set round 1} {1} {incr round} {
     incr attempt
     file delete -force $out/reports/route_eco_drc.rpt
     utl::teeStringBegin
+    set passes [expr {$round < $eco_route_rounds ? min($end_iter, $round_end_iter) : $end_iter}]
     set failed [catch {detailed_route -output_drc $out/reports/route_eco_drc.rpt \
-                         -droute_end_iter $end_iter -verbose 1} message]
+                         -droute_end_iter $passes -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       break
