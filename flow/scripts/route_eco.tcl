@@ -452,10 +452,45 @@ check_placement -verbose
 connect_supplies
 write_db $out/10_eco_placed.odb
 
+# Detailed routing, in rounds of a session each (route_eco_route.tcl).
+# Each round but the last stops after eco_round_end_iter passes: in run
+# 019's first round the count fell from 1,753 to 72 in eight passes and to
+# 67 in the seventeen after, which took a quarter of an hour.
 if {![info exists eco_route_rounds]} {
   set eco_route_rounds 4
 }
-source flow/scripts/route_eco_route.tcl
+if {![info exists eco_round_end_iter]} {
+  set eco_round_end_iter 10
+}
+set end_iter [expr {[info exists route_end_iter] ? $route_end_iter : 64}]
+set route_rounds {}
+set round_in $out/10_eco_placed.odb
+set round_report ""
+for {set round 1} {$round <= $eco_route_rounds} {incr round} {
+  set passes [expr {$round < $eco_route_rounds ? min($end_iter, $eco_round_end_iter) : $end_iter}]
+  set round_out $out/10_eco_round$round.odb
+  file delete -force $out/reports/route_eco_round$round.txt
+  exec env ECO_ROUND=$round ECO_ROUND_IN=$round_in ECO_ROUND_REPORT=$round_report \
+    ECO_ROUND_OUT=$round_out ECO_ROUND_PASSES=$passes \
+    ECO_ROUND_RESULT=$out/reports/route_eco_round$round.txt \
+    openroad -no_init -no_splash -exit flow/scripts/route_eco_route.tcl >@ stdout 2>@ stderr
+  set result [open $out/reports/route_eco_round$round.txt]
+  set record [string trim [read $result]]
+  close $result
+  if {[llength $record] != 5} {
+    error "route eco: round $round gave no figures"
+  }
+  lappend route_rounds $record
+  set violations [lindex $record 2]
+  if {$round > 1} {
+    file delete -force $round_in
+  }
+  set round_in $round_out
+  set round_report $out/reports/route_eco_drc_round$round.rpt
+  if {$violations == 0} {
+    break
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Report
@@ -474,18 +509,18 @@ puts $report [format "%-44s %d" "Cells swapped to SLVT" $swapped]
 puts $report [format "%-44s %d" "Cells moved" $moved]
 puts $report [format "%-44s %d" "Nets left with a violation by the route" [llength $violation_nets]]
 puts $report [format "%-44s %d" "Nets routed again" [dict size $reroute]]
-puts $report [format "%-44s %d" "Nets routed again for pin access" [llength [lsort -unique $access_nets]]]
-puts $report [format "%-44s %d" "Nets routed again after a round's violations" [llength [lsort -unique $round_nets]]]
 foreach record $route_rounds {
-  lassign $record round attempts count nets
-  puts $report [format "%-44s %s" "Round $round (router runs so far, violations, nets)" "$attempts, $count, $nets"]
+  lassign $record round attempts count nets access
+  puts $report [format "%-44s %s" "Round $round: router runs, violations" "$attempts, $count"]
+  puts $report [format "%-44s %s" "Round $round: nets given fresh guides" "$nets for violations, $access for pin access"]
 }
 puts $report [format "%-44s %d" "Clock nets kept without their spacing rule" $ndr_cleared]
 puts $report [format "%-44s %d" "Router violations" $violations]
 close $report
 
+# The last round's database is the stage's
 if {$violations > 0} {
-  write_db $out/10_eco.failed.odb
+  file rename -force $round_in $out/10_eco.failed.odb
   error "route eco: $violations violations after detailed routing"
 }
-save_checkpoint 10_eco
+file rename -force $round_in $out/10_eco.odb

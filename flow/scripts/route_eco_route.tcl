@@ -1,11 +1,15 @@
 # ============================================================================
-# route_eco_route.tcl   Detailed routing of the ECO stage, in rounds
+# route_eco_route.tcl   One detailed-routing round of the ECO stage, in a
+#                       session of its own
 # ============================================================================
 
-# Sourced by route_eco.tcl once the changed nets have lost their wires and
-# have guides. Reads: block, out, reroute (a dict of the nets routed again),
-# eco_route_attempts, eco_route_rounds, route_end_iter and, if set,
-# eco_round_end_iter.
+# route_eco.tcl runs this script once a round, each time in a new session:
+#   ECO_ROUND        the round's number
+#   ECO_ROUND_IN     the database to route (the placed ECO, or the last round's)
+#   ECO_ROUND_REPORT the last round's router report, or empty in round 1
+#   ECO_ROUND_OUT    the database to write
+#   ECO_ROUND_PASSES the router's passes in this round
+#   ECO_ROUND_RESULT a file for the round's figures
 #
 # The router keeps every wire that has no guide, and can move only the nets
 # that have one. Two things stop it:
@@ -16,6 +20,48 @@
 #     67 after 25 passes, among them V6 cut spacings along M7 straps).
 # Either way the nets concerned lose their wires, the global router gives
 # them fresh guides beside the others' demand, and the router runs again.
+#
+# A round runs in a new session because the router, run a second time in
+# one session, repeated its first run's result (run 019: two rounds of 72
+# violations, their reports identical), while the same database read
+# afresh went from 67 violations to 3 in one pass.
+
+source flow/asap7.tcl
+source $::env(FLOW_SETTINGS)
+set out $::env(FLOW_OUT)
+set_thread_count $::env(THREADS)
+read_lef $tech_lef
+foreach lef [concat $cell_lefs [macro_lefs $macros] $block_lefs] {
+  read_lef $lef
+}
+read_db $::env(ECO_ROUND_IN)
+set block [ord::get_db_block]
+set round $::env(ECO_ROUND)
+
+# Layers as the stages after placement set them (load_corners.tcl): the
+# clock tree from M4
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+if {![info exists groute_adjustments]} {
+  set groute_adjustments [list $min_layer-$max_layer 0.25]
+}
+foreach {layers adjustment} $groute_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+if {![info exists eco_route_attempts]} {
+  set eco_route_attempts 4
+}
+
+proc signal_net {net} {
+  expr {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}}
+}
+
+# The nets routed again are those with guides
+set reroute [dict create]
+foreach net [$block getNets] {
+  if {[signal_net $net] && [llength [$net getGuides]] > 0} {
+    dict set reroute [$net getName] 1
+  }
+}
 
 # Every named net loses its wire; the global router then routes every net
 # without one, and only those keep its guides
@@ -37,7 +83,6 @@ proc eco_reguide {names} {
   if {$overflow > 0} {
     error "route eco: global routing overflow of $overflow"
   }
-  set cleared 0
   foreach net [$block getNets] {
     if {[signal_net $net] && [$net getWire] ne "NULL"} {
       $net clearGuides
@@ -102,51 +147,42 @@ proc eco_access_nets {log} {
   return [lsort -unique $names]
 }
 
-# A round but the last stops after round_end_iter passes: in run 019's
-# first round the count fell from 1,753 to 72 in eight passes and to 67 in
-# the seventeen after, which took a quarter of an hour; the nets left then
-# get fresh guides for the next round instead.
-set end_iter [expr {[info exists route_end_iter] ? $route_end_iter : 64}]
-set round_end_iter [expr {[info exists eco_round_end_iter] ? $eco_round_end_iter : 10}]
-set access_nets {}
+# The last round's violating nets get fresh guides
 set round_nets {}
-set route_rounds {}
-set attempt 0
-for {set round 1} {1} {incr round} {
-  while {1} {
-    incr attempt
-    file delete -force $out/reports/route_eco_drc.rpt
-    utl::teeStringBegin
-    set passes [expr {$round < $eco_route_rounds ? min($end_iter, $round_end_iter) : $end_iter}]
-    set failed [catch {detailed_route -output_drc $out/reports/route_eco_drc.rpt \
-                         -droute_end_iter $passes -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set names [eco_access_nets $log]
-    if {[llength $names] == 0 || $attempt >= $eco_route_attempts} {
-      error "route eco: $message"
-    }
-    lappend access_nets {*}$names
-    eco_reguide $names
-  }
-  set violations 0
-  if {[file exists $out/reports/route_eco_drc.rpt]} {
-    set drc [open $out/reports/route_eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-    close $drc
-  }
-  set names {}
-  if {$violations > 0} {
-    set names [eco_report_nets $out/reports/route_eco_drc.rpt]
-  }
-  lappend route_rounds [list $round $attempt $violations [llength $names]]
-  puts "route eco: round $round ends with $violations violations on [llength $names] signal nets"
-  if {$violations == 0 || $round >= $eco_route_rounds || [llength $names] == 0} {
+if {$::env(ECO_ROUND_REPORT) ne ""} {
+  set round_nets [eco_report_nets $::env(ECO_ROUND_REPORT)]
+  puts "route eco: round $round routes [llength $round_nets] nets of the last round's violations again"
+  eco_reguide $round_nets
+}
+
+set report $out/reports/route_eco_drc_round$round.rpt
+set access_nets {}
+for {set attempt 1} {1} {incr attempt} {
+  file delete -force $report
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report \
+                       -droute_end_iter $::env(ECO_ROUND_PASSES) -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  file copy -force $out/reports/route_eco_drc.rpt $out/reports/route_eco_drc_round$round.rpt
-  lappend round_nets {*}$names
+  set names [eco_access_nets $log]
+  if {[llength $names] == 0 || $attempt >= $eco_route_attempts} {
+    error "route eco: $message"
+  }
+  lappend access_nets {*}$names
   eco_reguide $names
 }
+
+set violations 0
+if {[file exists $report]} {
+  set drc [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+puts "route eco: round $round ends with $violations violations"
+write_db $::env(ECO_ROUND_OUT).partial
+file rename -force $::env(ECO_ROUND_OUT).partial $::env(ECO_ROUND_OUT)
+set result [open $::env(ECO_ROUND_RESULT) w]
+puts $result [list $round $attempt $violations [llength $round_nets] [llength [lsort -unique $access_nets]]]
+close $result
