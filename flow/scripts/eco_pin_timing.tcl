@@ -58,7 +58,18 @@ proc report_north {title} {
 # Base pin positions
 # ----------------------------------------------------------------------------
 
-# Both positions are timed on global routing, so that the two compare
+# Both positions are timed on global routing, so that the two compare.
+# The global router leaves a net that has a wire alone, and after the ECO
+# stage every net has one: this session, which writes no database, takes
+# the signal nets' wires and guides out first.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+}
 pin_access
 global_route -congestion_report_file $out/reports/eco_pin_congestion_base.rpt
 estimate_parasitics -global_routing
