@@ -44,4 +44,5 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 017    qinling_sxr     route, sign-off   -109.1    -9,260.1   +3.2       --        1       4,422.9     9ced7b1
 018    qinling_sxr     route (rebuilt)   --        --         --         --        1       --          c606ddb
 018    qinling_sxr     ECO repair, est.  -36.4     -2,410.9   +5.1       --        --      --          c606ddb
+019    qinling_sxr     ECO routed, s-o   -155.8    -13,459.4  +4.9       --        0       4,426.4     b9857a5
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========

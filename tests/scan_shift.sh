@@ -27,12 +27,19 @@ mkdir -p "$out"
 # Netlists
 # ----------------------------------------------------------------------------
 
-# Chains are stitched in global placement (stage 5), so the latest
-# checkpoint from there on is taken. Two stages share number 9 (global
+# Chains are stitched in global placement (stage 5), so the routed
+# database (final.odb) is taken where the level has one, and otherwise the
+# latest checkpoint from stage 5 on. Two stages share number 9 (global
 # routing, then its hold stage, 9_hold); the glob lists 9_groute first,
-# so a tie goes to the later file
+# so a tie goes to the later file. Number 10 is shared by the route and the
+# ECO stage after it, whose order the glob does not follow: the top's port
+# buffers on scan inputs came in the ECO stage, so final.odb is what counts.
 latest_stitched() {
   local best="" stage=0 file number
+  if [[ -f $flow/$1/final.odb ]]; then
+    echo "$flow/$1/final.odb"
+    return
+  fi
   for file in "$flow/$1"/[0-9]*_*.odb; do
     [[ $(basename "$file") =~ ^([0-9]+)_[a-z_]+\.odb$ ]] || continue
     number=${BASH_REMATCH[1]}

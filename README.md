@@ -17,18 +17,19 @@ The slice's figures come from its whole sign-off run (runs/010, commit
 c80eff9), repeated with the same figures on its rebuild in run 016; in run
 017 the slice was rebuilt again from synthesis with the changed scripts,
 and its routed database, GDS and views came out byte for byte as before
-(`final.odb` SHA-256 50368edc...). The top's figures come from run 017
-(`runs/017_top_tree_regions.rst`): the flow at commit 9ced7b1 (top at 7
-threads, its route at 14) and the ECO stage of commit 5d6712f, and its
-whole sign-off run. Its detailed route ended its 30 passes with one
-violation; the stage fails on that by rule, so its database was taken on
-by hand to the ECO, fill, GDS and timing stages (a rebuild by make stops
-at the route stage). Timing through the SRAMs rests on the kit's
+(`final.odb` SHA-256 50368edc...). The top's figures come from run 019
+(`runs/019_top_eco_routed.rst`): the top's stages made by make from this
+checkout, up to the route at commit 9ced7b1's scripts (byte for byte as in
+run 017; top at 7 threads, its route at 14), the ECO stage at commit
+b9857a5 (8 threads) and the stages after it at commit 0e6d635, and the
+whole sign-off run of that build. The route hands its one violation to
+the ECO stage, which repairs the extracted top, routes its changed nets
+again and ends with no router violation; no step was taken by hand. Timing through the SRAMs rests on the kit's
 typical-only SRAM views with a 10% derate, so it is an estimate. RTL
 freeze was declared at commit 6f7e78e, the last commit that changed
 `rtl/`.
 
-![Routed top, run 017](doc/images/qinling_sxr_route_r017.png)
+![Routed top, run 019](doc/images/qinling_sxr_route_r019.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,69 +38,80 @@ freeze was declared at commit 6f7e78e, the last commit that changed
 | Slice clock | skew within the hierarchy's 100 ps | latency 194.9 ps, skew 22.4 ps, port registers 12.1 ps (SS) | 010 |
 | Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
-| Top layout | routed, GDS | routed with 1 router violation left after 30 passes (an M4 spacing to u_slice2's abstract in the north channel), fill, GDS | 017 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 groups passed; open routing (1 spacing), slack, electrical, IR drop; clocks, gatesim, DRC and LVS pass | 017 |
-| Top timing, func, extracted | setup at SS, hold at FF | setup -109.1 ps SS (TNS -9.26 ns, 147 endpoints), +104.8 TT, +206.2 FF; hold +9.5 SS, +8.2 TT, +3.2 ps FF | 017 |
-| Top timing, shift | setup at SS, hold at FF | setup +453.1 ps SS, hold +9.3 SS, +4.6 ps FF | 017 |
-| Flat timing through the hierarchy | setup at SS, hold at FF | func setup -109.1 ps SS (fail), hold +4.6 ps FF; shift hold +33.0 SS, +4.6 ps FF | 017 |
-| Skew through the hierarchy | at most 100 ps | clk 61.9 ps SS (432.9 to 494.8 ps), 44.5 ps FF; pclk 49.4 ps | 017 |
-| Top clocks | port registers within 46.9 ps, clock slew 60 ps at TT | port skew 23.4 ps (0 of 958 over), clock slew 45.9 ps | 017 |
-| Top power and IR drop | at most 1.5% | 187.1 mW; VDD 8.55%, VSS 8.55% | 017 |
-| Top electrical | slew 0.32 ns, port buffers | slew over on 26 pins at SS (worst 0.454 ns); 9 ports without a buffer | 017 |
-| Top DRC and LVS | no marker beyond a stock block's | DRC passes on the windows the deck ran, LVS passes (metal and vias traced to the cells' and slices' pins, no device extraction) | 017 |
-| Top hold buffers | -- | 3,854 | 017 |
-| ECO pin timing (DR-7) | margin known on the routed top | 52% budgets, pins moved and routed globally again: north outputs +64.5 ps setup at SS at the ECO pins (+56.9 at the base pins), inputs +157.1 ps, hold >= +14.2 ps | 017 |
+| Top layout | routed, GDS | routed by make with no router violation (route, then the ECO stage's two rounds), fill, GDS | 019 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 groups passed; open slack, electrical (slew), IR drop; routing, clocks, gatesim, DRC and LVS pass | 019 |
+| Top timing, func, extracted | setup at SS, hold at FF | setup -155.8 ps SS (TNS -13.46 ns, 202 endpoints), +42.2 TT, +152.4 FF; hold +9.0 SS, +5.9 TT, +4.9 ps FF (run 017: -109.1 ps SS) | 019 |
+| Top timing, shift | setup at SS, hold at FF | setup +395.8 ps SS, hold +9.0 SS, +4.9 ps FF | 019 |
+| Flat timing through the hierarchy | setup at SS, hold at FF | func setup -155.8 ps SS (fail), hold +5.1 ps FF; shift hold +32.0 SS, +6.5 ps FF | 019 |
+| Skew through the hierarchy | at most 100 ps | clk 70.3 ps SS (435.2 to 505.5 ps), 48.5 ps FF; pclk 58.4 ps | 019 |
+| Top clocks | port registers within 46.9 ps, clock slew 60 ps at TT | port skew 24.3 ps SS (0 of 958 over), clock slew 46.5 ps at TT | 019 |
+| Top power and IR drop | at most 1.5% | 187.2 mW; VDD 8.55%, VSS 8.55% | 019 |
+| Top electrical | slew 0.32 ns, port buffers | slew over on 20 pins at SS (worst 0.569 ns, net1884); every input port buffered | 019 |
+| Top DRC and LVS | no marker beyond a stock block's | DRC passes on the windows the deck ran (96 of 480), LVS passes (metal and vias traced to the cells' and slices' pins, no device extraction) | 019 |
+| Top hold buffers | -- | 3,863 | 019 |
+| ECO pin timing (DR-7) | margin known on the routed top | 52% budgets, pins moved and routed globally again: north outputs +38.3 ps setup at SS at the ECO pins (+56.7 at the base pins), inputs +135.8 ps, hold >= +15.1 ps | 019 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 010, CI |
 | Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
 | Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
-| SLVT share | at most 28% of cells | slice 0%, top 3.2% routed | 010, 017 |
+| SLVT share | at most 28% of cells | slice 0%, top 3.1% routed | 010, 019 |
 | Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010 |
-| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the routed top | 010, 017 |
-| Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194, measured on the routed top | 017 |
-| Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98%, empty | 017 |
-| Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 017 |
-| Pin sides | as specified | all 863 pins on their edges (floorplan check on the routed top) | 017 |
+| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the routed top's final database | 010, 019 |
+| Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194, measured on the routed top | 019 |
+| Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98%, empty | 019 |
+| Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 019 |
+| Pin sides | as specified | all 863 pins on their edges (floorplan check on the routed top) | 019 |
 
 Closed: the specification and interface, the reference model and the
 self-checking bench (12 runs), the Murphi models, the RTL (frozen),
 constraints by level and mode, the slice from RTL to GDS with SIGNOFF PASS,
-the top from RTL to a routed GDS by the flow, coverage in CI, the
-scan-shift check through all twelve of the top's chains on the routed top,
-the top's clocks group, skew through the hierarchy, hold at every corner
-of the routed top, and the ECO pins' margin (design review DR-7).
+the top from RTL to a routed GDS by make with no router violation and no
+step by hand, the top's routing group, a buffer on every input port,
+coverage in CI, the scan-shift check through all twelve of the top's
+chains on the routed top, the top's clocks group, skew through the
+hierarchy, hold at every corner of the routed top, and the ECO pins'
+margin (design review DR-7).
 
-Open, each listed in `signoff/pending`: the top's setup (-109.1 ps at SS,
-also in flat timing), the router's last violation, slew on 26 pins and 9
-ports without a buffer, IR drop (VDD and VSS 8.55% against 1.5%), and the
-routed slice's utilization (56.4% against 53%).
+Open, each listed in `signoff/pending`: the top's setup (-155.8 ps at SS,
+also in flat timing; run 017 gave -109.1 ps), slew on 20 pins, IR drop
+(VDD and VSS 8.55% against 1.5%), and the routed slice's utilization
+(56.4% against 53%).
 
-What stands in the way: the spine's long nets to the pocket. The worst
-path loses some 240 ps on one net of 150 um and 42.6 fF, whose global
-route weaves between M3 and M7 along the congested spine, and the same
-net holds the worst slews. The IR drop is the upper grid's as a whole: in
-run 017 the top's own cells reach 5.5% (median 1.7%), no M7 pitch, width
-or feed-row variant in run 017's grid model comes within the 1.5% share,
-and the M7 straps at 10.8 um overflowed global routing. A core reset
-during a command can complete it (design review SO-1, not covered by the
-bench).
+What stands in the way: the spine's long nets to the pocket, and now the
+ECO stage's own reroute of them. The stage's repair took setup at SS from
+-109.0 to -38.1 ps on the placement estimate of the nets that it changed,
+but routing those nets again lost more: the worst path now crosses
+net1884 (some 170 um from the spine to the pocket), whose new route has
+45.7 fF against 39.8 fF before and leaves 0.57 ns of slew at its far end.
+The next step is to keep the wires of a changed net where its pins did not
+move, or to extract and repair once more before the last routing round.
+The IR drop is the upper grid's as a whole: in run 017 the top's own cells
+reach 5.5% (median 1.7%), no M7 pitch, width or feed-row variant in run
+017's grid model comes within the 1.5% share, and the M7 straps at 10.8
+um overflowed global routing. A core reset during a command can complete
+it (design review SO-1, not covered by the bench).
+
+Run 019 (`runs/019_top_eco_routed.rst`, commits 3966f4f to 0e6d635)
+finishes the ECO stage's detailed route. Read back by the router, the
+untouched routed top showed 1,490 violations that no pass mended, 1,486
+of them on clock nets, whose tree rule (double spacing) the router
+measured against the cells' own M1 and the rails; the stage now takes
+that rule off every clock net that keeps its wire. It routes in rounds,
+each in a session of its own (a second router run in one session repeated
+the first's result): the nets that a round leaves with a violation, or
+with a pin without an access point, get fresh guides in the next. Round 1
+ended with 72 violations after 10 passes, round 2 with none. Input ports
+that run straight to a slice pin get a buffer too (10 in all), which the
+port-buffer check of sign-off now passes.
 
 Run 018 (`runs/018_top_route_eco.rst`, commits c606ddb to 8f73158)
-turns the top's ECO stage into a repair of the routed database: on
-parasitics extracted in a session of its own, it mends slew, setup and
-hold with every placed cell locked, buffers the input ports that meet
-logic, puts the route stage's fill back, and routes again only the nets
-whose pins changed and those that the route stage left with a violation;
-the route stage now hands the top's ECO stage up to 20 violations instead
-of failing. Its repair took setup at SS from -109.0 to -36.4 ps on the
-placement estimate of the changed nets. No trial of the stage has yet
-finished its detailed route (the first converged too slowly, the second
-stopped in its fill step, and the third, by make, stopped twice on a pin
-without an access point and was ended with the session), so the top's figures above stay run 017's, and
-a rebuild by make now stops at the ECO stage. The route stage rebuilt by
-make gave run 017's routed database byte for byte (SHA-256 9a2440e9...),
-so the top's stages up to the route are made by make from this checkout.
+turned the top's ECO stage into a repair of the routed database on
+parasitics extracted in a session of its own, with every placed cell
+locked, the route stage's fill put back, and only the changed nets routed
+again; the route stage hands the top's ECO stage up to 20 violations
+instead of failing. The route stage rebuilt by make gave run 017's routed
+database byte for byte (SHA-256 9a2440e9...).
 
 Run 017 changed the flow as follows against run 016: the top's register
 tree is parted by the regions between the slices (spine, channel, pocket)
@@ -166,7 +178,8 @@ redone only when the content of its inputs changes. Each level runs at a
 fixed thread count, recorded in its stages' stamps: the slice at 4
 (`THREADS`), the top at 7 (`TOP_THREADS`; run 016 was made at 8), its
 detailed route at 14 (`TOP_ROUTE_THREADS`; 12 in run 016) and its ECO
-stage at 8 (`TOP_ECO_THREADS`). The slice's placed, tree and repaired databases
+stage at 8 (`TOP_ECO_THREADS`), each of its routing rounds in a session
+of its own at that count. The slice's placed, tree and repaired databases
 repeat byte for byte, its global routing repeats its figures but not its
 bytes, and its route from it came out the same again (last in run 017, from
 synthesis in a folder of its own); the top's stages up
