@@ -165,6 +165,8 @@ its final database, since the two stages numbered 10 sort by name; it now
 takes final.odb where a level has one, as the ECO stage buffers scan
 inputs.
 
+The stage summary and the sign-off verdicts are in ``runs/019_excerpts.txt``.
+
 What the next step is
 =====================
 
