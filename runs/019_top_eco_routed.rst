@@ -173,5 +173,14 @@ What the next step is
 The stage's repair is judged on an estimate that its own reroute does not
 keep. Two ways follow from this run: route a changed net again only where
 its pins moved, keeping the rest of its wire, or extract the routed ECO
-once more and repair a second time before the last round. Neither was
-tried here.
+once more and repair a second time before the last round. The first was
+not tried; the second was, and did not get past its repair.
+
+A second round of repair was tried in a scratch folder: the stage's script,
+made to read its own output (``10_eco.odb``) in place of the route's, at
+8 threads. Extraction read setup -155.8 ps at SS, as sign-off did, and
+``repair_design`` changed nothing; ``repair_timing`` then crashed in its
+first buffering move (signal 11 in ``GlobalRouter::getPinGridPositions``,
+called from ``Resizer::makeBufferedNetGroute``), and again with every
+net's guides cleared first. The cause was not found in this run, and the
+flow's script was left as it was.
