@@ -137,6 +137,12 @@ set spare_depth   20.0
 # so the top's own cells stay below about 69% of the area left to them.
 set repair_utilization  87
 
+# The resizer's own wire length, 151 um on the placed estimate, leaves the
+# nets between the spine and the pocket whole; routed, they reach 150 to
+# 170 um, with 0.45 to 0.57 ns of slew at their far ends (runs 017 and 019).
+# Repair after the tree splits every net at 90 um.
+set repair_max_wire_length 90
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -201,6 +207,14 @@ set port_buffer_at_driver 1
 # use. M6 and M7 are held back by 5% and M4 and M5 by 15%, which routes the
 # placed top without overflow in 100 s.
 set groute_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.05 M7 0.05}
+
+# The worst paths of the routed top (runs 017 and 019) each lose 200 to
+# 290 ps on one net of 150 to 170 um from the spine to the pocket, whose
+# global route weaves between M3 and M7 along the crowded spine: 45.7 fF and
+# a 0.57 ns slew at its far end. The router takes the 10% of nets with the
+# worst slack first and gives them layers by their resistance (M6 and M7
+# have a third of M3's).
+set groute_options {-critical_nets_percentage 10 -resistance_aware}
 
 # ----------------------------------------------------------------------------
 # Repair on global routing

@@ -27,8 +27,14 @@ foreach {layers adjustment} $groute_adjustments {
 }
 pin_access
 
+# A level may give the router options of its own (groute_options), such as
+# a share of the nets with the worst slack routed first and on layers of
+# lower resistance
+if {![info exists groute_options]} {
+  set groute_options {}
+}
 utl::teeStringBegin
-global_route -congestion_report_file $out/reports/congestion.rpt -verbose
+global_route -congestion_report_file $out/reports/congestion.rpt -verbose {*}$groute_options
 set messages [utl::teeStringEnd]
 if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
   error "global route: no overflow figure in the router's report"

@@ -71,8 +71,15 @@ estimate_parasitics -placement
 
 # The scan enable is released meanwhile, as after placement, because the
 # resizer leaves a constant net unbuffered and this one reaches every flop
+# A level may split nets shorter than the resizer's own wire length, which
+# it takes from the buffer's drive and the kit's slew limit on the placed
+# estimate (repair_max_wire_length, in um)
+set wire_length_args {}
+if {[info exists repair_max_wire_length]} {
+  set wire_length_args [list -max_wire_length $repair_max_wire_length]
+}
 unset_case_analysis [get_ports $scan_enable]
-repair_design
+repair_design {*}$wire_length_args
 set_case_analysis 0 [get_ports $scan_enable]
 
 # ----------------------------------------------------------------------------
