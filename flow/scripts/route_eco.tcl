@@ -150,6 +150,71 @@ foreach corner $session_corners {
 report_corner_slack $report_file "Extracted, before repair"
 
 # ----------------------------------------------------------------------------
+# Long routes kept
+# ----------------------------------------------------------------------------
+
+# A net that repair changes is timed on the placement estimate until it is
+# routed again, and on a long net that estimate reads well below the route:
+# in run 019 repair took setup at SS from -109.0 to -38.1 ps on it, and the
+# new routes gave -155.8 ps, the worst path crossing net1884 (170 um from
+# the spine to the pocket), 39.8 fF extracted before the change, 45.7 fF
+# after its new route, 0.57 ns of slew at its far end. A net whose pins
+# span eco_keep_net_span (um, half the perimeter of their box) or more
+# therefore keeps its route: the net and every cell on it are left to
+# repair as they are (dont-touch), and are timed on their extracted
+# parasitics throughout. Nets of more than eco_keep_net_fanout loads, the
+# broadcast trees, stay open to repair, so that their many cells are not
+# frozen. The marks come off before the database is written.
+if {![info exists eco_keep_net_span]} {
+  set eco_keep_net_span 80
+}
+if {![info exists eco_keep_net_fanout]} {
+  set eco_keep_net_fanout 8
+}
+set dbu_per_um [$block getDbUnitsPerMicron]
+set kept_nets {}
+set kept_insts [dict create]
+foreach net [$block getNets] {
+  if {![signal_net $net] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $eco_keep_net_fanout + 1} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span >= $eco_keep_net_span * $dbu_per_um} {
+    lappend kept_nets $net
+    foreach iterm [$net getITerms] {
+      dict set kept_insts [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+puts "route eco: [llength $kept_nets] nets of $eco_keep_net_span um or more and\
+  [dict size $kept_insts] cells on them kept"
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
+foreach inst [dict values $kept_insts] {
+  $inst setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -168,6 +233,12 @@ unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_utilization
 set_case_analysis 0 [get_ports $scan_enable]
 report_corner_slack $report_file "After hold repair"
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+foreach inst [dict values $kept_insts] {
+  $inst setDoNotTouch 0
+}
 
 # ----------------------------------------------------------------------------
 # Input port buffers
@@ -313,8 +384,11 @@ foreach name [dict keys $reroute] {
 
 # The global router takes every net, so that the changed ones meet the
 # others' demand; only the changed nets keep its guides.
+if {![info exists groute_options]} {
+  set groute_options {}
+}
 utl::teeStringBegin
-global_route -congestion_report_file $out/reports/congestion_eco.rpt -verbose
+global_route -congestion_report_file $out/reports/congestion_eco.rpt -verbose {*}$groute_options
 set messages [utl::teeStringEnd]
 if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
   error "route eco: no overflow figure in the global router's report"
@@ -466,6 +540,14 @@ set end_iter [expr {[info exists route_end_iter] ? $route_end_iter : 64}]
 set route_rounds {}
 set round_in $out/10_eco_placed.odb
 set round_report ""
+set violations 0
+
+# With no net to route again the router has no guide to read (DRT-0626)
+if {[dict size $reroute] == 0} {
+  set eco_route_rounds 0
+  file copy -force $round_in $out/10_eco_round0.odb
+  set round_in $out/10_eco_round0.odb
+}
 for {set round 1} {$round <= $eco_route_rounds} {incr round} {
   set passes [expr {$round < $eco_route_rounds ? min($end_iter, $eco_round_end_iter) : $end_iter}]
   set round_out $out/10_eco_round$round.odb
@@ -507,6 +589,8 @@ puts $report [format "%-44s %d" "Cells removed" $removed_cells]
 puts $report [format "%-44s %d" "Cells resized" $resized]
 puts $report [format "%-44s %d" "Cells swapped to SLVT" $swapped]
 puts $report [format "%-44s %d" "Cells moved" $moved]
+puts $report [format "%-44s %d" "Nets spanning ${eco_keep_net_span} um or more kept" [llength $kept_nets]]
+puts $report [format "%-44s %d" "Cells on them kept" [dict size $kept_insts]]
 puts $report [format "%-44s %d" "Nets left with a violation by the route" [llength $violation_nets]]
 puts $report [format "%-44s %d" "Nets routed again" [dict size $reroute]]
 foreach record $route_rounds {
