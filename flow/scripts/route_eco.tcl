@@ -226,8 +226,12 @@ foreach inst [dict values $kept_insts] {
 set eco_utilization 100
 repair_design -max_utilization $eco_utilization
 report_corner_slack $report_file "After repair_design"
+# Setup is repaired by threshold swaps and sizing alone. With its parasitics
+# read from SPEF the resizer builds a rebuffered net on the global router's
+# routes, which this session does not hold, and its first buffering move
+# stopped with signal 11 (GlobalRouter::getPinGridPositions, run 020).
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap \
-  -max_utilization $eco_utilization
+  -sequence "vt_swap,sizeup" -max_utilization $eco_utilization
 report_corner_slack $report_file "After setup repair"
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_utilization
