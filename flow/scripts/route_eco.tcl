@@ -10,8 +10,7 @@
 # on those parasitics:
 #   - input ports that reach logic without a buffer get one;
 #   - repair_design mends slew and capacitance;
-#   - repair_timing mends setup, swapping LVT cells for SLVT first, then
-#     sizing and buffering, and then hold;
+#   - repair_timing mends hold (setup repair is left out, see below);
 #   - nets that the route stage left with a violation are routed again.
 # Every cell that was there keeps its place: new cells go into the gaps
 # that the fill leaves once it is taken out, and the fill is put back. Only
@@ -33,9 +32,6 @@ set block [ord::get_db_block]
 set report_file $out/reports/route_eco_summary.txt
 file delete -force $report_file
 
-if {![info exists eco_setup_margin]} {
-  set eco_setup_margin 10
-}
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 5
 }
@@ -93,6 +89,12 @@ if {[file exists $out/reports/route_drc.rpt]} {
     }
   }
   close $drc
+}
+
+# The route stage's guides come out, and the stage's own global routing
+# gives the changed nets new ones after repair
+foreach net [$block getNets] {
+  $net clearGuides
 }
 
 # ----------------------------------------------------------------------------
@@ -226,13 +228,15 @@ foreach inst [dict values $kept_insts] {
 set eco_utilization 100
 repair_design -max_utilization $eco_utilization
 report_corner_slack $report_file "After repair_design"
-# Setup is repaired by threshold swaps and sizing alone. With its parasitics
-# read from SPEF the resizer builds a rebuffered net on the global router's
-# routes, which this session does not hold, and its first buffering move
-# stopped with signal 11 (GlobalRouter::getPinGridPositions, run 020).
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap \
-  -sequence "vt_swap,sizeup" -max_utilization $eco_utilization
-report_corner_slack $report_file "After setup repair"
+
+# Setup repair is left out. On the extracted top of run 020 repair_timing
+# stopped with signal 11 at its first move, a rebuffering
+# (GlobalRouter::getPinGridPositions, from Resizer::makeBufferedNetGroute)
+# and, with the moves limited to threshold swaps and sizing, a swap
+# (GlobalRouter::addDirtyNet, from the global router's database callback).
+# Clearing the route stage's guides and setting the parasitics source to
+# the placement estimate did not avoid either. Run 019's repair, with the
+# same commands, had not stopped.
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_utilization
 set_case_analysis 0 [get_ports $scan_enable]
