@@ -249,6 +249,86 @@ foreach inst [dict values $kept_insts] {
 }
 
 # ----------------------------------------------------------------------------
+# Drivers on the failing paths
+# ----------------------------------------------------------------------------
+
+# In place of setup repair, each logic cell on the worst path to a failing
+# endpoint at SS whose output slew exceeds eco_size_slew (ps) is sized up
+# to the smallest drive of its function and flavor at least twice its own,
+# four times above 250 ps. The paths are read once, before any change,
+# since timing after a change would go through the same global router
+# update that stopped repair.
+if {![info exists eco_size_slew]} {
+  set eco_size_slew 120
+}
+set path_file $out/reports/route_eco_failing_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -slack_max 0 -fields {slew capacitance fanout} -digits 1 > $path_file
+proc cell_drive {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_([A-Z]+)$} $master -> family drive fast flavor]} {
+    return {}
+  }
+  set value [string map {p .} $drive]
+  if {[string index $value 0] eq "."} {
+    set value 0$value
+  }
+  return [list $family $value $flavor]
+}
+set size_masters [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    set banned 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} {
+        set banned 1
+      }
+    }
+    set drive [cell_drive $name]
+    if {!$banned && [llength $drive] && [$master getType] eq "CORE"} {
+      lassign $drive family value flavor
+      dict lappend size_masters $family/$flavor [list $value $name]
+    }
+  }
+}
+set eco_sized 0
+set paths [open $path_file]
+foreach line [split [read $paths] "\n"] {
+  if {![regexp {^\s*\d+\s+[\d.]+\s+([\d.]+)\s+[-\d.]+\s+[-\d.]+\s+[\^v]\s+(\S+)/\S+\s+\((\S+)\)} $line -> slew name master]} {
+    continue
+  }
+  if {$slew <= $eco_size_slew || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  set drive [cell_drive $master]
+  if {$inst eq "NULL" || ![llength $drive] || [[$inst getMaster] getName] ne $master} {
+    continue
+  }
+  lassign $drive family value flavor
+  set target [expr {$value * ($slew > 250 ? 4 : 2)}]
+  set choice ""
+  foreach candidate [lsort -real -index 0 [dict get $size_masters $family/$flavor]] {
+    lassign $candidate candidate_value candidate_name
+    if {$candidate_value > $value} {
+      set choice $candidate_name
+      if {$candidate_value >= $target} {
+        break
+      }
+    }
+  }
+  if {$choice ne ""} {
+    puts "route eco: $name $master -> $choice (output slew $slew ps)"
+    $inst swapMaster [[ord::get_db] findMaster $choice]
+    incr eco_sized
+  }
+}
+close $paths
+
+# ----------------------------------------------------------------------------
 # Input port buffers
 # ----------------------------------------------------------------------------
 
@@ -594,6 +674,7 @@ puts $report [format "%-44s %d" "Plain fill cells in changed gaps" $gap_fill]
 puts $report [format "%-44s %d" "Input ports buffered" $input_buffers]
 puts $report [format "%-44s %d" "New cells (with the port buffers)" $new_cells]
 puts $report [format "%-44s %d" "Cells removed" $removed_cells]
+puts $report [format "%-44s %d" "Cells sized up on failing paths" $eco_sized]
 puts $report [format "%-44s %d" "Cells resized" $resized]
 puts $report [format "%-44s %d" "Cells swapped to SLVT" $swapped]
 puts $report [format "%-44s %d" "Cells moved" $moved]
