@@ -164,9 +164,10 @@ report_corner_slack $report_file "Extracted, before repair"
 # span eco_keep_net_span (um, half the perimeter of their box) or more
 # therefore keeps its route: the net and every cell on it are left to
 # repair as they are (dont-touch), and are timed on their extracted
-# parasitics throughout. Nets of more than eco_keep_net_fanout loads, the
-# broadcast trees, stay open to repair, so that their many cells are not
-# frozen. The marks come off before the database is written.
+# parasitics throughout, once slew and capacitance are mended. Nets of
+# more than eco_keep_net_fanout loads, the broadcast trees, stay open to
+# repair, so that their many cells are not frozen. The marks come off
+# before the database is written.
 if {![info exists eco_keep_net_span]} {
   set eco_keep_net_span 80
 }
@@ -209,12 +210,6 @@ foreach net [$block getNets] {
 }
 puts "route eco: [llength $kept_nets] nets of $eco_keep_net_span um or more and\
   [dict size $kept_insts] cells on them kept"
-foreach net $kept_nets {
-  $net setDoNotTouch 1
-}
-foreach inst [dict values $kept_insts] {
-  $inst setDoNotTouch 1
-}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -228,6 +223,15 @@ foreach inst [dict values $kept_insts] {
 set eco_utilization 100
 repair_design -max_utilization $eco_utilization
 report_corner_slack $report_file "After repair_design"
+
+# The long nets are kept from here on. Kept through repair_design too, a
+# driver over the slew limit on one of them stayed (run 020, 0.337 ns).
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
+foreach inst [dict values $kept_insts] {
+  $inst setDoNotTouch 1
+}
 
 # Setup repair is left out. On the extracted top of run 020 repair_timing
 # stopped with signal 11 at its first move, a rebuffering
@@ -257,9 +261,10 @@ foreach inst [dict values $kept_insts] {
 # to the smallest drive of its function and flavor at least twice its own,
 # four times above 250 ps. The paths are read once, before any change,
 # since timing after a change would go through the same global router
-# update that stopped repair.
+# update that stopped repair. At 120 ps the stage left two endpoints at
+# -6.3 and -1.1 ps, whose slowest stage was a BUFx2 at 110 ps (run 020).
 if {![info exists eco_size_slew]} {
-  set eco_size_slew 120
+  set eco_size_slew 90
 }
 set path_file $out/reports/route_eco_failing_paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
