@@ -45,4 +45,10 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 018    qinling_sxr     route (rebuilt)   --        --         --         --        1       --          c606ddb
 018    qinling_sxr     ECO repair, est.  -36.4     -2,410.9   +5.1       --        --      --          c606ddb
 019    qinling_sxr     ECO routed, s-o   -155.8    -13,459.4  +4.9       --        0       4,426.4     b9857a5
+020    sxr_slice       sign-off          +95.1     0.0        +14.4      0         0       1,551.1     223b030
+020    qinling_sxr     hold after GR, A  -144.2    -10,164.7  +5.5       0         --      --          223b030
+020    qinling_sxr     hold after GR, B  +21.3     0.0        +12.4      0         --      --          d73f641
+020    qinling_sxr     hold after GR, C  +20.2     0.0        +12.0      0         --      --          d73f641
+020    qinling_sxr     route, extracted  -44.0     -52.6      +6.7       --        1       --          d73f641
+020    qinling_sxr     ECO routed, s-o   -6.3      -7.4       +6.7       --        0       4,429.7     c1c01ad
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========

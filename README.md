@@ -14,54 +14,53 @@ map, the APB register file and four placements of the hardened slice
 ## Status
 
 The slice's figures come from its whole sign-off run (runs/010, commit
-c80eff9), repeated with the same figures on its rebuild in run 016; in run
-017 the slice was rebuilt again from synthesis with the changed scripts,
-and its routed database, GDS and views came out byte for byte as before
-(`final.odb` SHA-256 50368edc...). The top's figures come from run 019
-(`runs/019_top_eco_routed.rst`): the top's stages made by make from this
-checkout, up to the route at commit 9ced7b1's scripts (byte for byte as in
-run 017; top at 7 threads, its route at 14), the ECO stage at commit
-b9857a5 (8 threads) and the stages after it at commit 0e6d635, and the
-whole sign-off run of that build. The route hands its one violation to
-the ECO stage, which repairs the extracted top, routes its changed nets
-again and ends with no router violation; no step was taken by hand. Timing through the SRAMs rests on the kit's
+c80eff9), repeated with the same figures in runs 016 and 020; in run 020
+the slice was rebuilt from synthesis in an empty build folder, and its
+routed database came out byte for byte as before (`final.odb` SHA-256
+50368edc...). The top's figures come from run 020
+(`runs/020_top_groute_layers.rst`): the top made by make from this
+checkout, up to the route at commit d73f641 (top at 7 threads, route at
+14), the ECO stage and the stages after it at commit c1c01ad (8
+threads), and the whole sign-off run of that build. The route hands its
+one violation to the ECO stage, which ends with no router violation; no
+step was taken by hand. Timing through the SRAMs rests on the kit's
 typical-only SRAM views with a 10% derate, so it is an estimate. RTL
 freeze was declared at commit 6f7e78e, the last commit that changed
 `rtl/`.
 
-![Routed top, run 019](doc/images/qinling_sxr_route_r019.png)
+![Routed top, run 020](doc/images/qinling_sxr_route_r020.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, 7 not applicable | 010, 016 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, 7 not applicable | 010, 016, 020 |
 | Slice timing, func | setup at SS, hold at SS and FF | setup +95.1 ps (SS), hold +34.2 ps (SS), +14.4 ps (FF) | 010 |
 | Slice clock | skew within the hierarchy's 100 ps | latency 194.9 ps, skew 22.4 ps, port registers 12.1 ps (SS) | 010 |
 | Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
-| Top layout | routed, GDS | routed by make with no router violation (route, then the ECO stage's two rounds), fill, GDS | 019 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 groups passed; open slack, electrical (slew), IR drop; routing, clocks, gatesim, DRC and LVS pass | 019 |
-| Top timing, func, extracted | setup at SS, hold at FF | setup -155.8 ps SS (TNS -13.46 ns, 202 endpoints), +42.2 TT, +152.4 FF; hold +9.0 SS, +5.9 TT, +4.9 ps FF (run 017: -109.1 ps SS) | 019 |
-| Top timing, shift | setup at SS, hold at FF | setup +395.8 ps SS, hold +9.0 SS, +4.9 ps FF | 019 |
-| Flat timing through the hierarchy | setup at SS, hold at FF | func setup -155.8 ps SS (fail), hold +5.1 ps FF; shift hold +32.0 SS, +6.5 ps FF | 019 |
-| Skew through the hierarchy | at most 100 ps | clk 70.3 ps SS (435.2 to 505.5 ps), 48.5 ps FF; pclk 58.4 ps | 019 |
-| Top clocks | port registers within 46.9 ps, clock slew 60 ps at TT | port skew 24.3 ps SS (0 of 958 over), clock slew 46.5 ps at TT | 019 |
-| Top power and IR drop | at most 1.5% | 187.2 mW; VDD 8.55%, VSS 8.55% | 019 |
-| Top electrical | slew 0.32 ns, port buffers | slew over on 20 pins at SS (worst 0.569 ns, net1884); every input port buffered | 019 |
-| Top DRC and LVS | no marker beyond a stock block's | DRC passes on the windows the deck ran (96 of 480), LVS passes (metal and vias traced to the cells' and slices' pins, no device extraction) | 019 |
-| Top hold buffers | -- | 3,863 | 019 |
-| ECO pin timing (DR-7) | margin known on the routed top | 52% budgets, pins moved and routed globally again: north outputs +38.3 ps setup at SS at the ECO pins (+56.7 at the base pins), inputs +135.8 ps, hold >= +15.1 ps | 019 |
+| Top layout | routed, GDS | routed by make with no router violation (route, then the ECO stage's two rounds), fill, GDS | 020 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 groups passed; open slack (-6.3 ps), electrical (1 pin), IR drop; routing, clocks, gatesim, DRC and LVS pass | 020 |
+| Top timing, func, extracted | setup at SS, hold at FF | setup -6.3 ps SS (TNS -7.4 ps, 2 endpoints), +157.0 TT, +220.6 FF; hold +9.7 SS, +8.2 TT, +6.7 ps FF (run 019: -155.8 ps SS) | 020 |
+| Top timing, shift | setup at SS, hold at FF | setup +411.2 ps SS, hold +9.7 SS, +6.7 ps FF | 020 |
+| Flat timing through the hierarchy | setup at SS, hold at FF | func setup -6.3 ps SS (fail), hold +6.7 ps FF; shift hold +35.7 SS, +7.3 ps FF | 020 |
+| Skew through the hierarchy | at most 100 ps | clk 70.8 ps SS (417.4 to 488.3 ps), 50.8 ps FF; pclk 27.4 ps | 020 |
+| Top clocks | port registers within 46.9 ps, clock slew 60 ps at TT | port skew 22.4 ps SS (0 of 958 over), clock slew 43.0 ps at TT | 020 |
+| Top power and IR drop | at most 1.5% | 187.2 mW; VDD 8.55%, VSS 8.55% | 020 |
+| Top electrical | slew 0.32 ns, port buffers | slew over on 1 pin at SS (0.337 ns); every input port buffered | 020 |
+| Top DRC and LVS | no marker beyond a stock block's | DRC 0 beyond the stock rules' 62,601 markers, LVS passes (metal and vias traced to the cells' and slices' pins, no device extraction) | 020 |
+| Top hold buffers | -- | 2,938 | 020 |
+| ECO pin timing (DR-7) | margin known on the routed top | 52% budgets, pins moved and routed globally again: north outputs +31.3 ps setup at SS at the ECO pins (+47.3 at the base pins), inputs +121.7 ps, hold >= +13.8 ps | 020 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 010, CI |
 | Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
 | Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
-| SLVT share | at most 28% of cells | slice 0%, top 3.1% routed | 010, 019 |
+| SLVT share | at most 28% of cells | slice 0%, top 2.3% routed | 010, 020 |
 | Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010 |
-| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the routed top's final database | 010, 019 |
-| Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194, measured on the routed top | 019 |
-| Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98%, empty | 019 |
-| Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 019 |
-| Pin sides | as specified | all 863 pins on their edges (floorplan check on the routed top) | 019 |
+| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the routed top's final database | 010, 020 |
+| Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194, measured on the routed top | 020 |
+| Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98%, empty | 020 |
+| Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 020 |
+| Pin sides | as specified | all 863 pins on their edges (floorplan check on the routed top) | 020 |
 
 Closed: the specification and interface, the reference model and the
 self-checking bench (12 runs), the Murphi models, the RTL (frozen),
@@ -73,24 +72,36 @@ chains on the routed top, the top's clocks group, skew through the
 hierarchy, hold at every corner of the routed top, and the ECO pins'
 margin (design review DR-7).
 
-Open, each listed in `signoff/pending`: the top's setup (-155.8 ps at SS,
-also in flat timing; run 017 gave -109.1 ps), slew on 20 pins, IR drop
-(VDD and VSS 8.55% against 1.5%), and the routed slice's utilization
-(56.4% against 53%).
+Open, each listed in `signoff/pending`: the top's setup (-6.3 ps at SS on
+two endpoints, also in flat timing; run 019 gave -155.8 ps), slew on one
+pin (0.337 ns against 0.32 ns), IR drop (VDD and VSS 8.55% against 1.5%),
+and the routed slice's utilization (56.4% against 53%).
 
-What stands in the way: the spine's long nets to the pocket, and now the
-ECO stage's own reroute of them. The stage's repair took setup at SS from
--109.0 to -38.1 ps on the placement estimate of the nets that it changed,
-but routing those nets again lost more: the worst path now crosses
-net1884 (some 170 um from the spine to the pocket), whose new route has
-45.7 fF against 39.8 fF before and leaves 0.57 ns of slew at its far end.
-The next step is to keep the wires of a changed net where its pins did not
-move, or to extract and repair once more before the last routing round.
-The IR drop is the upper grid's as a whole: in run 017 the top's own cells
-reach 5.5% (median 1.7%), no M7 pitch, width or feed-row variant in run
-017's grid model comes within the 1.5% share, and the M7 straps at 10.8
-um overflowed global routing. A core reset during a command can complete
-it (design review SO-1, not covered by the bench).
+What stands in the way: the two failing endpoints start at
+`u_mesh_s.link_enable`, whose path runs from the spine to the pocket
+through two long-wire buffers and meets a capture clock 76 ps ahead of its
+launch clock. The ECO stage cannot use OpenROAD's setup repair on the
+extracted top, which stops with signal 11 in the global router at its
+first move (runs/020), so it sizes up the slow drivers on the failing
+paths itself. From commit 299ee59 it sizes from 90 ps of output slew
+rather than 120 ps and keeps the long nets from repair only after
+`repair_design`; that build had not been signed off when these figures
+were written. The IR drop is the upper grid's as a whole: in run 017 the
+top's own cells reach 5.5% (median 1.7%), no M7 pitch, width or feed-row
+variant in run 017's grid model comes within the 1.5% share, and the M7
+straps at 10.8 um overflowed global routing. A core reset during a
+command can complete it (design review SO-1, not covered by the bench).
+
+Run 020 (`runs/020_top_groute_layers.rst`, commits d73f641 to c1c01ad)
+gives the top's global router the 10% of nets with the worst slack first,
+on layers chosen by their resistance (`-critical_nets_percentage 10
+-resistance_aware`), and splits nets at 90 um in repair after the tree.
+Setup at SS on global routing went from -137.8 to -29.9 ps before repair
+and to +20.2 ps after it, the hold stage after global routing added 13
+buffers instead of 925, and the extracted route read -44.0 ps (run 017:
+-109.1 ps). The ECO stage keeps every net whose pins span 80 um or more
+(with up to 8 loads) through repair, since a changed long net was judged
+on a placement estimate far below its new route (run 019).
 
 Run 019 (`runs/019_top_eco_routed.rst`, commits 3966f4f to 0e6d635)
 finishes the ECO stage's detailed route. Read back by the router, the
@@ -156,8 +167,8 @@ The test command, which CI runs, is
 It runs `signoff run --only lock,design,bench,coverage` on the slice and the
 top (with mutants at the top), the slice flow through global placement,
 `signoff run --early` on both levels and the floorplan check, in 6 to 8
-minutes at 8 threads (a clean clone of a482f09 with an empty HOME passed 7 of 7 in
-about 7 minutes). Other targets:
+minutes at 8 threads (a clean clone of 7ffa0c1 with an empty HOME passed 7 of 7 in
+about 6 minutes). Other targets:
 
 | Target | Does |
 |---|---|
@@ -181,8 +192,8 @@ detailed route at 14 (`TOP_ROUTE_THREADS`; 12 in run 016) and its ECO
 stage at 8 (`TOP_ECO_THREADS`), each of its routing rounds in a session
 of its own at that count. The slice's placed, tree and repaired databases
 repeat byte for byte, its global routing repeats its figures but not its
-bytes, and its route from it came out the same again (last in run 017, from
-synthesis in a folder of its own); the top's stages up
+bytes, and its route from it came out the same again (last in run 020, from
+synthesis in an empty build folder); the top's stages up
 to the tree came out the same at 8 threads as at 4. The constraints
 source the sign-off command's `sdc.tcl` for the mean clock arrival at the
 port registers, so an integrator needs that file or its `at_mean_arrival`
