@@ -256,19 +256,25 @@ foreach inst [dict values $kept_insts] {
 # Drivers on the failing paths
 # ----------------------------------------------------------------------------
 
-# In place of setup repair, each logic cell on the worst path to a failing
-# endpoint at SS whose output slew exceeds eco_size_slew (ps) is sized up
-# to the smallest drive of its function and flavor at least twice its own,
-# four times above 250 ps. The paths are read once, before any change,
-# since timing after a change would go through the same global router
-# update that stopped repair. At 120 ps the stage left two endpoints at
-# -6.3 and -1.1 ps, whose slowest stage was a BUFx2 at 110 ps (run 020).
+# In place of setup repair, each logic cell whose output slew exceeds
+# eco_size_slew (ps) on the five worst paths to each endpoint within
+# eco_size_margin (ps) of failing at SS is sized up to the smallest drive of
+# its function and flavor at least twice its own, four times above 250 ps.
+# The paths are read once, before any change, since timing after a change
+# would go through the same global router update that stopped repair. With
+# the worst path to each failing endpoint alone and 120 ps, the stage left
+# two endpoints at -6.3 and -1.1 ps, whose slowest stage was a BUFx2 at
+# 110 ps; sized at 90 ps, the next path to the same endpoint, through two
+# BUFx2 at 174 and 141 ps, left -2.5 ps (run 020).
 if {![info exists eco_size_slew]} {
   set eco_size_slew 90
 }
+if {![info exists eco_size_margin]} {
+  set eco_size_margin 20
+}
 set path_file $out/reports/route_eco_failing_paths.txt
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
-  -slack_max 0 -fields {slew capacitance fanout} -digits 1 > $path_file
+report_checks -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 5 \
+  -slack_max $eco_size_margin -fields {slew capacitance fanout} -digits 1 > $path_file
 proc cell_drive {master} {
   if {![regexp {^([A-Za-z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_([A-Z]+)$} $master -> family drive fast flavor]} {
     return {}
