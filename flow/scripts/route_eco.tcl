@@ -257,7 +257,7 @@ foreach inst [dict values $kept_insts] {
 # ----------------------------------------------------------------------------
 
 # In place of setup repair, each logic cell whose output slew exceeds
-# eco_size_slew (ps) on the five worst paths to each endpoint within
+# eco_size_slew (ps) on the ten worst distinct paths to each endpoint within
 # eco_size_margin (ps) of failing at SS is sized up to the smallest drive of
 # its function and flavor at least twice its own, four times above 250 ps.
 # The paths are read once, before any change, since timing after a change
@@ -273,8 +273,8 @@ if {![info exists eco_size_margin]} {
   set eco_size_margin 20
 }
 set path_file $out/reports/route_eco_failing_paths.txt
-report_checks -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 5 \
-  -slack_max $eco_size_margin -fields {slew capacitance fanout} -digits 1 > $path_file
+report_checks -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 10 \
+  -unique_paths_to_endpoint -slack_max $eco_size_margin -fields {slew capacitance fanout} -digits 1 > $path_file
 proc cell_drive {master} {
   if {![regexp {^([A-Za-z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_([A-Z]+)$} $master -> family drive fast flavor]} {
     return {}
