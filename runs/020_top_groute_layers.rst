@@ -191,3 +191,18 @@ stage summary, the final timing and the sign-off verdicts are in
 ``runs/020_excerpts.txt``. Whether the INVx1 over the slew limit drove one
 of the nets kept from ``repair_design`` was not checked; the stage keeps
 the long nets only after ``repair_design`` from commit 299ee59 on.
+
+Sizing on more paths
+====================
+
+A scratch run of the stage at 7 threads on the same route, with the
+sizing threshold at 90 ps (5 cells: the three above, an INVx1 to INVx2 and
+the mesh link's BUFx2 at 110 ps to BUFx4), read setup -2.5 ps and -0.3 ps
+at SS on the same two endpoints once extracted: the next path to
+``inc_absent[1]``, from ``u_mesh_e.link_enable`` through two BUFx2 at 174
+and 141 ps of output slew, had not been among the paths read. The stage
+now reads the ten worst distinct paths to each endpoint within 20 ps of
+failing (commit 44c35fe; the five worst of commit 773e4bb were
+rise and fall variants of one path), and keeps the long nets from repair only after
+``repair_design``, which on this route then sizes 2 cells for 3 slew
+violations and reads setup -7.5 ps at SS before the sizing step.

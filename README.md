@@ -83,9 +83,11 @@ through two long-wire buffers and meets a capture clock 76 ps ahead of its
 launch clock. The ECO stage cannot use OpenROAD's setup repair on the
 extracted top, which stops with signal 11 in the global router at its
 first move (runs/020), so it sizes up the slow drivers on the failing
-paths itself. From commit 299ee59 it sizes from 90 ps of output slew
-rather than 120 ps and keeps the long nets from repair only after
-`repair_design`; that build had not been signed off when these figures
+paths itself. From commit 44c35fe it sizes from 90 ps of output slew
+rather than 120 ps, on the ten worst distinct paths to each endpoint
+within 20 ps of failing, and keeps the long nets from repair only after
+`repair_design`; a scratch run with the 90 ps threshold alone read
+-2.5 ps. The build at 44c35fe had not been signed off when these figures
 were written. The IR drop is the upper grid's as a whole: in run 017 the
 top's own cells reach 5.5% (median 1.7%), no M7 pitch, width or feed-row
 variant in run 017's grid model comes within the 1.5% share, and the M7
