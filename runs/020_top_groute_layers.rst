@@ -206,3 +206,52 @@ failing (commit 44c35fe; the five worst of commit 773e4bb were
 rise and fall variants of one path), and keeps the long nets from repair only after
 ``repair_design``, which on this route then sizes 2 cells for 3 slew
 violations and reads setup -7.5 ps at SS before the sizing step.
+
+Made by ``make top-back`` at commit 44c35fe (ECO stage at 8 threads,
+1,978 s): ``repair_design`` sized 2 cells for 3 slew violations (setup at
+SS -44.0 to -7.5 ps on its estimate), the sizing step took 4 BUFx2 to
+BUFx4 (two of them on the path from ``u_mesh_e.link_enable``), 4 input
+ports were buffered and 21 nets routed again; round 1 left 1 violation,
+round 2 none.
+
+.. code-block:: text
+
+   Final timing (final_timing_func.txt, extracted)
+   Corner   Setup WNS  Setup TNS   Hold WNS
+   SS          +0.6        0.0       +8.6
+   TT        +156.3        0.0       +8.7
+   FF        +220.4        0.0       +7.4
+
+   Shift: setup +462.1 / +607.0 / +682.4 ps, hold +33.1 / +18.8 / +7.4 ps
+   Cells 28,311 (4,356.2 um2), hold buffers 2,938, utilization with macros 85.0%
+
+``signoff run signoff/qinling_sxr.toml --record -j 8`` on this build:
+26 groups passed; slack passed every corner and mode (setup +0.6 ps at
+SS, +156.8 TT, +220.5 FF; hold +5.4 / +8.1 / +7.4 ps; shift setup +411.5
+/ +572.6 / +660.0 ps) and failed only on its pending row, which no longer
+had a miss and is removed. Open: electrical (the same INVx1 at 0.337 ns,
+which ``repair_design`` did not size) and ir (VDD and VSS 8.55%). Routing
+(0 violations, 311,122 um), DRC (0 beyond the stock rules' 62,605
+markers), LVS, gatesim, clocks (port skew 22.0 ps SS, clock slew 43.9 ps
+TT), power (187.2 mW), bench, coverage and mutants pass. A second whole
+run with the row removed is recorded below. ECO pins (DR-7): north
+outputs +25.2 ps setup at SS at the ECO pins (+51.6 at the base pins),
+inputs +126.8 ps, hold at least +12.9 ps.
+
+Own checks on it:
+
+.. code-block:: text
+
+   Scan shift, 12 chains (final.odb)             0 failing           PASS
+   Floorplan check on final.odb                  0 failed            PASS
+   SLVT share                                    647 of 28,291, 2.3% PASS
+   Flat timing func SS, setup / hold             +0.6 / +19.8 ps     PASS
+   Flat timing func FF, hold                     +7.4 ps             PASS
+   Flat timing shift SS / FF, hold               +35.9 / +7.4 ps     PASS
+   Skew through the hierarchy, clk SS / FF       70.6 / 50.7 ps      PASS (100)
+   Skew, pclk SS / FF                            27.8 / 18.5 ps      PASS
+
+The flat-timing row of the pending list is removed with the slack row.
+Setup at SS holds by 0.6 ps, which leaves no margin for a change of the
+route; it rests on 4 sized buffers and on the kit's typical-only SRAM
+views for the paths through the map memories.

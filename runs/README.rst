@@ -51,4 +51,5 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 020    qinling_sxr     hold after GR, C  +20.2     0.0        +12.0      0         --      --          d73f641
 020    qinling_sxr     route, extracted  -44.0     -52.6      +6.7       --        1       --          d73f641
 020    qinling_sxr     ECO routed, s-o   -6.3      -7.4       +6.7       --        0       4,429.7     c1c01ad
+020    qinling_sxr     ECO routed, s-o   +0.6      0.0        +7.4       --        0       4,429.8     44c35fe
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========

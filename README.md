@@ -20,7 +20,7 @@ routed database came out byte for byte as before (`final.odb` SHA-256
 50368edc...). The top's figures come from run 020
 (`runs/020_top_groute_layers.rst`): the top made by make from this
 checkout, up to the route at commit d73f641 (top at 7 threads, route at
-14), the ECO stage and the stages after it at commit c1c01ad (8
+14), the ECO stage and the stages after it at commit 44c35fe (8
 threads), and the whole sign-off run of that build. The route hands its
 one violation to the ECO stage, which ends with no router violation; no
 step was taken by hand. Timing through the SRAMs rests on the kit's
@@ -38,17 +38,17 @@ freeze was declared at commit 6f7e78e, the last commit that changed
 | Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
 | Top layout | routed, GDS | routed by make with no router violation (route, then the ECO stage's two rounds), fill, GDS | 020 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 groups passed; open slack (-6.3 ps), electrical (1 pin), IR drop; routing, clocks, gatesim, DRC and LVS pass | 020 |
-| Top timing, func, extracted | setup at SS, hold at FF | setup -6.3 ps SS (TNS -7.4 ps, 2 endpoints), +157.0 TT, +220.6 FF; hold +9.7 SS, +8.2 TT, +6.7 ps FF (run 019: -155.8 ps SS) | 020 |
-| Top timing, shift | setup at SS, hold at FF | setup +411.2 ps SS, hold +9.7 SS, +6.7 ps FF | 020 |
-| Flat timing through the hierarchy | setup at SS, hold at FF | func setup -6.3 ps SS (fail), hold +6.7 ps FF; shift hold +35.7 SS, +7.3 ps FF | 020 |
-| Skew through the hierarchy | at most 100 ps | clk 70.8 ps SS (417.4 to 488.3 ps), 50.8 ps FF; pclk 27.4 ps | 020 |
-| Top clocks | port registers within 46.9 ps, clock slew 60 ps at TT | port skew 22.4 ps SS (0 of 958 over), clock slew 43.0 ps at TT | 020 |
+| Top sign-off | SIGNOFF PASS | 26 groups passed; open electrical (1 pin) and IR drop; slack, routing, clocks, gatesim, DRC and LVS pass | 020 |
+| Top timing, func, extracted | setup at SS, hold at FF | setup +0.6 ps SS, +156.8 TT, +220.5 FF; hold +5.4 SS, +8.1 TT, +7.4 ps FF (run 019: -155.8 ps SS) | 020 |
+| Top timing, shift | setup at SS, hold at FF | setup +411.5 ps SS, hold +5.4 SS, +7.4 ps FF | 020 |
+| Flat timing through the hierarchy | setup at SS, hold at FF | func setup +0.6 ps SS, hold +7.4 ps FF; shift hold +35.9 SS, +7.4 ps FF | 020 |
+| Skew through the hierarchy | at most 100 ps | clk 70.6 ps SS (417.7 to 488.4 ps), 50.7 ps FF; pclk 27.8 ps | 020 |
+| Top clocks | port registers within 46.9 ps, clock slew 60 ps at TT | port skew 22.0 ps SS (0 of 958 over), clock slew 43.9 ps at TT | 020 |
 | Top power and IR drop | at most 1.5% | 187.2 mW; VDD 8.55%, VSS 8.55% | 020 |
 | Top electrical | slew 0.32 ns, port buffers | slew over on 1 pin at SS (0.337 ns); every input port buffered | 020 |
-| Top DRC and LVS | no marker beyond a stock block's | DRC 0 beyond the stock rules' 62,601 markers, LVS passes (metal and vias traced to the cells' and slices' pins, no device extraction) | 020 |
+| Top DRC and LVS | no marker beyond a stock block's | DRC 0 beyond the stock rules' 62,605 markers, LVS passes (metal and vias traced to the cells' and slices' pins, no device extraction) | 020 |
 | Top hold buffers | -- | 2,938 | 020 |
-| ECO pin timing (DR-7) | margin known on the routed top | 52% budgets, pins moved and routed globally again: north outputs +31.3 ps setup at SS at the ECO pins (+47.3 at the base pins), inputs +121.7 ps, hold >= +13.8 ps | 020 |
+| ECO pin timing (DR-7) | margin known on the routed top | 52% budgets, pins moved and routed globally again: north outputs +25.2 ps setup at SS at the ECO pins (+51.6 at the base pins), inputs +126.8 ps, hold >= +12.9 ps | 020 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 010, CI |
 | Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
@@ -66,42 +66,39 @@ Closed: the specification and interface, the reference model and the
 self-checking bench (12 runs), the Murphi models, the RTL (frozen),
 constraints by level and mode, the slice from RTL to GDS with SIGNOFF PASS,
 the top from RTL to a routed GDS by make with no router violation and no
-step by hand, the top's routing group, a buffer on every input port,
-coverage in CI, the scan-shift check through all twelve of the top's
-chains on the routed top, the top's clocks group, skew through the
-hierarchy, hold at every corner of the routed top, and the ECO pins'
-margin (design review DR-7).
+step by hand, the top's setup and hold in both modes at every corner
+(slack group), flat timing through the hierarchy, the top's routing and
+clocks groups, a buffer on every input port, coverage in CI, the
+scan-shift check through all twelve of the top's chains on the routed top,
+skew through the hierarchy, and the ECO pins' margin (design review DR-7).
 
-Open, each listed in `signoff/pending`: the top's setup (-6.3 ps at SS on
-two endpoints, also in flat timing; run 019 gave -155.8 ps), slew on one
-pin (0.337 ns against 0.32 ns), IR drop (VDD and VSS 8.55% against 1.5%),
-and the routed slice's utilization (56.4% against 53%).
+Open, each listed in `signoff/pending`: slew on one pin of the top (an
+INVx1 driving the output `core1_evt_weight[10]`, 0.337 ns against 0.32 ns),
+IR drop (VDD and VSS 8.55% against 1.5%), and the routed slice's
+utilization (56.4% against 53%). The design is therefore not signed off.
 
-What stands in the way: the two failing endpoints start at
-`u_mesh_s.link_enable`, whose path runs from the spine to the pocket
-through two long-wire buffers and meets a capture clock 76 ps ahead of its
-launch clock. The ECO stage cannot use OpenROAD's setup repair on the
-extracted top, which stops with signal 11 in the global router at its
-first move (runs/020), so it sizes up the slow drivers on the failing
-paths itself. From commit 44c35fe it sizes from 90 ps of output slew
-rather than 120 ps, on the ten worst distinct paths to each endpoint
-within 20 ps of failing, and keeps the long nets from repair only after
-`repair_design`; a scratch run with the 90 ps threshold alone read
--2.5 ps. The build at 44c35fe had not been signed off when these figures
-were written. The IR drop is the upper grid's as a whole: in run 017 the
-top's own cells reach 5.5% (median 1.7%), no M7 pitch, width or feed-row
-variant in run 017's grid model comes within the 1.5% share, and the M7
-straps at 10.8 um overflowed global routing. A core reset during a
-command can complete it (design review SO-1, not covered by the bench).
+What stands in the way: setup at SS holds by 0.6 ps, on paths from
+`u_mesh_s.link_enable` that run from the spine to the pocket and
+meet a capture clock some 76 ps ahead of their launch clock, so it has no margin
+for a change of the route. The ECO stage cannot use OpenROAD's setup
+repair on the extracted top, which stops with signal 11 in the global
+router at its first move (runs/020); it sizes up the slow drivers on the
+near-failing paths itself, and its electrical repair left the one slew
+pin. The IR drop is the upper grid's as a whole: in run 017 the top's own
+cells reach 5.5% (median 1.7%), no M7 pitch, width or feed-row variant in
+run 017's grid model comes within the 1.5% share, and the M7 straps at
+10.8 um overflowed global routing. A core reset during a command can
+complete it (design review SO-1, not covered by the bench).
 
-Run 020 (`runs/020_top_groute_layers.rst`, commits d73f641 to c1c01ad)
+Run 020 (`runs/020_top_groute_layers.rst`, commits d73f641 to 44c35fe)
 gives the top's global router the 10% of nets with the worst slack first,
 on layers chosen by their resistance (`-critical_nets_percentage 10
 -resistance_aware`), and splits nets at 90 um in repair after the tree.
 Setup at SS on global routing went from -137.8 to -29.9 ps before repair
 and to +20.2 ps after it, the hold stage after global routing added 13
 buffers instead of 925, and the extracted route read -44.0 ps (run 017:
--109.1 ps). The ECO stage keeps every net whose pins span 80 um or more
+-109.1 ps). After the ECO stage the top reads +0.6 ps (run 019: -155.8
+ps). The ECO stage keeps every net whose pins span 80 um or more
 (with up to 8 loads) through repair, since a changed long net was judged
 on a placement estimate far below its new route (run 019).
 
