@@ -234,7 +234,9 @@ which ``repair_design`` did not size) and ir (VDD and VSS 8.55%). Routing
 (0 violations, 311,122 um), DRC (0 beyond the stock rules' 62,605
 markers), LVS, gatesim, clocks (port skew 22.0 ps SS, clock slew 43.9 ps
 TT), power (187.2 mW), bench, coverage and mutants pass. A second whole
-run with the row removed is recorded below. ECO pins (DR-7): north
+run with the row removed (``signoff run signoff/qinling_sxr.toml -j 6``,
+not recorded) gave SIGNOFF OPEN, 28 groups passed, open ir and
+electrical. ECO pins (DR-7): north
 outputs +25.2 ps setup at SS at the ECO pins (+51.6 at the base pins),
 inputs +126.8 ps, hold at least +12.9 ps.
 

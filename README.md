@@ -38,7 +38,7 @@ freeze was declared at commit 6f7e78e, the last commit that changed
 | Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
 | Top layout | routed, GDS | routed by make with no router violation (route, then the ECO stage's two rounds), fill, GDS | 020 |
-| Top sign-off | SIGNOFF PASS | 26 groups passed; open electrical (1 pin) and IR drop; slack, routing, clocks, gatesim, DRC and LVS pass | 020 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 groups passed; open electrical (1 pin) and IR drop; slack, routing, clocks, gatesim, DRC and LVS pass | 020 |
 | Top timing, func, extracted | setup at SS, hold at FF | setup +0.6 ps SS, +156.8 TT, +220.5 FF; hold +5.4 SS, +8.1 TT, +7.4 ps FF (run 019: -155.8 ps SS) | 020 |
 | Top timing, shift | setup at SS, hold at FF | setup +411.5 ps SS, hold +5.4 SS, +7.4 ps FF | 020 |
 | Flat timing through the hierarchy | setup at SS, hold at FF | func setup +0.6 ps SS, hold +7.4 ps FF; shift hold +35.9 SS, +7.4 ps FF | 020 |
