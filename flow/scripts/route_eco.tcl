@@ -302,27 +302,19 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-set eco_sized 0
-set paths [open $path_file]
-foreach line [split [read $paths] "\n"] {
-  if {![regexp {^\s*\d+\s+[\d.]+\s+([\d.]+)\s+[-\d.]+\s+[-\d.]+\s+[\^v]\s+(\S+)/\S+\s+\((\S+)\)} $line -> slew name master]} {
-    continue
-  }
-  if {$slew <= $eco_size_slew || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]} {
-    continue
-  }
-  set inst [$block findInst $name]
+proc size_up {name master factor reason} {
+  set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
+    set inst [$::block findInst [string map {\\ {}} $name]]
   }
   set drive [cell_drive $master]
   if {$inst eq "NULL" || ![llength $drive] || [[$inst getMaster] getName] ne $master} {
-    continue
+    return
   }
   lassign $drive family value flavor
-  set target [expr {$value * ($slew > 250 ? 4 : 2)}]
+  set target [expr {$value * $factor}]
   set choice ""
-  foreach candidate [lsort -real -index 0 [dict get $size_masters $family/$flavor]] {
+  foreach candidate [lsort -real -index 0 [dict get $::size_masters $family/$flavor]] {
     lassign $candidate candidate_value candidate_name
     if {$candidate_value > $value} {
       set choice $candidate_name
@@ -332,12 +324,51 @@ foreach line [split [read $paths] "\n"] {
     }
   }
   if {$choice ne ""} {
-    puts "route eco: $name $master -> $choice (output slew $slew ps)"
+    puts "route eco: $name $master -> $choice ($reason)"
     $inst swapMaster [[ord::get_db] findMaster $choice]
-    incr eco_sized
+    incr ::eco_sized
   }
 }
+
+# Drivers over the slew limit that repair_design leaves. It counted the net
+# of an INVx1 driving an output port 53 um away (0.337 ns at SS) as
+# repaired, and changed nothing (run 020). Read before any change, as the
+# paths are.
+set slew_file $out/reports/route_eco_slew.txt
+sta::redirect_file_begin $slew_file
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set slew_violators {}
+set slew_report [open $slew_file]
+foreach line [split [read $slew_report] "\n"] {
+  if {[regexp {^\s*(\S+)/\S+\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> name slew]} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst ne "NULL"} {
+      lappend slew_violators [list $name [[$inst getMaster] getName] $slew]
+    }
+  }
+}
+close $slew_report
+
+set eco_sized 0
+set paths [open $path_file]
+foreach line [split [read $paths] "\n"] {
+  if {![regexp {^\s*\d+\s+[\d.]+\s+([\d.]+)\s+[-\d.]+\s+[-\d.]+\s+[\^v]\s+(\S+)/\S+\s+\((\S+)\)} $line -> slew name master]} {
+    continue
+  }
+  if {$slew <= $eco_size_slew || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]} {
+    continue
+  }
+  size_up $name $master [expr {$slew > 250 ? 4 : 2}] "output slew $slew ps"
+}
 close $paths
+set eco_slew_sized 0
+foreach violator $slew_violators {
+  lassign $violator name master slew
+  set before $eco_sized
+  size_up $name $master 2 "output slew $slew ps, over the limit"
+  incr eco_slew_sized [expr {$eco_sized - $before}]
+}
 
 # ----------------------------------------------------------------------------
 # Input port buffers
@@ -685,7 +716,8 @@ puts $report [format "%-44s %d" "Plain fill cells in changed gaps" $gap_fill]
 puts $report [format "%-44s %d" "Input ports buffered" $input_buffers]
 puts $report [format "%-44s %d" "New cells (with the port buffers)" $new_cells]
 puts $report [format "%-44s %d" "Cells removed" $removed_cells]
-puts $report [format "%-44s %d" "Cells sized up on failing paths" $eco_sized]
+puts $report [format "%-44s %d" "Cells sized up on failing paths" [expr {$eco_sized - $eco_slew_sized}]]
+puts $report [format "%-44s %d" "Cells sized up over the slew limit" $eco_slew_sized]
 puts $report [format "%-44s %d" "Cells resized" $resized]
 puts $report [format "%-44s %d" "Cells swapped to SLVT" $swapped]
 puts $report [format "%-44s %d" "Cells moved" $moved]
