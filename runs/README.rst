@@ -52,4 +52,6 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 020    qinling_sxr     route, extracted  -44.0     -52.6      +6.7       --        1       --          d73f641
 020    qinling_sxr     ECO routed, s-o   -6.3      -7.4       +6.7       --        0       4,429.7     c1c01ad
 020    qinling_sxr     ECO routed, s-o   +0.6      0.0        +7.4       --        0       4,429.8     44c35fe
+021    qinling_sxr     ECO routed, s-o   +1.1      0.0        +6.3       --        0       4,429.9     4c13999
+021    qinling_sxr     GR, M7 10.8 um    -19.9     -396.9     -26.2      congest.  --      --          4c13999
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========

@@ -17,18 +17,18 @@ The slice's figures come from its whole sign-off run (runs/010, commit
 c80eff9), repeated with the same figures in runs 016 and 020; in run 020
 the slice was rebuilt from synthesis in an empty build folder, and its
 routed database came out byte for byte as before (`final.odb` SHA-256
-50368edc...). The top's figures come from run 020
-(`runs/020_top_groute_layers.rst`): the top made by make from this
-checkout, up to the route at commit d73f641 (top at 7 threads, route at
-14), the ECO stage and the stages after it at commit 44c35fe (8
-threads), and the whole sign-off run of that build. The route hands its
+50368edc...). The top's figures come from run 021
+(`runs/021_top_slew_ir.rst`): the top made by make from this checkout,
+up to the route at commit d73f641 (run 020; top at 7 threads, route at
+14), the ECO stage and the stages after it at commit 4c13999 (ECO at 8
+threads), and the whole sign-off runs of that build. The route hands its
 one violation to the ECO stage, which ends with no router violation; no
 step was taken by hand. Timing through the SRAMs rests on the kit's
 typical-only SRAM views with a 10% derate, so it is an estimate. RTL
 freeze was declared at commit 6f7e78e, the last commit that changed
 `rtl/`.
 
-![Routed top, run 020](doc/images/qinling_sxr_route_r020.png)
+![Routed top, run 021](doc/images/qinling_sxr_route_r021.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,26 +37,26 @@ freeze was declared at commit 6f7e78e, the last commit that changed
 | Slice clock | skew within the hierarchy's 100 ps | latency 194.9 ps, skew 22.4 ps, port registers 12.1 ps (SS) | 010 |
 | Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
-| Top layout | routed, GDS | routed by make with no router violation (route, then the ECO stage's two rounds), fill, GDS | 020 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 groups passed; open electrical (1 pin) and IR drop; slack, routing, clocks, gatesim, DRC and LVS pass | 020 |
-| Top timing, func, extracted | setup at SS, hold at FF | setup +0.6 ps SS, +156.8 TT, +220.5 FF; hold +5.4 SS, +8.1 TT, +7.4 ps FF (run 019: -155.8 ps SS) | 020 |
-| Top timing, shift | setup at SS, hold at FF | setup +411.5 ps SS, hold +5.4 SS, +7.4 ps FF | 020 |
-| Flat timing through the hierarchy | setup at SS, hold at FF | func setup +0.6 ps SS, hold +7.4 ps FF; shift hold +35.9 SS, +7.4 ps FF | 020 |
-| Skew through the hierarchy | at most 100 ps | clk 70.6 ps SS (417.7 to 488.4 ps), 50.7 ps FF; pclk 27.8 ps | 020 |
-| Top clocks | port registers within 46.9 ps, clock slew 60 ps at TT | port skew 22.0 ps SS (0 of 958 over), clock slew 43.9 ps at TT | 020 |
-| Top power and IR drop | at most 1.5% | 187.2 mW; VDD 8.55%, VSS 8.55% | 020 |
-| Top electrical | slew 0.32 ns, port buffers | slew over on 1 pin at SS (0.337 ns); every input port buffered | 020 |
-| Top DRC and LVS | no marker beyond a stock block's | DRC 0 beyond the stock rules' 62,605 markers, LVS passes (metal and vias traced to the cells' and slices' pins, no device extraction) | 020 |
-| Top hold buffers | -- | 2,938 | 020 |
-| ECO pin timing (DR-7) | margin known on the routed top | 52% budgets, pins moved and routed globally again: north outputs +25.2 ps setup at SS at the ECO pins (+51.6 at the base pins), inputs +126.8 ps, hold >= +12.9 ps | 020 |
+| Top layout | routed, GDS | routed by make with no router violation (route, then the ECO stage's two rounds), fill, GDS | 021 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 groups passed; open IR drop; slack, electrical, routing, clocks, gatesim, DRC and LVS pass | 021 |
+| Top timing, func, extracted | setup at SS, hold at FF | setup +1.1 ps SS, +170.6 TT, +227.7 FF; hold +8.2 SS, +8.7 TT, +6.3 ps FF (run 019: -155.8 ps SS) | 021 |
+| Top timing, shift | setup at SS, hold at FF | setup +411.6 ps SS, hold +8.2 SS, +6.3 ps FF | 021 |
+| Flat timing through the hierarchy | setup at SS, hold at FF | func setup +1.1 ps SS, hold +7.2 ps FF; shift hold +35.7 SS, +7.2 ps FF | 021 |
+| Skew through the hierarchy | at most 100 ps | clk 70.3 ps SS (418.1 to 488.4 ps), 50.6 ps FF; pclk 27.7 ps | 021 |
+| Top clocks | port registers within 46.9 ps, clock slew 60 ps at TT | port skew 21.7 ps SS (0 of 958 over), clock slew 42.2 ps at TT | 021 |
+| Top power and IR drop | at most 1.5% | 187.2 mW; VDD 8.55%, VSS 8.55% (open) | 021 |
+| Top electrical | slew 0.32 ns, port buffers | no pin over (worst 0.316 ns at SS); every input port buffered | 021 |
+| Top DRC and LVS | no marker beyond a stock block's | DRC 0 beyond the stock rules' 62,588 markers, LVS passes (metal and vias traced to the cells' and slices' pins, no device extraction) | 021 |
+| Top hold buffers | -- | 2,938 | 020, 021 |
+| ECO pin timing (DR-7) | margin known on the routed top | 52% budgets, pins moved and routed globally again: north outputs +29.0 ps setup at SS at the ECO pins (+48.2 at the base pins), inputs +120.5 ps, hold >= +13.5 ps | 021 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 010, CI |
 | Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
 | Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
-| SLVT share | at most 28% of cells | slice 0%, top 2.3% routed | 010, 020 |
-| Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010 |
-| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the routed top's final database | 010, 020 |
+| SLVT share | at most 28% of cells | slice 0%, top 2.3% routed | 010, 021 |
+| Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010, 021 |
+| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the routed top's final database | 010, 021 |
 | Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194, measured on the routed top | 020 |
 | Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98%, empty | 020 |
 | Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 020 |
@@ -67,28 +67,40 @@ self-checking bench (12 runs), the Murphi models, the RTL (frozen),
 constraints by level and mode, the slice from RTL to GDS with SIGNOFF PASS,
 the top from RTL to a routed GDS by make with no router violation and no
 step by hand, the top's setup and hold in both modes at every corner
-(slack group), flat timing through the hierarchy, the top's routing and
-clocks groups, a buffer on every input port, coverage in CI, the
-scan-shift check through all twelve of the top's chains on the routed top,
-skew through the hierarchy, and the ECO pins' margin (design review DR-7).
+(slack group), slew, capacitance and port buffers (electrical group),
+flat timing through the hierarchy, the top's routing and clocks groups,
+coverage in CI, the scan-shift check through all twelve of the top's
+chains on the routed top, skew through the hierarchy, and the ECO pins'
+margin (design review DR-7).
 
-Open, each listed in `signoff/pending`: slew on one pin of the top (an
-INVx1 driving the output `core1_evt_weight[10]`, 0.337 ns against 0.32 ns),
-IR drop (VDD and VSS 8.55% against 1.5%), and the routed slice's
-utilization (56.4% against 53%). The design is therefore not signed off.
+Open, each listed in `signoff/pending`: the top's IR drop (VDD and VSS
+8.55% against 1.5%) and the routed slice's utilization (56.4% against
+53%). The design is therefore not signed off.
 
-What stands in the way: setup at SS holds by 0.6 ps, on paths from
-`u_mesh_s.link_enable` that run from the spine to the pocket and
-meet a capture clock some 76 ps ahead of their launch clock, so it has no margin
-for a change of the route. The ECO stage cannot use OpenROAD's setup
-repair on the extracted top, which stops with signal 11 in the global
-router at its first move (runs/020); it sizes up the slow drivers on the
-near-failing paths itself, and its electrical repair left the one slew
-pin. The IR drop is the upper grid's as a whole: in run 017 the top's own
-cells reach 5.5% (median 1.7%), no M7 pitch, width or feed-row variant in
-run 017's grid model comes within the 1.5% share, and the M7 straps at
-10.8 um overflowed global routing. A core reset during a command can
-complete it (design review SO-1, not covered by the bench).
+What stands in the way: sign-off draws each slice's 41.9 mW at one row,
+the centre row of the slice's M5 pin straps (0.12 um wide, 3.9 ohm per
+um), which makes about 6.6 of the 8.55 points; with M5 taken out of the
+same solve the routed grid reads 1.94%, and the top's own load alone
+2.12%, worst under the keep-out (runs/021). M7 straps 10.8 um apart bring
+those to 1.20% and 1.41% (sign-off's figure 6.08%), but the top with them
+ended global routing in congestion, in run 017 and again in run 021. The
+slice's hold buffers make 2.2 of the 2.4 points by which its utilization
+misses the band, so the band needs a larger slice (about 95.7 um) and
+with it a larger top. Setup at SS holds by 1.1 ps, on paths from
+`u_mesh_s.link_enable` that run from the spine to the pocket and meet a
+capture clock some 76 ps ahead of their launch clock, and the worst slew
+lies 4 ps under its limit, so a change of the route can break either.
+The ECO stage cannot use OpenROAD's setup repair on the extracted top,
+which stops with signal 11 in the global router at its first move
+(runs/020); it sizes up the slow drivers on the near-failing paths, and
+the drivers over the slew limit, itself. A core reset during a command
+can complete it (design review SO-1, not covered by the bench).
+
+Run 021 (`runs/021_top_slew_ir.rst`, commit 4c13999) sizes up the
+drivers that `repair_design` leaves over the slew limit in the ECO stage
+(the INVx1 on `core1_evt_weight[10]` among them), which closes the
+electrical group, and reads the IR drop apart with sign-off's own solver
+(`runs/021_ir_grid.tcl`).
 
 Run 020 (`runs/020_top_groute_layers.rst`, commits d73f641 to 44c35fe)
 gives the top's global router the 10% of nets with the worst slack first,
