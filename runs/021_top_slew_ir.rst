@@ -135,6 +135,13 @@ variants, all on VDD unless named:
        the top's own M5) out of the solve.
    (2) The slices' power left out.
 
+An M6 pair laid along each slice's centre row, so that the straps' last
+stretch is 0.2 to 0.5 um long, was tried in the same script (an extra
+M6 stripe of the core grid, two pairs 104.76 um apart): sign-off's
+figure went from 8.55% to 7.63%, 7.49% and 7.29% with straps 0.288,
+0.576 and 1.0 um wide. Each pair must then carry its slice's whole 60 mA
+sideways to the M7 straps, and that drop takes the place of the M5 one.
+
 Three things follow. The solver's lumped load inside the slices makes
 6.6 of the 8.55 points on the routed grid. The top's own cells alone
 reach 2.12%, worst under the keep-out at the pocket's north end (228.9,
