@@ -54,4 +54,6 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 020    qinling_sxr     ECO routed, s-o   +0.6      0.0        +7.4       --        0       4,429.8     44c35fe
 021    qinling_sxr     ECO routed, s-o   +1.1      0.0        +6.3       --        0       4,429.9     4c13999
 021    qinling_sxr     GR, M7 10.8 um    -19.9     -396.9     -26.2      congest.  --      --          4c13999
+022    sxr_slice       route, die 95.04  +64.9     0.0        +12.9      0         0       1,595.0     98c39c9
+022    qinling_sxr     repair, tree      -35.6     -1,009.8   -29.1      --        --      --          98c39c9
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
