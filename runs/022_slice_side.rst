@@ -66,14 +66,28 @@ tree at 7 threads:
 
 Hold repair stopped with RSZ-0064 (unable to repair all hold checks within
 margin) at its first worst endpoint, ``u_mesh_s.pin_flit[24]$_DFF_P_/D``,
-after adding 0.5% of area. The cause was not found; the top's repair
-limit of 87% utilization counts the slices, which now take a larger share
-of the die, and is one candidate. The build was stopped in global
-routing, since a top that misses hold after repair is not worth routing,
-and a route, the ECO stage and sign-off of a new top would not have
-finished in the time left.
+after adding 0.5% of area. Read on the repaired database at SS (placed
+estimate), the worst hold paths run from mesh inputs to their port
+registers, here on the north link:
+
+.. code-block:: text
+
+   mesh_n_in_flit[17] (in), input delay 0 at the mean arrival    470.9
+   three hold buffers (BUFx2)                                     528.0 arrival
+   u_mesh_n.pin_flit[17]$_DFF_P_/CLK, clock network delay         551.6
+   library hold time, uncertainty                                  13.4
+   slack                                                          -37.0
+
+The register's clock comes 82 ps after the mean register arrival at which
+the port's budget is referenced (run 020's port registers lay within
+22 ps of it), so the cause lies in the top's tree on the larger outline.
+Why repair stopped after three buffers on such a path was not read. The
+build was stopped in global routing, since a top that misses hold after
+repair is not worth routing, and a route, the ECO stage and sign-off of
+a new top would not have finished in the time left.
 
 So a slice inside the band is reachable with the outline formula applied
 to the routed area, at a cost of 30 ps of the slice's setup margin and
-5.2 um of the top's width and 4.3 um of its height, and the top's hold repair must be made to
-converge on the larger slices before it can be routed.
+5.2 um of the top's width and 4.3 um of its height, and the top's tree
+must bring the mesh port registers back to the mean arrival on the
+larger outline before the top can be routed.
