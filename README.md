@@ -86,7 +86,8 @@ those to 1.20% and 1.41% (sign-off's figure 6.08%), but the top with them
 ended global routing in congestion, in run 017 and again in run 021. The
 slice's hold buffers make 2.2 of the 2.4 points by which its utilization
 misses the band. A slice sized from its routed area (die 95.04 um) routed
-at 53.8% and passed its sign-off in a trial (runs/022), but the top's
+at 53.8% in a trial (runs/022), and its sign-off failed only on the
+record of the old slice's figures, but the top's
 hold repair after the tree on it stopped at -29.5 ps, so it is not in the
 flow. Setup at SS holds by 1.1 ps, on paths from
 `u_mesh_s.link_enable` that run from the spine to the pocket and meet a
