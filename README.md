@@ -181,8 +181,8 @@ The test command, which CI runs, is
 It runs `signoff run --only lock,design,bench,coverage` on the slice and the
 top (with mutants at the top), the slice flow through global placement,
 `signoff run --early` on both levels and the floorplan check, in 6 to 8
-minutes at 8 threads (a clean clone of f1df39c with an empty HOME passed 7 of 7 in
-377 s). Other targets:
+minutes at 8 threads (a clean clone of 4fc4b00 with an empty HOME passed 7 of 7 in
+400 s). Other targets:
 
 | Target | Does |
 |---|---|
