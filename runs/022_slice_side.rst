@@ -81,7 +81,10 @@ registers, here on the north link:
 The register's clock comes 82 ps after the mean register arrival at which
 the port's budget is referenced (run 020's port registers lay within
 22 ps of it), so the cause lies in the top's tree on the larger outline.
-Why repair stopped after three buffers on such a path was not read. The
+Why repair stopped after three buffers on such a path was not read (run
+020's repair put eight on the same input). The repair limit was not the
+cause: the repaired top fills 84.7% of its core with the slices and
+memories counted, against its limit of 87% (run 020: 85.0%). The
 build was stopped in global routing, since a top that misses hold after
 repair is not worth routing, and a route, the ECO stage and sign-off of
 a new top would not have finished in the time left.
