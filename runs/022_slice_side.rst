@@ -84,13 +84,18 @@ the port's budget is referenced (run 020's port registers lay within
 Why repair stopped after three buffers on such a path was not read (run
 020's repair put eight on the same input). The repair limit was not the
 cause: the repaired top fills 84.7% of its core with the slices and
-memories counted, against its limit of 87% (run 020: 85.0%). The
+memories counted, against its limit of 87% (run 020: 85.0%). The same
+hold repair, called once more on the repaired database in a scratch
+session (``repair_timing -hold -hold_margin 15 -max_utilization 87
+-verbose``, scan enable free), went on for some 2,000 iterations, added
+21 buffers and ended at +15.0 ps, so a second call in the stage is the
+first thing to try. The
 build was stopped in global routing, since a top that misses hold after
 repair is not worth routing, and a route, the ECO stage and sign-off of
 a new top would not have finished in the time left.
 
 So a slice inside the band is reachable with the outline formula applied
 to the routed area, at a cost of 30 ps of the slice's setup margin and
-5.2 um of the top's width and 4.3 um of its height, and the top's tree
-must bring the mesh port registers back to the mean arrival on the
-larger outline before the top can be routed.
+5.2 um of the top's width and 4.3 um of its height, and the top's hold
+repair after the tree must be made to converge on the larger outline
+before the top can be routed.
