@@ -80,19 +80,20 @@ registers, here on the north link:
 
 The register's clock comes 82 ps after the mean register arrival at which
 the port's budget is referenced (run 020's port registers lay within
-22 ps of it), so the cause lies in the top's tree on the larger outline.
+22 ps of it), so these inputs need more hold delay than in run 020.
 Why repair stopped after three buffers on such a path was not read (run
 020's repair put eight on the same input). The repair limit was not the
 cause: the repaired top fills 84.7% of its core with the slices and
 memories counted, against its limit of 87% (run 020: 85.0%). The same
 hold repair, called once more on the repaired database in a scratch
 session (``repair_timing -hold -hold_margin 15 -max_utilization 87
--verbose``, scan enable free), went on for some 2,000 iterations, added
-21 buffers and ended at +15.0 ps, so a second call in the stage is the
-first thing to try. The
-build was stopped in global routing, since a top that misses hold after
-repair is not worth routing, and a route, the ECO stage and sign-off of
-a new top would not have finished in the time left.
+-verbose``, scan enable free), went on for some 2,000 iterations, reported
+21 hold buffers inserted and ended at +15.0 ps, so a second call in the
+stage is the first thing to try.
+
+The build was stopped in global routing, since a top that misses hold
+after repair is not worth routing, and a route, the ECO stage and
+sign-off of a new top would not have finished in the time left.
 
 So a slice inside the band is reachable with the outline formula applied
 to the routed area, at a cost of 30 ps of the slice's setup margin and
