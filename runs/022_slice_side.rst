@@ -95,8 +95,28 @@ The build was stopped in global routing, since a top that misses hold
 after repair is not worth routing, and a route, the ECO stage and
 sign-off of a new top would not have finished in the time left.
 
+The top was then taken on from the repaired database by ``make top-back``
+in a second scratch checkout (feed points regenerated, 52 a net), since
+the stage on global routing repairs hold again. Global routing took
+16 min 51 s to end with no overflow (run 020: 539 s for the whole stage)
+and read, before repair:
+
+.. code-block:: text
+
+   Corner   Setup WNS   Setup TNS   Hold WNS   Hold TNS
+   SS         -47.9      -393.5      -25.3      -673.8
+   FF        +210.3        0.0       -24.7     -1568.1
+
+Its ``repair_design`` then put long-wire buffers over the slices beyond
+the legalizer's reach twice (DPL-0036 on ``wire8812`` and ``wire8843``),
+each legalized with the wider search and repaired again, the loop that
+did not converge in run 017. The build was stopped there, some 45
+minutes into the stage, since its route, ECO stage and sign-off could not
+have finished in the session.
+
 So a slice inside the band is reachable with the outline formula applied
 to the routed area, at a cost of 30 ps of the slice's setup margin and
-5.2 um of the top's width and 4.3 um of its height, and the top's hold
-repair after the tree must be made to converge on the larger outline
-before the top can be routed.
+5.2 um of the top's width and 4.3 um of its height. On the larger
+outline the top's hold repair after the tree and the repair on global
+routing must both be made to converge before the top can be routed, and
+its setup on global routing starts 19.5 ps below run 020's.

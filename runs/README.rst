@@ -56,4 +56,5 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 021    qinling_sxr     GR, M7 10.8 um    -19.9     -396.9     -26.2      congest.  --      --          4c13999
 022    sxr_slice       route, die 95.04  +64.9     0.0        +12.9      0         0       1,595.0     98c39c9
 022    qinling_sxr     repair, tree      -35.6     -1,009.8   -29.1      --        --      --          98c39c9
+022    qinling_sxr     GR, before rep.   -47.9     -393.5     -24.7      0         --      --          98c39c9
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
