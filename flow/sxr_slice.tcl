@@ -20,6 +20,11 @@ set block_liberty     {}
 # ----------------------------------------------------------------------------
 
 set utilization       0.53
+# Clock tree, repair and hold buffers add 29% to the synthesized cell area
+# by the end of the route (1,239.1 to 1,599 um2 with taps, run 010). Sized
+# on the synthesized area alone, the routed slice filled 56.4% of its core;
+# sized on the routed area, 53.8% (run 022).
+set routed_growth     1.29
 set core_margin       1.08
 set floorplan_tcl     flow/sxr_slice.floorplan.tcl
 set pin_layer         M3

@@ -37,11 +37,20 @@ if {$own_outline} {
     }
   }
 
-  # Square side at the target utilization, rounded up to eight rows (2.16 um),
-  # which is also a multiple of the site width and of the M4 pitch
+  # Square side at the target utilization, rounded to the nearest eight rows
+  # (2.16 um), which is also a multiple of the site width and of the M4
+  # pitch. The target holds for the routed level, so a level may give the
+  # growth of its cell area from synthesis to the route (routed_growth:
+  # clock tree, repair and hold buffers), by which the synthesized area is
+  # multiplied. Rounding up rather than to the nearest would take the
+  # slice's side up to 2.16 um beyond the target, some 2.3 points of
+  # utilization (run 022).
+  if {![info exists routed_growth]} {
+    set routed_growth 1.0
+  }
   set grid [expr {8 * $row_height}]
-  set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-  set side [expr {ceil($side / $grid - 1e-9) * $grid}]
+  set side [expr {sqrt(($cell_area * $routed_growth + $macro_area) / $utilization)}]
+  set side [expr {round($side / $grid) * $grid}]
 
   # The core is the square of side S. A margin of four rows keeps the edge
   # rails and the pins' wires inside the die.
@@ -56,6 +65,7 @@ if {$own_outline} {
   puts $report [format "%-32s %.1f" "Standard-cell area A (um2)" $cell_area]
   puts $report [format "%-32s %.1f" "Macro area (um2)" $macro_area]
   puts $report [format "%-32s %.2f" "Utilization target" $utilization]
+  puts $report [format "%-32s %.2f" "Routed growth of cell area" $routed_growth]
   puts $report [format "%-32s %.3f" "Core side S (um)" $side]
   puts $report [format "%-32s %.3f" "Die side (um)" $die_side]
   close $report

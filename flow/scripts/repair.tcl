@@ -97,10 +97,34 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization $repair_u
 # to the next are repaired along with the functional ones. The 15 ps margin
 # covers the step from estimated to extracted parasitics, and the few ps
 # by which flat timing at the top reads hold inside a block worse.
+#
+# Repair can stop early with RSZ-0064 (unable to repair all hold checks
+# within margin) at an endpoint that it could not mend in one go. On the
+# top with the slice of 92.88 um (run 022) the first call stopped at
+# -29.5 ps after three buffers on a mesh input, and a second call on its
+# result went on to +15.0 ps. Repair is called again, up to
+# hold_repair_calls times in all, while any corner still misses hold.
+if {![info exists hold_repair_calls]} {
+  set hold_repair_calls 2
+}
 set before [llength [$block getInsts]]
 unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin 15 -max_utilization $repair_utilization
-report_corner_slack $report_file "After hold repair, scan_en free"
+for {set call 1} {$call <= $hold_repair_calls} {incr call} {
+  if {$call > 1} {
+    set worst_hold 1e30
+    foreach corner $session_corners {
+      set slack [sta::worst_slack_scene [sta::find_scene $corner] min]
+      set worst_hold [expr {min($worst_hold, $slack)}]
+    }
+    if {$worst_hold >= 0.0} {
+      break
+    }
+    puts "repair: hold still missed by [format %.1f [sta::time_sta_ui $worst_hold]] ps\
+      after call [expr {$call - 1}]; repairing hold again"
+  }
+  repair_timing -hold -hold_margin 15 -max_utilization $repair_utilization
+  report_corner_slack $report_file "After hold repair call $call, scan_en free"
+}
 set_case_analysis 0 [get_ports $scan_enable]
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 
