@@ -76,6 +76,85 @@ set wire_length_args {}
 if {[info exists groute_max_wire_length]} {
   set wire_length_args [list -max_wire_length $groute_max_wire_length]
 }
+# Repair inside the incremental router legalizes each new buffer within the
+# legalizer's default search, 500 sites and 100 rows (27 um each way on this
+# kit). Where congestion sent a net's global route over a block or a
+# keep-out far from any row, repair put buffers on that stretch that no
+# legalization could take, and each such stop sent repair back to the first
+# net, at some 8 minutes an attempt (run 023: along slice 2's north edge,
+# on spine nets routed around the congested spine). Nets with a stretch of
+# route farther from every row than a Manhattan distance of 24 um are kept
+# out of repair here; extraction and the ECO stage judge them once routed.
+proc row_distance_grid {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set cols [expr {int(ceil([$die xMax] / double($dbu)))}]
+  set lines [expr {int(ceil([$die yMax] / double($dbu)))}]
+  set far [expr {$cols + $lines}]
+  set grid [lrepeat [expr {$cols * $lines}] $far]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [expr {int([$box xMin] / $dbu)}]
+    set x1 [expr {min($cols - 1, int(([$box xMax] - 1) / $dbu))}]
+    set y0 [expr {int([$box yMin] / $dbu)}]
+    set y1 [expr {min($lines - 1, int(([$box yMax] - 1) / $dbu))}]
+    for {set y $y0} {$y <= $y1} {incr y} {
+      for {set x $x0} {$x <= $x1} {incr x} {
+        lset grid [expr {$y * $cols + $x}] 0
+      }
+    }
+  }
+  # Two passes give the Manhattan distance in um to the nearest row
+  for {set y 0} {$y < $lines} {incr y} {
+    for {set x 0} {$x < $cols} {incr x} {
+      set i [expr {$y * $cols + $x}]
+      set d [lindex $grid $i]
+      if {$x > 0} { set d [expr {min($d, [lindex $grid [expr {$i - 1}]] + 1)}] }
+      if {$y > 0} { set d [expr {min($d, [lindex $grid [expr {$i - $cols}]] + 1)}] }
+      lset grid $i $d
+    }
+  }
+  for {set y [expr {$lines - 1}]} {$y >= 0} {incr y -1} {
+    for {set x [expr {$cols - 1}]} {$x >= 0} {incr x -1} {
+      set i [expr {$y * $cols + $x}]
+      set d [lindex $grid $i]
+      if {$x < $cols - 1} { set d [expr {min($d, [lindex $grid [expr {$i + 1}]] + 1)}] }
+      if {$y < $lines - 1} { set d [expr {min($d, [lindex $grid [expr {$i + $cols}]] + 1)}] }
+      lset grid $i $d
+    }
+  }
+  return [list $cols $lines $grid]
+}
+set reach 24
+lassign [row_distance_grid $block] grid_cols grid_lines row_distance
+set dbu [$block getDbUnitsPerMicron]
+set far_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set x [expr {min($grid_cols - 1, int(([$box xMin] + [$box xMax]) / (2.0 * $dbu)))}]
+    set y [expr {min($grid_lines - 1, int(([$box yMin] + [$box yMax]) / (2.0 * $dbu)))}]
+    if {[lindex $row_distance [expr {$y * $grid_cols + $x}]] > $reach} {
+      lappend far_nets $net
+      break
+    }
+  }
+}
+foreach net $far_nets {
+  $net setDoNotTouch 1
+}
+set report [open $report_file a]
+puts $report [format "%-24s %d" "Nets kept out of repair" [llength $far_nets]]
+close $report
+set far_file [open $out/reports/global_route_far_nets.txt w]
+foreach net $far_nets {
+  puts $far_file [$net getName]
+}
+close $far_file
+
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable]
 for {set attempt 0} {1} {incr attempt} {
@@ -110,6 +189,9 @@ if {[info exists legalize_displacement]} {
 }
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+foreach net $far_nets {
+  $net setDoNotTouch 0
+}
 
 estimate_parasitics -global_routing
 connect_supplies
