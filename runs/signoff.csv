@@ -14,15 +14,15 @@ qinling_sxr,synth_cells,23048
 qinling_sxr,timed_endpoints,24146
 qinling_sxr,wire_length_um,311036
 sxr_slice,bench_events_per_cycle,15.2
-sxr_slice,cell_area_um2,1551.09
-sxr_slice,core_area_um2,8230.12
-sxr_slice,die_area_um2,8626.69
+sxr_slice,cell_area_um2,1547.77
+sxr_slice,core_area_um2,8626.69
+sxr_slice,die_area_um2,9032.6
 sxr_slice,excepted_endpoints,0
 sxr_slice,exceptions,4
-sxr_slice,hold_slack_ns,0.014355
+sxr_slice,hold_slack_ns,0.012931
 sxr_slice,period_ns,0.9372
-sxr_slice,power_mw,41.9346
-sxr_slice,setup_slack_ns,0.095062
+sxr_slice,power_mw,41.9772
+sxr_slice,setup_slack_ns,0.064919
 sxr_slice,synth_cells,10741
 sxr_slice,timed_endpoints,7372
-sxr_slice,wire_length_um,76801.4
+sxr_slice,wire_length_um,76987.3
