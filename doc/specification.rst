@@ -385,7 +385,7 @@ M5 straps, with their supply pins on M5. The top adds M6 and M7 straps over
 the whole die except the keep-out, which connect down to the slices' M5 pins
 and to the top's own M5 straps. The top is fed at points on its M7 straps
 where the chip's grid above meets them: on every M7 strap of each net, in
-rows 43.2 um apart from 21.6 um above the south edge, 49 points a net
+rows 43.2 um apart from 21.6 um above the south edge, 52 points a net
 (``flow/scripts/feed_points.tcl``).
 The 3% static drop is shared out as 1.5% inside a slice and 1.5% at the top,
 and each SRAM macro is taken at 1.5 mW.
