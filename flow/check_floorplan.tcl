@@ -189,9 +189,24 @@ if {$design eq "sxr_slice"} {
       [um [$core dx]] [um [$core dy]]]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set measured [expr {($cell_area + $macro_area) / $core_area}]
-  verdict slice/utilization [expr {abs($measured - $slice_utilization) <= $utilization_tolerance}] \
-    [format "%.1f %%, target %.0f %% within %.0f points" [expr {100 * $measured}] \
-      [expr {100 * $slice_utilization}] [expr {100 * $utilization_tolerance}]]
+  # The target is the routed slice's: the side is sized from the routed cell
+  # area (routed_growth), so a placed slice, without its tree and hold
+  # buffers, lies about three points under it and is reported, not judged
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    verdict slice/utilization [expr {abs($measured - $slice_utilization) <= $utilization_tolerance}] \
+      [format "%.1f %% routed, target %.0f %% within %.0f points" [expr {100 * $measured}] \
+        [expr {100 * $slice_utilization}] [expr {100 * $utilization_tolerance}]]
+  } else {
+    puts [format "INFO  %-30s %.1f %% placed, not judged: the target of %.0f %% applies to the routed slice (make check-floorplan-final)" \
+      slice/utilization [expr {100 * $measured}] [expr {100 * $slice_utilization}]]
+  }
 }
 
 # ----------------------------------------------------------------------------
