@@ -15,11 +15,13 @@ SLICE_SIGNOFF  ?= build/signoff/sxr_slice
 
 export CHECK_OUT
 
-# Latest numbered checkpoint of a level, by stage number, so that 10_route
-# comes after 9_groute. CHECKPOINT on the command line replaces it.
-latest_checkpoint = $(shell ls build/flow/$(1)/*.odb 2>/dev/null \
-  | grep -E '/[0-9]+_[a-z_]+\.odb$$' | awk -F/ '{ print $$NF, $$0 }' \
-  | sort -n | tail -n 1 | cut -d' ' -f2)
+# The level's final database where there is one, else its latest numbered
+# checkpoint by stage number, so that 10_route comes after 9_groute (the
+# top's 10_eco, after 10_route, always has a final database after it).
+# CHECKPOINT on the command line replaces it.
+latest_checkpoint = $(or $(wildcard build/flow/$(1)/final.odb),$(shell ls build/flow/$(1)/*.odb \
+  2>/dev/null | grep -E '/[0-9]+_[a-z_]+\.odb$$' | awk -F/ '{ print $$NF, $$0 }' \
+  | sort -n | tail -n 1 | cut -d' ' -f2))
 
 # ----------------------------------------------------------------------------
 # Simulation

@@ -32,11 +32,11 @@ freeze was declared at commit 6f7e78e, the last commit that changed
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, 7 not applicable | 010, 016, 020 |
-| Slice timing, func | setup at SS, hold at SS and FF | setup +95.1 ps (SS), hold +34.2 ps (SS), +14.4 ps (FF) | 010 |
-| Slice clock | skew within the hierarchy's 100 ps | latency 194.9 ps, skew 22.4 ps, port registers 12.1 ps (SS) | 010 |
-| Slice power and IR drop | at most 1.5% | 41.9 mW, 0.55% | 010 |
-| Slice DRC and LVS | no marker beyond a stock block's | 0 (12,451 stock), LVS clean | 010 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 6 not applicable (27 and 7 with the record group) | 023 |
+| Slice timing, func | setup at SS, hold at SS and FF | setup +64.9 ps SS, +219.1 TT, +249.2 FF; hold +38.4 SS, +25.2 TT, +12.9 ps FF | 023 |
+| Slice clock | skew within the hierarchy's 100 ps | latency 195.4 ps, skew 15.7 ps, port registers 7.4 ps (SS), clock slew 19.5 ps (TT) | 023 |
+| Slice power and IR drop | at most 1.5% | 42.0 mW, VDD 0.46%, VSS 0.48% | 023 |
+| Slice DRC and LVS | no marker beyond a stock block's | 0 (12,491 stock), LVS clean | 023 |
 | Top layout | routed, GDS | routed by make with no router violation (route, then the ECO stage's two rounds), fill, GDS | 021 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 groups passed; open IR drop; slack, electrical, routing, clocks, gatesim, DRC and LVS pass | 021 |
 | Top timing, func, extracted | setup at SS, hold at FF | setup +1.1 ps SS, +170.6 TT, +227.7 FF; hold +8.2 SS, +8.7 TT, +6.3 ps FF (run 019: -155.8 ps SS) | 021 |
@@ -55,7 +55,7 @@ freeze was declared at commit 6f7e78e, the last commit that changed
 | Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
 | SLVT share | at most 28% of cells | slice 0%, top 2.3% routed | 010, 021 |
-| Slice utilization, square | 53% | 53.6% placed, 56.4% routed (open); 92.88 um square | 010, 021 |
+| Slice utilization, square | 53% | 51.2% placed, 53.8% routed; die 95.04 um square, core 92.88 um | 023 |
 | Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the routed top's final database | 010, 021 |
 | Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194, measured on the routed top | 020 |
 | Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98%, empty | 020 |
@@ -181,8 +181,10 @@ The test command, which CI runs, is
 It runs `signoff run --only lock,design,bench,coverage` on the slice and the
 top (with mutants at the top), the slice flow through global placement,
 `signoff run --early` on both levels and the floorplan check, in 6 to 8
-minutes at 8 threads (a clean clone of 4fc4b00 with an empty HOME passed 7 of 7 in
-400 s). Other targets:
+minutes at 8 threads (a clean clone of 45bb371 with an empty HOME passed 7 of 7 in
+428 s, beside the top's build at 7 threads). The floorplan check there
+reports the placed slice's utilization without judging it, since the
+target is the routed slice's (`make check-floorplan-final`). Other targets:
 
 | Target | Does |
 |---|---|
