@@ -116,4 +116,122 @@ inserted 52 buffers in 29 nets and sized 5 cells; setup repair inserted
 72 buffers and sized 94 cells. The stage took 952 s at 7 threads, 770 s
 of it global routing. The hold stage added 7 buffers.
 
-TOP_RESULTS
+Detailed routing, ECO and sign-off of the top
+=============================================
+
+The whole build was made again by make in an empty build folder at
+commit 45bb371 (the flow of commits c22e1cf and 2ccaf29; the later
+commits change only checks and documents): the slice at 4 threads, the top
+at 7, its route at 14 and its ECO stage at 8. The slice came out byte for
+byte as above (``final.odb`` SHA-256 7f573d17...) and signed off again
+(``signoff run signoff/sxr_slice.toml -j 4``: SIGNOFF PASS, 28 groups
+passed, 6 not applicable); the top's repair and global-routing reports
+repeated the figures above to the tenth of a picosecond.
+
+.. code-block:: text
+
+   Top stage                         Time (s)   Figures
+   Detailed route (14 threads)       7,420      4 violations, handed to the ECO stage
+   ECO stage (8 threads)             2,981      extracted: setup -20.6 SS, hold +5.9 FF;
+                                                 after repair_design -19.2 SS; 3 rounds,
+                                                 134 nets routed again, 0 violations
+   Final timing, func                   89      setup -19.8 SS, +130.7 TT, +193.2 FF;
+                                                 hold +16.1 SS, +10.1 TT, +5.5 FF
+   Final timing, shift                  97      setup +550.0 SS; hold +31.0 / +17.4 / +8.1
+
+The ECO stage buffered 3 input ports, sized 9 cells on failing paths and
+20 over the slew limit, and kept 755 nets that span 80 um or more (1,584
+cells on them) as they were. Hold repair added 3,594 buffers in all at the
+top: 3,587 after the tree and 7 after global routing; the ECO stage's hold
+repair added none (run 021: 2,938).
+
+``signoff run signoff/qinling_sxr.toml --record -j 8``, 915 s: SIGNOFF
+FAIL, 25 groups passed; failed slack, clocks and electrical; open ir; not
+applicable frozen, antenna, rebuilt, faults and record (the record group
+wrote the top's figures to ``runs/signoff.csv``).
+
+.. code-block:: text
+
+   Sign-off figure                    Run 021 (92.88 um slice)   Run 023 (95.04 um slice)
+   Die (um)                           236.304 x 197.910          241.488 x 202.230
+   Setup func SS / TT / FF (ps)       +1.1 / +170.6 / +227.7     -19.8 / +132.8 / +195.6
+   Hold func SS / TT / FF (ps)        +8.2 / +8.7 / +6.3         +16.2 / +10.1 / +4.9
+   Setup shift SS / TT / FF (ps)      +411.6 / -- / --           +450.0 / +596.1 / +662.9
+   Hold shift SS / TT / FF (ps)       +8.2 / -- / +6.3           +16.2 / +10.1 / +4.9
+   Port-register skew SS (ps)         21.7, 0 of 958 over        71.6, 95 of 958 over
+   Clock skew, latency SS (ps)        --                         98.4, 447.7
+   Clock slew TT (ps)                 42.2                       45.2
+   Worst slew SS (ns)                 0.316                      0.372, 15 pins over
+   Power TT (mW)                      187.2                      187.5
+   IR drop VDD / VSS                  8.55% / 8.55%              8.48% / 8.45%
+   DRC beyond the stock rules         0 (62,588 stock)           0 (64,481 stock)
+   LVS                                pass                       pass
+   Placed cells                       --                         29,140
+
+The three new misses, each now a row in ``signoff/pending``:
+
+- slack: the three failing endpoints are ``inc_absent[2]`` and
+  ``inc_absent[3]``, the count of absent mesh links, reached from the
+  ``link_enable`` registers of the mesh ports through six XOR levels and a
+  78 um net along the spine (``place3164``, which the ECO stage sized from
+  BUFx2 to BUFx4). The capture clock arrives 79 ps ahead of the launch
+  clock (413.9 against 493.2 ps). The same paths held by 1.1 ps in run 021.
+- clocks: 95 port registers at SS lie more than 46.9 ps from the mean
+  arrival of 447.7 ps, the worst ``core1_evt_neuron[33]`` at 519.3 ps; the
+  register tree is the flow's, unchanged, on the wider top.
+- electrical: the worst pin, ``wire4747/A`` (0.372 ns at SS), is on a 93 um
+  net driven by a BUFx2 that the ECO stage keeps, since it keeps every net
+  that spans 80 um or more; the second, ``_34572_/A1`` (0.362 ns), is on a
+  78 um net with seven pins driven straight by ``u_slice2``'s output pin,
+  which the top cannot size.
+
+None was fixed in this run: each needs a change of the ECO stage (sizing
+and buffering on the kept long nets) or of the register tree, and a new
+route and sign-off of the top, which is over two hours.
+
+Own checks on this build
+========================
+
+.. code-block:: text
+
+   Check                                   Result
+   check-reset-x                           0 unknown control bits in 582 samples, PASS
+   check-scan-shift, slice                 2 chains of 705, PASS
+   check-scan-shift, top                   12 chains, 0 failing, PASS
+   check-slvt, slice / top (final.odb)     0 of 12,833 / 667 of 29,120 (2.3%), PASS
+   check-utilization (final.odb)           53.8% of 8,626.7 um2, PASS
+   check-floorplan-final, slice            slice/utilization 53.8% routed, all PASS
+   check-floorplan-final, top              W/H 1.194, keep-out 7.99%, spine 11.88 um,
+                                           north and south channels 10.368 um, pins on
+                                           their sides, 12 chains, all PASS
+   check-flat-timing func SS               setup -19.8 ps (TNS -21.5), hold +16.1 ps, FAIL
+   check-flat-timing func FF               setup +204.5 ps, hold +5.5 ps, PASS
+   check-flat-timing shift SS              setup +550.0 ps, hold +31.0 ps, PASS
+   check-flat-timing shift FF              setup +734.9 ps, hold +8.1 ps, PASS
+   check-skew func SS, clk                 10,952 flops, 452.7 to 556.3 ps, spread 103.6 ps
+                                           against 100 ps, FAIL (slices 500.4 to 520.1 ps)
+   check-skew func SS, pclk                238 flops, spread 24.8 ps, PASS
+   check-skew func FF, clk / pclk          spread 65.0 ps / 17.4 ps, PASS
+
+Flat timing of the four slices' netlists and parasitics inside the top
+repeats the top's own setup miss at SS in mode func and finds no other;
+hold at FF is the top's +5.5 ps. The skew through the hierarchy misses its
+100 ps at SS by 3.6 ps, and the spread lies among the top's own flops
+(452.7 to 556.3 ps), not in the slices (run 021: 70.3 ps). Sign-off's own
+clock-skew figure reads 98.4 ps.
+
+The top's SLVT check first read ``10_route.odb`` (667 of 29,106), since the
+checks took the numbered checkpoint with the highest stage number and
+``10_route`` sorts after ``10_eco``; the checks now read a level's
+``final.odb`` where there is one (commit a1833ae).
+
+ECO pin positions (design review DR-7)
+======================================
+
+``eco_pin_timing.txt`` (``make top-eco-pins``, 347 s): with 52% budgets on
+the north link, the outputs read +100.0 ps of setup at SS at their base
+pins and +61.4 ps at the ECO pins (x 121.9 to 197.7 um); the inputs +138.3
+and +103.2 ps; hold stays at +13.9 ps or more at both corners.
+
+The layout picture is ``doc/images/qinling_sxr_route_r023.png`` and the
+report lines are in ``runs/023_excerpts.txt``.

@@ -57,4 +57,10 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 022    sxr_slice       route, die 95.04  +64.9     0.0        +12.9      0         0       1,595.0     98c39c9
 022    qinling_sxr     repair, tree      -35.6     -1,009.8   -29.1      --        --      --          98c39c9
 022    qinling_sxr     GR, before rep.   -47.9     -393.5     -24.7      0         --      --          98c39c9
+023    sxr_slice       sign-off          +64.9     0.0        +12.9      0         0       1,547.8     c22e1cf
+023    qinling_sxr     repair, tree      -35.2     -1,009.0   +14.8      --        --      --          c22e1cf
+023    qinling_sxr     GR, after repair  +17.0     0.0        +4.1       0         --      --          2ccaf29
+023    qinling_sxr     hold after GR     +20.1     0.0        +12.4      0         --      --          2ccaf29
+023    qinling_sxr     route, extracted  -20.6     -40.5      +5.9       --        4       --          2ccaf29
+023    qinling_sxr     ECO routed, s-o   -19.8     -21.5      +4.9       --        0       4,423.0     2ccaf29
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========

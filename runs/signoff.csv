@@ -1,18 +1,18 @@
 name,figure,value
 qinling_sxr,bench_events_per_cycle,15.2
-qinling_sxr,cell_area_um2,4356.34
-qinling_sxr,core_area_um2,46639.3
-qinling_sxr,die_area_um2,46766.9
+qinling_sxr,cell_area_um2,4422.99
+qinling_sxr,core_area_um2,48705.7
+qinling_sxr,die_area_um2,48836.1
 qinling_sxr,excepted_endpoints,4702
 qinling_sxr,exceptions,20
-qinling_sxr,hold_slack_ns,0.006299
+qinling_sxr,hold_slack_ns,0.004852
 qinling_sxr,max_delays_ns,16.9372
 qinling_sxr,period_ns,0.9372
-qinling_sxr,power_mw,187.158
-qinling_sxr,setup_slack_ns,0.001092
+qinling_sxr,power_mw,187.505
+qinling_sxr,setup_slack_ns,-0.019807
 qinling_sxr,synth_cells,23048
 qinling_sxr,timed_endpoints,24146
-qinling_sxr,wire_length_um,311036
+qinling_sxr,wire_length_um,335746
 sxr_slice,bench_events_per_cycle,15.2
 sxr_slice,cell_area_um2,1547.77
 sxr_slice,core_area_um2,8626.69
