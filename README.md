@@ -13,91 +13,114 @@ map, the APB register file and four placements of the hardened slice
 
 ## Status
 
-The slice's figures come from its whole sign-off run (runs/010, commit
-c80eff9), repeated with the same figures in runs 016 and 020; in run 020
-the slice was rebuilt from synthesis in an empty build folder, and its
-routed database came out byte for byte as before (`final.odb` SHA-256
-50368edc...). The top's figures come from run 021
-(`runs/021_top_slew_ir.rst`): the top made by make from this checkout,
-up to the route at commit d73f641 (run 020; top at 7 threads, route at
-14), the ECO stage and the stages after it at commit 4c13999 (ECO at 8
-threads), and the whole sign-off runs of that build. The route hands its
-one violation to the ECO stage, which ends with no router violation; no
+The layout and sign-off figures below come from run 023
+(`runs/023_slice_band_top.rst`), and the Run column names each figure's
+run: both levels made by make in an empty build folder at commit 45bb371 (the
+flow of commits c22e1cf and 2ccaf29; later commits change only checks and
+documents), the slice at 4 threads, the top at 7, its route at 14 and its
+ECO stage at 8, and the whole sign-off run of each level on that build.
+The slice is sized from its routed area (die 95.04 um) and its routed
+database repeats byte for byte (`final.odb` SHA-256 7f573d17...). The
+top's route hands 4 violations to the ECO stage, which ends with none; no
 step was taken by hand. Timing through the SRAMs rests on the kit's
 typical-only SRAM views with a 10% derate, so it is an estimate. RTL
 freeze was declared at commit 6f7e78e, the last commit that changed
 `rtl/`.
 
-![Routed top, run 021](doc/images/qinling_sxr_route_r021.png)
+The slice signs off (SIGNOFF PASS). The top does not: SIGNOFF FAIL, with
+slack, clocks and electrical failed and IR drop open; with the first three
+now listed in `signoff/pending` they read open as well (run 023).
+
+![Routed top, run 023](doc/images/qinling_sxr_route_r023.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 6 not applicable (27 and 7 with the record group) | 023 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed (the record group's 15 figures among them), 6 not applicable | 023 |
 | Slice timing, func | setup at SS, hold at SS and FF | setup +64.9 ps SS, +219.1 TT, +249.2 FF; hold +38.4 SS, +25.2 TT, +12.9 ps FF | 023 |
 | Slice clock | skew within the hierarchy's 100 ps | latency 195.4 ps, skew 15.7 ps, port registers 7.4 ps (SS), clock slew 19.5 ps (TT) | 023 |
 | Slice power and IR drop | at most 1.5% | 42.0 mW, VDD 0.46%, VSS 0.48% | 023 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,491 stock), LVS clean | 023 |
-| Top layout | routed, GDS | routed by make with no router violation (route, then the ECO stage's two rounds), fill, GDS | 021 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 groups passed; open IR drop; slack, electrical, routing, clocks, gatesim, DRC and LVS pass | 021 |
-| Top timing, func, extracted | setup at SS, hold at FF | setup +1.1 ps SS, +170.6 TT, +227.7 FF; hold +8.2 SS, +8.7 TT, +6.3 ps FF (run 019: -155.8 ps SS) | 021 |
-| Top timing, shift | setup at SS, hold at FF | setup +411.6 ps SS, hold +8.2 SS, +6.3 ps FF | 021 |
-| Flat timing through the hierarchy | setup at SS, hold at FF | func setup +1.1 ps SS, hold +7.2 ps FF; shift hold +35.7 SS, +7.2 ps FF | 021 |
-| Skew through the hierarchy | at most 100 ps | clk 70.3 ps SS (418.1 to 488.4 ps), 50.6 ps FF; pclk 27.7 ps | 021 |
-| Top clocks | port registers within 46.9 ps, clock slew 60 ps at TT | port skew 21.7 ps SS (0 of 958 over), clock slew 42.2 ps at TT | 021 |
-| Top power and IR drop | at most 1.5% | 187.2 mW; VDD 8.55%, VSS 8.55% (open) | 021 |
-| Top electrical | slew 0.32 ns, port buffers | no pin over (worst 0.316 ns at SS); every input port buffered | 021 |
-| Top DRC and LVS | no marker beyond a stock block's | DRC 0 beyond the stock rules' 62,588 markers, LVS passes (metal and vias traced to the cells' and slices' pins, no device extraction) | 021 |
-| Top hold buffers | -- | 2,938 | 020, 021 |
-| ECO pin timing (DR-7) | margin known on the routed top | 52% budgets, pins moved and routed globally again: north outputs +29.0 ps setup at SS at the ECO pins (+48.2 at the base pins), inputs +120.5 ps, hold >= +13.5 ps | 021 |
+| Top layout | routed, GDS | routed by make with no router violation (route, then the ECO stage's three rounds), fill, GDS | 023 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 groups passed; failed slack, clocks, electrical; open IR drop; routing, gatesim, power, DRC and LVS pass (run 021: SIGNOFF OPEN, IR drop alone) | 023 |
+| Top timing, func, extracted | setup at SS, hold at FF | setup -19.8 ps SS (TNS -21.5 ps, 3 endpoints; open), +132.8 TT, +195.6 FF; hold +16.2 SS, +10.1 TT, +4.9 ps FF (run 021: +1.1 ps SS) | 023 |
+| Top timing, shift | setup at SS, hold at FF | setup +450.0 ps SS, +596.1 TT, +662.9 FF; hold +16.2 SS, +10.1 TT, +4.9 ps FF | 023 |
+| Flat timing through the hierarchy | setup at SS, hold at FF | func setup -19.8 ps SS (open), hold +16.1 SS, +5.5 ps FF; shift setup +550.0 SS, hold +31.0 SS, +8.1 ps FF | 023 |
+| Skew through the hierarchy | at most 100 ps | clk 103.6 ps SS (452.7 to 556.3 ps; open), 65.0 ps FF; pclk 24.8 ps SS | 023 |
+| Top clocks | port registers within 46.9 ps, clock slew 60 ps at TT | port skew 71.6 ps SS (95 of 958 over), 55.2 ps TT (35 over; open); clock slew 45.2 ps at TT | 023 |
+| Top power and IR drop | at most 1.5% | 187.5 mW; VDD 8.48%, VSS 8.45% (open) | 023 |
+| Top electrical | slew 0.32 ns, port buffers | 15 pins over at SS, worst 0.372 ns, 1 at TT, 0.3235 ns (open); every input port buffered | 023 |
+| Top DRC and LVS | no marker beyond a stock block's | DRC 0 beyond the stock rules' 64,481 markers, LVS passes (metal and vias traced to the cells' and slices' pins, no device extraction) | 023 |
+| Top hold buffers | -- | 3,594 (3,587 after the tree, 7 after global routing); hold at FF +4.9 ps | 023 |
+| ECO pin timing (DR-7) | margin known on the routed top | 52% budgets, pins moved and routed globally again: north outputs +61.4 ps setup at SS at the ECO pins (+100.0 at the base pins), inputs +103.2 ps (+138.3), hold >= +13.9 ps | 023 |
 | Throughput | at least 15 events a cycle | 15.20 (`test=workload`) | bench |
 | Coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 010, CI |
 | Mutants | 85% caught, 70% in control | slice 96.7% and 100%, top 96.7% and 95% | 008 |
 | Slice cells, at synthesis | about 22,000 (limit 44,000) | 10,741 with 4 lanes; 10,027 with 2 | 001 |
 | Top's own cells, at synthesis | about 14,000 (limit 28,000) | 22,955 | 001 |
-| SLVT share | at most 28% of cells | slice 0%, top 2.3% routed | 010, 021 |
+| SLVT share | at most 28% of cells | slice 0 of 12,833, top 667 of 29,120 (2.3%), final databases | 023 |
 | Slice utilization, square | 53% | 51.2% placed, 53.8% routed; die 95.04 um square, core 92.88 um | 023 |
-| Scan shift | every chain shifts | slice 2 chains (routed); top 12 chains, 8 of them through the slices, on the routed top's final database | 010, 021 |
-| Top outline | slightly wider than tall | 236.304 x 197.910 um, W/H 1.194, measured on the routed top | 020 |
-| Keep-out, north-east | about 8% | 40.176 x 92.880 um, 7.98%, empty | 020 |
-| Top channels | at most 12 um | spine 11.88 um, vertical channels 10.37 um | 020 |
-| Pin sides | as specified | all 863 pins on their edges (floorplan check on the routed top) | 020 |
+| Scan shift | every chain shifts | slice 2 chains of 705; top 12 chains, 8 of them through the slices, on the routed top's final database | 023 |
+| Top outline | slightly wider than tall | 241.488 x 202.230 um, W/H 1.194, measured on the routed top | 023 |
+| Keep-out, north-east | about 8% | 41.040 x 95.040 um, 3,900.4 um2, 7.99%, empty | 023 |
+| Top channels | at most 12 um | spine 11.88 um, north and south channels 10.368 um | 023 |
+| Pin sides | as specified | all 863 pins on their edges (floorplan check on the routed top) | 023 |
 
 Closed: the specification and interface, the reference model and the
 self-checking bench (12 runs), the Murphi models, the RTL (frozen),
-constraints by level and mode, the slice from RTL to GDS with SIGNOFF PASS,
-the top from RTL to a routed GDS by make with no router violation and no
-step by hand, the top's setup and hold in both modes at every corner
-(slack group), slew, capacitance and port buffers (electrical group),
-flat timing through the hierarchy, the top's routing and clocks groups,
-coverage in CI, the scan-shift check through all twelve of the top's
-chains on the routed top, skew through the hierarchy, and the ECO pins'
-margin (design review DR-7).
+constraints by level and mode, the slice from RTL to GDS with SIGNOFF PASS
+and its utilization (53.8% routed), the top from RTL to a routed GDS by
+make with no router violation and no step by hand, the top's hold in both
+modes at every corner, its routing, power, gate-level simulation, DRC and
+LVS groups, coverage in CI, the scan-shift check through all twelve of the
+top's chains on the routed top, the top's outline, keep-out, channels and
+pin sides, and the ECO pins' margin (design review DR-7).
 
-Open, each listed in `signoff/pending`: the top's IR drop (VDD and VSS
-8.55% against 1.5%) and the routed slice's utilization (56.4% against
-53%). The design is therefore not signed off.
+Open, each sign-off group listed in `signoff/pending` with its figure:
 
-What stands in the way: sign-off draws each slice's 41.9 mW at one row,
-the centre row of the slice's M5 pin straps (0.12 um wide, 3.9 ohm per
-um), which makes about 6.6 of the 8.55 points; with M5 taken out of the
-same solve the routed grid reads 1.94%, and the top's own load alone
+- IR drop at the top: VDD 8.48%, VSS 8.45% against 1.5%.
+- Setup at SS in mode func at the top: -19.8 ps on three endpoints, the
+  absent-link count `inc_absent[2:3]` from the mesh ports' `link_enable`
+  registers, whose capture clock arrives 79 ps ahead of the launch clock;
+  flat timing through the hierarchy shows the same miss.
+- Port-register skew at the top: 71.6 ps at SS and 55.2 ps at TT against
+  46.9 ps.
+- Slew at the top: 15 pins over 0.32 ns at SS (worst 0.372 ns), on nets of
+  80 um or more that the ECO stage keeps, and on a 78 um net driven
+  straight by a slice's output pin.
+- Skew through the hierarchy (own check): 103.6 ps at SS against 100 ps,
+  among the top's own flops.
+
+The design is therefore not signed off. Run 021, on the 92.88 um slice,
+met setup (+1.1 ps), port skew (21.7 ps) and slew (0.316 ns) but missed
+the slice's utilization (56.4%); the slice sized from its routed area
+closes the utilization and, with the wider top around it, opens the three
+top-level groups above, each a few picoseconds to tens of picoseconds
+out. Each needs a change of the ECO stage (sizing and buffering on the
+long nets that it keeps) or of the register tree, and a new route and
+sign-off of the top, which were not made in run 023.
+
+What stands in the way of the IR drop: sign-off draws each slice's 42.0 mW
+at one row, the centre row of the slice's M5 pin straps (0.12 um wide, 3.9
+ohm per um), which makes about 6.6 of the 8.5 points; with M5 taken out of
+the same solve the routed grid reads 1.94%, and the top's own load alone
 2.12%, worst under the keep-out (runs/021). M7 straps 10.8 um apart bring
 those to 1.20% and 1.41% (sign-off's figure 6.08%), but the top with them
-ended global routing in congestion, in run 017 and again in run 021. The
-slice's hold buffers make 2.2 of the 2.4 points by which its utilization
-misses the band. A slice sized from its routed area (die 95.04 um) routed
-at 53.8% in a trial (runs/022), and its sign-off failed only on the
-record of the old slice's figures, but the top's
-hold repair after the tree on it stopped at -29.5 ps, so it is not in the
-flow. Setup at SS holds by 1.1 ps, on paths from
-`u_mesh_s.link_enable` that run from the spine to the pocket and meet a
-capture clock some 76 ps ahead of their launch clock, and the worst slew
-lies 4 ps under its limit, so a change of the route can break either.
+ended global routing in congestion, in run 017 and again in run 021.
 The ECO stage cannot use OpenROAD's setup repair on the extracted top,
 which stops with signal 11 in the global router at its first move
 (runs/020); it sizes up the slow drivers on the near-failing paths, and
 the drivers over the slew limit, itself. A core reset during a command
 can complete it (design review SO-1, not covered by the bench).
+
+Run 023 (`runs/023_slice_band_top.rst`, commits c22e1cf and 2ccaf29)
+sizes the slice from its routed cell area (growth 1.29, side rounded to
+the nearest 2.16 um), which brings its routed utilization from 56.4% to
+53.8%; calls hold repair after the tree a second time while a corner
+misses hold, which took the top from -30.4 to +20.5 ps at SS; and holds
+nets routed more than 24 um from any row out of repair on global routing,
+since repair had put buffers over the slices where no row lies within the
+legalizer's reach (DPL-0036, run 022). The top's outline grows to 241.488
+x 202.230 um.
 
 Run 021 (`runs/021_top_slew_ir.rst`, commit 4c13999) sizes up the
 drivers that `repair_design` leaves over the slew limit in the ECO stage
