@@ -86,12 +86,13 @@ The findings are given in the following table, most serious first.
      - The north port registers stay at the top of the north channel, and the
        base layout is timed with the ECO pin positions at 52%.
      - Timing run of the routed base with the ECO pin positions
-       (``make top-eco-pins``). On the flow's routed top (run 021), with
+       (``make top-eco-pins``). On the flow's routed top (run 023), with
        the pins moved and routed globally again and 52% budgets, the north
-       outputs read setup +48.2 ps at SS at their base pins and +29.0 ps
-       at the ECO pins (x 119.4 to 194.9 um); the north inputs keep
-       +120.5 ps, and hold stays at +13.5 ps or more at both corners. Run
-       020 had read +51.6 and +25.2 ps, run 019 +56.7 and +38.3 ps, run
+       outputs read setup +100.0 ps at SS at their base pins and +61.4 ps
+       at the ECO pins (x 121.9 to 197.7 um); the north inputs +138.3 and
+       +103.2 ps, and hold stays at +13.9 ps or more at both corners. Run
+       021 had read +48.2 and +29.0 ps, run 020 +51.6 and +25.2 ps, run
+       019 +56.7 and +38.3 ps, run
        017 +56.9 and +64.5 ps, and run 016's routed top -18.0 and -14.0 ps
        with its setup miss.
      - closed
@@ -230,6 +231,6 @@ following table.
        top is still in reset.
      - None in the logic. The top's gate-level runs take the slice's routed
        netlist as its model, which holds no assertion.
-     - ``signoff run`` group gatesim of the routed top (runs 016, 017, 019, 020 and 021), 24 of 24
+     - ``signoff run`` group gatesim of the routed top (runs 016, 017, 019, 020, 021 and 023), 24 of 24
        runs on both netlists
      - closed
