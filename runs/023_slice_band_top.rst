@@ -31,7 +31,7 @@ with it:
    Utilization, placed                  53.6%                      51.2%
    Utilization, routed                  56.4%                      53.8%
    Hold buffers, routed                 2,484                      2,397
-   Setup SS / TT / FF (ps)              +95.1 / +200.2 / +235.6    +64.9 / +219.1 / +249.2
+   Setup SS / TT / FF (ps)              +95.1 / +200.2 / +235.6    +64.9 / +219.1 / +248.4
    Hold SS / TT / FF (ps)               +34.2 / +22.6 / +14.4      +38.4 / +25.2 / +12.9
    Power, IR drop                       41.9 mW, 0.55%             42.0 mW, 0.48%
 

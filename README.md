@@ -36,7 +36,7 @@ now listed in `signoff/pending` they read open as well (run 023).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed (the record group's 15 figures among them), 6 not applicable | 023 |
-| Slice timing, func | setup at SS, hold at SS and FF | setup +64.9 ps SS, +219.1 TT, +249.2 FF; hold +38.4 SS, +25.2 TT, +12.9 ps FF | 023 |
+| Slice timing, func | setup at SS, hold at SS and FF | setup +64.9 ps SS, +219.1 TT, +248.4 FF; hold +38.4 SS, +25.2 TT, +12.9 ps FF | 023 |
 | Slice clock | skew within the hierarchy's 100 ps | latency 195.4 ps, skew 15.7 ps, port registers 7.4 ps (SS), clock slew 19.5 ps (TT) | 023 |
 | Slice power and IR drop | at most 1.5% | 42.0 mW, VDD 0.46%, VSS 0.48% | 023 |
 | Slice DRC and LVS | no marker beyond a stock block's | 0 (12,491 stock), LVS clean | 023 |
