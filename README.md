@@ -204,8 +204,8 @@ The test command, which CI runs, is
 It runs `signoff run --only lock,design,bench,coverage` on the slice and the
 top (with mutants at the top), the slice flow through global placement,
 `signoff run --early` on both levels and the floorplan check, in 6 to 8
-minutes at 8 threads (a clean clone of 45bb371 with an empty HOME passed 7 of 7 in
-428 s, beside the top's build at 7 threads). The floorplan check there
+minutes at 8 threads (a clean clone of aefad9a with an empty HOME passed 7 of 7 in
+411 s; one of 45bb371 in 428 s, beside the top's build at 7 threads). The floorplan check there
 reports the placed slice's utilization without judging it, since the
 target is the routed slice's (`make check-floorplan-final`). Other targets:
 
