@@ -185,6 +185,19 @@ The three new misses, each now a row in ``signoff/pending``:
   78 um net with seven pins driven straight by ``u_slice2``'s output pin,
   which the top cannot size.
 
+Where the clock is late: the arrivals that ``check-skew`` wrote at SS
+(``build/own-checks/clock_skew/func_SS_arrivals.txt``), grouped by
+register name, put the latest top registers in ``u_inject1`` (up to 556.3
+ps), ``u_events1`` (555.0) and the ``core1_evt_*`` port registers (mean
+528.4 ps, up to 554.8), against a mean of 478.2 ps for ``u_config`` and
+477.2 ps for ``u_switch``. A placement query on ``final.odb`` puts the
+``u_events1`` and ``core1_evt_*`` registers in the west half of the spine
+(x 0.3 to 85.0 um, mean y 99.5 and 97.8 um), and ``u_config``'s in the east
+(mean x 196.1 um). The spine's west end is thus the tree's late branch: it
+makes the port-register skew (the ``core1_evt_*`` registers) and the 103.6
+ps through the hierarchy, which a register tree balanced along the 241.5 um
+spine would address. This was read from the reports; no run tried it.
+
 None was fixed in this run: each needs a change of the ECO stage (sizing
 and buffering on the kept long nets) or of the register tree, and a new
 route and sign-off of the top, which is over two hours.

@@ -83,7 +83,8 @@ Open, each sign-off group listed in `signoff/pending` with its figure:
   registers, whose capture clock arrives 79 ps ahead of the launch clock;
   flat timing through the hierarchy shows the same miss.
 - Port-register skew at the top: 71.6 ps at SS and 55.2 ps at TT against
-  46.9 ps.
+  46.9 ps; the late registers are those of core 1 and slice 1 at the
+  spine's west end (mean 528 ps against 478 ps in the east, run 023).
 - Slew at the top: 15 pins over 0.32 ns at SS (worst 0.372 ns), on nets of
   80 um or more that the ECO stage keeps, and on a 78 um net driven
   straight by a slice's output pin.
