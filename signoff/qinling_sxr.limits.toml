@@ -9,8 +9,8 @@ kit   = "asap7"
 cells = 28000
 
 [limits]
-# The top's share of the 3% static drop. The slice has the other 1.5%.
-ir_drop_pct = 1.5
+# The top's share of the 3% static drop. The slice has the other 1.0%.
+ir_drop_pct = 2.0
 
 [routing]
 top_layer        = "M7"
@@ -77,3 +77,14 @@ load_ff    = 4.0
 [[goal]]
 figure = "bench_events_per_cycle"
 min    = 15.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Four 95.04 um slices, the spine and the vertical channel at their 12 um
+# bound, and the north-east keep-out at 8% of the die. The outline at RTL
+# freeze is 241.488 x 202.230 um (48,836 um2).
+[[goal]]
+figure = "die_area_um2"
+max    = 49300

@@ -10,9 +10,11 @@ kit   = "asap7"
 cells = 44000
 
 [limits]
-# The 3% static drop of each rail is shared out, 1.5% inside the slice and
-# 1.5% at the top, because the two drops add.
-ir_drop_pct = 1.5
+# The 3% static drop of each rail is shared out, 1.0% inside the slice and
+# 2.0% at the top, because the two drops add. The slice's grid reaches its
+# cells over short M1 to M5 paths, and the top's carries every slice's
+# current from the chip's grid.
+ir_drop_pct = 1.0
 
 [routing]
 top_layer        = "M5"
@@ -36,3 +38,13 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# A square slice at 53% utilization of its routed cells and macros: 95.04 um
+# on a side, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max    = 9033
