@@ -139,7 +139,8 @@ $(FLOW_OUT)/$(1)/final.gds.inputs: $(FLOW_OUT)/$(1)/final.odb flow/scripts/strea
 endef
 
 SLICE_BACK_INPUTS := flow/scripts/load_corners.tcl flow/sxr_slice.tcl \
-                     flow/constraints/sxr_slice.func.sdc /opt/signoff/sdc.tcl $(FLOW_COMMON)
+                     flow/constraints/sxr_slice.func.sdc /opt/signoff/sdc.tcl $(FLOW_COMMON) \
+                     flow/scripts/scan_restitch.tcl flow/sxr_slice.post_cts.tcl
 
 $(eval $(call back_end,sxr_slice,$(SLICE_BACK_INPUTS),))
 

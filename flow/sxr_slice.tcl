@@ -40,9 +40,12 @@ set macro_halo_y      1.08
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Straps on M5 of the width and spacing that the kit's block grid uses, at a
-# pitch that crosses every macro stripe several times
-set strap_width       0.120
+# The M5 straps are the slice's supply pins, and the top's M6 straps meet
+# them every 5.4 um. At 0.312 um (a width of the kit's table) a strap
+# carries its share of the slice's 60 mA to the nearest crossing with a
+# third of the drop of the kit's 0.12 um block strap. The pitch crosses
+# every macro stripe several times.
+set strap_width       0.312
 set strap_spacing     0.072
 set strap_pitch       2.976
 
@@ -66,3 +69,13 @@ set sync_first_stage  {*stage1*}
 set sdc_func          flow/constraints/sxr_slice.func.sdc
 set place_density     0.62
 set slvt_limit        0.28
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Each scan chain is put in order leaf net by leaf net once the tree is
+# built, so that only the few shift paths between two leaves carry skew.
+# Stitched blind to the tree, 1,015 of the slice's 2,397 hold buffers fed a
+# scan input (run 023).
+set post_cts_tcl      flow/sxr_slice.post_cts.tcl

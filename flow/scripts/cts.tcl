@@ -89,6 +89,26 @@ proc channel_of {x y} {
   return [list $west $east]
 }
 
+# Where a level asks for arms, the tree's root stands where the gaps
+# between its blocks cross. A region closed on both sides is cut there into
+# a north and a south arm, and an open one into a west and an east arm, so
+# that no subtree spans the die.
+if {[info exists clock_arms]} {
+  set columns {}
+  set rows {}
+  foreach wall $walls {
+    lassign $wall x0 y0 x1 y1
+    dict lappend columns $x0 $x1
+    dict lappend rows $y0 $y1
+  }
+  set column_starts [lsort -integer [dict keys $columns]]
+  set row_starts [lsort -integer [dict keys $rows]]
+  set crossing_x [expr {([tcl::mathfunc::max {*}[dict get $columns [lindex $column_starts 0]]] +
+                         [lindex $column_starts 1]) / 2}]
+  set crossing_y [expr {([tcl::mathfunc::max {*}[dict get $rows [lindex $row_starts 0]]] +
+                         [lindex $row_starts 1]) / 2}]
+}
+
 set channels {}
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
@@ -98,6 +118,13 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   set channel [channel_of $x $y]
   if {$clock_regions eq "all" ||
       ([lindex $channel 0] >= 0 && [lindex $channel 1] ne "none")} {
+    if {[info exists clock_arms]} {
+      if {[lindex $channel 0] >= 0 && [lindex $channel 1] ne "none"} {
+        lappend channel [expr {$y < $crossing_y ? "south" : "north"}]
+      } else {
+        lappend channel [expr {$x < $crossing_x ? "west" : "east"}]
+      }
+    }
     dict lappend channels $channel $iterm
   }
 }
@@ -130,7 +157,11 @@ if {$clock_regions eq "all"} {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  if {[info exists clock_arms]} {
+    $buffer setLocation $crossing_x $crossing_y
+  } else {
+    $buffer setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+  }
   $buffer setPlacementStatus PLACED
   set root $net
 }
@@ -304,7 +335,9 @@ proc leaf_arrivals {} {
       set arrival [expr {$arrival + [dict get $::block_clock_tree [get_property $cell ref_name]]}]
       dict lappend leaves [get_full_name $pin] $arrival
     } else {
-      dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $arrival
+      set leaf [get_full_name [get_nets -of_objects $pin]]
+      dict lappend leaves $leaf $arrival
+      dict lappend ::leaf_pins $leaf [get_full_name $pin]
     }
   }
   return $leaves
@@ -322,22 +355,23 @@ if {[info exists clock_balance]} {
   set target [lindex [lsort -real $latest] [expr {int(0.98 * [llength $latest])}]]
 
   foreach pass {1 2} {
+    set ::leaf_pins {}
     dict for {leaf arrivals} [leaf_arrivals] {
       set deficit [expr {$target - [tcl::mathfunc::max {*}$arrivals]}]
       if {$deficit < $tolerance} {
         continue
       }
-      set load [get_pins -quiet $leaf]
-      if {$load eq ""} {
-        set driver [get_cells -of_objects \
-          [get_pins -of_objects [get_nets $leaf] -filter "direction==output"]]
-        set input [expr {[string match ICG* [get_property $driver ref_name]] ? "CLK" : "A"}]
-        set load [get_pins [get_full_name $driver]/$input]
+      # A leaf net's driver can feed other branches too, so the delay goes
+      # ahead of the leaf's registers alone and never ahead of its driver
+      if {[dict exists $::leaf_pins $leaf]} {
+        set loads [dict get $::leaf_pins $leaf]
+      } else {
+        set loads [list $leaf]
       }
       for {set count [expr {max(1, round($deficit / $step))}]} {$count > 0} {incr count -1} {
-        insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $load]] \
-          -load_pins [list [get_full_name $load]] -buffer_name clkbuf_balance \
-          -net_name clknet_balance
+        insert_buffer -buffer_cell $delay_cell \
+          -net [get_full_name [get_nets -of_objects [lindex $loads 0]]] \
+          -load_pins $loads -buffer_name clkbuf_balance -net_name clknet_balance
         incr balance_buffers
       }
     }
