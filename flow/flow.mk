@@ -294,47 +294,6 @@ check-floorplan-ci: $(SLICE_OUT)/5_gplace.odb
 	FLOW_SETTINGS=flow/qinling_sxr.tcl CHECK_DB= $(CHECK_FLOORPLAN)
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the top
-# ----------------------------------------------------------------------------
-
-# The routed top's abstract and one timing model a corner, each from a
-# session of its own, with its GDS, netlist, parasitics and constraints
-HANDOFF := build/handoff
-
-# $(1) view file, $(2) view (lef or a corner)
-define top_view
-$$(TOP_OUT)/views/$(1): $$(TOP_OUT)/views/$(1).inputs
-	@flow/run_stage.sh $$(TOP_OUT) views_$(2) env DESIGN=qinling_sxr FLOW_OUT=$$(TOP_OUT) \
-	  FLOW_SETTINGS=flow/qinling_sxr.tcl THREADS=$$(TOP_THREADS) VIEW=$(2) \
-	  VIEW_SOURCE=$$(TOP_OUT)/final.odb $$(FLOW_OPENROAD) flow/scripts/views.tcl
-
-$$(TOP_OUT)/views/$(1).inputs: $$(TOP_OUT)/final.odb flow/scripts/views.tcl $$(TOP_INPUTS) flow-force
-	@mkdir -p $$(@D)
-	@flow/stage_inputs.sh $$@ 'command=views $(2) from final.odb' threads=$$(TOP_THREADS) \
-	  -- $$(filter-out flow-force,$$^)
-endef
-
-$(eval $(call top_view,qinling_sxr.lef,lef))
-$(eval $(call top_view,qinling_sxr_SS.lib,SS))
-$(eval $(call top_view,qinling_sxr_TT.lib,TT))
-$(eval $(call top_view,qinling_sxr_FF.lib,FF))
-
-.PHONY: handoff
-handoff: $(addprefix $(TOP_OUT)/views/,qinling_sxr.lef qinling_sxr_SS.lib qinling_sxr_TT.lib \
-           qinling_sxr_FF.lib) $(TOP_OUT)/final.gds $(TOP_OUT)/final_timing_func.txt \
-           $(TOP_OUT)/final_timing_shift.txt $(SLICE_NETLIST)
-	mkdir -p $(HANDOFF)
-	cp $(TOP_OUT)/views/qinling_sxr.lef $(TOP_OUT)/views/qinling_sxr_*.lib $(HANDOFF)/
-	cp $(TOP_OUT)/final.gds $(HANDOFF)/qinling_sxr.gds
-	cp $(TOP_OUT)/final.v $(HANDOFF)/qinling_sxr.v
-	cp $(TOP_OUT)/final_func.spef $(HANDOFF)/qinling_sxr_func.spef
-	cp $(TOP_OUT)/final_shift.spef $(HANDOFF)/qinling_sxr_shift.spef
-	cp flow/constraints/qinling_sxr.func.sdc flow/constraints/qinling_sxr.shift.sdc $(HANDOFF)/
-	cp $(SLICE_VIEW_FILES) $(SLICE_NETLIST) $(HANDOFF)/
-	cp $(SLICE_OUT)/final.gds $(HANDOFF)/sxr_slice.gds
-	cd $(HANDOFF) && sha256sum * > SHA256SUMS
-
-# ----------------------------------------------------------------------------
 # Supply feed points of the top
 # ----------------------------------------------------------------------------
 
