@@ -2901,6 +2901,106 @@ module qinling_sxr_tb;
     stop_ticks();
     show_counters();
     check_counters();
+
+    // Core reset during a read command, at every phase of the sweep
+    test_so1();
+  endtask
+
+  // ==========================================================================
+  // Core reset during a read command (so1)
+  // ==========================================================================
+
+  // A weights read is long enough to be in flight across a rising edge of
+  // pclk. Before each read, a write command to another row leaves its data in
+  // the core side's result words, so a read that completes without running
+  // returns that word instead of the row.
+  localparam int SO1_ROWS = 12;
+
+  task automatic so1_case(input int row, input real delay_ns, output int outcome);
+    apb_request_t request;
+    logic [127:0] entry;
+    logic [127:0] marker;
+    logic [127:0] words;
+    logic [31:0]  data [4];
+    logic [31:0]  status;
+    int           ticket;
+    bit           refused;
+    bit           error;
+
+    entry  = random_word();
+    marker = ~entry;
+    weight_write(0, row, entry);
+    weight_write(0, row + SO1_ROWS, marker);
+    window_setup(KIND_WEIGHTS, 0, row, 0, '0);
+
+    // rst_n falls delay_ns after the edge of pclk that issues the request
+    request         = request_of(OP_TRANSFER);
+    request.write   = 1'b1;
+    request.address = REG_COMMAND;
+    request.data    = 128'h0;
+    apb_post(request, ticket);
+    while (!(apb_psel && apb_penable && apb_paddr == REG_COMMAND)) begin
+      @(negedge clk);
+    end
+    @(posedge pclk);
+    #(delay_ns);
+    rst_n = 1'b0;
+    apb_wait(ticket);
+    refused = apb_error;
+    if (!refused) begin
+      commands_since_apb_reset++;
+    end
+
+    // Held for four cycles of pclk, past the three that both domains need
+    #40.0;
+    rst_n = 1'b1;
+    wait_not_busy(status);
+    error = status[1];
+    for (int polls = 0; polls < 20 && status[2]; polls++) begin
+      reg_read(REG_STATUS, status);
+    end
+    if (status[2]) begin
+      fail($sformatf("STATUS.CORE_RESET still set 20 reads after the reset (delay %0.2f ns)",
+                     delay_ns));
+    end
+
+    // Aborted with ERROR, or completed with the row's own words
+    read_result(4, data);
+    words   = {data[3], data[2], data[1], data[0]};
+    outcome = refused ? 0 : (error ? 1 : 2);
+    if (outcome == 2 && words != entry) begin
+      fail($sformatf("weights row %0d read through a core reset %0.2f ns after the request completed without ERROR: %h, row %h",
+                     row, delay_ns, words, entry));
+      if (words == marker) begin
+        fail("the words are those of the previous command");
+      end
+    end
+  endtask
+
+  task automatic test_so1();
+    int outcome;
+    int count [3];
+    real delay_ns;
+    count = '{0, 0, 0};
+
+    // Coarse steps across the command, then fine steps before the next
+    // two edges of pclk
+    for (int step = 0; step < 36; step++) begin
+      if (step < 12) begin
+        delay_ns = 0.4 + 3.6 * step;
+      end else if (step < 24) begin
+        delay_ns = 9.0 + 0.08 * (step - 12);
+      end else begin
+        delay_ns = 19.0 + 0.08 * (step - 24);
+      end
+      so1_case(step % SO1_ROWS, delay_ns, outcome);
+      count[outcome]++;
+    end
+    $display("core reset during a weights read: %0d refused, %0d aborted, %0d completed",
+             count[0], count[1], count[2]);
+    if (count[1] == 0 || count[2] == 0) begin
+      fail("the sweep reached only one outcome of a command in flight");
+    end
   endtask
 
   // ==========================================================================
@@ -3533,7 +3633,7 @@ module qinling_sxr_tb;
     end
     $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
     if (!(test_name inside {"basic", "workload", "dr1", "dr2", "dr3", "dr4", "dr5", "dr6",
-                            "resets", "mc_ring", "mc_link"})) begin
+                            "resets", "mc_ring", "mc_link", "so1"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3638,6 +3738,14 @@ module qinling_sxr_tb;
     wait_ready();
     if (test_name == "mc_link") begin
       test_mc_link();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_ready();
+    if (test_name == "so1") begin
+      test_so1();
       end_run();
     end
   end

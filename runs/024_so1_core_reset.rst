@@ -1,0 +1,83 @@
+.. ============================================================================
+.. 024_so1_core_reset.rst   Core reset during a read command (SO-1)
+.. ============================================================================
+
+=============================================
+Run 024: Core reset during a read command
+=============================================
+
+The Qinling-SXR Interface, section 4, aborts a command that is in flight
+when the APB side sees the core reset level, with STATUS.ERROR set, and
+otherwise the command has completed in full. The design review's finding
+SO-1 holds that the acknowledge can overtake the core reset level on the
+way to pclk. In reset the core side loads its acknowledge toggle from the
+synchronized request at the next clk edge, and the toggle reaches the APB
+side through its own two-flop synchronizer. The core reset level takes
+another synchronizer, and the functional constraints bound both paths only
+at one core cycle (937.2 ps). When the level reaches its first stage just
+after a rising edge of pclk that already took the acknowledge, or resolves
+one edge later from a metastable sample, the APB side completes the command
+with ERROR clear and loads result words from a command that never ran.
+
+Test
+====
+
+Bench run ``test=so1`` issues weights reads of slice 0, which are in flight
+on the core side for more than 10 ns, and asserts ``rst_n`` at 36 delays
+after the pclk edge that toggles the request. Coarse steps of 3.6 ns span
+the command, and steps of 80 ps lie in the last nanosecond before the next
+two edges of pclk. The reset is held 40 ns. Before each read, a write
+command to another row leaves the inverted row in the core side's result
+words. Each read must end with STATUS.ERROR set, or with DATA0 to DATA3
+equal to the row, and the sweep must reach both outcomes. Run
+``test=resets`` ends with the same sweep, so the sign-off bench keeps its
+twelve runs.
+
+In the RTL without delays, the level always reaches the APB side at the
+same pclk edge as the acknowledge or before it, and the bench passes. The
+testbench ``qinling_sxr_skew_tb`` (``make -f tb/tb.mk sim-skew``) wraps the
+bench and delays the core reset level into the first stage of its pclk
+synchronizer by ``skew_ns``, inside the one-cycle bound, while the
+acknowledge arrives with no delay.
+
+Frozen RTL
+==========
+
+Bench ``test=so1 +seed=1``, RTL as frozen (commit eb46ebd):
+
+.. code-block:: text
+
+   core reset during a weights read: 0 refused, 33 aborted, 3 completed
+   BENCH PASS
+
+The skewed testbench at 0.9 ns:
+
+.. code-block:: text
+
+   13178.300 ns: acknowledge reaches the APB side, core reset seen there 0
+   ERROR: weights row 3 read through a core reset 9.24 ns after the request completed
+          without ERROR: 00000000000000000000000000000000, row 62c57c1c6595cd5f27227bb65bf62b40
+   ERROR: weights row 2 read through a core reset 19.16 ns after the request completed
+          without ERROR: 00000000000000005b408c249106a82c, row 124101867c4acf7e5b408c249106a82c
+   core reset during a weights read: 0 refused, 21 aborted, 15 completed
+   run so1: 11 errors
+   BENCH FAIL
+
+A reset that lands before the first beat returns the words that the start
+of the read cleared, and one that lands between beats returns the first
+beats and zeros. The request toggle starts the command within three clk
+edges, far from a pclk edge, so the sweep never catches the acknowledge
+before the start, where the previous command's words would be returned.
+Smaller skews fail as well:
+
+.. code-block:: text
+
+   skew_ns   Refused   Aborted   Completed   Errors
+   0         0         33        3           0
+   0.3       0         32        4           1
+   0.5       0         28        8           5
+   0.7       0         27        9           6
+   0.9       0         21        15          11
+
+The twelve bench runs of ``make -f tb/tb.mk sim`` pass on the frozen RTL,
+``test=resets`` with the sweep included.
