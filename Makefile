@@ -9,9 +9,11 @@ THREADS ?= 4
 all: sim
 
 -include flow/flow.mk
+-include flow/handoff.mk
 -include tb/tb.mk
 -include model/murphi/model.mk
 -include tests/checks.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
