@@ -24,7 +24,7 @@ Test
 
 Bench run ``test=so1`` issues weights reads of slice 0, which are in flight
 on the core side for more than 10 ns, and asserts ``rst_n`` at 36 delays
-after the pclk edge that toggles the request. Coarse steps of 3.6 ns span
+after the pclk edge that toggles the request. Coarse steps of 4.4 ns span
 the command, and steps of 80 ps lie in the last nanosecond before the next
 two edges of pclk. The reset is held 40 ns. Before each read, a write
 command to another row leaves the inverted row in the core side's result
@@ -47,20 +47,20 @@ Bench ``test=so1 +seed=1``, RTL as frozen (commit eb46ebd):
 
 .. code-block:: text
 
-   core reset during a weights read: 0 refused, 33 aborted, 3 completed
+   core reset during a weights read: 0 refused, 31 aborted, 5 completed
    BENCH PASS
 
 The skewed testbench at 0.9 ns:
 
 .. code-block:: text
 
-   13178.300 ns: acknowledge reaches the APB side, core reset seen there 0
-   ERROR: weights row 3 read through a core reset 9.24 ns after the request completed
-          without ERROR: 00000000000000000000000000000000, row 62c57c1c6595cd5f27227bb65bf62b40
+   12348.300 ns: acknowledge reaches the APB side, core reset seen there 0
+   ERROR: weights row 2 read through a core reset 9.16 ns after the request completed
+          without ERROR: 00000000000000000000000000000000, row 2db83d266981ed28952f7cbad0bc207a
    ERROR: weights row 2 read through a core reset 19.16 ns after the request completed
-          without ERROR: 00000000000000005b408c249106a82c, row 124101867c4acf7e5b408c249106a82c
-   core reset during a weights read: 0 refused, 21 aborted, 15 completed
-   run so1: 11 errors
+          without ERROR: 000000000000000014153fa6550d433e, row cfd56c962ab42b1514153fa6550d433e
+   core reset during a weights read: 0 refused, 18 aborted, 18 completed
+   run so1: 13 errors
    BENCH FAIL
 
 A reset that lands before the first beat returns the words that the start
@@ -73,11 +73,12 @@ Smaller skews fail as well:
 .. code-block:: text
 
    skew_ns   Refused   Aborted   Completed   Errors
-   0         0         33        3           0
-   0.3       0         32        4           1
-   0.5       0         28        8           5
-   0.7       0         27        9           6
-   0.9       0         21        15          11
+   0         0         31        5           0
+   0.3       0         29        7           2
+   0.5       0         27        9           4
+   0.7       0         24        12          7
+   0.9       0         18        18          13
 
 The twelve bench runs of ``make -f tb/tb.mk sim`` pass on the frozen RTL,
-``test=resets`` with the sweep included.
+``test=resets`` with the sweep included. Under the skewed testbench at
+0.9 ns, ``test=resets`` fails with 14 errors.

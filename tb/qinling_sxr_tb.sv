@@ -2987,7 +2987,7 @@ module qinling_sxr_tb;
     // two edges of pclk
     for (int step = 0; step < 36; step++) begin
       if (step < 12) begin
-        delay_ns = 0.4 + 3.6 * step;
+        delay_ns = 0.4 + 4.4 * step;
       end else if (step < 24) begin
         delay_ns = 9.0 + 0.08 * (step - 12);
       end else begin
