@@ -216,10 +216,15 @@ following table.
        side can see the acknowledge a pclk cycle before the core reset
        level. The command then completes instead of aborting, ERROR stays
        clear and a read returns stale result words.
-     - None in the frozen RTL. A third stage on the acknowledge's
-       synchronizer alone would order the two.
-     - Not covered. Bench run ``test=dr5`` exercises only the usual order.
-     - open
+     - A third pclk stage on the acknowledge alone. The level arrives at
+       most one clk period after the assertion, so it is taken at most one
+       pclk edge after the acknowledge, and the abort wins at the edge that
+       sees both. Commands take one pclk cycle longer.
+     - Bench run ``test=so1`` (also at the end of ``test=resets``), 36
+       reset phases across a weights read. With the level delayed 0.3 to
+       0.9 ns by the testbench ``qinling_sxr_skew_tb``, it fails on the
+       frozen RTL (13 errors at 0.9 ns) and passes after the fix (run 024).
+     - closed
    * - SO-2
      - low
      - The slice registers its reset at the pin with no reset of its own,

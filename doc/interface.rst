@@ -370,8 +370,10 @@ Indices 20 to 31 read 0 and ignore writes.
 Each reset is asserted asynchronously and released by a two-flop synchronizer
 in its own domain, which ``test_mode`` bypasses. Each domain's reset state is
 passed to the other domain through a two-flop synchronizer as a level. The
-command crosses from ``pclk`` to ``clk`` as a request toggle and returns as an
-acknowledge toggle, each through a two-flop synchronizer. TARGET, INDEX, the
+command crosses from ``pclk`` to ``clk`` as a request toggle through a two-flop
+synchronizer, and returns as an acknowledge toggle through a three-flop
+synchronizer. The third stage keeps the acknowledge from reaching the APB side
+ahead of the core reset level. TARGET, INDEX, the
 data words and CONTROL are held stable by the APB side while a command is in
 flight, and the core side's result words are held stable from the acknowledge
 until the next request. ``clk`` must be at least three times as fast as

@@ -82,3 +82,58 @@ Smaller skews fail as well:
 The twelve bench runs of ``make -f tb/tb.mk sim`` pass on the frozen RTL,
 ``test=resets`` with the sweep included. Under the skewed testbench at
 0.9 ns, ``test=resets`` fails with 14 errors.
+
+Fix
+===
+
+The synchronized acknowledge in ``sxr_config`` takes a third pclk stage
+after ``u_acknowledge_sync``, and the core reset level keeps its two. The
+level reaches the first stage of its synchronizer at most 937.2 ps after
+``rst_n`` falls, and the acknowledge can only move from a clk edge after
+that fall. A pclk edge that takes the acknowledge ahead of the level is
+therefore followed, 10 ns later, by one that takes the level with no
+metastable sample. The extra stage moves the acknowledge by that one edge,
+so the level reaches the APB side at the same edge or before it, and the
+abort takes priority at the same edge. No constraint changes, because both
+crossings keep their one-cycle bound and the new stage is a pclk to pclk
+path. Every command takes one pclk cycle longer to complete.
+
+The level is not used earlier instead, because its first stage can be
+metastable. Holding the acknowledge in the core side for part of a reset
+would need a counter of more than ten clk cycles and would change the
+behaviour that the Qinling-SXR Interface, section 4, gives for a core side
+in reset.
+
+Results
+=======
+
+The runs after the fix, with the figures of the frozen RTL, are given in
+the following table.
+
+.. code-block:: text
+
+   Run                                  Frozen RTL                Fixed RTL
+   test=so1, no skew                    31 aborted, 5 completed   33 aborted, 3 completed, PASS
+   test=so1, skew 0.3 ns                2 errors, FAIL            PASS
+   test=so1, skew 0.5 ns                4 errors, FAIL            PASS
+   test=so1, skew 0.7 ns                7 errors, FAIL            PASS
+   test=so1, skew 0.9 ns                13 errors, FAIL           PASS
+   test=so1, skew 0.937 ns              --                        PASS
+   test=resets, skew 0.9 ns             14 errors, FAIL           PASS
+   make -f tb/tb.mk sim, 12 runs        12 PASS                   12 PASS
+
+At 0.9 ns skew on the fixed RTL, 34 of the 37 acknowledges that moved
+while ``rst_n`` was low reached the APB side after the core reset level,
+and the other three belonged to commands that had completed.
+
+``signoff run signoff/qinling_sxr.toml -D
+slice_model=build/flow/sxr_slice/1_synth.v --only lock,design,bench,coverage
+-j 3`` on the fixed RTL:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 17 s
+   PASS  bench        16 of 16 items passed, 81 s
+   PASS  coverage     3 of 3 items passed, 83 s
+   SIGNOFF PARTIAL qinling_sxr (not signed off): 4 passed

@@ -66,14 +66,23 @@ module sxr_config (
 
   // clk to pclk
   logic acknowledge;
+  logic acknowledge_stage2;
   logic acknowledge_sync;
   logic core_rst_n_sync;
 
   sxr_sync2 u_acknowledge_sync (
     .clk      (pclk),
     .async_in (acknowledge),
-    .sync_out (acknowledge_sync)
+    .sync_out (acknowledge_stage2)
   );
+
+  // A core reset loads the acknowledge at a clk edge after it asserts, and
+  // the two bounded crossings or a metastable sample can put the level one
+  // pclk edge behind the acknowledge. The third stage keeps the level at or
+  // ahead of the acknowledge, so the command is aborted.
+  always_ff @(posedge pclk) begin
+    acknowledge_sync <= acknowledge_stage2;
+  end
 
   sxr_sync2 u_core_reset_sync (
     .clk      (pclk),
