@@ -137,3 +137,22 @@ slice_model=build/flow/sxr_slice/1_synth.v --only lock,design,bench,coverage
    PASS  bench        16 of 16 items passed, 81 s
    PASS  coverage     3 of 3 items passed, 83 s
    SIGNOFF PARTIAL qinling_sxr (not signed off): 4 passed
+
+``--only mutants -j 3`` on the fixed RTL passed in 308 s, with 29 of 30
+mutants caught over all modules and 19 of 20 in control logic. The two
+survivors lie outside the crossing: bit 1 of ``KIND_COUNTER`` inverted in
+the engine's ``kind > KIND_COUNTER``, which only kinds that the APB side
+refuses can reach, and a stuck term of ``row_end`` in slice 2's drain.
+
+Not checked
+===========
+
+The crossing and gate-level groups of sign-off need a top synthesized from
+the fixed RTL, which was not built in this run. The crossing entries keep
+their names (``u_config.acknowledge`` as the source, ``stage1`` in the
+first stage). The skewed testbench models the bounded delay of the level,
+and a metastable first stage that resolves to the old value gives the same
+order, but the simulation holds no metastability of its own.
+``qinling_sxr_skew_tb`` is not part of the sign-off bench, which may not
+reach inside the design, so only ``make -f tb/tb.mk sim-skew`` shows the
+failing order.
