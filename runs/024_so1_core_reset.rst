@@ -17,7 +17,7 @@ another synchronizer, and the functional constraints bound both paths only
 at one core cycle (937.2 ps). When the level reaches its first stage just
 after a rising edge of pclk that already took the acknowledge, or resolves
 one edge later from a metastable sample, the APB side completes the command
-with ERROR clear and loads result words from a command that never ran.
+with ERROR clear and loads result words that the command has not returned.
 
 Test
 ====
