@@ -239,6 +239,13 @@ The slice registers ``rst_n`` at its pin, so it enters and leaves reset one
 edge after the top's core-domain logic. The top sends the next
 access only after the answer.
 
+Every slice output is driven by a BUFx2 port buffer placed on the slice's
+south edge, within a few microns of the pin. A BUFx2 reaches about 60 um of
+the top's routing at SS within 80% of the kit's 320 ps slew limit, so an
+output net that runs farther on the top needs a buffer of the top's own
+beside the pin. The timing views give each output pin's drive and each input
+pin's capacitance.
+
 3. APB registers
 ================
 

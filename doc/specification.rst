@@ -322,10 +322,8 @@ Scan and test              40%     4,000 (shift clock)
 =========================  ======  ===========
 
 The top's tree is balanced against the slices' insertion delay, so the skew
-between any two registers of the hierarchy stays within 100 ps. A slice
-counts in that balance at its clock pin plus the mean register arrival inside
-it, and leaves that arrive early get delay buffers ahead of their drivers.
-The macros' clock pins hang on the register tree.
+between any two registers of the hierarchy stays within 100 ps. Its
+structure and targets are given in section 10.
 
 7. Floorplan
 ============
@@ -337,6 +335,9 @@ The slice is square. Its side S follows from the measured standard-cell area A
 at 53% utilization, with 3,043 um2 of macros:
 
    S = sqrt((A + 3,043 um2) / 0.53)
+
+The side was fixed at RTL freeze at 95.04 um, and the slice's die area must
+stay at or below 9,033 um2.
 
 The macros keep their horizontal M4 supply stripes under the M5 straps, so
 they are placed unrotated or mirrored, with their pin edges facing east or
@@ -360,7 +361,9 @@ a pocket below the spine. The die is
    W = 2S + 10 um + e,   H = 2S + 12 um,   e x S = 0.08 x W x H
 
 and every gap between slices, and between a slice and the die edge, is a
-channel of at most 12 um. The keep-out, e x S at the north-east corner, is
+channel of at most 12 um. With the spine and the channel at that bound and
+the keep-out at 8% of the die, the top's die area must stay at or below
+49,300 um2 (241.488 x 202.230 um, 48,836 um2, at RTL freeze). The keep-out, e x S at the north-east corner, is
 closed to placement and routing on every layer.
 
 The crossbar and allocator sit where the spine meets the vertical channel.
@@ -380,12 +383,118 @@ low. They are placed from the first layout and kept from repair.
 8. Power
 ========
 
-Every supply is 0.7 V nominal on one domain. Slices have M1 and M2 rails and
-M5 straps, with their supply pins on M5. The top adds M6 and M7 straps over
-the whole die except the keep-out, which connect down to the slices' M5 pins
-and to the top's own M5 straps. The top is fed at points on its M7 straps
-where the chip's grid above meets them: on every M7 strap of each net, in
-rows 43.2 um apart from 21.6 um above the south edge, 52 points a net
-(``flow/scripts/feed_points.tcl``).
-The 3% static drop is shared out as 1.5% inside a slice and 1.5% at the top,
-and each SRAM macro is taken at 1.5 mW.
+8.1 Current and shares
+----------------------
+
+Every supply is 0.7 V nominal on one domain. The sustained workload draws
+187.5 mW at TT (run 023), which is 268 mA on each rail: 60 mA into each
+slice and 28 mA into the top's own cells and map memories. Each SRAM macro
+is taken at 1.5 mW. The 3% static drop of each rail is shared out as 1.0%
+(7 mV) inside a slice and 2.0% (14 mV) at the top, because the two drops add.
+
+8.2 Grid
+--------
+
+Slices have M1 and M2 rails and M5 straps, and their supply pins are the M5
+straps. The top adds M6 and M7 straps over the whole die except the
+keep-out, which connect down to the slices' M5 pins and to the top's own M5
+straps. The layers' sheet resistances are those of sign-off's extraction
+rules (M5 0.463, M6 0.380 and M7 0.401 ohm a square). The straps are given
+in the following table.
+
+=====  ======  ========  =======  ==============  ==============================
+Layer  Level   Width     Pitch    Resistance      Current a strap (distributed)
+=====  ======  ========  =======  ==============  ==============================
+M5     slice   0.312 um  2.976 um 1.48 ohm/um     1.9 mA over 92.9 um
+M6     top     0.544 um  5.4 um   0.70 ohm/um     3.5 mA over a slice's width
+M7     top     0.544 um  10.8 um  0.74 ohm/um     12 mA over the die's height
+=====  ======  ========  =======  ==============  ==============================
+
+The widths are the widest of the kit's width table on M6 and M7 and the
+third on M5, and the pitches follow from the drop each layer may take.
+
+* A slice's M5 strap meets a top M6 strap every 5.4 um. Drawn evenly along
+  the strap, its current drops under 0.1 mV between two crossings. Drawn at
+  one point halfway between them, as sign-off draws a hardened slice's load,
+  it drops 3.9 mV, against 10 mV for the kit's 0.12 um strap.
+* An M6 strap over a slice passes its current to the M7 straps every
+  10.8 um, at under 0.5 mV.
+* An M7 strap is fed every 10.8 um along its length. Its drop between two
+  feed rows is under 1 mV.
+
+With the loads drawn where the cells stand, the grid therefore drops well
+under the top's 14 mV. Sign-off draws each slice's 60 mA on the centre row
+of its M5 pins, and a solve of the top with the loads drawn so, on run 023's
+layout with this grid, read 1.38% on VDD and 1.36% on VSS (run 026). The
+same solve read 8.48% with the earlier grid of 0.12 um M5 pins, M6 straps
+10.8 um apart and M7 straps 21.6 um apart fed every 43.2 um.
+
+8.3 Feed points
+---------------
+
+The top is fed where the chip's grid above meets its M7 straps. The chip's
+grid must meet every M7 strap of each net along rows 10.8 um apart, the first
+row 5.4 um above the die's south edge. Sign-off takes these points as its
+sources (``flow/scripts/feed_points.tcl``).
+
+9. Long nets and block outputs
+==============================
+
+The kit limits slew to 320 ps. A net's slew at SS grows with its length at
+a rate set by its driver, and on the routed top of run 023 a BUFx2 gave
+4.0 ps/um (0.372 ns on a 93 um net), detours and coupling included, and a
+BUFx4 about half that. Repair after the clock tree splits every net at
+90 um, which a BUFx4 drives within 256 ps (80% of the limit), and first
+repairs slew and capacitance against limits lowered by 20%, so that a weaker
+driver on a long net is sized up. A split at 60 um was tried (run 026): it
+added 2,070 buffers and took setup at SS from -35.2 to -71.3 ps after repair.
+No row lies over a slice, so a net that crosses one cannot be split there.
+
+A slice drives each output through a BUFx2 port buffer at its south edge,
+which reaches about 60 um within the same 80%. At the top, a slice output
+whose net reaches more than 40 um from the pin gets a BUFx4 beside the pin.
+The slice's output drive is given in the Qinling-SXR Interface.
+
+10. Clock tree
+==============
+
+The ``clk`` pin stands at the top of the north channel. A trunk runs down the
+channel to the root buffer where the spine and the channel cross (100.2,
+101.2 um on the 241.488 x 202.230 um die), the middle of the top. From the
+root, each region of the floorplan gets a buffer at the centre of its
+registers and a subtree of its own, as given in the following table.
+
+==================  ======================================================
+Arm                 Registers
+==================  ======================================================
+Spine, west         core 0 and 1 ports, west mesh link, event buffers 0 and 1
+Spine, east         crossbar, allocator, east half of the spine
+Channel, north      APB register file, north mesh link, spare cells
+Channel, south      south mesh link, test ports
+Pocket              map memories, configuration engine, counters, east ports
+==================  ======================================================
+
+The tree builder balances the arms against each other and against the
+slices' clock pins. A slice counts at its pin plus the 195 ps of its own tree
+(the mean register arrival inside it at SS), and a leaf whose registers
+arrive more than 10 ps ahead of the 98th percentile of all leaves gets BUFx4
+delay buffers ahead of its registers alone, never ahead of a buffer that
+feeds other leaves. The memories' clock pins hang on the register tree, each
+from a leaf buffer of its own. The north port registers stay on a leaf at
+the top of the north channel, so that the tree is left unchanged by the
+north link's ECO.
+
+The tree's targets are given in the following table, at SS on the placed
+estimate and, where a limit applies, extracted.
+
+==================================================  ===========================
+Figure                                              Target
+==================================================  ===========================
+Insertion delay at the top's registers, SS          470 ps, each arm within 15 ps
+Arrival at the slices' registers, SS                slice pin + 195 ps, within 25 ps of the top's mean
+Spread of all register arrivals, placed             50 ps
+Skew between any two registers of the hierarchy     100 ps
+Skew of port registers about their mean             46.9 ps (the specification's limit)
+Clock-pin slew at TT                                60 ps
+==================================================  ===========================
+

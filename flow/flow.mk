@@ -223,7 +223,7 @@ $(eval $(call flow_stage,qinling_sxr,6_place_image.png,\
 TOP_BACK_INPUTS := flow/scripts/load_corners.tcl flow/qinling_sxr.tcl \
                    flow/constraints/qinling_sxr.func.sdc /opt/signoff/sdc.tcl $(FLOW_COMMON) \
                    flow/scripts/scan_restitch.tcl flow/scripts/clock_leaves.tcl \
-                   flow/qinling_sxr.post_cts.tcl $(SLICE_VIEW_FILES)
+                   flow/scripts/block_outputs.tcl flow/qinling_sxr.post_cts.tcl $(SLICE_VIEW_FILES)
 
 # Global routing repairs setup alone at the top; hold is repaired after it
 # in a session of its own, and detailed routing starts from there

@@ -4,3 +4,4 @@
 
 source flow/scripts/clock_leaves.tcl
 source flow/scripts/scan_restitch.tcl
+source flow/scripts/block_outputs.tcl

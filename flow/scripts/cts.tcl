@@ -96,10 +96,13 @@ proc channel_of {x y} {
 if {[info exists clock_arms]} {
   set columns {}
   set rows {}
-  foreach wall $walls {
-    lassign $wall x0 y0 x1 y1
-    dict lappend columns $x0 $x1
-    dict lappend rows $y0 $y1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [dict keys $block_clock_tree]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend columns [$box xMin] [$box xMax]
+    dict lappend rows [$box yMin] [$box yMax]
   }
   set column_starts [lsort -integer [dict keys $columns]]
   set row_starts [lsort -integer [dict keys $rows]]
