@@ -13,6 +13,7 @@ all: sim
 -include tb/tb.mk
 -include model/murphi/model.mk
 -include tests/checks.mk
+-include tests/ir_spread.mk
 -include eco/eco.mk
 
 # ----------------------------------------------------------------------------
