@@ -145,7 +145,8 @@ $(foreach revision,base eco,$(foreach level,$(HANDOFF_LEVELS),\
 # Pin tables of the top
 # ----------------------------------------------------------------------------
 
-PIN_FEED := signoff/qinling_sxr.feed.toml
+# The feed points must come from the grid of the databases tabled
+PIN_FEED ?= signoff/qinling_sxr.feed.toml
 
 # $(1) revision
 define pin_tables
