@@ -45,12 +45,15 @@ File                           Contents
 
 Each timing model is written in a session with its corner alone loaded,
 from the functional constraints without any ``set_driving_cell``, so that
-no driving cell enters the model's arcs. The constraints stand alone: the
+no driving cell enters the model's arcs. The constraints stand alone. The
 port budgets, which the committed constraints count from a register's
 clock arrival, are written as numbers that include that arrival at the
-corner named. Each file is checked against the committed constraints, port
-by port, in a session of its own: in run 023 no setup or hold slack of any
-port differed by more than 0.05 ps at either level, mode or corner.
+corner named, and each bound set with ``-ignore_clock_latency`` (the
+resets' and the crossings') is repeated at the end of the file for the
+ports whose delays include it. Each file is checked against the committed
+constraints, port by port, in a session of its own. In run 023 no setup or
+hold slack of any port differed by more than 0.05 ps at either level, mode
+or corner.
 
 1.2 Revisions
 -------------
@@ -352,8 +355,7 @@ The following is open or was not checked.
   misses by 19.8 ps on three endpoints, the port-register skew is 71.6 ps
   at SS against 46.9 ps, 15 pins exceed the 0.32 ns slew at SS, and the
   static drop is open (section 4.2).
-- The ECO revision's sign-off and its hand-off views were not made on run
-  023's databases.
+- The ECO revision has no sign-off result.
 - The timing models were not compared with flat timing of the top in a
   chip, and the abstract was not checked against a chip's DRC.
 - The chip's grid and its own drop are not modelled. The top is judged
