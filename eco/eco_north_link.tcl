@@ -124,6 +124,18 @@ foreach name $names {
   set slot [expr {$slot + $step}]
 }
 
+# The pin-table generator reads the order back from the database, so each
+# pin must stand on the north edge, east of the one before it and west of
+# the keep-out
+set last [expr {[$die xMax] / 2}]
+foreach name $names {
+  set box [[$block findBTerm $name] getBBox]
+  if {[$box yMax] != [$die yMax] || [$box xMin] <= $last || [$box xMax] > $keepout_x} {
+    error "eco: pin $name at x [expr {double([$box xMin]) / $dbu}] um is out of order or off the east half"
+  }
+  set last [$box xMax]
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------

@@ -99,7 +99,7 @@ reason = "each reset is asserted at the pin and released through a two-flop sync
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config.request", "u_config.acknowledge"]
-reason = "the Qinling-SXR Interface, section 4, has the command cross to clk as a request toggle and return as an acknowledge toggle, each through a two-flop synchronizer"
+reason = "the Qinling-SXR Interface, section 4, has the command cross to clk as a request toggle through a two-flop synchronizer and return as an acknowledge toggle through three pclk stages, the third ordering it behind the core reset level"
 
 # Reset levels
 [[crossing]]
