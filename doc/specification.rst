@@ -433,9 +433,9 @@ same solve read 8.48% with the earlier grid of 0.12 um M5 pins, M6 straps
 ---------------
 
 The top is fed where the chip's grid above meets its M7 straps. The chip's
-grid must meet every M7 strap of each net along rows 10.8 um apart, the first
-row 5.4 um above the die's south edge, 391 points a net. Sign-off takes these points as its
-sources (``flow/scripts/feed_points.tcl``).
+grid must meet every M7 strap of each net along rows 10.8 um apart, the
+first row 5.4 um above the die's south edge, which gives 391 points a net.
+Sign-off takes these points as its sources (``flow/scripts/feed_points.tcl``).
 
 9. Long nets and block outputs
 ==============================
