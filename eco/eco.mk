@@ -100,6 +100,13 @@ $(ECO_OUT)/reports/scan_chains.txt: $(ECO_BASE)/reports/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Every chain shifted through the ECO's netlist, by the project's scan
+# check with the ECO's database and the base revision's chains
+.PHONY: eco-scan-shift
+eco-scan-shift: $(ECO_OUT)/final.odb $(ECO_OUT)/reports/scan_chains.txt
+	@CHECKPOINT=$(ECO_OUT)/final.odb CHAIN_REPORT=$(ECO_OUT)/reports/scan_chains.txt \
+	  tests/scan_shift.sh qinling_sxr
+
 .PHONY: eco eco-route eco-final eco-gds eco-timing
 eco:       eco-gds eco-timing $(ECO_OUT)/reports/scan_chains.txt
 eco-route: $(ECO_OUT)/eco_route.odb

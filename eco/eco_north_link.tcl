@@ -140,9 +140,9 @@ foreach name $names {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Every net takes the placement estimate. The base revision's SPEF cannot
-# stand for the others: the estimate, run after it for the moved nets,
-# replaces the parasitics of every net.
+# Every net takes the placement estimate. The base revision's SPEF is not
+# read for the other nets, since an estimate made after it for the moved
+# nets replaced the extracted parasitics of every net.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 foreach sdc $eco_sdc_func {
