@@ -243,9 +243,13 @@ judge it.
 
 - The ECO stage's stamp changed when the flow's settings were committed for
   the next base (commit fbe8729, ``pin_step_tracks`` 3), and a rebuild
-  that make then began was stopped by hand; it had overwritten the stage's
-  log and summary, whose figures above were read before. ``make eco`` will
-  make the stage again on the next base.
+  that make then began was stopped. It had overwritten the stage's log and
+  summary, whose figures above were read before. The stage was then made
+  again by make at commit 2eabe93 with those settings, into a second
+  folder: pins at x 122.256 to 197.520 um in the same order, no spare, one
+  round, 0 violations in 2,130 s, and 0 cells changed. The north outputs
+  read +69.4 ps and the inputs +102.3 ps of setup at SS, hold +35.1 ps or
+  more. That database was not signed off.
 - No output met the spare-buffer rule, so no spare was routed. With the
   margin raised to 100 ps in a scratch settings file, the script took two
   BUFx8 spares (for ``mesh_n_in_credit`` and ``mesh_n_out_valid``), rewired
