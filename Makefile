@@ -15,6 +15,7 @@ all: sim
 -include tests/checks.mk
 -include tests/ir_spread.mk
 -include eco/eco.mk
+-include flow/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

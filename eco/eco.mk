@@ -114,3 +114,33 @@ eco-final: $(ECO_OUT)/final.odb
 eco-gds:   $(ECO_OUT)/final.gds
 eco-timing: $(ECO_OUT)/eco_timing_func.txt $(ECO_OUT)/eco_timing_shift.txt \
             $(ECO_OUT)/base_timing_func.txt
+
+# ----------------------------------------------------------------------------
+# Own checks of the ECO revision
+# ----------------------------------------------------------------------------
+
+# As the base revision's, on the ECO's database and sign-off folder, with
+# the ECO's functional constraints read after the base ones. Each check
+# runs even when an earlier one fails.
+ECO_SIGNOFF   ?= build/signoff/qinling_sxr_eco
+ECO_CHECK_OUT ?= build/own-checks-eco
+ECO_FUNC_SDC  := flow/constraints/qinling_sxr.func.sdc eco/qinling_sxr_eco.func.sdc
+
+.PHONY: check-floorplan-eco checks-eco
+check-floorplan-eco: $(ECO_OUT)/final.odb
+	FLOW_SETTINGS=flow/qinling_sxr.tcl CHECK_DB=$(ECO_OUT)/final.odb CHECK_REVISION=eco \
+	  $(CHECK_FLOORPLAN)
+
+checks-eco:
+	@failed=0; \
+	for target in eco-count eco-scan-shift check-floorplan-eco \
+	    "check-slvt LEVEL=qinling_sxr CHECKPOINT=$(ECO_OUT)/final.odb" \
+	    "check-flat-timing MODE=func CORNER=SS FLAT_SDC='$(ECO_FUNC_SDC)'" \
+	    "check-flat-timing MODE=func CORNER=FF FLAT_SDC='$(ECO_FUNC_SDC)'" \
+	    "check-flat-timing MODE=shift CORNER=SS" "check-flat-timing MODE=shift CORNER=FF" \
+	    "check-skew MODE=func CORNER=SS FLAT_SDC='$(ECO_FUNC_SDC)'" \
+	    "check-skew MODE=func CORNER=FF FLAT_SDC='$(ECO_FUNC_SDC)'"; do \
+	  eval $(MAKE) --no-print-directory $$target TOP_SIGNOFF=$(ECO_SIGNOFF) \
+	    CHECK_OUT=$(ECO_CHECK_OUT) || failed=1; \
+	done; \
+	exit $$failed

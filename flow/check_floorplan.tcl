@@ -30,6 +30,13 @@ set edge_groups {
   east  {mesh_e_* core2_* core3_*}
 }
 
+# The ECO revision moves the north mesh link to the east half of the north
+# edge, west of the keep-out
+set east_half_pins {}
+if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "eco"} {
+  set east_half_pins {mesh_n_*}
+}
+
 set failures 0
 proc verdict {name passed detail} {
   puts [format "%-4s  %-30s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
@@ -349,7 +356,18 @@ if {$design eq "qinling_sxr"} {
       incr count
       set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
       set place_ok [expr {[pin_edge $bterm] eq $edge}]
-      if {$edge eq "north" && [$box xMax] > ([$die xMin] + [$die xMax]) / 2} {
+      set east_half 0
+      foreach pattern $east_half_pins {
+        if {[string match $pattern $name]} {
+          set east_half 1
+        }
+      }
+      set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+      if {$edge eq "north" && !$east_half && [$box xMax] > $middle} {
+        set place_ok 0
+      }
+      if {$edge eq "north" && $east_half &&
+          ([$box xMin] < $middle || ([llength $hard] == 1 && [$box xMax] > [$keepout xMin]))} {
         set place_ok 0
       }
       if {$edge eq "east" && [llength $hard] == 1 && [$box yMax] > [$keepout yMin]} {
@@ -365,6 +383,9 @@ if {$design eq "qinling_sxr"} {
     }
     set rule [dict get {north "west half" south "at the south channel" west "" \
                         east "below the keep-out"} $edge]
+    if {$edge eq "north" && [llength $east_half_pins]} {
+      set rule "west half, $east_half_pins east half west of the keep-out"
+    }
     verdict "pins/$edge" [expr {$count > 0 && ![llength $wrong]}] \
       "$count pins [string trim "$edge edge $rule"], misplaced: [counted $wrong]"
   }

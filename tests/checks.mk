@@ -77,7 +77,8 @@ checks:
 	    "check-slvt LEVEL=qinling_sxr" check-utilization \
 	    "check-flat-timing MODE=func CORNER=SS" "check-flat-timing MODE=func CORNER=FF" \
 	    "check-flat-timing MODE=shift CORNER=SS" "check-flat-timing MODE=shift CORNER=FF" \
-	    "check-skew MODE=func CORNER=SS"; do \
+	    "check-skew MODE=func CORNER=SS" "check-skew MODE=func CORNER=FF" \
+	    check-floorplan-final; do \
 	  $(MAKE) --no-print-directory $$target || failed=1; \
 	done; \
 	exit $$failed

@@ -16,7 +16,7 @@ set corner    [setting CORNER SS]
 set top_out   [setting TOP_SIGNOFF build/signoff/qinling_sxr]
 set slice_out [setting SLICE_SIGNOFF build/signoff/sxr_slice]
 set out       [setting CHECK_OUT build/own-checks]/$check
-set sdc       flow/constraints/qinling_sxr.$mode.sdc
+set sdc       [setting FLAT_SDC flow/constraints/qinling_sxr.$mode.sdc]
 file mkdir $out
 
 # ----------------------------------------------------------------------------
@@ -28,7 +28,7 @@ set top_netlist   $top_out/layout/final.v
 set slice_netlist $slice_out/layout/final.v
 set top_spef      $top_out/parasitics/$corner.spef
 set slice_spef    $slice_out/parasitics/$corner.spef
-foreach path [list $top_netlist $slice_netlist $top_spef $slice_spef $sdc] {
+foreach path [concat [list $top_netlist $slice_netlist $top_spef $slice_spef] $sdc] {
   if {![file exists $path]} {
     puts "$check $mode $corner: no $path  FAIL"
     exit 1
@@ -73,7 +73,9 @@ proc read_parasitics {} {
 # the mean clock arrival, and once more after them.
 read_parasitics
 set ::clock_tree_built 1
-read_sdc $sdc
+foreach file $sdc {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 read_parasitics
 
