@@ -48,6 +48,25 @@ link-enable register must be written on both ends of a link after the core
 reset and before any core injects traffic, so that the two credit counts start
 together. Changing it while traffic is in flight is not supported.
 
+Two revisions of the layout are delivered, and they differ only in the north
+link. In the base revision its 68 pins stand in the west half of the north
+edge, over the top of the north channel, and its inputs and outputs have 40%
+of the core clock (375 ps). In the ECO revision they stand in the east half,
+west of the keep-out, and have 52% (488 ps). The ECO revision's order along
+the edge, west to east, is given in the following table. The pin tables in
+``doc/pins/`` give each pin's layer and position in both revisions.
+
+=====  ===========================  ===  ==================
+Slot   Port                         Dir  x, west to east
+=====  ===========================  ===  ==================
+1-32   ``mesh_n_out_flit[0:31]``    out  from 122.448 um
+33     ``mesh_n_out_valid``         out
+34     ``mesh_n_in_credit``         out
+35-66  ``mesh_n_in_flit[0:31]``     in
+67     ``mesh_n_in_valid``          in
+68     ``mesh_n_out_credit``        in   to 197.200 um
+=====  ===========================  ===  ==================
+
 1.2 Flit format
 ---------------
 
