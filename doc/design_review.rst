@@ -239,3 +239,77 @@ following table.
      - ``signoff run`` group gatesim of the routed top (runs 016, 017, 019, 020, 021 and 023), 24 of 24
        runs on both netlists
      - closed
+
+5. Findings of the closure runs
+===============================
+
+Run 023 left the top short of sign-off in four groups and one own check,
+and left the slice with a large share of hold buffers. Each was traced to a
+cause in the layout or the flow, fixed there and rebuilt in run 027. The
+findings are given in the following table.
+
+.. list-table:: Closure runs
+   :header-rows: 1
+   :widths: 6 7 30 27 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+     - Status
+   * - CL-1
+     - high
+     - Static drop at the top, 8.48% on VDD and 8.45% on VSS against the
+       top's 2.0%. Each slice's 60 mA reached its 0.12 um M5 pins through
+       M6 straps 10.8 um apart, and M7 straps 21.6 um apart were fed every
+       43.2 um.
+     - The grid is sized from the current (Qinling-SXR Specification,
+       section 8): 0.312 um M5 pins in the slice, M6 every 5.4 um and M7
+       every 10.8 um at 0.544 um, fed along rows 10.8 um apart.
+     - ``signoff run`` group ir of both levels (run 027); own check
+       ``make check-ir-spread`` with the slices' load spread over their
+       cells; grid solves of run 026
+     - closed (run 027: 1.29% and 1.25% at the top, 0.36% and 0.48% in the slice)
+   * - CL-2
+     - high
+     - Port-register skew of 71.6 ps at SS against 46.9 ps, and 103.6 ps
+       between registers of the hierarchy against 100 ps. The balance step
+       delayed a buffer that fed both registers and a further leaf, so
+       that leaf's registers at the spine's west end were delayed twice,
+       and the spine was one subtree 241 um long under a root east of the
+       crossing.
+     - The balance delay goes ahead of a leaf's registers alone, the root
+       stands where the spine and the channel cross, and each region is
+       cut there into arms (Qinling-SXR Specification, section 10).
+     - ``signoff run`` group clocks of the top, own check ``make
+       check-skew`` at SS and FF (run 027); arrivals by region in run 026
+     - port skew closed (run 027: 32.4 ps); skew through the hierarchy not yet read on run 027
+   * - CL-3
+     - high
+     - Setup at SS in mode func, -19.8 ps from ``u_mesh_s.link_enable`` to
+       ``inc_absent[2:3]``, captured 79 ps ahead of its launch clock.
+     - The tree of CL-2, which takes the adverse skew out of the path. No
+       RTL change and no multicycle path.
+     - ``signoff run`` group slack of the top, own check ``make
+       check-flat-timing`` (run 027)
+     - open (run 027: -13.3 ps on 88 endpoints, now from the crossbar to the pocket, whose arm arrives about 40 ps early once routed)
+   * - CL-4
+     - medium
+     - Slew of 0.372 ns at SS against 0.32 ns on a 93 um net from a BUFx2,
+       and 0.362 ns on a 78 um net driven straight by a slice's output.
+     - Slew and capacitance are repaired after the tree with a 20% margin,
+       and a slice output that reaches over 40 um gets a BUFx4 beside the
+       pin (Qinling-SXR Specification, section 9). The slice's output drive
+       is given in the Qinling-SXR Interface, section 2.
+     - ``signoff run`` group electrical of the top (run 027)
+     - open (run 027: 18 pins, worst 0.457 ns, on long nets whose routes the post-route repair keeps)
+   * - CL-5
+     - low
+     - 2,397 hold buffers in the slice, 19% of its cells, and 3,594 at the
+       top.
+     - Scan chains in order by clock leaf after the tree in the slice, as
+       at the top. Most shift-path buffers come from the hold margin on
+       short QN to SI paths, not from skew.
+     - Hold buffers counted by sink (runs 026 and 027): slice 2,397 to 2,318 (890 feeding a scan input, against 1,015), top 3,594 to 3,161; the kit's delay cells gave 1,379 in a slice trial (run 026)
+     - open, reduced

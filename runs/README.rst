@@ -73,6 +73,16 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 023    qinling_sxr     hold after GR     +20.1     0.0        +12.4      0         --      --          2ccaf29
 023    qinling_sxr     route, extracted  -20.6     -40.5      +5.9       --        4       --          2ccaf29
 023    qinling_sxr     ECO routed, s-o   -19.8     -21.5      +4.9       --        0       4,423.0     2ccaf29
+024    qinling_sxr     bench, RTL        --        --         --         --        --      --          5e54439
+025    qinling_sxr     ECO revision      -19.8     --         +35.1      --        0       --          4a47d23
+026    qinling_sxr     repair, 60 um     -71.3     -12,471.5  +20.7      --        --      --          fd23ff1
+026    qinling_sxr     repair, arms      -43.1     -5,760.2   +18.3      --        --      --          fbe8729
+026    sxr_slice       GR, HB cells      +49.0     0.0        +19.8      0         --      --          fd23ff1
+027    sxr_slice       sign-off          +75.7     0.0        +8.0       0         0       1,542.0     0fa8263
+027    qinling_sxr     repair, tree      -1.4      -1.4       +14.7      --        --      --          0fa8263
+027    qinling_sxr     GR, after repair  +20.4     0.0        +12.0      0         --      --          0fa8263
+027    qinling_sxr     route, extracted  -92.5     -318.2     +7.4       --        4       --          0fa8263
+027    qinling_sxr     ECO routed, s-o   -13.3     -475.9     +5.6       --        0       4,422.0     0fa8263
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
 
 2. History

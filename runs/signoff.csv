@@ -1,28 +1,28 @@
 name,figure,value
-qinling_sxr,bench_events_per_cycle,15.2
-qinling_sxr,cell_area_um2,4422.99
+qinling_sxr,bench_events_per_cycle,15.19
+qinling_sxr,cell_area_um2,4422.01
 qinling_sxr,core_area_um2,48705.7
 qinling_sxr,die_area_um2,48836.1
 qinling_sxr,excepted_endpoints,4702
 qinling_sxr,exceptions,20
-qinling_sxr,hold_slack_ns,0.004852
+qinling_sxr,hold_slack_ns,0.005641
 qinling_sxr,max_delays_ns,16.9372
 qinling_sxr,period_ns,0.9372
-qinling_sxr,power_mw,187.505
-qinling_sxr,setup_slack_ns,-0.019807
-qinling_sxr,synth_cells,23048
-qinling_sxr,timed_endpoints,24146
-qinling_sxr,wire_length_um,335746
-sxr_slice,bench_events_per_cycle,15.2
-sxr_slice,cell_area_um2,1547.77
+qinling_sxr,power_mw,187.414
+qinling_sxr,setup_slack_ns,-0.013287
+qinling_sxr,synth_cells,22867
+qinling_sxr,timed_endpoints,24150
+qinling_sxr,wire_length_um,344593
+sxr_slice,bench_events_per_cycle,15.19
+sxr_slice,cell_area_um2,1542.01
 sxr_slice,core_area_um2,8626.69
 sxr_slice,die_area_um2,9032.6
 sxr_slice,excepted_endpoints,0
 sxr_slice,exceptions,4
-sxr_slice,hold_slack_ns,0.012931
+sxr_slice,hold_slack_ns,0.007995
 sxr_slice,period_ns,0.9372
-sxr_slice,power_mw,41.9772
-sxr_slice,setup_slack_ns,0.064919
+sxr_slice,power_mw,41.9847
+sxr_slice,setup_slack_ns,0.075748
 sxr_slice,synth_cells,10741
 sxr_slice,timed_endpoints,7372
-sxr_slice,wire_length_um,76987.3
+sxr_slice,wire_length_um,76365.4
