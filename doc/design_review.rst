@@ -2,9 +2,9 @@
 .. design_review.rst   Review findings and their covering tests
 .. ============================================================================
 
-=======================
+=========================
 Qinling-SXR Design Review
-=======================
+=========================
 
 The architecture plan was reviewed before design work against the
 requirements alone, and reviewed a second time by reading the plan and the
