@@ -284,7 +284,7 @@ findings are given in the following table.
        cut there into arms (Qinling-SXR Specification, section 10).
      - ``signoff run`` group clocks of the top, own check ``make
        check-skew`` at SS and FF (run 027); arrivals by region in run 026
-     - port skew closed (run 027: 32.4 ps); skew through the hierarchy not yet read on run 027
+     - port skew closed (run 027: 32.4 ps); skew through the hierarchy closed (run 027: 73.3 ps at SS, 44.6 ps at FF)
    * - CL-3
      - high
      - Setup at SS in mode func, -19.8 ps from ``u_mesh_s.link_enable`` to

@@ -64,6 +64,26 @@ violations, which the post-route repair routed clean. Extraction then read
 setup -92.5 ps at SS, and the repair's driver sizing brought it to
 -13.3 ps.
 
+Own checks
+==========
+
+The own scripts on this build are given below (``make checks`` and
+``make check-ir-spread``).
+
+.. code-block:: text
+
+   Check                                   Run 023            Run 027
+   Four-state reset                        PASS               PASS
+   Scan shift, slice 2 chains, top 12      PASS               PASS
+   SLVT share, slice / top                 0 / 2.3%           0 / 1.1% (310 of 28,895)
+   Slice utilization, routed               53.8%              53.7%
+   Floorplan, both routed levels           PASS               PASS
+   Flat timing, func SS setup / hold       -19.8 / +16.1 ps   -13.3 / +20.6 ps (FAIL)
+   Flat timing, func FF setup / hold       +204.5 / +5.5 ps   +197.0 / +5.6 ps
+   Flat timing, shift SS / FF hold         +31.0 / +8.1 ps    +25.4 / +7.2 ps
+   Skew through the hierarchy, SS / FF     103.6 / 65.0 ps    73.3 / 44.6 ps
+   Top drop, slice loads spread, VDD/VSS   6.78 / 6.64%       0.88 / 0.85%
+
 Remaining misses
 ================
 

@@ -46,7 +46,7 @@ the run that measured it.
 | Top hold, both modes | at least 0 ps at SS and FF | +20.6 ps SS, +5.6 ps FF | 027 |
 | Top port-register skew | at most 46.9 ps | 32.4 ps SS, 0 of 958 over | 027 |
 | Top clock slew | at most 60 ps at TT | 34.5 ps | 027 |
-| Skew through the hierarchy | at most 100 ps | not yet read on run 027 (run 023: 103.6 ps SS) | 023 |
+| Skew through the hierarchy | at most 100 ps | 73.3 ps SS, 44.6 ps FF (own check; run 023: 103.6 ps) | 027 |
 | Top signal slew | at most 0.32 ns | 0.457 ns SS, 18 pins over | 027 |
 | Top static IR drop | at most 2.0% | VDD 1.29%, VSS 1.25% | 027 |
 | Top die area | at most 49,300 um2 | 48,836 um2, 241.488 x 202.230 um | 027 |
