@@ -313,3 +313,18 @@ findings are given in the following table.
        short QN to SI paths, not from skew.
      - Hold buffers counted by sink (runs 026 and 027): slice 2,397 to 2,318 (890 feeding a scan input, against 1,015), top 3,594 to 3,161; the kit's delay cells gave 1,379 in a slice trial (run 026)
      - open, reduced
+   * - CL-6
+     - medium
+     - The north link's outputs at the ECO revision's 52% budget. The
+       crossbar gates each link's valid with the core reset level after
+       its register (``out_valid = valid_q & rst_n``), so
+       ``mesh_n_out_valid`` is timed from the reset synchronizer through
+       the reset's fan-out, 485 ps inside the top against the 449 ps that
+       the budget leaves. The Qinling-SXR Interface, section 1.1, has
+       every output come from a register.
+     - None yet. Clearing the valid register with the reset, instead of
+       gating its output, keeps the link's latency and takes the reset
+       tree out of the path; it needs an RTL patch for the ECO revision.
+     - ``signoff run`` group slack of ``signoff/qinling_sxr_eco.toml``
+       (run 028: -80.9 ps at SS)
+     - open

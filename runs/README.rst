@@ -83,6 +83,7 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 027    qinling_sxr     GR, after repair  +20.4     0.0        +12.0      0         --      --          0fa8263
 027    qinling_sxr     route, extracted  -92.5     -318.2     +7.4       --        4       --          0fa8263
 027    qinling_sxr     ECO routed, s-o   -13.3     -475.9     +5.6       --        0       4,422.0     0fa8263
+028    qinling_sxr     ECO revision      -78.3     -121.1     +5.6       --        0       4,422.0     a0728a8
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
 
 2. History

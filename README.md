@@ -59,7 +59,7 @@ the run that measured it.
 | Throughput | at least 15 events a cycle | 15.19 | 027 |
 | Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 027 |
 | Mutants caught | at least 85%, 70% in control logic | slice 96.7% and 100%, top 96.7% and 95.0% | 027 |
-| ECO revision | SIGNOFF PASS at 52% on the north link | being built on run 027's base; run 025 on run 023's base: north outputs +69.1 ps, inputs +102.5 ps, 0 cells changed | 025 |
+| ECO revision | SIGNOFF PASS at 52% on the north link | SIGNOFF OPEN, 28 groups passed; mesh_n_out_valid -78.3 ps at 52%, inputs +128.8 ps; 4 cells rewired (0.01%) | 028 |
 
 Closed are the specification and interface, the reference model, the
 self-checking testbench, the Murphi models, the RTL, the constraints by
@@ -70,13 +70,17 @@ DRC, LVS, coverage and mutants pass, and so does the design review's SO-1
 (a core reset during a command), fixed in the RTL and covered by the
 bench's `test=so1` (run 024).
 
-Open at the top, each with a row in `signoff/pending`:
+Open, each with a row in `signoff/pending`:
 
 - Setup at SS in mode func, -13.3 ps on 88 endpoints, from the crossbar's
   grant registers at the crossing to the pocket, whose arm of the clock
   tree arrives about 40 ps early once routed (run 027).
 - Slew, 18 pins over 0.32 ns at SS (worst 0.457 ns), on long nets whose
   routes the post-route repair keeps (run 027).
+- ECO revision: `mesh_n_out_valid` misses the 52% budget by 78.3 ps, since
+  the crossbar gates the valid with the core reset after its register
+  (Qinling-SXR Design Review, CL-6; run 028). It carries the base's two
+  misses as well.
 
 RTL freeze is at commit 6f7e78e. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and in
