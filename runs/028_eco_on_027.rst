@@ -71,3 +71,16 @@ Both revisions of run 027 and 028 are given side by side below.
    Slew over 0.32 ns, SS           18 pins                 18 pins (the same)
    Static drop VDD / VSS           1.29% / 1.25%           1.29% / 1.25%
    Cells changed                   --                      4 rewired, 0.01%
+
+Own checks
+==========
+
+``make checks-eco`` on the ECO revision: the cell count passes (4 of
+28,915 changed, 0.01%), the scan shift passes on all 12 chains, the
+floorplan check passes with the north link judged on the east half of the
+north edge (161 pins on the north edge, none misplaced), and the SLVT
+share is 1.1%. Flat timing at SS in mode func fails at -68.2 ps (TNS
+-576.2 ps) with the ECO's constraints; hold passes in both modes (+20.6 ps
+at SS, +5.6 ps at FF), and shift setup is +542.7 ps at SS. The skew
+through the hierarchy is 73.3 ps at SS and 44.6 ps at FF, as in the base,
+since the tree is unchanged.
