@@ -95,6 +95,7 @@ from a report, a review or a failing test, written in its commit and in
 | `model/` | reference model of the testbench, Murphi models in `model/murphi/` |
 | `tb/` | self-checking top-level testbench |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage, constraints by level and mode |
+| `eco/` | the north link ECO: its script on the routed top, its constraints and make rules |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations of both levels |
 | `runs/` | run table, history and records of the runs that decided something |
 | `tests/` | CI driver and the project's own checks |
@@ -128,14 +129,30 @@ early sign-off of both levels and the floorplan check, in 6 to 8 minutes at
 | `make checks` | the own checks: reset, scan shift, SLVT share, utilization, flat timing and skew |
 | `make check-floorplan-final` | the floorplan check on both routed levels (CI reports the placed slice's utilization without judging it) |
 | `make feed-points` | the top's supply feed points, written into its sign-off configuration |
-| `signoff run signoff/sxr_slice.toml`, `signoff run signoff/qinling_sxr.toml` | the sign-off of each level (no make target) |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the top and its slice in `build/handoff` |
+| `make eco`, `make checks-eco` | the north link ECO on the base's routed top, and its own checks (cell count, scan, floorplan, flat timing, skew) |
+| `make check-ir-spread` | the top's static drop with each slice's load spread over its own cells |
+| `make signoff` | every level rebuilt, the feed points compared, `signoff run` on the slice, the top and the ECO revision, and every own check (several hours) |
+| `signoff run signoff/NAME.toml` | the sign-off of one level or revision (`sxr_slice`, `qinling_sxr`, `qinling_sxr_eco`) |
+| `make handoff`, `make pin-tables` | GDS, LEF, Liberty by corner, netlists, SPEF by corner and stand-alone SDC of both levels and both revisions in `build/handoff`, and the pin tables of `doc/pins/` |
 
 `build/` is a local folder, in practice a link to a cache folder, and a stage
 is redone only when the content of its inputs changes. Each level is built at
 a fixed thread count, which its stage stamps record: the slice at 4
 (`THREADS`), the top at 7 (`TOP_THREADS`), its detailed route at 14
 (`TOP_ROUTE_THREADS`) and its ECO stage at 8 (`TOP_ECO_THREADS`). The
-constraints source sign-off's `sdc.tcl` for the mean clock arrival at the
-port registers, so an integrator needs that file or its `at_mean_arrival`
-procedure.
+committed constraints source sign-off's `sdc.tcl` for the mean clock
+arrival at the port registers; the hand-off SDC writes those delays as
+numbers and stands alone. CI on a clean clone of commit 7686be8 with an
+empty HOME passed 7 of 7 steps in 456 s.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. It holds the RTL, the
+constraints, the flow that rebuilds both levels, the north link ECO and the
+hand-off generators; the figures above come from runs 027 and 028, built
+from the same scripts. It is not signed off: the top misses setup by
+13.3 ps and the slew limit on 18 pins, and the ECO revision misses the 52%
+budget on `mesh_n_out_valid` by 78.3 ps, each with its cause in
+`signoff/pending` and `runs/`. `make signoff` has not yet been run end to
+end from a clean checkout; its steps ran one by one on the build of runs
+027 and 028.
