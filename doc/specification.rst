@@ -498,3 +498,10 @@ Skew of port registers about their mean             46.9 ps (the specification's
 Clock-pin slew at TT                                60 ps
 ==================================================  ===========================
 
+
+In run 027 the placed tree met these targets (register arrivals 452 to
+492 ps at SS), and the routed tree gave 426 to 500 ps through the
+hierarchy (73.3 ps, own check), 32.4 ps of port-register skew and 34.5 ps
+of clock-pin slew. The pocket's arm came out about 40 ps ahead of the
+crossing once routed, which costs the crossbar's paths to the pocket their
+setup margin (runs/027_grid_tree_build.rst).
