@@ -402,13 +402,13 @@ straps. The layers' sheet resistances are those of sign-off's extraction
 rules (M5 0.463, M6 0.380 and M7 0.401 ohm a square). The straps are given
 in the following table.
 
-=====  ======  ========  =======  ==============  ==============================
-Layer  Level   Width     Pitch    Resistance      Current a strap (distributed)
-=====  ======  ========  =======  ==============  ==============================
-M5     slice   0.312 um  2.976 um 1.48 ohm/um     1.9 mA over 92.9 um
-M6     top     0.544 um  5.4 um   0.70 ohm/um     3.5 mA over a slice's width
-M7     top     0.544 um  10.8 um  0.74 ohm/um     12 mA over the die's height
-=====  ======  ========  =======  ==============  ==============================
+=====  ======  ========  ========  ===========  ==============================
+Layer  Level   Width     Pitch     Resistance   Current a strap (distributed)
+=====  ======  ========  ========  ===========  ==============================
+M5     slice   0.312 um  2.976 um  1.48 ohm/um  1.9 mA over 92.9 um
+M6     top     0.544 um  5.4 um    0.70 ohm/um  3.5 mA over a slice's width
+M7     top     0.544 um  10.8 um   0.74 ohm/um  12 mA over the die's height
+=====  ======  ========  ========  ===========  ==============================
 
 The widths are the widest of the kit's width table on M6 and M7 and the
 third on M5, and the pitches follow from the drop each layer may take.
