@@ -375,18 +375,18 @@ command loads DATA0 into the counter. A read command with CONTROL.CLEAR_ON_READ
 set returns the value and clears the counter in the same cycle, so an increment
 in that cycle is kept. The counters are given in the following table.
 
-==========  ==============  ==================================================================
-Index       Name            Counts
-==========  ==============  ==================================================================
-0           offmesh         flits dropped at an input for dx = -8 or dy = -4
-1           absent          flits dropped because they were routed to an absent link
-2           map_miss        ejected spikes whose map entry was invalid or had another tag
-3           map_hit         ejected spikes sent to the slices
-4 + 4S      slice S late    events dropped as late
-5 + 4S      slice S busy    events dropped because their slot awaits its drain
-6 + 4S      slice S full    events dropped because the free list was empty
-7 + 4S      slice S discard slots discarded because their drain had not ended
-==========  ==============  ==================================================================
+==========  ===============  ==================================================================
+Index       Name             Counts
+==========  ===============  ==================================================================
+0           offmesh          flits dropped at an input for dx = -8 or dy = -4
+1           absent           flits dropped because they were routed to an absent link
+2           map_miss         ejected spikes whose map entry was invalid or had another tag
+3           map_hit          ejected spikes sent to the slices
+4 + 4S      slice S late     events dropped as late
+5 + 4S      slice S busy     events dropped because their slot awaits its drain
+6 + 4S      slice S full     events dropped because the free list was empty
+7 + 4S      slice S discard  slots discarded because their drain had not ended
+==========  ===============  ==================================================================
 
 Indices 20 to 31 read 0 and ignore writes.
 

@@ -2,9 +2,9 @@
 .. 026_grid_tree_trials.rst   Top grid, clock arms and hold buffers, trials
 .. ============================================================================
 
-==============================================================
+================================================================
 Run 026: Trials of the top's grid, its clock arms and hold cells
-==============================================================
+================================================================
 
 Run 023 left the top's static drop at 8.48%, its port registers 71.6 ps
 apart at SS, and the slice with 2,397 hold buffers. This run tried each
