@@ -15,8 +15,11 @@ mesh link's pins to the east half of the north edge and gives them 52% of
 the cycle, and changes nothing else that the chip sees.
 
 Every figure below names the run that made it. The layout figures come
-from the databases of run 023, on which the hand-off views were also
-made. The top did not pass sign-off in run 023 (section 10).
+from the final databases of run 027, which carry the supply grid of the
+Qinling-SXR Specification, section 8, and the clock tree of its section 10.
+The ECO revision was made on run 027's routed top in run 028. In these
+runs the slice passed sign-off and neither revision of the top did. Both
+fail the slack and electrical groups (section 10).
 
 1. Hand-off views
 =================
@@ -51,9 +54,9 @@ clock arrival, are written as numbers that include that arrival at the
 corner named, and each bound set with ``-ignore_clock_latency`` (the
 resets' and the crossings') is repeated at the end of the file for the
 ports whose delays include it. Each file is checked against the committed
-constraints, port by port, in a session of its own. In run 023 no setup or
-hold slack of any port differed by more than 0.05 ps at either level, mode
-or corner.
+constraints, port by port, in a session of its own. In the hand-off of
+both revisions (runs 027 and 028) no setup or hold slack of any port
+differed by more than 0.05 ps at either level, mode or corner.
 
 1.2 Revisions
 -------------
@@ -79,7 +82,7 @@ each from the same database.
 -----------
 
 The top is a rectangle with its origin at the lower left corner. Its
-outline and keep-out are given in the following table (run 023).
+outline and keep-out are given in the following table (run 027).
 
 ==========================  =========================================================
 Item                        Value
@@ -119,9 +122,9 @@ route over the top on M8 and M9 only, outside the keep-out.
 3.1 Sides and order
 -------------------
 
-Signal pins are 0.032 x 0.192 um, on every fourth track of their layer,
-clear of the supply straps. The sides are given in the following table
-(base revision, run 023).
+Signal pins are 0.032 x 0.192 um, on every third track of their layer
+that the supply straps leave free. The sides are given in the following
+table (base revision, run 027).
 
 =======  =====  =====  =====================================================================
 Edge     Layer  Pins   Ports, in order
@@ -135,23 +138,38 @@ East     M6     304    core 2 nearest the spine, the east mesh link, core 3, bel
 =======  =====  =====  =====================================================================
 
 The position of every pin is given by the generated pin tables, one for
-each edge of each revision (*North edge, base revision* and so on), read
-from the final databases. North and south pins are ordered from west to
-east, west and east pins from north to south. The north neighbour takes
-the table *North edge, ECO revision*, the south neighbour *South edge*,
-the west neighbour and cores 0 and 1 *West edge*, and the east neighbour
-and cores 2 and 3 *East edge*.
+each edge of each revision (*North edge, base revision*, *North edge, eco
+revision* and so on), read from the final databases of run 027 and of its
+ECO revision. North and south pins are ordered from west to east, west and
+east pins from north to south. The north neighbour takes the table *North
+edge, eco revision*, the south neighbour *South edge*, the west neighbour
+and cores 0 and 1 *West edge*, and the east neighbour and cores 2 and 3
+*East edge*.
 
 3.2 North edge of the ECO revision
 ----------------------------------
 
 In the ECO revision the 68 north mesh pins lie on M7 in the east half of
 the north edge, between the centre line and the keep-out, in the order of
-the table *North edge, ECO revision*. The APB, clock, reset and tick pins
-keep their base positions. Timed on the routed base
-with the pins at these positions and 52% budgets, the north outputs kept
-+61.4 ps of setup at SS and the inputs +103.2 ps (run 023, the Qinling-SXR
-Design Review, DR-7).
+the table *North edge, eco revision*, from x 122.256 to 197.520 um. The
+APB, clock, reset and tick pins keep their base positions.
+
+In run 028 the ECO was made on run 027's routed top, with four cells
+rewired and none added, removed, resized or moved. The margins of the
+north link at SS with the 52% budgets are given in the following table,
+beside those of run 025 on run 023's top.
+
+=================================  ===========  ===========  ==============
+Revision                           Inputs       Outputs      Hold at FF
+=================================  ===========  ===========  ==============
+ECO on run 027's top (run 028)     +128.8 ps    -78.3 ps     +32.1 ps
+ECO on run 023's top (run 025)     +102.5 ps    +69.1 ps     +35.1 ps
+=================================  ===========  ===========  ==============
+
+Two outputs miss, ``mesh_n_out_valid`` by 78.3 ps and ``mesh_n_in_credit``
+by 42.8 ps, as sign-off reads them. Both are cleared by the core reset
+after their registers, so their paths start at the reset synchronizer's
+last stage and run through the reset's fan-out buffers to the moved pins.
 
 4. Power
 ========
@@ -160,48 +178,60 @@ Design Review, DR-7).
 ---------------------------------
 
 Every supply is 0.7 V nominal on one domain, with the nets ``VDD`` and
-``VSS``. The top's supply pins are its M7 straps, which run north to south
-over the whole die outside the keep-out. The chip's grid must meet every
-M7 strap of each net in rows across the die, where the top is fed. The
-straps' layer, width and pitch, and the feed rows with their pitch, are
-given by the generated table *Supply pins, base revision*, which is read
-from the final database and from the feed points of the sign-off
-configuration. The table is generated with the pin tables, so it follows
-every change of the grid's settings.
+``VSS``. The grid's straps are given in the following table. The pitch is
+that of each net's straps, and a ``VDD`` and a ``VSS`` strap stand side by
+side at each pitch.
+
+=====  ======  ========  ========  ===============================================
+Layer  Level   Width     Pitch     Use
+=====  ======  ========  ========  ===============================================
+M5     slice   0.312 um  2.976 um  supply pins of the slice, north to south
+M6     top     0.544 um  5.4 um    west to east, crossing the slices' M5 pins
+M7     top     0.544 um  10.8 um   supply pins of the top, north to south
+=====  ======  ========  ========  ===============================================
+
+The top's supply pins are its 22 M7 straps of each net, which run over the
+whole die outside the keep-out. The three easternmost straps of each net
+stop below the keep-out. The chip's grid must meet every M7 strap of each
+net along rows 10.8 um apart, the first row 5.4 um above the die's south
+edge. This gives 19 rows and 391 feed points a net, because the three
+straps below the keep-out are met on the lowest 10 rows only. The straps'
+positions and the feed rows are given by the generated table *Supply pins,
+base revision*, which is read from the final database and from the feed
+points of the sign-off configuration. The ECO revision has the same supply
+pins (*Supply pins, eco revision*).
 
 4.2 Static drop
 ---------------
 
 The specification's 3% static drop of each rail is shared out as given in
-the following table, with sign-off's figures.
+the following table, with sign-off's figures of run 027.
 
 ==========  ============  ===================================================  =====
 Level       Share         Measured                                             Run
 ==========  ============  ===================================================  =====
-Slice       1.0% (7 mV)   VDD 0.46%, VSS 0.48%                                 023
-Top         2.0% (14 mV)  VDD 8.48%, VSS 8.45% (59.3 mV at ``u_slice1``)       023
+Slice       1.0% (7 mV)   VDD 0.36%, VSS 0.48%                                 027
+Top         2.0% (14 mV)  VDD 1.29%, VSS 1.25% (9.05 mV at ``u_slice3``)       027
 ==========  ============  ===================================================  =====
 
-The two drops add. The top of run 023 is over its share on its grid of
-M7 straps 21.6 um apart fed every 43.2 um, the grid of the delivered
-databases. The grid of the Qinling-SXR Specification, section 8, read
-1.38% on VDD and 1.36% on VSS in the same solve on run 023's layout
-(run 026), and its databases will carry their own supply table. The
-chip's own drop up to the feed rows comes on top of both shares.
+The two drops add. The top's figure is solved with ideal supplies at the
+391 feed points of each net and with each slice's load drawn on the centre
+row of its M5 pins. The chip's own drop up to the feed rows comes on top
+of both shares.
 
 4.3 Power
 ---------
 
-Power at TT over the bench's workload (``test=workload``, seed 1, 12,313
+Power at TT over the bench's workload (``test=workload``, seed 1, 12,433
 ns) is given in the following table. Each memory macro is counted at the
-specification's 1.5 mW. The top's 187.5 mW is 268 mA on each rail, 60 mA
+specification's 1.5 mW. The top's 187.4 mW is 268 mA on each rail, 60 mA
 of it into each slice.
 
 ==============================  ==========  =====
 Level                           Power       Run
 ==============================  ==========  =====
-Slice, alone                    42.0 mW     023
-Top, with its four slices       187.5 mW    023
+Slice, alone                    42.0 mW     027
+Top, with its four slices       187.4 mW    027
 ==============================  ==========  =====
 
 5. Clocks
@@ -230,25 +260,26 @@ the pin undriven, is given in the following table in ps, beside the mean
 register arrival from which the port budgets count. That mean includes the
 BUFx4 that the constraints put on the clock pin. At the top, the slices'
 registers are clocked through the slices' clock pins and are described by
-the slice's timing model. The figures are the hand-off's manifests, made on
-the final databases of run 023.
+the slice's timing model. The figures are the hand-off's manifests of the
+base revision, made on the final databases of run 027. The ECO revision's
+manifests read the same figures within 0.8 ps.
 
 ===========  ========  ======  =========  ======  ======  ======  ==========
 Level        Clock     Corner  Registers  Min     Mean    Max     Budget ref
 ===========  ========  ======  =========  ======  ======  ======  ==========
-Top          ``clk``   SS      5,312      393.3   418.6   491.6   447.7
-Top          ``clk``   TT      5,312      299.8   317.4   372.7   334.3
-Top          ``clk``   FF      5,312      243.7   259.6   305.7   270.5
-Top          ``pclk``  SS      238        131.9   145.5   153.6   163.5
-Top          ``pclk``  TT      238        101.0   112.2   118.9   123.7
-Top          ``pclk``  FF      238        83.7    93.5    99.4    101.4
-Slice        ``clk``   SS      1,410      168.9   176.9   184.5   195.4
-Slice        ``clk``   TT      1,410      127.0   133.8   140.3   145.9
-Slice        ``clk``   FF      1,410      103.2   109.7   115.6   118.0
+Top          ``clk``   SS      5,312      366.0   402.5   434.7   431.2
+Top          ``clk``   TT      5,312      279.6   304.9   326.3   321.7
+Top          ``clk``   FF      5,312      230.5   249.0   266.2   260.0
+Top          ``pclk``  SS      239        130.8   148.5   159.1   165.9
+Top          ``pclk``  TT      239        100.3   114.9   123.3   126.1
+Top          ``pclk``  FF      239        83.2    95.9    103.1   103.6
+Slice        ``clk``   SS      1,410      169.4   178.2   186.0   196.8
+Slice        ``clk``   TT      1,410      127.7   134.8   141.2   146.9
+Slice        ``clk``   FF      1,410      103.8   110.4   116.2   118.8
 ===========  ========  ======  =========  ======  ======  ======  ==========
 
-The budget references equal the mean arrivals of sign-off's timing of run
-023 at every corner.
+The budget references equal the mean arrivals at the port registers in
+sign-off's timing of run 027 at every corner.
 
 6. Port budgets
 ===============
@@ -317,19 +348,19 @@ Scan is full, in twelve chains by clock domain. ``scan_en`` at 1 shifts
 every chain and is also the test enable of every clock gate, and
 ``test_mode`` at 1 bypasses the reset synchronizers. In mode ``shift``
 both are 1 and ``clk`` runs at 10 ns. The chains are given in the
-following table (run 023, the scan-shift check on the final database).
+following table (run 027, the scan-shift check on the final databases).
 
 =========  ========  =============================  ======  ========
 Chains     Clock     Flops                          Length  Polarity
 =========  ========  =============================  ======  ========
 0 to 7     ``clk``   slice S holds 2S and 2S+1      705     inverted
 8 to 10    ``clk``   the top's ``clk`` registers    1,770   true
-11         ``pclk``  the top's ``pclk`` registers   236     true
+11         ``pclk``  the top's ``pclk`` registers   237     inverted
 =========  ========  =============================  ======  ========
 
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. An inverted chain
-delivers the complement of the bits shifted in, since the scan flop
-(``SDFHx1``) has only an inverted output.
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The scan flop
+(``SDFHx1``) has only an inverted output, so a chain of odd length
+delivers the complement of the bits shifted in.
 
 9. Timing views
 ===============
@@ -351,11 +382,16 @@ The views have the following limits.
 
 The following is open or was not checked.
 
-- The top did not pass sign-off in run 023: setup at SS in mode ``func``
-  misses by 19.8 ps on three endpoints, the port-register skew is 71.6 ps
-  at SS against 46.9 ps, 15 pins exceed the 0.32 ns slew at SS, and the
-  static drop is open (section 4.2).
-- The ECO revision has no sign-off result.
+- The top did not pass sign-off in run 027. It passed 26 groups, the
+  static drop and the clock tree among them, and failed two. In the slack
+  group, setup at SS in mode ``func`` misses by 13.3 ps on 88 endpoints
+  (475.9 ps in all), from the crossbar's grant registers to the pocket.
+  In the electrical group, 18 pins exceed the 0.32 ns slew at SS (worst
+  0.457 ns) and 14 at TT and FF, in both modes.
+- The ECO revision did not pass sign-off in run 028. Besides the base
+  revision's setup miss, output setup at SS misses by 78.3 ps on two north
+  outputs (section 3.2), and 24 pins exceed the slew limit at SS, the base
+  revision's 18 and six more by up to 8.5 ps.
 - The timing models were not compared with flat timing of the top in a
   chip, and the abstract was not checked against a chip's DRC.
 - The chip's grid and its own drop are not modelled. The top is judged
