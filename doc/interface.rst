@@ -59,12 +59,12 @@ the edge, west to east, is given in the following table. The pin tables in
 =====  ===========================  ===  ==================
 Slot   Port                         Dir  x, west to east
 =====  ===========================  ===  ==================
-1-32   ``mesh_n_out_flit[0:31]``    out  from 122.448 um
+1-32   ``mesh_n_out_flit[0:31]``    out  from 122.256 um
 33     ``mesh_n_out_valid``         out
 34     ``mesh_n_in_credit``         out
 35-66  ``mesh_n_in_flit[0:31]``     in
 67     ``mesh_n_in_valid``          in
-68     ``mesh_n_out_credit``        in   to 197.200 um
+68     ``mesh_n_out_credit``        in   to 197.520 um
 =====  ===========================  ===  ==================
 
 1.2 Flit format
