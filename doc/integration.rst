@@ -201,6 +201,12 @@ base revision*, which is read from the final database and from the feed
 points of the sign-off configuration. The ECO revision has the same supply
 pins (*Supply pins, eco revision*).
 
+The abstract also carries the ends of the M1 and M2 rails and of the M6
+straps at the die's edges as shapes of the supply pins (about 220 on each
+of M1 and M2 and 57 on M6, for each net). They are not feed points, and the
+static drop of section 4.2 assumes that the top is fed on its M7 straps
+alone.
+
 4.2 Static drop
 ---------------
 
