@@ -203,9 +203,9 @@ pins (*Supply pins, eco revision*).
 
 The abstract also carries the ends of the M1 and M2 rails and of the M6
 straps at the die's edges as shapes of the supply pins (about 220 on each
-of M1 and M2 and 57 or 58 on M6, for each net). They are not feed points, and the
-static drop of section 4.2 assumes that the top is fed on its M7 straps
-alone.
+of M1 and M2 and 57 or 58 on M6, for each net). They are not feed points,
+and the static drop of section 4.2 assumes that the top is fed on its M7
+straps alone.
 
 4.2 Static drop
 ---------------
