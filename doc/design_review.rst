@@ -318,7 +318,8 @@ findings are given in the following table.
      - The north link's outputs at the ECO revision's 52% budget. The
        crossbar gates each link's valid with the core reset level after
        its register (``out_valid = valid_q & rst_n``), so
-       ``mesh_n_out_valid`` is timed from the reset synchronizer through
+       ``mesh_n_out_valid`` (and likewise ``mesh_n_in_credit``) is timed
+       from the reset synchronizer through
        the reset's fan-out, 485 ps inside the top against the 449 ps that
        the budget leaves. The Qinling-SXR Interface, section 1.1, has
        every output come from a register.
@@ -326,5 +327,5 @@ findings are given in the following table.
        gating its output, keeps the link's latency and takes the reset
        tree out of the path; it needs an RTL patch for the ECO revision.
      - ``signoff run`` group slack of ``signoff/qinling_sxr_eco.toml``
-       (run 028: -80.9 ps at SS)
+       (run 028: -78.3 ps and -42.8 ps at SS)
      - open

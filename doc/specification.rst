@@ -387,7 +387,7 @@ low. They are placed from the first layout and kept from repair.
 ----------------------
 
 Every supply is 0.7 V nominal on one domain. The sustained workload draws
-187.5 mW at TT (run 023), which is 268 mA on each rail: 60 mA into each
+187.4 mW at TT (run 027), which is 268 mA on each rail: 60 mA into each
 slice and 28 mA into the top's own cells and map memories. Each SRAM macro
 is taken at 1.5 mW. The 3% static drop of each rail is shared out as 1.0%
 (7 mV) inside a slice and 2.0% (14 mV) at the top, because the two drops add.

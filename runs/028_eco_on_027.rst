@@ -34,7 +34,8 @@ the base revision timed at both budgets.
    ECO pins, 52% budget              +128.8 ps      -80.9 ps        +32.1 / +62.3 ps
    ECO pins, run 025 on run 023      +102.5 ps      +69.1 ps        +35.1 ps or more
 
-The worst output is ``mesh_n_out_valid``. Its path starts at the core reset
+Two outputs miss, ``mesh_n_out_valid`` worst and ``mesh_n_in_credit`` by
+42.8 ps on the same kind of path. The valid's path starts at the core reset
 synchronizer's last stage (``u_core_reset.stage2``), runs through the reset's
 fan-out buffers and a NOR gate that clears the valid, and ends at the pin
 through a spare BUFx8: 485 ps inside the top, where the 52% budget leaves
@@ -56,7 +57,8 @@ slack and electrical open on their rows in ``signoff/pending``:
                  88 of 11566 endpoints miss (the base revision's miss)
    OPEN  slack   output_setup/func/SS  -0.078298 ns, u_core_reset.stage2/QN to
                  mesh_n_out_valid; 2 of 506 endpoints miss, by 0.1211 ns in all
-   OPEN  electrical  slew, the base revision's 18 pins
+   OPEN  electrical  slew/func/SS  24 pins over; worst _38446_/A1 0.4568 ns (the base's 18
+                 and six more, at most 8.5 ps over)
    PASS  ir      drop/VDD 1.2924 %, drop/VSS 1.2496 % (at most 2)
    SIGNOFF OPEN qinling_sxr_eco (not signed off): 28 passed; open: slack, electrical
 
@@ -68,7 +70,7 @@ Both revisions of run 027 and 028 are given side by side below.
    Setup, func SS                  -13.3 ps                -78.3 ps (north output, sign-off)
    Hold, func FF                   +5.6 ps                 +5.6 ps
    North link budget               40% (375 ps)            52% (488 ps)
-   Slew over 0.32 ns, SS           18 pins                 18 pins (the same)
+   Slew over 0.32 ns, SS           18 pins                 24 pins
    Static drop VDD / VSS           1.29% / 1.25%           1.29% / 1.25%
    Cells changed                   --                      4 rewired, 0.01%
 

@@ -77,10 +77,10 @@ Open, each with a row in `signoff/pending`:
   tree arrives about 40 ps early once routed (run 027).
 - Slew, 18 pins over 0.32 ns at SS (worst 0.457 ns), on long nets whose
   routes the post-route repair keeps (run 027).
-- ECO revision: `mesh_n_out_valid` misses the 52% budget by 78.3 ps, since
-  the crossbar gates the valid with the core reset after its register
-  (Qinling-SXR Design Review, CL-6; run 028). It carries the base's two
-  misses as well.
+- ECO revision: `mesh_n_out_valid` and `mesh_n_in_credit` miss the 52%
+  budget by 78.3 and 42.8 ps, since both are gated with the core reset after
+  their registers (Qinling-SXR Design Review, CL-6; run 028). It carries the
+  base's setup miss, and 24 slew pins (the base's 18 and six more).
 
 RTL freeze is at commit 6f7e78e. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and in
