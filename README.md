@@ -59,7 +59,7 @@ the run that measured it.
 | Throughput | at least 15 events a cycle | 15.19 | 027 |
 | Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 027 |
 | Mutants caught | at least 85%, 70% in control logic | slice 96.7% and 100%, top 96.7% and 95.0% | 027 |
-| ECO revision | SIGNOFF PASS at 52% on the north link | SIGNOFF OPEN, 28 groups passed; mesh_n_out_valid -78.3 ps at 52%, inputs +128.8 ps; 4 cells rewired (0.01%) | 028 |
+| ECO revision | SIGNOFF PASS at 52% on the north link | SIGNOFF OPEN, 28 groups passed; outputs mesh_n_out_valid -78.3 ps and mesh_n_in_credit -42.8 ps at 52%, inputs +128.8 ps; 4 cells rewired (0.01%) | 028 |
 
 Closed are the specification and interface, the reference model, the
 self-checking testbench, the Murphi models, the RTL, the constraints by
