@@ -116,16 +116,21 @@ set_output_delay {*}$pclk_outside -min 0    $apb_outputs
 # ----------------------------------------------------------------------------
 
 # rst_n is asserted asynchronously into the core reset synchronizer and is
-# released through it, so it has no budget of its own. Its paths into the
-# synchronizer's clear pins, and through them into the domain, are bounded
-# by one core cycle.
+# released through it, so it has no budget of its own. The pin also feeds the
+# pclk level synchronizer of the core reset directly, so the level's assertion
+# is a data path. Every path from rst_n, into the clear pins and into pclk's
+# first stage, is bounded by one core cycle.
 set_max_delay 937.2 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_n]
 
-# presetn is asserted asynchronously into the APB reset synchronizer. Its
-# paths are bounded by one APB cycle.
+# presetn is asserted asynchronously into the APB reset synchronizer, whose
+# paths are bounded by one APB cycle. The pin also feeds the clk level
+# synchronizer of the APB reset directly, and that path is bounded by one
+# core cycle, so the level reaches clk within three core cycles of the
+# assertion (Qinling-SXR Interface, section 4).
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay 937.2 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
 # An asynchronous input has no hold relation to either clock
 set_false_path -hold -from [get_ports presetn]
 
@@ -133,16 +138,16 @@ set_false_path -hold -from [get_ports presetn]
 # Crossings between clk and pclk
 # ----------------------------------------------------------------------------
 
-# The request toggle and the APB reset level reach clk through two-flop
-# synchronizers, and the window words that the toggle qualifies are held
-# while it is in flight. Every such path is bounded by one core cycle, so a
-# word has settled before its toggle leaves the synchronizer.
+# The request toggle reaches clk through a two-flop synchronizer, and the
+# window words that the toggle qualifies are held while it is in flight.
+# Every such path is bounded by one core cycle, so a word has settled before
+# its toggle leaves the synchronizer.
 set_max_delay 937.2 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The synchronizers and the held words leave no hold relation between the clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# The acknowledge toggle and the core reset level reach pclk through two-flop
-# synchronizers, and the result words are held from the acknowledge until
+# The acknowledge toggle reaches pclk through a two-flop synchronizer and a
+# third stage, and the result words are held from the acknowledge until
 # the next request. Every such path is bounded by one core cycle.
 set_max_delay 937.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The synchronizers and the held words leave no hold relation between the clocks

@@ -45,6 +45,7 @@ module sxr_cfg_port (
 
   // A descriptor has two words, so bit 1 of its word number is ignored
   logic                   last_word;
+  logic [1:0]             stage_word;
   logic                   stage_write;
   logic                   memory_write;
   logic                   memory_read;
@@ -52,6 +53,7 @@ module sxr_cfg_port (
   logic                   weight_access;
 
   assign last_word     = access_target ? access_word == 2'd3 : access_word[0];
+  assign stage_word    = access_target ? access_word : {1'b0, access_word[0]};
   assign stage_write   = access_valid && access_write && !last_word;
   assign memory_write  = access_valid && access_write && last_word;
   assign memory_read   = access_valid && !access_write;
@@ -69,7 +71,7 @@ module sxr_cfg_port (
     logic stage_enable;
     logic stage_clk;
 
-    assign stage_enable = !rst_n || (stage_write && access_word == 2'(word));
+    assign stage_enable = !rst_n || (stage_write && stage_word == 2'(word));
 
     sxr_clock_gate u_stage_gate (
       .clk       (clk),

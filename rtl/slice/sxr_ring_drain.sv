@@ -101,11 +101,12 @@ module sxr_ring_drain #(
 
   assign credit_ok = &(credit_left | ~lane_valid);
 
-  assign send = state == SEND && credit_ok && (credit_full || !first_group);
+  // At the tick edge that discards the slot the drain neither sends nor reads
+  assign send = state == SEND && !discard && credit_ok && (credit_full || !first_group);
 
   // The next row is read as the last group of this one is sent, because the
   // bank output holds the row until the next read.
-  assign read     = state == FETCH || (send && row_end && !last_row);
+  assign read     = !discard && (state == FETCH || (send && row_end && !last_row));
   assign read_row = row_pointer;
   assign close    = state == SHUT || (send && row_end && last_row);
 

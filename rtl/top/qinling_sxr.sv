@@ -411,8 +411,10 @@ module qinling_sxr (
   sxr_config u_config (
     .clk               (clk),
     .core_rst_n        (core_rst_n),
+    .core_rst_pin_n    (rst_n),
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
+    .apb_rst_pin_n     (presetn),
     .scan_en           (scan_en),
     .apb_paddr         (apb_paddr),
     .apb_psel          (apb_psel),

@@ -89,16 +89,18 @@ module sxr_apb_regs (
   // access phase that ended.
   logic ready_last;
   logic access;
+  logic response_ready;
+  logic response_error;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       ready_last <= 1'b0;
     end else begin
-      ready_last <= apb_pready;
+      ready_last <= response_ready;
     end
   end
 
-  assign access = select & ~apb_pready & (~enable | ~ready_last);
+  assign access = select & ~response_ready & (~enable | ~ready_last);
 
   // ==========================================================================
   // Address decode
@@ -282,15 +284,20 @@ module sxr_apb_regs (
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
+      response_ready <= 1'b0;
+      response_error <= 1'b0;
+      apb_prdata     <= '0;
     end else begin
-      apb_pready  <= access;
-      apb_pslverr <= access & refuse;
-      apb_prdata  <= (access & ~write & ~refuse) ? read_value : '0;
+      response_ready <= access;
+      response_error <= access & refuse;
+      apb_prdata     <= (access & ~write & ~refuse) ? read_value : '0;
     end
   end
+
+  // The reset level is asserted asynchronously, so the response is low from
+  // the assertion of presetn, not from the next pclk edge
+  assign apb_pready  = response_ready & rst_n;
+  assign apb_pslverr = response_error & rst_n;
 
   // ==========================================================================
   // Assertions
@@ -306,10 +313,10 @@ module sxr_apb_regs (
 
   // One response cycle a transfer
   assert property (@(posedge pclk) disable iff (!rst_n)
-    !$past(apb_pready) || !apb_pready);
+    !$past(response_ready) || !response_ready);
 
   assert property (@(posedge pclk) disable iff (!rst_n)
-    !apb_pslverr || apb_pready);
+    !response_error || response_ready);
 
   // Request toggles only from an idle handshake
   assert property (@(posedge pclk) disable iff (!rst_n)

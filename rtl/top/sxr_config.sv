@@ -5,8 +5,10 @@
 module sxr_config (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         core_rst_pin_n,
   input  logic         pclk,
   input  logic         apb_rst_n,
+  input  logic         apb_rst_pin_n,
   input  logic         scan_en,
   input  logic [11:0]  apb_paddr,
   input  logic         apb_psel,
@@ -58,9 +60,13 @@ module sxr_config (
     .sync_out (request_sync)
   );
 
+  // Each domain's reset level reaches the other domain from its pin, as a
+  // data path that the constraints bound to one core cycle. From the
+  // synchronizer's output its assertion would pass a clear arc, which static
+  // timing does not trace.
   sxr_sync2 u_apb_reset_sync (
     .clk      (clk),
-    .async_in (apb_rst_n),
+    .async_in (apb_rst_pin_n),
     .sync_out (apb_rst_n_sync)
   );
 
@@ -86,7 +92,7 @@ module sxr_config (
 
   sxr_sync2 u_core_reset_sync (
     .clk      (pclk),
-    .async_in (core_rst_n),
+    .async_in (core_rst_pin_n),
     .sync_out (core_rst_n_sync)
   );
 
