@@ -310,9 +310,10 @@ Core injection and events (``coreC_*``)              ``clk``   45% (422 ps)     
 APB, chain 11                                        ``pclk``  40% (4,000 ps)    40% (4,000 ps)
 ===================================================  ========  ================  ================
 
-``rst_n`` has no budget of its own: its paths are bounded by one ``clk``
-cycle (937.2 ps) and those of ``presetn`` by one ``pclk`` cycle (10 ns),
-from the pin and without clock latency.
+``rst_n`` and ``presetn`` have no budget of their own. Their paths are bounded
+from the pin and without clock latency by one ``clk`` cycle (937.2 ps), except
+those from ``presetn`` into the ``pclk`` domain, which are bounded by one
+``pclk`` cycle (10 ns).
 
 6.2 Shift mode
 --------------
@@ -334,10 +335,12 @@ Reset          Effect while asserted, the other reset released
 =============  =================================================================================
 ``rst_n``      The core domain and the slices are reset: no credit, ready or valid output is
                high, the mesh and the slices hold no traffic, every link reads absent and the
-               counters clear. The APB side keeps its registers and answers. A write of COMMAND
+               counters clear. The map, descriptor and weight memories keep their contents. The
+               APB side keeps its registers and answers. A write of COMMAND
                completes at once with PSLVERR, a command in flight is aborted with
                STATUS.ERROR set, and STATUS.CORE_RESET reads 1.
-``presetn``    The APB registers are reset and ``apb_pready`` is low. Routing, expansion and
+``presetn``    The APB registers are reset and ``apb_pready`` and ``apb_pslverr`` are low from the
+               assertion. Routing, expansion and
                delivery go on, and the core side ignores the command request. After the release
                STATUS.BUSY stays set until the command handshake is idle.
 =============  =================================================================================

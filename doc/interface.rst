@@ -129,7 +129,7 @@ sampled by the same registers: a lane whose event is taken loads its next event,
 or drops valid, at the same edge. Events of one tick appear on any lane in any
 order. No event of tick t+1 is presented until every event of tick t has been
 accepted. ``coreC_evt_tick`` is the tick of the events presented, and changes
-only while no lane is valid. While ``rst_n`` is asserted no lane is valid.
+only at an edge before which no lane was valid. While ``rst_n`` is asserted no lane is valid.
 
 A core must take every event within 15 ticks of the tick it carries. The ring
 discards a slot whose drain has not ended when T comes round to it again, but
@@ -212,7 +212,7 @@ Port              Dir  Width    Description
 ================  ===  =======  =====================================================================
 ``clk``           in   1        core clock
 ``rst_n``         in   1        core reset from the top's synchronizer, active low, used synchronously
-``tick``          in   1        tick pulse, one cycle after the top's pin register
+``tick``          in   1        tick pulse, registered at the top's pin at edge 1 and here at edge 2
 ``spk_valid``     in   1        a spike for this slice
 ``spk_desc``      in   8        descriptor index of the spike's population
 ``spk_tick``      in   4        tick at which the spike fired
@@ -289,18 +289,19 @@ Offset   Name         Type  Fields
 0x02C    DATA3        RW    31:0
 =======  ===========  ====  ==============================================================
 
-Reset values are 0. COMMAND reads 0. Writes to ID and STATUS are ignored
+Reset values are 0. Bits outside the listed fields read 0 and ignore writes.
+COMMAND reads 0. Writes to ID and STATUS are ignored
 and complete without error. STATUS.BUSY is set from the write of COMMAND until
 the command has completed, and also after ``presetn`` is released until the
 command handshake is idle (section 4). While STATUS.BUSY is set, a write of
 CONTROL, TARGET, INDEX, DATA0 to DATA3 or COMMAND completes with PSLVERR and
 has no effect, so the window stays stable while a command is in flight.
 STATUS.ERROR is set when a command is aborted by a core reset, and cleared by
-the next write of COMMAND. STATUS.CORE_RESET is the core reset as seen in the
+the next accepted write of COMMAND. STATUS.CORE_RESET is the core reset as seen in the
 ``pclk`` domain.
 
-A transfer whose setup phase falls in the last cycle of the APB reset is
-answered with two wait states instead of one.
+A transfer whose setup phase is in the first ``pclk`` cycle after ``presetn``
+rises is answered with two wait states instead of one.
 
 3.2 Window targets
 ------------------
@@ -310,15 +311,15 @@ words given in the following table. A read command writes the words read into
 DATA0 to DATA3 when it completes, with zeros in the words that the kind does
 not use. A write command takes the words from DATA0 to DATA3.
 
-====  ===============  =========  ======================================================
-KIND  Resource         INDEX      Words
-====  ===============  =========  ======================================================
-0     population map   0 to 511   DATA0 is the map entry
-1     descriptor       0 to 255   DATA0 is bits 31:0, DATA1 bits 63:32; slice in SLICE
-2     weights          0 to 255   DATA0 to DATA3 are bits 31:0 to 127:96; slice in SLICE
-3     link enable      ignored    DATA0 bits 3:0 are the links n, e, s, w (1 = present)
-4     counter          0 to 19    DATA0 is the counter (section 3.5)
-====  ===============  =========  ======================================================
+====  ===============  ==================  ======================================================
+KIND  Resource         INDEX               Words
+====  ===============  ==================  ======================================================
+0     population map   0 to 511            DATA0 is the map entry
+1     descriptor       0 to 255            DATA0 is bits 31:0, DATA1 bits 63:32; slice in SLICE
+2     weights          0 to 255            DATA0 to DATA3 are bits 31:0 to 127:96; slice in SLICE
+3     link enable      ignored             DATA0 bits 3:0 are the links n, e, s, w (1 = present)
+4     counter          0 to 19 (bits 4:0)  DATA0 is the counter (section 3.5)
+====  ===============  ==================  ======================================================
 
 A write of COMMAND with KIND 5 to 7 completes with PSLVERR and no effect.
 Index bits that a kind does not use are ignored.
@@ -394,8 +395,11 @@ Indices 20 to 31 read 0 and ignore writes.
 ===================================
 
 Each reset is asserted asynchronously and released by a two-flop synchronizer
-in its own domain, which ``test_mode`` bypasses. Each domain's reset state is
-passed to the other domain through a two-flop synchronizer as a level. The
+in its own domain, which ``test_mode`` bypasses. Each reset pin also reaches
+the other domain as a level through a two-flop synchronizer of that domain.
+The path from the pin to its first stage is bounded by one ``clk`` cycle, so
+the core side sees an APB reset within three ``clk`` cycles of its assertion.
+The
 command crosses from ``pclk`` to ``clk`` as a request toggle through a two-flop
 synchronizer, and returns as an acknowledge toggle through a three-flop
 synchronizer. The third stage keeps the acknowledge from reaching the APB side
@@ -444,7 +448,8 @@ table for every case in which two requests meet on one address or resource.
        the two come from asynchronous domains.
    * - Command against descriptor or weight read in a slice
      - The configuration access takes the memory in its cycle, and the slice
-       pipeline holds for that cycle. Spikes that read the memory later see the
+       pipeline holds for that cycle, so a descriptor read or step due in that
+       cycle goes one cycle later. Spikes that read the memory later see the
        new word.
    * - Two slots' inserts on one bank
      - Cannot occur: the tail-update stage serves one step of one spike, and so
@@ -463,7 +468,7 @@ table for every case in which two requests meet on one address or resource.
        are judged apart.
    * - Tick while a slot is still unfinished
      - The slot of the new T is discarded and counted if it is still awaiting
-       or in its drain (section 5.6 of the specification).
+       or in its drain (Qinling-SXR Specification, sections 4.5 and 4.6).
    * - Core reset during a command
      - Section 4: the command is aborted and ERROR set, or it has completed.
    * - APB reset during a command

@@ -70,8 +70,12 @@ outputs. A spike with a count of N synapses takes ceil(N / 4) cycles in the
 expansion, at least one: a spike with a count of 0 takes one step with no
 lane valid, and counts nothing. The sustained rate is set by the expansion and the
 drain, both at four events a cycle, and the drain loses the credit round trip
-(about five cycles) at each change of slot, because the core port requires
-every event of a tick to be accepted before the next tick is presented.
+at each change of slot, because the core port requires every event of a tick
+to be accepted before the next tick is presented. With the core ready, the
+next slot's first event reaches the core five cycles after the last event of
+this one. At least 15 events a cycle are delivered on a workload in which
+ticks are 144 cycles apart, every slice is offered 3.8 events a cycle and the
+cores are ready in 99% of cycles, measured over ten ticks.
 
 A spike reaches the ring within 12 cycles of its capture in the mesh input
 register when nothing contends. The stages are given in the following table.
@@ -157,7 +161,9 @@ neuron and weight are as given in the interface document (section 3.3).
 Because the weight base is a multiple of 4, the four weights of one step lie in
 one 128-bit word, which is read once for the step. The lane count is a
 parameter, ``LANES``, of 2 or 4; with 3 a step could span two weight words of
-the single-port memory. It is set to 4.
+the single-port memory. It is set to 4. With LANES = 2, read 2 for 4 here and
+in section 4.6: a step carries synapses 2k and 2k + 1, and the drain presents
+a row in six groups, lane L taking position 2g + L.
 
 4.3 Delay ring
 --------------
@@ -214,8 +220,9 @@ so this cannot occur in a working system.
 4.5 Tick
 --------
 
-T advances at the third edge after a pulse on the ``tick`` pin is sampled. At
-that edge the pending bit of the new T is set. If it was still set, the drain
+T advances at edge 3, counting as edge 1 the edge at which the top's pin
+register samples a pulse on ``tick``, one edge before the slice's pin register
+samples it. At that edge the pending bit of the new T is set. If it was still set, the drain
 of that slot's earlier round has not ended: the slot is discarded, its rows
 are returned to the free list, its count is cleared and the discard is
 counted. The slot then starts its new round empty and pending.
@@ -278,7 +285,9 @@ synchronizer of its own clock. Every other flop is reset synchronously,
 because no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the
 synchronizers are bypassed, so the resets are controlled from the pins. The
 clock-domain crossings are the request toggle, the acknowledge toggle, the two
-reset levels and the words that they qualify.
+reset levels and the words that they qualify. Each reset level is taken from
+its pin into the other domain's synchronizer, so its assertion is a data path
+that static timing bounds.
 
 5.3 Scan and clock gating
 -------------------------
