@@ -216,10 +216,12 @@ following table.
        side can see the acknowledge a pclk cycle before the core reset
        level. The command then completes instead of aborting, ERROR stays
        clear and a read returns stale result words.
-     - A third pclk stage on the acknowledge alone. The level arrives at
-       most one clk period after the assertion, so it is taken at most one
-       pclk edge after the acknowledge, and the abort wins at the edge that
-       sees both. Commands take one pclk cycle longer.
+     - A third pclk stage on the acknowledge alone. The level is taken
+       from the ``rst_n`` pin into its pclk synchronizer, a data path that
+       the constraints bound to one clk period and sign-off times, so it
+       is taken at most one pclk edge after the acknowledge, and the abort
+       wins at the edge that sees both. Commands take one pclk cycle
+       longer.
      - Bench run ``test=so1`` (also at the end of ``test=resets``), 36
        reset phases across a weights read. With the level delayed 0.3 to
        0.9 ns by the testbench ``qinling_sxr_skew_tb``, it fails on the
@@ -323,9 +325,11 @@ findings are given in the following table.
        the reset's fan-out, 485 ps inside the top against the 449 ps that
        the budget leaves. The Qinling-SXR Interface, section 1.1, has
        every output come from a register.
-     - None yet. Clearing the valid register with the reset, instead of
-       gating its output, keeps the link's latency and takes the reset
-       tree out of the path; it needs an RTL patch for the ECO revision.
+     - None yet. The outputs must be low from the assertion of ``rst_n``
+       (Qinling-SXR Interface, section 4), so the gate after the register
+       stays, and a register cleared at the next edge would not meet that.
+       A copy of the reset level driving only the north link's gates would
+       take the reset's fan-out out of the path.
      - ``signoff run`` group slack of ``signoff/qinling_sxr_eco.toml``
        (run 028: -78.3 ps and -42.8 ps at SS)
      - open

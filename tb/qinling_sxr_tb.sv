@@ -240,6 +240,18 @@ module qinling_sxr_tb;
   logic [3:0]  last_evt_tick  [4];
   longint      accepted_total;
 
+  // Events of a core scored by its own test
+  typedef struct {
+    int         lane;
+    logic [9:0] neuron;
+    logic [7:0] weight;
+    int         label;
+    longint     taken_edge;
+  } taken_event_t;
+
+  bit           unscored_core  [4];
+  taken_event_t unscored_taken [$];
+
   // Links whose enable is being written
   logic [3:0]  link_changing;
 
@@ -347,6 +359,7 @@ module qinling_sxr_tb;
       exact_inj_edge[i]  = 0;
       ready_low_pct[i]   = 0;
       ready_hold_low[i]  = 1'b0;
+      unscored_core[i]   = 1'b0;
       busy_until[i]      = 0;
       work_events[i]     = 0;
       last_evt_valid[i]  = '0;
@@ -697,7 +710,11 @@ module qinling_sxr_tb;
                            c, l, cycle));
           end
           if (ready_next[l]) begin
-            model.accept(c, l, neuron, weight, int'(evt_tick[c]), cycle);
+            if (unscored_core[c]) begin
+              unscored_taken.push_back('{l, neuron, weight, int'(evt_tick[c]), cycle + 1});
+            end else begin
+              model.accept(c, l, neuron, weight, int'(evt_tick[c]), cycle);
+            end
             accepted_total++;
             taken_by_lane[c][l][evt_tick[c]]++;
             lane_held[c][l] = 1'b0;
@@ -717,10 +734,12 @@ module qinling_sxr_tb;
           lane_held[c][l] = 1'b0;
         end
       end
-      if (stalled || evt_valid[c] != 4'b0000) begin
+      if (!unscored_core[c] && (stalled || evt_valid[c] != 4'b0000)) begin
         model.note_activity(c, cycle);
       end
-      model.note_held(c, held, int'(evt_tick[c]));
+      if (!unscored_core[c]) begin
+        model.note_held(c, held, int'(evt_tick[c]));
+      end
       evt_ready[c] = ready_next;
     end
   endfunction
@@ -3591,6 +3610,363 @@ module qinling_sxr_tb;
   endtask
 
   // ==========================================================================
+  // APB response while presetn is asserted (apb_reset)
+  // ==========================================================================
+
+  // Qinling-SXR Interface, section 1.6: apb_pready is low while presetn is
+  // asserted. presetn falls in the cycle in which pready answers a transfer,
+  // and the response must drop with it rather than at the next edge of pclk.
+  localparam int APB_RESET_TRIALS = 8;
+
+  function automatic bit apb_quiet();
+    return apb_pready === 1'b0 && apb_pslverr === 1'b0;
+  endfunction
+
+  // presetn falls fall_ns into the response cycle of a read of ID or a
+  // write of DATA0, and stays low for four cycles of pclk
+  task automatic apb_reset_in_response(input bit write, input real fall_ns);
+    realtime     fall_time;
+    logic [31:0] value;
+    string       transfer;
+    string       first_high;
+    int          samples;
+    int          high;
+    transfer = write ? "write of DATA0" : "read of ID";
+
+    // Setup and access phases
+    apb_align();
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = write ? REG_DATA0 : REG_ID;
+    apb_pwdata  = next_random();
+    apb_pstrb   = write ? 4'hf : 4'h0;
+    apb_pprot   = 3'(next_random());
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    #1;
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("bench: no pready in the second cycle of the access phase of a %0s", transfer));
+    end
+
+    // Master reset with the slave
+    #(fall_ns - 1.0);
+    presetn     = 1'b0;
+    fall_time   = $realtime;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+
+    // Samples until the release
+    samples = 0;
+    high    = 0;
+    #0.1;
+    forever begin
+      samples++;
+      if (!apb_quiet()) begin
+        if (high == 0) begin
+          first_high = $sformatf("pready %b, pslverr %b at %0.1f ns", apb_pready, apb_pslverr,
+                                 $realtime - fall_time);
+        end
+        high++;
+      end
+      if ($realtime >= fall_time + 39.5) begin
+        break;
+      end
+      #0.5;
+    end
+    if (high != 0) begin
+      fail($sformatf("APB: response high while presetn is asserted, %0d of %0d samples after a fall %0.1f ns into the response cycle of a %0s, first %0s",
+                     high, samples, fall_ns, transfer, first_high));
+    end
+    presetn = 1'b1;
+    shadow_valid = 1'b0;
+    commands_since_apb_reset = 0;
+
+    // First access after the release
+    repeat (2) @(posedge pclk);
+    apb_check_waits = 1'b0;
+    reg_read(REG_ID, value);
+    apb_check_waits = 1'b1;
+    if (value != 32'h5158_0100) begin
+      fail($sformatf("ID reads %h after an APB reset in a response cycle", value));
+    end
+    wait_not_busy(value);
+    expect_reg(REG_DATA0, 32'hffff_ffff, 32'h0, "DATA0 after an APB reset in a response cycle");
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data [4];
+    real         fall_ns;
+    for (int trial = 0; trial < APB_RESET_TRIALS; trial++) begin
+      fall_ns = 2.5 + 5.0 * real'(trial) / real'(APB_RESET_TRIALS - 1);
+      apb_reset_in_response(trial[0], fall_ns);
+    end
+
+    // Window commands after the trials
+    map_write(9'h0c1, map_word(1'b1, 7'h21, 4'b0011, 8'd7));
+    window_read(KIND_MAP, 0, 9'h0c1, 1, data);
+    if (data[0] != model.map_entry[9'h0c1]) begin
+      fail($sformatf("map entry c1 reads %h after the trials, %h written", data[0],
+                     model.map_entry[9'h0c1]));
+    end
+    expect_reg(REG_STATUS, 32'h3, 32'h0, "STATUS after the trials");
+  endtask
+
+  // ==========================================================================
+  // Last group at the tick edge that discards its slot (drain_discard)
+  // ==========================================================================
+
+  // Qinling-SXR Specification, section 4.6: a slot whose pending bit is still
+  // set at the tick edge is discarded even if its last group is sent in that
+  // cycle, and at that edge the drain neither sends nor reads. Slice 2 holds
+  // one spike of 28 events, of which 24 fill the port's buffers while core 2
+  // stalls. Core 2 takes events again a few edges before the pulse that
+  // brings T round to the slot, so the credits for the last group return
+  // near that edge. Either the group leaves before it and the slot ends
+  // undiscarded with 28 events, or the slot is discarded and the core gets
+  // only the 24 that had left.
+  localparam logic [15:0] POP_STALLED    = 16'h0090;
+  localparam int          STALLED_DESC   = 90;
+  localparam int          STALLED_NEURON = 300;
+  localparam int          STALLED_COUNT  = 28;
+
+  // Which outcome a case takes depends on the cycle in which the credits
+  // return, which the model can't tell. The model is therefore given the
+  // entry with an empty mask, so that it counts the map hit and expects no
+  // events, and the cases score core 2 and the slice 2 discard counter.
+  task automatic configure_stalled_slot();
+    weight_write(2, 0, random_word());
+    weight_write(2, 1, random_word());
+    descriptor_write(2, STALLED_DESC, descriptor_word(0, STALLED_NEURON, STALLED_COUNT, 1, 1, 1'b0));
+    window_write(KIND_MAP, 0, int'(POP_STALLED[8:0]), 1,
+                 {96'h0, map_word(1'b1, 7'h00, 4'b0100, 8'(STALLED_DESC))});
+    model.write_map(int'(POP_STALLED[8:0]), map_word(1'b1, 7'h00, 4'b0000, 8'(STALLED_DESC)));
+    unscored_core[2] = 1'b1;
+  endtask
+
+  // Core 2 takes events again at the given offset from edge X, at which the
+  // tick pin is sampled sixteen ticks after T reached the slot, so that T
+  // comes round to it at X + 2
+  task automatic discard_edge_case(input int offset, output bit discarded);
+    logic [31:0]  discard_before;
+    logic [31:0]  discard_after;
+    longint       pulse_edge;
+    longint       last_group_edge;
+    int           label;
+    int           synapse;
+    int           taken;
+    int           change;
+    int           counter;
+    bit           seen [STALLED_COUNT];
+    taken_event_t taken_event;
+    string        name;
+
+    name    = (offset < 0) ? $sformatf("drain_discard, ready at X%0d", offset)
+                           : $sformatf("drain_discard, ready at X+%0d", offset);
+    counter = slice_counter(CNT_DISCARD, 2);
+    counter_read(counter, discard_before);
+    unscored_taken.delete();
+
+    // Slot T + 1 filled, core 2 stalled
+    wait_cycles(6);
+    ready_hold_low[2] = 1'b1;
+    label = (model.tick_now + 1) & 15;
+    inject_and_wait(0, POP_STALLED, 0);
+    wait_cycles(30);
+    repeat (16) begin
+      step_tick(CASE_TICK_GAP);
+    end
+
+    // The bench drives ready at the falling edge before the edge that
+    // samples it, so the hold is lifted between the two
+    pulse_edge = last_advance_edge - 2 + CASE_TICK_GAP;
+    schedule_tick(pulse_edge);
+    while (cycle < pulse_edge + offset - 2) begin
+      @(negedge clk);
+    end
+    @(posedge clk);
+    ready_hold_low[2] = 1'b0;
+    wait_for_tick(label);
+    wait_cycles(200);
+    counter_read(counter, discard_after);
+    change = int'(discard_after - discard_before);
+
+    // Each event once, on its own lane
+    taken           = 0;
+    last_group_edge = 0;
+    foreach (seen[i]) begin
+      seen[i] = 1'b0;
+    end
+    foreach (unscored_taken[i]) begin
+      taken_event = unscored_taken[i];
+      synapse     = int'(taken_event.neuron - 10'(STALLED_NEURON));
+      if (taken_event.label != label || synapse >= STALLED_COUNT) begin
+        fail($sformatf("%s: core 2 took neuron %0d with tick %0d, not an event of tick %0d", name,
+                       taken_event.neuron, taken_event.label, label));
+        continue;
+      end
+      if (seen[synapse]) begin
+        fail($sformatf("%s: core 2 took event %0d twice", name, synapse));
+      end
+      if (taken_event.lane != synapse % 4
+          || event_key(taken_event.neuron, taken_event.weight) != model.synapse_key(2, STALLED_DESC, synapse)) begin
+        fail($sformatf("%s: event %0d taken on lane %0d with weight %h", name, synapse,
+                       taken_event.lane, taken_event.weight));
+      end
+      seen[synapse] = 1'b1;
+      taken++;
+      if (synapse >= IN_FLIGHT && taken_event.taken_edge > last_group_edge) begin
+        last_group_edge = taken_event.taken_edge;
+      end
+    end
+    for (int i = 0; i < IN_FLIGHT; i++) begin
+      if (!seen[i]) begin
+        fail($sformatf("%s: event %0d, sent before the stall, never reached core 2", name, i));
+      end
+    end
+
+    // Discard count against delivery
+    if (change == 0 && taken != STALLED_COUNT) begin
+      fail($sformatf("%s: slot %0d not discarded, yet core 2 took %0d of its %0d events", name,
+                     label, taken, STALLED_COUNT));
+    end else if (change == 1 && (taken != IN_FLIGHT || last_group_edge != 0)) begin
+      fail($sformatf("%s: slot %0d discarded at edge %0d, yet core 2 took %0d events, the last group at edge %0d with tick %0d",
+                     name, label, pulse_edge + 2, taken, last_group_edge, label));
+    end else if (change != 0 && change != 1) begin
+      fail($sformatf("%s: slice 2 discard counter moved by %0d", name, change));
+    end
+    $display("%s: discards %0d, %0d events taken", name, change, taken);
+    model.counter[counter] += change;
+    discarded = change != 0;
+  endtask
+
+  task automatic test_drain_discard();
+    int count [2];
+    bit discarded;
+    configure_stalled_slot();
+    count = '{0, 0};
+    for (int offset = -6; offset <= 1; offset++) begin
+      discard_edge_case(offset, discarded);
+      count[discarded]++;
+    end
+    $display("drain_discard: %0d cases ended undiscarded, %0d discarded", count[0], count[1]);
+    if (count[0] == 0 || count[1] == 0) begin
+      fail("drain_discard: the sweep reached only one outcome");
+    end
+    show_counters();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Descriptor words at the slice port (desc_word2)
+  // ==========================================================================
+
+  // Qinling-SXR Interface, section 2: bit 1 of cfg_word is ignored for a
+  // descriptor, so word 2 stages and reads as word 0, and word 3 as word 1.
+  // The top's engine sends descriptor words 0 and 1 only, so the bench
+  // forces the top's nets into the slices' cfg ports while the engine is
+  // idle.
+  localparam int WORD2_INDEX = 40;
+
+  logic [3:0]  slice_cfg_valid;
+  logic        slice_cfg_write;
+  logic [7:0]  slice_cfg_index;
+  logic [1:0]  slice_cfg_word;
+  logic [31:0] slice_cfg_wdata;
+
+  // One descriptor access at the slice pins, held for one cycle, and its
+  // answer, due at most eight cycles after the pin samples it
+  task automatic slice_access(input int slice, input bit write, input int word,
+                              input logic [31:0] data, output logic [31:0] answer);
+    @(negedge clk);
+    slice_cfg_valid = 4'b0001 << slice;
+    slice_cfg_write = write;
+    slice_cfg_index = 8'(WORD2_INDEX);
+    slice_cfg_word  = 2'(word);
+    slice_cfg_wdata = write ? data : next_random();
+    @(negedge clk);
+    slice_cfg_valid = 4'b0000;
+    for (int wait_cycle = 1; wait_cycle <= 8; wait_cycle++) begin
+      @(negedge clk);
+      if (dut.cfg_rvalid[slice] === 1'b1) begin
+        answer = dut.cfg_rdata[32 * slice +: 32];
+        return;
+      end
+    end
+    answer = 'x;
+    fail($sformatf("slice %0d: no cfg_rvalid within eight cycles of a %0s of descriptor %0d word %0d",
+                   slice, write ? "write" : "read", WORD2_INDEX, word));
+  endtask
+
+  // Words 0 and 1 first, so that the staging register holds a low word
+  // other than the one written through word 2
+  task automatic word2_case(input int slice, input int last_word);
+    logic [31:0] first  [2];
+    logic [31:0] second [2];
+    logic [31:0] answer;
+    logic [31:0] expected;
+    for (int i = 0; i < 2; i++) begin
+      first[i]  = next_random();
+      second[i] = next_random();
+    end
+    slice_access(slice, 1'b1, 0, first[0], answer);
+    slice_access(slice, 1'b1, 1, first[1], answer);
+    slice_access(slice, 1'b1, 2, second[0], answer);
+    slice_access(slice, 1'b1, last_word, second[1], answer);
+    for (int word = 0; word < 4; word++) begin
+      slice_access(slice, 1'b0, word, 32'h0, answer);
+      expected = second[word % 2];
+      if (answer !== expected) begin
+        fail($sformatf("slice %0d descriptor %0d word %0d reads %h after writes of word 2 (%h) and word %0d (%h), %h expected%0s",
+                       slice, WORD2_INDEX, word, answer, second[0], last_word, second[1], expected,
+                       answer === first[0] ? ": the low word written before through word 0" : ""));
+      end
+    end
+    model.write_descriptor(slice, WORD2_INDEX, {second[1], second[0]});
+  endtask
+
+  task automatic test_desc_word2();
+    logic [31:0] status;
+    logic [31:0] data [4];
+    wait_not_busy(status);
+    @(negedge clk);
+    slice_cfg_valid = 4'b0000;
+    slice_cfg_write = 1'b0;
+    slice_cfg_index = '0;
+    slice_cfg_word  = '0;
+    slice_cfg_wdata = '0;
+    force dut.cfg_valid  = slice_cfg_valid;
+    force dut.cfg_write  = slice_cfg_write;
+    force dut.cfg_target = 1'b0;
+    force dut.cfg_index  = slice_cfg_index;
+    force dut.cfg_word   = slice_cfg_word;
+    force dut.cfg_wdata  = slice_cfg_wdata;
+    for (int s = 0; s < 4; s++) begin
+      word2_case(s, 3);
+      word2_case(s, 1);
+    end
+    @(negedge clk);
+    release dut.cfg_valid;
+    release dut.cfg_write;
+    release dut.cfg_target;
+    release dut.cfg_index;
+    release dut.cfg_word;
+    release dut.cfg_wdata;
+
+    // Readback through the window
+    for (int s = 0; s < 4; s++) begin
+      window_read(KIND_DESCRIPTOR, s, WORD2_INDEX, 2, data);
+      if ({data[1], data[0]} != model.descriptor[s][WORD2_INDEX]) begin
+        fail($sformatf("slice %0d descriptor %0d reads %h through the window, %h written at the slice port",
+                       s, WORD2_INDEX, {data[1], data[0]}, model.descriptor[s][WORD2_INDEX]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3633,7 +4009,8 @@ module qinling_sxr_tb;
     end
     $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
     if (!(test_name inside {"basic", "workload", "dr1", "dr2", "dr3", "dr4", "dr5", "dr6",
-                            "resets", "mc_ring", "mc_link", "so1"})) begin
+                            "resets", "mc_ring", "mc_link", "so1", "apb_reset", "drain_discard",
+                            "desc_word2"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3746,6 +4123,36 @@ module qinling_sxr_tb;
     wait_ready();
     if (test_name == "so1") begin
       test_so1();
+      end_run();
+    end
+  end
+
+  // The response is checked from power-up, before the first edge of pclk
+  initial begin
+    #(power_up_ns + 0.5);
+    if (test_name == "apb_reset") begin
+      if (!apb_quiet()) begin
+        fail($sformatf("APB: pready %b, pslverr %b at power-up while presetn is asserted",
+                       apb_pready, apb_pslverr));
+      end
+      wait_ready();
+      test_apb_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_ready();
+    if (test_name == "drain_discard") begin
+      test_drain_discard();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait_ready();
+    if (test_name == "desc_word2") begin
+      test_desc_word2();
       end_run();
     end
   end
