@@ -72,10 +72,7 @@
       "+test=dr6 +seed=1",
       "+test=resets +seed=1",
       "+test=mc_ring +seed=1",
-      "+test=mc_link +seed=1",
-      "+test=apb_reset +seed=1",
-      "+test=drain_discard +seed=1",
-      "+test=desc_word2 +seed=1"
+      "+test=mc_link +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

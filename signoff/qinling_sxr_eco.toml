@@ -93,13 +93,19 @@ lib   = { slow = "$slice_out/views/sxr_slice_SS.lib", typical = "$slice_out/view
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "each reset is asserted at the pin and released through a two-flop synchronizer of its own clock, and the Qinling-SXR Interface, section 4, passes it to the other domain as a level from the pin through a two-flop synchronizer of that clock"
+reason = "each reset is asserted at the pin and released through a two-flop synchronizer of its own clock, and gates its own reset level ahead of the other domain's synchronizer"
 
 # Command toggles
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config.request", "u_config.acknowledge"]
 reason = "the Qinling-SXR Interface, section 4, has the command cross to clk as a request toggle through a two-flop synchronizer and return as an acknowledge toggle through three pclk stages, the third ordering it behind the core reset level"
+
+# Reset levels, each gated by its own reset pin
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_reset.stage2", "u_core_reset.stage2"]
+reason = "the Qinling-SXR Interface, section 4, passes each domain's reset state to the other domain as a level through a two-flop synchronizer"
 
 # Window words into the engine
 [[crossing]]

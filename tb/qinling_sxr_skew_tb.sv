@@ -8,7 +8,7 @@ module qinling_sxr_skew_tb;
 
   qinling_sxr_tb bench ();
 
-  // The core reset pin reaches its pclk synchronizer skew_ns late, inside
+  // The core reset level reaches its pclk synchronizer skew_ns late, inside
   // the one-cycle bound of the functional constraints, while the
   // acknowledge arrives with no delay
   real  skew_ns;
@@ -22,8 +22,8 @@ module qinling_sxr_skew_tb;
     force bench.dut.u_config.u_core_reset_sync.stage1 = core_level_stage1;
   end
 
-  always @(bench.dut.rst_n) begin
-    core_level_late <= #(skew_ns) bench.dut.rst_n;
+  always @(bench.dut.u_config.u_core_reset_sync.async_in) begin
+    core_level_late <= #(skew_ns) bench.dut.u_config.u_core_reset_sync.async_in;
   end
 
   always @(posedge bench.pclk) begin

@@ -2923,6 +2923,9 @@ module qinling_sxr_tb;
 
     // Core reset during a read command, at every phase of the sweep
     test_so1();
+
+    // APB reset inside the response cycle of a transfer
+    test_apb_reset();
   endtask
 
   // ==========================================================================
@@ -3452,6 +3455,9 @@ module qinling_sxr_tb;
     ring_every_slot();
     show_counters();
     check_counters();
+
+    // Last group at the tick edge that discards its slot
+    test_drain_discard();
   endtask
 
   // ==========================================================================
@@ -3861,112 +3867,6 @@ module qinling_sxr_tb;
   endtask
 
   // ==========================================================================
-  // Descriptor words at the slice port (desc_word2)
-  // ==========================================================================
-
-  // Qinling-SXR Interface, section 2: bit 1 of cfg_word is ignored for a
-  // descriptor, so word 2 stages and reads as word 0, and word 3 as word 1.
-  // The top's engine sends descriptor words 0 and 1 only, so the bench
-  // forces the top's nets into the slices' cfg ports while the engine is
-  // idle.
-  localparam int WORD2_INDEX = 40;
-
-  logic [3:0]  slice_cfg_valid;
-  logic        slice_cfg_write;
-  logic [7:0]  slice_cfg_index;
-  logic [1:0]  slice_cfg_word;
-  logic [31:0] slice_cfg_wdata;
-
-  // One descriptor access at the slice pins, held for one cycle, and its
-  // answer, due at most eight cycles after the pin samples it
-  task automatic slice_access(input int slice, input bit write, input int word,
-                              input logic [31:0] data, output logic [31:0] answer);
-    @(negedge clk);
-    slice_cfg_valid = 4'b0001 << slice;
-    slice_cfg_write = write;
-    slice_cfg_index = 8'(WORD2_INDEX);
-    slice_cfg_word  = 2'(word);
-    slice_cfg_wdata = write ? data : next_random();
-    @(negedge clk);
-    slice_cfg_valid = 4'b0000;
-    for (int wait_cycle = 1; wait_cycle <= 8; wait_cycle++) begin
-      @(negedge clk);
-      if (dut.cfg_rvalid[slice] === 1'b1) begin
-        answer = dut.cfg_rdata[32 * slice +: 32];
-        return;
-      end
-    end
-    answer = 'x;
-    fail($sformatf("slice %0d: no cfg_rvalid within eight cycles of a %0s of descriptor %0d word %0d",
-                   slice, write ? "write" : "read", WORD2_INDEX, word));
-  endtask
-
-  // Words 0 and 1 first, so that the staging register holds a low word
-  // other than the one written through word 2
-  task automatic word2_case(input int slice, input int last_word);
-    logic [31:0] first  [2];
-    logic [31:0] second [2];
-    logic [31:0] answer;
-    logic [31:0] expected;
-    for (int i = 0; i < 2; i++) begin
-      first[i]  = next_random();
-      second[i] = next_random();
-    end
-    slice_access(slice, 1'b1, 0, first[0], answer);
-    slice_access(slice, 1'b1, 1, first[1], answer);
-    slice_access(slice, 1'b1, 2, second[0], answer);
-    slice_access(slice, 1'b1, last_word, second[1], answer);
-    for (int word = 0; word < 4; word++) begin
-      slice_access(slice, 1'b0, word, 32'h0, answer);
-      expected = second[word % 2];
-      if (answer !== expected) begin
-        fail($sformatf("slice %0d descriptor %0d word %0d reads %h after writes of word 2 (%h) and word %0d (%h), %h expected%0s",
-                       slice, WORD2_INDEX, word, answer, second[0], last_word, second[1], expected,
-                       answer === first[0] ? ": the low word written before through word 0" : ""));
-      end
-    end
-    model.write_descriptor(slice, WORD2_INDEX, {second[1], second[0]});
-  endtask
-
-  task automatic test_desc_word2();
-    logic [31:0] status;
-    logic [31:0] data [4];
-    wait_not_busy(status);
-    @(negedge clk);
-    slice_cfg_valid = 4'b0000;
-    slice_cfg_write = 1'b0;
-    slice_cfg_index = '0;
-    slice_cfg_word  = '0;
-    slice_cfg_wdata = '0;
-    force dut.cfg_valid  = slice_cfg_valid;
-    force dut.cfg_write  = slice_cfg_write;
-    force dut.cfg_target = 1'b0;
-    force dut.cfg_index  = slice_cfg_index;
-    force dut.cfg_word   = slice_cfg_word;
-    force dut.cfg_wdata  = slice_cfg_wdata;
-    for (int s = 0; s < 4; s++) begin
-      word2_case(s, 3);
-      word2_case(s, 1);
-    end
-    @(negedge clk);
-    release dut.cfg_valid;
-    release dut.cfg_write;
-    release dut.cfg_target;
-    release dut.cfg_index;
-    release dut.cfg_word;
-    release dut.cfg_wdata;
-
-    // Readback through the window
-    for (int s = 0; s < 4; s++) begin
-      window_read(KIND_DESCRIPTOR, s, WORD2_INDEX, 2, data);
-      if ({data[1], data[0]} != model.descriptor[s][WORD2_INDEX]) begin
-        fail($sformatf("slice %0d descriptor %0d reads %h through the window, %h written at the slice port",
-                       s, WORD2_INDEX, {data[1], data[0]}, model.descriptor[s][WORD2_INDEX]));
-      end
-    end
-  endtask
-
-  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4009,8 +3909,8 @@ module qinling_sxr_tb;
     end
     $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
     if (!(test_name inside {"basic", "workload", "dr1", "dr2", "dr3", "dr4", "dr5", "dr6",
-                            "resets", "mc_ring", "mc_link", "so1", "apb_reset", "drain_discard",
-                            "desc_word2"})) begin
+                            "resets", "mc_ring", "mc_link", "so1", "apb_reset",
+                            "drain_discard"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -4130,12 +4030,15 @@ module qinling_sxr_tb;
   // The response is checked from power-up, before the first edge of pclk
   initial begin
     #(power_up_ns + 0.5);
+    if (test_name inside {"resets", "apb_reset"} && !apb_quiet()) begin
+      fail($sformatf("APB: pready %b, pslverr %b at power-up while presetn is asserted",
+                     apb_pready, apb_pslverr));
+    end
+  end
+
+  initial begin
+    wait_ready();
     if (test_name == "apb_reset") begin
-      if (!apb_quiet()) begin
-        fail($sformatf("APB: pready %b, pslverr %b at power-up while presetn is asserted",
-                       apb_pready, apb_pslverr));
-      end
-      wait_ready();
       test_apb_reset();
       end_run();
     end
@@ -4145,14 +4048,6 @@ module qinling_sxr_tb;
     wait_ready();
     if (test_name == "drain_discard") begin
       test_drain_discard();
-      end_run();
-    end
-  end
-
-  initial begin
-    wait_ready();
-    if (test_name == "desc_word2") begin
-      test_desc_word2();
       end_run();
     end
   end

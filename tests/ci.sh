@@ -42,6 +42,9 @@ step slice_function verdict "$out/slice_function" \
   signoff run signoff/sxr_slice.toml --only lock,design,bench,coverage -j "$threads" \
   --out "$out/slice_function"
 
+# The slice bench at its own pins, which sign-off does not run
+step slice_bench make sim-slice TB_DIR="$out/bench" TB_THREADS="$threads"
+
 # Slice flow through global placement; its stages stop on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an open supply pin
 step slice_gplace make slice-gplace THREADS="$threads"

@@ -116,19 +116,19 @@ set_output_delay {*}$pclk_outside -min 0    $apb_outputs
 # ----------------------------------------------------------------------------
 
 # rst_n is asserted asynchronously into the core reset synchronizer and is
-# released through it, so it has no budget of its own. The pin also feeds the
-# pclk level synchronizer of the core reset directly, so the level's assertion
-# is a data path. Every path from rst_n, into the clear pins and into pclk's
+# released through it, so it has no budget of its own. The pin also gates the
+# core reset level ahead of its pclk synchronizer, so the level's assertion is
+# a data path. Every path from rst_n, into the clear pins and into pclk's
 # first stage, is bounded by one core cycle.
 set_max_delay 937.2 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to either clock
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn is asserted asynchronously into the APB reset synchronizer, whose
-# paths are bounded by one APB cycle. The pin also feeds the clk level
-# synchronizer of the APB reset directly, and that path is bounded by one
-# core cycle, so the level reaches clk within three core cycles of the
-# assertion (Qinling-SXR Interface, section 4).
+# paths are bounded by one APB cycle. The pin also gates the APB reset level
+# ahead of its clk synchronizer, and that path is bounded by one core cycle,
+# so the level reaches clk within three core cycles of the assertion
+# (Qinling-SXR Interface, section 4).
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_max_delay 937.2 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
 # An asynchronous input has no hold relation to either clock
@@ -138,17 +138,18 @@ set_false_path -hold -from [get_ports presetn]
 # Crossings between clk and pclk
 # ----------------------------------------------------------------------------
 
-# The request toggle reaches clk through a two-flop synchronizer, and the
-# window words that the toggle qualifies are held while it is in flight.
-# Every such path is bounded by one core cycle, so a word has settled before
-# its toggle leaves the synchronizer.
+# The request toggle and the APB reset level reach clk through two-flop
+# synchronizers, and the window words that the toggle qualifies are held
+# while it is in flight. Every such path is bounded by one core cycle, so a
+# word has settled before its toggle leaves the synchronizer.
 set_max_delay 937.2 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The synchronizers and the held words leave no hold relation between the clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # The acknowledge toggle reaches pclk through a two-flop synchronizer and a
-# third stage, and the result words are held from the acknowledge until
-# the next request. Every such path is bounded by one core cycle.
+# third stage, the core reset level through a two-flop synchronizer, and the
+# result words are held from the acknowledge until the next request. Every
+# such path is bounded by one core cycle.
 set_max_delay 937.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The synchronizers and the held words leave no hold relation between the clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -60,13 +60,14 @@ module sxr_config (
     .sync_out (request_sync)
   );
 
-  // Each domain's reset level reaches the other domain from its pin, as a
-  // data path that the constraints bound to one core cycle. From the
-  // synchronizer's output its assertion would pass a clear arc, which static
-  // timing does not trace.
+  // Each domain's reset level is gated with its pin ahead of the other
+  // domain's synchronizer, so that the assertion is a data path that the
+  // constraints bound to one core cycle. Through the reset synchronizer
+  // alone it would pass a clear arc, which static timing does not trace.
+  // The release still waits for the reset synchronizer.
   sxr_sync2 u_apb_reset_sync (
     .clk      (clk),
-    .async_in (apb_rst_pin_n),
+    .async_in (apb_rst_n & apb_rst_pin_n),
     .sync_out (apb_rst_n_sync)
   );
 
@@ -92,7 +93,7 @@ module sxr_config (
 
   sxr_sync2 u_core_reset_sync (
     .clk      (pclk),
-    .async_in (core_rst_pin_n),
+    .async_in (core_rst_n & core_rst_pin_n),
     .sync_out (core_rst_n_sync)
   );
 
