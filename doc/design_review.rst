@@ -216,11 +216,11 @@ following table.
        side can see the acknowledge a pclk cycle before the core reset
        level. The command then completes instead of aborting, ERROR stays
        clear and a read returns stale result words.
-     - A third pclk stage on the acknowledge alone. The level is taken
-       from the ``rst_n`` pin into its pclk synchronizer, a data path that
-       the constraints bound to one clk period and sign-off times, so it
-       is taken at most one pclk edge after the acknowledge, and the abort
-       wins at the edge that sees both. Commands take one pclk cycle
+     - A third pclk stage on the acknowledge alone. The level is gated
+       with the ``rst_n`` pin ahead of its pclk synchronizer, a data path
+       that the constraints bound to one clk period and sign-off times, so
+       it is taken at most one pclk edge after the acknowledge, and the
+       abort wins at the edge that sees both. Commands take one pclk cycle
        longer.
      - Bench run ``test=so1`` (also at the end of ``test=resets``), 36
        reset phases across a weights read. With the level delayed 0.3 to

@@ -395,11 +395,12 @@ Indices 20 to 31 read 0 and ignore writes.
 ===================================
 
 Each reset is asserted asynchronously and released by a two-flop synchronizer
-in its own domain, which ``test_mode`` bypasses. Each reset pin also reaches
-the other domain as a level through a two-flop synchronizer of that domain.
-The path from the pin to its first stage is bounded by one ``clk`` cycle, so
-the core side sees an APB reset within three ``clk`` cycles of its assertion.
-The
+in its own domain, which ``test_mode`` bypasses. Each domain's reset state is
+passed to the other domain as a level through a two-flop synchronizer of that
+domain, gated with its reset pin ahead of the synchronizer. The path from the
+pin to the first stage is bounded by one ``clk`` cycle, so the core side sees
+an APB reset within three ``clk`` cycles of its assertion, and the release
+follows the reset synchronizer. The
 command crosses from ``pclk`` to ``clk`` as a request toggle through a two-flop
 synchronizer, and returns as an acknowledge toggle through a three-flop
 synchronizer. The third stage keeps the acknowledge from reaching the APB side

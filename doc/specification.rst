@@ -285,9 +285,9 @@ synchronizer of its own clock. Every other flop is reset synchronously,
 because no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the
 synchronizers are bypassed, so the resets are controlled from the pins. The
 clock-domain crossings are the request toggle, the acknowledge toggle, the two
-reset levels and the words that they qualify. Each reset level is taken from
-its pin into the other domain's synchronizer, so its assertion is a data path
-that static timing bounds.
+reset levels and the words that they qualify. Each reset level is gated with
+its pin ahead of the other domain's synchronizer, so its assertion is a data
+path that static timing bounds.
 
 5.3 Scan and clock gating
 -------------------------
