@@ -8,8 +8,11 @@
 # lost far more once their detailed routes were known (run 017: some 240 ps
 # on one net of 150 um). Here the routed block is extracted, and repair works
 # on those parasitics:
+#   - registers that capture failing paths ahead of the mean clock
+#     arrival get a delay on their clock;
 #   - input ports that reach logic without a buffer get one;
-#   - repair_design mends slew and capacitance;
+#   - repair_design mends slew and capacitance, and long nets that it
+#     leaves over the slew limit get a repeater;
 #   - repair_timing mends hold (setup repair is left out, see below);
 #   - nets that the route stage left with a violation are routed again.
 # Every cell that was there keeps its place: new cells go into the gaps
@@ -150,6 +153,80 @@ foreach corner $session_corners {
   read_spef -corner $corner $out/route_eco.spef
 }
 report_corner_slack $report_file "Extracted, before repair"
+
+# ----------------------------------------------------------------------------
+# Capture clocks of the failing endpoints
+# ----------------------------------------------------------------------------
+
+# A leaf whose registers capture a failing path at SS and arrive ahead of
+# the mean register arrival gets BUFx4 delay buffers ahead of those
+# registers alone, as the tree stage balances leaves, here on the extracted
+# routes. The tree stage balanced on the placement estimate, and in run 027
+# the pocket's leaves arrived some 40 ps ahead of the crossing once routed.
+# A register is delayed only where the paths that it launches keep
+# eco_skew_margin (ps) after the delay and its arrival stays within
+# eco_skew_ceiling (ps) of the mean, well inside the port-register limit.
+# Hold repair follows.
+if {![info exists eco_skew_margin]} {
+  set eco_skew_margin 5.0
+}
+if {![info exists eco_skew_ceiling]} {
+  set eco_skew_ceiling 20.0
+}
+lassign $clock_balance skew_cell skew_step
+set_propagated_clock [all_clocks]
+set mean_arrival [mean_clock_arrival clk slow]
+set skew_groups [dict create]
+set skew_refused 0
+
+# The path ends go once the next search starts, so their figures are taken
+# first
+set failing {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0] {
+  lappend failing [list [get_property $path endpoint] [get_property $path slack]]
+}
+foreach record $failing {
+  lassign $record endpoint slack
+  set cell [get_cells -of_objects $endpoint]
+  if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+    continue
+  }
+  set clock_pin ""
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      set clock_pin $pin
+    }
+  }
+  if {$clock_pin eq ""} {
+    continue
+  }
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set deficit [expr {$eco_skew_margin - $slack}]
+  set count [expr {int(ceil($deficit / $skew_step))}]
+  set launch_slack 1e9
+  foreach launched [find_timing_paths -from $cell -path_delay max -scenes slow -group_path_count 1] {
+    set launch_slack [get_property $launched slack]
+  }
+  if {$launch_slack < $count * $skew_step + $eco_skew_margin ||
+      $arrival + $count * $skew_step > $mean_arrival + $eco_skew_ceiling} {
+    incr skew_refused
+    continue
+  }
+  dict lappend skew_groups [list [get_full_name [get_nets -of_objects $clock_pin]] $count] $clock_pin
+}
+set skew_buffers 0
+dict for {group pins} $skew_groups {
+  lassign $group leaf count
+  for {} {$count > 0} {incr count -1} {
+    insert_buffer -buffer_cell $skew_cell -net [get_nets -of_objects [lindex $pins 0]] \
+      -load_pins $pins -buffer_name clkbuf_skew -net_name clknet_skew
+    incr skew_buffers
+  }
+}
+puts "route eco: $skew_buffers delay buffers ahead of [dict size $skew_groups] groups of capture registers,\
+  $skew_refused failing registers left as they are"
+report_corner_slack $report_file "After capture clock delay"
 
 # ----------------------------------------------------------------------------
 # Long routes kept
@@ -339,16 +416,99 @@ sta::redirect_file_begin $slew_file
 report_check_types -max_slew -violators
 sta::redirect_file_end
 set slew_violators {}
+set slew_pins {}
 set slew_report [open $slew_file]
 foreach line [split [read $slew_report] "\n"] {
-  if {[regexp {^\s*(\S+)/\S+\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> name slew]} {
+  if {[regexp {^\s*((\S+)/\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin name slew]} {
     set inst [$block findInst [string map {\\ {}} $name]]
     if {$inst ne "NULL"} {
       lappend slew_violators [list $name [[$inst getMaster] getName] $slew]
+      lappend slew_pins [list $pin $slew]
     }
   }
 }
 close $slew_report
+
+# ----------------------------------------------------------------------------
+# Repeaters on long nets over the slew limit
+# ----------------------------------------------------------------------------
+
+# A load pin that is still over the slew limit eco_repeater_reach (um) or
+# more from its driver is slowed by the wire, not by the driver, and sizing
+# the driver leaves it over (run 027: 18 such pins on nets of 80 um or
+# more, worst 0.457 ns, after 63 drivers were sized). Its net gets a BUFx4
+# halfway to the farthest such load, and the loads past the halfway mark
+# move onto it, which quarters the RC of each half. The pins are those read
+# above, before any change.
+if {![info exists eco_repeater_reach]} {
+  set eco_repeater_reach 40
+}
+if {![info exists eco_repeater_cell]} {
+  set eco_repeater_cell BUFx4_ASAP7_75t_L
+}
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+set repeater_nets [dict create]
+foreach violator $slew_pins {
+  lassign $violator pin_name slew
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[llength $net] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach candidate [get_pins -of_objects $net] {
+    if {[get_property $candidate direction] eq "output"} {
+      set driver [sta::sta_to_db_pin $candidate]
+    }
+  }
+  if {$driver eq "" || $driver eq "NULL"} {
+    continue
+  }
+  lassign [pin_point $driver] dx dy
+  lassign [pin_point [sta::sta_to_db_pin $pin]] lx ly
+  set reach [expr {abs($lx - $dx) + abs($ly - $dy)}]
+  if {$reach < $eco_repeater_reach * $dbu_per_um} {
+    continue
+  }
+  set name [get_full_name $net]
+  if {![dict exists $repeater_nets $name] || [lindex [dict get $repeater_nets $name] 1] < $reach} {
+    dict set repeater_nets $name [list $net $reach $dx $dy $lx $ly]
+  }
+}
+set repeaters 0
+dict for {name record} $repeater_nets {
+  lassign $record net reach dx dy lx ly
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    lassign [pin_point [sta::sta_to_db_pin $pin]] x y
+    if {abs($x - $dx) + abs($y - $dy) >= $reach / 2} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set x [expr {($dx + $lx) / 2.0 / $dbu_per_um}]
+  set y [expr {($dy + $ly) / 2.0 / $dbu_per_um}]
+  insert_buffer -buffer_cell $eco_repeater_cell -net $net -load_pins $loads \
+    -location [list $x $y] -buffer_name eco_repeater -net_name eco_repeater_net
+  incr repeaters
+}
+puts "route eco: $repeaters repeaters on long nets over the slew limit"
 
 set eco_sized 0
 set paths [open $path_file]
@@ -718,6 +878,8 @@ puts $report [format "%-44s %d" "New cells (with the port buffers)" $new_cells]
 puts $report [format "%-44s %d" "Cells removed" $removed_cells]
 puts $report [format "%-44s %d" "Cells sized up on failing paths" [expr {$eco_sized - $eco_slew_sized}]]
 puts $report [format "%-44s %d" "Cells sized up over the slew limit" $eco_slew_sized]
+puts $report [format "%-44s %d" "Repeaters on long nets over the slew limit" $repeaters]
+puts $report [format "%-44s %d" "Delay buffers on capture clocks" $skew_buffers]
 puts $report [format "%-44s %d" "Cells resized" $resized]
 puts $report [format "%-44s %d" "Cells swapped to SLVT" $swapped]
 puts $report [format "%-44s %d" "Cells moved" $moved]
