@@ -6,7 +6,8 @@ module sxr_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic level_out_n
 );
 
   logic stage1;
@@ -26,5 +27,11 @@ module sxr_reset_sync (
 
   // Scan controls the reset from the pin
   assign rst_out_n = test_mode ? rst_in_n : stage2;
+
+  // The level for the other clock domain is gated with the pin, so that its
+  // assertion is a data path from the pin. It leaves the test bypass out: a
+  // level through the bypass mux let synthesis merge the two, and the pin
+  // then reached the domain's whole reset tree in functional mode.
+  assign level_out_n = stage2 & rst_in_n;
 
 endmodule

@@ -84,7 +84,9 @@ module qinling_sxr (
 );
 
   logic         core_rst_n;
+  logic         core_rst_level_n;
   logic         apb_rst_n;
+  logic         apb_rst_level_n;
   logic         tick_q;
   logic [3:0]   link_enable;
   logic [7:0]   head_valid;
@@ -134,17 +136,19 @@ module qinling_sxr (
   // ==========================================================================
 
   sxr_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk         (clk),
+    .rst_in_n    (rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (core_rst_n),
+    .level_out_n (core_rst_level_n)
   );
 
   sxr_reset_sync u_apb_reset (
-    .clk       (pclk),
-    .rst_in_n  (presetn),
-    .test_mode (test_mode),
-    .rst_out_n (apb_rst_n)
+    .clk         (pclk),
+    .rst_in_n    (presetn),
+    .test_mode   (test_mode),
+    .rst_out_n   (apb_rst_n),
+    .level_out_n (apb_rst_level_n)
   );
 
   // ==========================================================================
@@ -411,10 +415,10 @@ module qinling_sxr (
   sxr_config u_config (
     .clk               (clk),
     .core_rst_n        (core_rst_n),
-    .core_rst_pin_n    (rst_n),
+    .core_rst_level_n  (core_rst_level_n),
     .pclk              (pclk),
     .apb_rst_n         (apb_rst_n),
-    .apb_rst_pin_n     (presetn),
+    .apb_rst_level_n   (apb_rst_level_n),
     .scan_en           (scan_en),
     .apb_paddr         (apb_paddr),
     .apb_psel          (apb_psel),

@@ -5,10 +5,10 @@
 module sxr_config (
   input  logic         clk,
   input  logic         core_rst_n,
-  input  logic         core_rst_pin_n,
+  input  logic         core_rst_level_n,
   input  logic         pclk,
   input  logic         apb_rst_n,
-  input  logic         apb_rst_pin_n,
+  input  logic         apb_rst_level_n,
   input  logic         scan_en,
   input  logic [11:0]  apb_paddr,
   input  logic         apb_psel,
@@ -60,14 +60,14 @@ module sxr_config (
     .sync_out (request_sync)
   );
 
-  // Each domain's reset level is gated with its pin ahead of the other
-  // domain's synchronizer, so that the assertion is a data path that the
-  // constraints bound to one core cycle. Through the reset synchronizer
-  // alone it would pass a clear arc, which static timing does not trace.
-  // The release still waits for the reset synchronizer.
+  // Each domain's reset level comes gated with its pin, so that the
+  // assertion is a data path that the constraints bound to one core cycle.
+  // Through the reset synchronizer alone it would pass a clear arc, which
+  // static timing does not trace. The release still waits for the reset
+  // synchronizer.
   sxr_sync2 u_apb_reset_sync (
     .clk      (clk),
-    .async_in (apb_rst_n & apb_rst_pin_n),
+    .async_in (apb_rst_level_n),
     .sync_out (apb_rst_n_sync)
   );
 
@@ -93,7 +93,7 @@ module sxr_config (
 
   sxr_sync2 u_core_reset_sync (
     .clk      (pclk),
-    .async_in (core_rst_n & core_rst_pin_n),
+    .async_in (core_rst_level_n),
     .sync_out (core_rst_n_sync)
   );
 
