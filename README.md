@@ -84,7 +84,10 @@ Open, each with a row in `signoff/pending`:
 
 RTL freeze is at commit 6f7e78e. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and in
-`runs/`; the one since is the SO-1 fix (commit 5e54439).
+`runs/`. The changes since are the SO-1 fix (commit 5e54439) and, in run
+029, the APB response in reset, the drain at a discarding tick edge, the
+descriptor's word 2 at the slice port and the timed reset levels between
+the domains (commits 876c62a, b592677 and 4c1b366).
 
 ## Repository
 
@@ -93,7 +96,7 @@ from a report, a review or a failing test, written in its commit and in
 | `doc/` | specification, interface, design review, model checking (reStructuredText) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `slice/`, `top/`, `macros/` behavioral SRAM models |
 | `model/` | reference model of the testbench, Murphi models in `model/murphi/` |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and a slice testbench at the slice's own pins |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage, constraints by level and mode |
 | `eco/` | the north link ECO: its script on the routed top, its constraints and make rules |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations of both levels |
@@ -121,7 +124,7 @@ early sign-off of both levels and the floorplan check, in 6 to 8 minutes at
 
 | Command | Does |
 |---|---|
-| `make sim` | every run of the testbench, with Verilator |
+| `make sim` | every run of the top's testbench and the slice testbench, with Verilator (`make sim-slice` runs the second alone) |
 | `make model` | the Murphi models (outside CI) |
 | `make slice`, `make top` | each level from synthesis to detailed placement (single stages such as `make slice-synth` or `make top-place`) |
 | `make slice-back`, `make top-back` | clock tree, repair, routing, fill, GDS and final timing of each level, with the top's hold stage after global routing (`make top-hold`), its ECO stage on the routed database (`make top-eco`) and the ECO pin timing (`make top-eco-pins`) |
@@ -142,8 +145,8 @@ a fixed thread count, which its stage stamps record: the slice at 4
 (`TOP_ROUTE_THREADS`) and its ECO stage at 8 (`TOP_ECO_THREADS`). The
 committed constraints source sign-off's `sdc.tcl` for the mean clock
 arrival at the port registers; the hand-off SDC writes those delays as
-numbers and stands alone. CI on a clean clone of commit 7686be8 with an
-empty HOME passed 7 of 7 steps in 456 s.
+numbers and stands alone. CI on a clean clone of commit 4c1b366 with an
+empty HOME passed 8 of 8 steps in 471 s.
 
 ## Release 1.0
 
