@@ -158,17 +158,21 @@ report_corner_slack $report_file "Extracted, before repair"
 # Capture clocks of the failing endpoints
 # ----------------------------------------------------------------------------
 
-# A leaf whose registers capture a failing path at SS and arrive ahead of
-# the mean register arrival gets BUFx4 delay buffers ahead of those
-# registers alone, as the tree stage balances leaves, here on the extracted
-# routes. The tree stage balanced on the placement estimate, and in run 027
-# the pocket's leaves arrived some 40 ps ahead of the crossing once routed.
-# A register is delayed only where the paths that it launches keep
-# eco_skew_margin (ps) after the delay and its arrival stays within
-# eco_skew_ceiling (ps) of the mean, well inside the port-register limit.
-# Hold repair follows.
+# A register that captures a failing path at SS gets BUFx4 delay buffers
+# ahead of its clock pin alone, as the tree stage balances leaves, here on
+# the extracted routes. Most of the misses cross from one arm of the tree
+# to another, whose paths part near the root and so lose the 5% derate on
+# some 450 ps of latency each (run 029 after the tree: launch 519.7 ps late,
+# capture 447.0 ps early). A register is delayed only where the paths that
+# it launches keep eco_skew_margin (ps) after the delay, by at most
+# eco_skew_buffers buffers, and a register on a port path only while its
+# arrival stays within eco_skew_ceiling (ps) of the mean, well inside the
+# port-register limit. Hold repair follows.
 if {![info exists eco_skew_margin]} {
   set eco_skew_margin 5.0
+}
+if {![info exists eco_skew_buffers]} {
+  set eco_skew_buffers 4
 }
 if {![info exists eco_skew_ceiling]} {
   set eco_skew_ceiling 20.0
@@ -208,8 +212,17 @@ foreach record $failing {
   foreach launched [find_timing_paths -from $cell -path_delay max -scenes slow -group_path_count 1] {
     set launch_slack [get_property $launched slack]
   }
-  if {$launch_slack < $count * $skew_step + $eco_skew_margin ||
-      $arrival + $count * $skew_step > $mean_arrival + $eco_skew_ceiling} {
+  set port_register 0
+  foreach object [concat [get_fanin -to $endpoint -flat -startpoints_only] \
+                    [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] \
+                       -flat -endpoints_only]] {
+    if {[string first / [get_full_name $object]] < 0} {
+      set port_register 1
+      break
+    }
+  }
+  if {$count > $eco_skew_buffers || $launch_slack < $count * $skew_step + $eco_skew_margin ||
+      ($port_register && $arrival + $count * $skew_step > $mean_arrival + $eco_skew_ceiling)} {
     incr skew_refused
     continue
   }
