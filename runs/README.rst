@@ -84,6 +84,9 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 027    qinling_sxr     route, extracted  -92.5     -318.2     +7.4       --        4       --          0fa8263
 027    qinling_sxr     ECO routed, s-o   -13.3     -475.9     +5.6       --        0       4,422.0     0fa8263
 028    qinling_sxr     ECO revision      -78.3     -121.1     +5.6       --        0       4,422.0     a0728a8
+029    sxr_slice       sign-off          +69.1     0.0        +12.7      0         0       1,530.8     876c62a
+029    qinling_sxr     repair, tree      -90.1     -17,658.2  +27.0      --        --      --          cb761aa
+029    qinling_sxr     GR, after repair  -38.1     -4,488.2   +24.5      0         --      --          cb761aa
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
 
 2. History

@@ -28,15 +28,15 @@ qinling_sxr_eco,synth_cells,22867
 qinling_sxr_eco,timed_endpoints,24150
 qinling_sxr_eco,wire_length_um,349506
 sxr_slice,bench_events_per_cycle,15.19
-sxr_slice,cell_area_um2,1542.01
+sxr_slice,cell_area_um2,1530.8
 sxr_slice,core_area_um2,8626.69
 sxr_slice,die_area_um2,9032.6
 sxr_slice,excepted_endpoints,0
 sxr_slice,exceptions,4
-sxr_slice,hold_slack_ns,0.007995
+sxr_slice,hold_slack_ns,0.01267
 sxr_slice,period_ns,0.9372
-sxr_slice,power_mw,41.9847
-sxr_slice,setup_slack_ns,0.075748
-sxr_slice,synth_cells,10741
+sxr_slice,power_mw,41.9359
+sxr_slice,setup_slack_ns,0.069121
+sxr_slice,synth_cells,10521
 sxr_slice,timed_endpoints,7372
-sxr_slice,wire_length_um,76365.4
+sxr_slice,wire_length_um,77069.3

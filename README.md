@@ -13,33 +13,39 @@ SRAM macros in all.
 
 ## Status
 
-The top is not signed off. Its sign-off in run 027 ended in SIGNOFF FAIL with
-26 groups passed and two failed: slack (setup -13.3 ps at SS) and electrical
-(18 pins over the slew limit). The slice reached SIGNOFF PASS in the same
-run, and only SIGNOFF PASS counts as signed off.
+The top is not signed off. Its last sign-off, in run 027, ended in SIGNOFF
+FAIL with 26 groups passed and two failed: slack (setup -13.3 ps at SS) and
+electrical (18 pins over the slew limit). Run 027's layout holds the RTL
+before the repairs of run 029 (the APB response in reset, the drain at a
+discarding tick edge, the descriptor's word 2 and the timed reset levels),
+so its figures stand for the top's layout but not for the current RTL. Run
+029 rebuilt the top with those repairs by make; when this was written it
+had reached detailed routing at -38.1 ps of setup at SS after global
+routing, and no layout or sign-off figure of it is given here.
 
-Every figure below comes from run 027 unless its row says otherwise. Its
-build was made by make at commit 0fa8263, and every later commit changes
-only checks, the ECO revision, hand-off scripts and documents. The limits
-are those of commit eb46ebd. Timing through the SRAMs rests on typical-only
-views with a 10% derate, so it is an estimate. The run records are in
-`runs/`.
+The slice was rebuilt with the repairs in run 029 and reached SIGNOFF PASS,
+the only verdict that counts as signed off. Its rows below come from run
+029, and the top's and the ECO revision's from runs 027 and 028. Run 027's
+build was made by make at commit 0fa8263, run 029's at commit cb761aa with
+the RTL of commit 4c1b366. The limits are those of commit eb46ebd. Timing
+through the SRAMs rests on typical-only views with a 10% derate, so it is
+an estimate. The run records are in `runs/`.
 
 Each target is given in the following table with its limit, its figure and
 the run that measured it.
 
 | Target | Limit | Figure | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed, 6 not applicable | 027 |
-| Slice setup, func | at least 0 ps at SS | +75.7 ps SS, +217.9 ps TT, +247.8 ps FF | 027 |
-| Slice hold | at least 0 ps at SS and FF | +39.5 ps SS, +8.0 ps FF | 027 |
-| Slice port-register skew | at most 46.9 ps | 7.4 ps SS (clock skew 16.5 ps) | 027 |
-| Slice clock slew | at most 60 ps at TT | 19.9 ps | 027 |
-| Slice static IR drop | at most 1.0% | VDD 0.36%, VSS 0.48% | 027 |
-| Slice die area | at most 9,033 um2 | 9,032.6 um2, 95.04 um square | 027 |
-| Slice utilization, routed | 53% within 1 point | 53.7% | 027 |
-| Slice DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 027 |
-| Slice cells at synthesis | at most 44,000 | 10,741 | 027 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed, 6 not applicable | 029 |
+| Slice setup, func | at least 0 ps at SS | +69.1 ps SS, +214.1 ps TT, +248.1 ps FF | 029 |
+| Slice hold | at least 0 ps at SS and FF | +39.9 ps SS, +12.7 ps FF | 029 |
+| Slice port-register skew | at most 46.9 ps | 19.3 ps SS (clock skew 35.0 ps) | 029 |
+| Slice clock slew | at most 60 ps at TT | 19.9 ps | 029 |
+| Slice static IR drop | at most 1.0% | VDD 0.43%, VSS 0.55% | 029 |
+| Slice die area | at most 9,033 um2 | 9,032.6 um2, 95.04 um square | 029 |
+| Slice utilization, routed | 53% within 1 point | 53.6% | 029 |
+| Slice DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 029 |
+| Slice cells at synthesis | at most 44,000 | 10,521 | 029 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 groups passed, slack and electrical failed | 027 |
 | Top setup, func | at least 0 ps at SS | -13.3 ps SS (TNS -475.9 ps, 88 endpoints), +129.0 ps TT, +188.5 ps FF | 027 |
 | Top setup, shift | at least 0 ps at SS | +390.3 ps SS | 027 |
@@ -54,11 +60,11 @@ the run that measured it.
 | Top cells at synthesis | at most 28,000 | 22,867 | 027 |
 | Top keep-out | about 8% of the die | 7.99% (41.040 x 95.040 um) | 027 |
 | Top channels | at most 12 um | spine 11.88 um, north and south channels 10.368 um | 027 |
-| SLVT share | at most 28% of cells | slice 0 of 12,754, top 310 of 28,895 (1.1%) | 027 |
-| Scan shift | every chain shifts | slice 2 chains, top 12 chains, 0 failing | 027 |
-| Throughput | at least 15 events a cycle | 15.19 | 027 |
-| Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 027 |
-| Mutants caught | at least 85%, 70% in control logic | slice 96.7% and 100%, top 96.7% and 95.0% | 027 |
+| SLVT share | at most 28% of cells | slice 0 of 12,618 (run 029), top 310 of 28,895 (1.1%, run 027) | 029, 027 |
+| Scan shift | every chain shifts | slice 2 chains (run 029), top 12 chains (run 027), 0 failing | 029, 027 |
+| Throughput | at least 15 events a cycle (workload of the Qinling-SXR Specification, section 2) | 15.19 | 029 |
+| Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 029 |
+| Mutants caught | at least 85%, 70% in control logic | slice 96.7% and 100%, top 96.7% and 95.0% | 029 |
 | ECO revision | SIGNOFF PASS at 52% on the north link | SIGNOFF OPEN, 28 groups passed; outputs mesh_n_out_valid -78.3 ps and mesh_n_in_credit -42.8 ps at 52%, inputs +128.8 ps; 4 cells rewired (0.01%) | 028 |
 
 Closed are the specification and interface, the reference model, the
@@ -81,6 +87,9 @@ Open, each with a row in `signoff/pending`:
   budget by 78.3 and 42.8 ps, since both are gated with the core reset after
   their registers (Qinling-SXR Design Review, CL-6; run 028). It carries the
   base's setup miss, and 24 slew pins (the base's 18 and six more).
+- Flat timing across the hierarchy (own check), setup at SS in mode func:
+  -13.3 ps on run 027 and -68.2 ps with the ECO revision's constraints
+  (run 028).
 
 RTL freeze is at commit 6f7e78e. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and in
@@ -150,12 +159,11 @@ empty HOME passed 8 of 8 steps in 471 s.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. It holds the RTL, the
-constraints, the flow that rebuilds both levels, the north link ECO and the
-hand-off generators; the figures above come from runs 027 and 028, built
-from the same scripts. It is not signed off: the top misses setup by
-13.3 ps and the slew limit on 18 pins, and the ECO revision misses the 52%
-budget on `mesh_n_out_valid` by 78.3 ps, each with its cause in
-`signoff/pending` and `runs/`. `make signoff` has not yet been run end to
-end from a clean checkout; its steps ran one by one on the build of runs
-027 and 028.
+Release 1.0 was cut at commit 4cc11d7, with the figures of runs 027 and 028
+and their hand-off views. It was not signed off: the top missed setup by
+13.3 ps and the slew limit on 18 pins, and the ECO revision missed the 52%
+budget on `mesh_n_out_valid` by 78.3 ps. The RTL repairs of run 029 come
+after it, so its views do not hold them, and the hand-off has not been
+written again from a build that does. `make signoff` has not yet been run
+end to end from a clean checkout; its steps ran one by one on the builds of
+runs 027, 028 and 029.
