@@ -89,8 +89,30 @@ On the synthesized netlists, with the functional constraints at SS:
                      (each pin's other endpoints: its own synchronizer's
                      clear pins and the bypass gate, held by case analysis)
 
+On the top's hold-stage database of run 029, with the placement estimate
+at SS:
+
+.. code-block:: text
+
+   Startpoint: rst_n (input port)
+   Endpoint: u_config.u_core_reset_sync.stage1$_DFF_P_ (clocked by pclk)
+       23.3   23.3 v rst_n (in)
+       40.5   63.8 v wire5735/Y (BUFx10_ASAP7_75t_L)
+       35.8   99.6 ^ _39013_/Y (INVx1_ASAP7_75t_L)
+       13.3  112.9 v _39014_/Y (NOR2x1_ASAP7_75t_L)
+             112.9   data arrival time
+      937.2  937.2   max_delay
+             804.4   slack (MET)
+
+   Startpoint: presetn (input port)
+   Endpoint: u_config.u_apb_reset_sync.stage1$_DFF_P_ (clocked by clk)
+              54.8   data arrival time
+      937.2  937.2   max_delay
+             858.8   slack (MET)
+
 The flat-timing check now reports both paths in mode func and fails if
-either is missing.
+either is missing. It needs the top's sign-off parasitics, so it has not
+run on run 029.
 
 Rebuild
 =======
