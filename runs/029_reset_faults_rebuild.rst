@@ -163,6 +163,34 @@ hold-stage database with the placement estimate, the delay step put 282
 buffers on 115 groups of registers and took setup TNS from -17.5 to
 -3.8 ns, which hold repair must then answer.
 
-Detailed routing of the top was slower than in run 027: 20,125
-violations after the first pass, 78 after the ninth and 66 after the
-tenth, whose pass alone took 20 minutes.
+The whole post-route stage, without its extraction and detailed routing,
+was run on the hold-stage database with the placement estimate: it took
+the delay step (282 buffers), repair and hold repair to the placed
+database without an error, with setup TNS at SS from -17.5 to -3.8 ns and
+hold at SS from -73.1 ps after the delay step to +16.0 ps after hold
+repair (FF +5.0 ps).
+
+Detailed routing of the top was slower than in run 027. The violations
+after each pass and the time the passes took are given below.
+
+.. code-block:: text
+
+   Pass            0        4     9     10    11    12    13    14 and 15
+   Violations      20,125   668   78    66    64    64    22    22
+   Minutes, about  35       8     6     21    16    15    10    10 each
+
+The route had not ended three hours after it started, so the post-route
+stage, the final database, the top's sign-off, the flat-timing check and
+the north link ECO on the new base were not run in this run. The top's
+last complete layout and sign-off stay those of runs 027 and 028.
+
+What failed or went unchecked
+=============================
+
+- The top of run 029 has no routed database, no sign-off and no hand-off
+  views.
+- The delay and repeater steps of the post-route stage have not run on an
+  extracted routed top.
+- The flat-timing check's new report of the reset-level paths has not run
+  on a layout; the paths were timed on the synthesized netlist and the
+  hold-stage database instead.
