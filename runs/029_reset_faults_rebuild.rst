@@ -175,11 +175,12 @@ after each pass and the time the passes took are given below.
 
 .. code-block:: text
 
-   Pass            0        4     9     10    11    12    13    14 and 15
-   Violations      20,125   668   78    66    64    64    22    22
-   Minutes, about  35       8     6     21    16    15    10    10 each
+   Pass            0        1      4     9     10    11    12    13    14    15
+   Violations      20,125   5,712  668   78    66    64    64    22    22    22
+   Minutes         13.1     16.3   8.4   5.5   20.6  21.7  19.8  14.8  2.4   3.5
 
-The route had not ended three hours after it started, so the post-route
+Passes 10 to 12 ran mostly on one thread. The route had not ended three
+hours after it started, so the post-route
 stage, the final database, the top's sign-off, the flat-timing check and
 the north link ECO on the new base were not run in this run. The top's
 last complete layout and sign-off stay those of runs 027 and 028.
