@@ -400,15 +400,14 @@ passed to the other domain as a level through a two-flop synchronizer of that
 domain, gated with its reset pin ahead of the synchronizer. The path from the
 pin to the first stage is bounded by one ``clk`` cycle, so the core side sees
 an APB reset within three ``clk`` cycles of its assertion, and the release
-follows the reset synchronizer. The
-command crosses from ``pclk`` to ``clk`` as a request toggle through a two-flop
-synchronizer, and returns as an acknowledge toggle through a three-flop
-synchronizer. The third stage keeps the acknowledge from reaching the APB side
-ahead of the core reset level. TARGET, INDEX, the
-data words and CONTROL are held stable by the APB side while a command is in
-flight, and the core side's result words are held stable from the acknowledge
-until the next request. ``clk`` must be at least three times as fast as
-``pclk``.
+follows the reset synchronizer. The command crosses from ``pclk`` to ``clk``
+as a request toggle through a two-flop synchronizer, and returns as an
+acknowledge toggle through a three-flop synchronizer. The third stage keeps
+the acknowledge from reaching the APB side ahead of the core reset level.
+TARGET, INDEX, the data words and CONTROL are held stable by the APB side
+while a command is in flight, and the core side's result words are held
+stable from the acknowledge until the next request. ``clk`` must be at least
+three times as fast as ``pclk``.
 
 While ``rst_n`` is asserted, no credit, ready or valid output is high, the
 mesh and the slices hold no traffic, and a write of COMMAND completes at once
