@@ -179,19 +179,49 @@ after each pass and the time the passes took are given below.
    Violations      20,125   5,712  668   78    66    64    64    22    22    22
    Minutes         13.1     16.3   8.4   5.5   20.6  21.7  19.8  14.8  2.4   3.5
 
-Passes 10 to 12 ran mostly on one thread. The route had not ended three
-hours after it started, so the post-route
-stage, the final database, the top's sign-off, the flat-timing check and
-the north link ECO on the new base were not run in this run. The top's
-last complete layout and sign-off stay those of runs 027 and 028.
+Passes 10 to 12 ran mostly on one thread. The route ended after 12,124 s
+with at most 20 violations, which it hands to the post-route stage. That
+stage ran at 14 threads, not the flow's 8, so that it could end within
+this session. Its summary, on the extracted routes at SS and FF:
+
+.. code-block:: text
+
+   Post-route stage                Setup WNS   Setup TNS    Hold WNS   Hold TNS
+   Extracted, before repair  SS    -78.8 ps    -17,140.8    +19.8 ps   0
+                             FF    +193.0      0            +9.5       0
+   After capture clock delay SS    -78.6       -1,147.5     -71.6      -6,831.8
+                             FF    +193.0      0            -48.4      -6,173.4
+   After hold repair         SS    -78.6       -1,146.6     -58.6      -601.8
+                             FF    +193.0      0            -43.1      -1,002.7
+
+   route eco: 350 delay buffers ahead of 147 groups of capture registers,
+              16 failing registers left as they are
+   route eco: 658 nets of 80 um or more and 1168 cells on them kept
+   route eco: 8 repeaters on long nets over the slew limit
+
+The delay step took setup TNS down by a factor of fifteen, but hold repair
+left the delayed registers short: ``head_flit[206]`` at -37.3 ps at FF on
+the placement estimate of the stage's placed database, with ``head_flit``
+and ``u_inject3.skid_flit`` data and scan inputs behind it. Their short
+paths arrive over the long nets that the stage keeps untouched through
+hold repair, so repair could not buffer them. Hold repair must run with
+those nets open, or the delay must be limited by each register's hold
+slack, before the step can stay in the flow. The worst setup endpoint was
+one that the step refused (more than four buffers short).
+
+The stage was still routing when this record was written, so the final
+database, the top's sign-off, the flat-timing check and the north link
+ECO on the new base were not run in this run. The top's last complete
+layout and sign-off stay those of runs 027 and 028.
 
 What failed or went unchecked
 =============================
 
 - The top of run 029 has no routed database, no sign-off and no hand-off
   views.
-- The delay and repeater steps of the post-route stage have not run on an
-  extracted routed top.
+- The delay step of the post-route stage, on run 029's extracted top, left
+  hold at -58.6 ps (SS) and -43.1 ps (FF) after hold repair; the stage had
+  not ended, and nothing after it ran.
 - The flat-timing check's new report of the reset-level paths has not run
   on a layout; the paths were timed on the synthesized netlist and the
   hold-stage database instead.
