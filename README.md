@@ -19,9 +19,12 @@ electrical (18 pins over the slew limit). Run 027's layout holds the RTL
 before the repairs of run 029 (the APB response in reset, the drain at a
 discarding tick edge, the descriptor's word 2 and the timed reset levels),
 so its figures stand for the top's layout but not for the current RTL. Run
-029 rebuilt the top with those repairs by make; when this was written it
-had reached detailed routing at -38.1 ps of setup at SS after global
-routing, and no layout or sign-off figure of it is given here.
+029 rebuilt the top with those repairs by make through detailed routing.
+On the extracted routes its setup at SS read -78.8 ps, and the post-route
+stage's new capture-clock delay left hold misses (-58.6 ps at SS) that its
+hold repair could not reach (runs/029). That stage had not ended when this
+was written, so no final database or sign-off of the top holds the
+repairs.
 
 The slice was rebuilt with the repairs in run 029 and reached SIGNOFF PASS,
 the only verdict that counts as signed off. Its rows below come from run
