@@ -11,10 +11,10 @@ TOP_THREADS   ?= 7
 LEVEL_THREADS_sxr_slice   = $(SLICE_THREADS)
 LEVEL_THREADS_qinling_sxr = $(TOP_THREADS)
 
-# The top's detailed route runs alone on the machine, at 14, and its ECO
-# stage, whose router pass takes the whole die again, at 8
+# The top's detailed route and its ECO stage, whose router passes take the
+# whole die again, run alone on the machine, at 14
 TOP_ROUTE_THREADS ?= 14
-TOP_ECO_THREADS   ?= 8
+TOP_ECO_THREADS   ?= 14
 STAGE_THREADS_qinling_sxr_10_route.odb = $(TOP_ROUTE_THREADS)
 STAGE_THREADS_qinling_sxr_10_eco.odb   = $(TOP_ECO_THREADS)
 stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(LEVEL_THREADS_$(1)))

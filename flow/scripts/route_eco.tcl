@@ -163,11 +163,14 @@ report_corner_slack $report_file "Extracted, before repair"
 # the extracted routes. Most of the misses cross from one arm of the tree
 # to another, whose paths part near the root and so lose the 5% derate on
 # some 450 ps of latency each (run 029 after the tree: launch 519.7 ps late,
-# capture 447.0 ps early). A register is delayed only where the paths that
-# it launches keep eco_skew_margin (ps) after the delay, by at most
-# eco_skew_buffers buffers, and a register on a port path only while its
-# arrival stays within eco_skew_ceiling (ps) of the mean, well inside the
-# port-register limit. Hold repair follows.
+# capture 447.0 ps early). A register gets as many buffers as its failing
+# path needs to reach eco_skew_margin (ps), at most eco_skew_buffers, and
+# fewer where the paths that it launches would keep less than
+# eco_skew_margin after the delay, or where a register on a port path would
+# arrive more than eco_skew_ceiling (ps) after the mean, well inside the
+# port-register limit. A register that would get none is left as it is.
+# Hold repair follows; a delay that leaves a hold miss is taken out again
+# after it (see "Delays that hold repair cannot pay for").
 if {![info exists eco_skew_margin]} {
   set eco_skew_margin 5.0
 }
@@ -182,6 +185,7 @@ set_propagated_clock [all_clocks]
 set mean_arrival [mean_clock_arrival clk slow]
 set skew_groups [dict create]
 set skew_refused 0
+set skew_partial 0
 
 # The path ends go once the next search starts, so their figures are taken
 # first
@@ -221,10 +225,17 @@ foreach record $failing {
       break
     }
   }
-  if {$count > $eco_skew_buffers || $launch_slack < $count * $skew_step + $eco_skew_margin ||
-      ($port_register && $arrival + $count * $skew_step > $mean_arrival + $eco_skew_ceiling)} {
+  set room [expr {min($eco_skew_buffers, int(floor(($launch_slack - $eco_skew_margin) / $skew_step)))}]
+  if {$port_register} {
+    set room [expr {min($room, int(floor(($mean_arrival + $eco_skew_ceiling - $arrival) / $skew_step)))}]
+  }
+  if {$room < 1} {
     incr skew_refused
     continue
+  }
+  if {$count > $room} {
+    set count $room
+    incr skew_partial
   }
   dict lappend skew_groups [list [get_full_name [get_nets -of_objects $clock_pin]] $count] $clock_pin
 }
@@ -237,8 +248,8 @@ dict for {group pins} $skew_groups {
     incr skew_buffers
   }
 }
-puts "route eco: $skew_buffers delay buffers ahead of [dict size $skew_groups] groups of capture registers,\
-  $skew_refused failing registers left as they are"
+puts "route eco: $skew_buffers delay buffers ahead of [dict size $skew_groups] groups of capture registers\
+  ($skew_partial registers with less than their paths need), $skew_refused failing registers left as they are"
 report_corner_slack $report_file "After capture clock delay"
 
 # ----------------------------------------------------------------------------
@@ -335,6 +346,67 @@ unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_utilization
 set_case_analysis 0 [get_ports $scan_enable]
 report_corner_slack $report_file "After hold repair"
+
+# ----------------------------------------------------------------------------
+# Delays that hold repair cannot pay for
+# ----------------------------------------------------------------------------
+
+# A delayed register's short paths may come over kept nets, where hold
+# repair cannot add delay (run 029: -58.6 ps at SS and -43.1 ps at FF on
+# head_flit and u_inject3.skid_flit after repair, from +19.8 and +9.5 ps
+# before the delay). For each register that still misses hold at either
+# corner, in shift mode too, the delay buffer next to its clock pin comes
+# out, one a round, and hold repair runs once more after the last round.
+# A buffer on a group's leaf delays every register of the group, so the
+# group loses it together.
+unset_case_analysis [get_ports $scan_enable]
+set skew_removed 0
+for {set round 0} {$round < $eco_skew_buffers} {incr round} {
+  set missing {}
+  foreach scene $session_corners {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+      lappend missing [get_property $path endpoint]
+    }
+  }
+  set names {}
+  foreach endpoint $missing {
+    if {[string first / [get_full_name $endpoint]] < 0} {
+      continue
+    }
+    set cell [get_cells -of_objects $endpoint]
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] ne "CLK"} {
+        continue
+      }
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm getIoType] eq "OUTPUT" && [string match clkbuf_skew* [$driver getName]] &&
+            [$driver getName] ni $names} {
+          lappend names [$driver getName]
+        }
+      }
+    }
+  }
+  # remove_buffers with no instance, or with a name that matches none,
+  # takes out every buffer of the design, the clock tree too
+  if {[llength $names] == 0 || [llength [get_cells $names]] != [llength $names]} {
+    break
+  }
+  remove_buffers {*}$names
+  foreach name $names {
+    if {[$block findInst $name] ne "NULL"} {
+      error "route eco: delay buffer $name was not taken out"
+    }
+  }
+  incr skew_removed [llength $names]
+}
+if {$skew_removed > 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_utilization
+}
+set_case_analysis 0 [get_ports $scan_enable]
+puts "route eco: $skew_removed delay buffers taken out again for hold, in $round rounds"
+report_corner_slack $report_file "After delays taken out for hold"
 foreach net $kept_nets {
   $net setDoNotTouch 0
 }

@@ -154,7 +154,7 @@ early sign-off of both levels and the floorplan check, in 6 to 8 minutes at
 is redone only when the content of its inputs changes. Each level is built at
 a fixed thread count, which its stage stamps record: the slice at 4
 (`THREADS`), the top at 7 (`TOP_THREADS`), its detailed route at 14
-(`TOP_ROUTE_THREADS`) and its ECO stage at 8 (`TOP_ECO_THREADS`). The
+(`TOP_ROUTE_THREADS`) and its ECO stage at 14 (`TOP_ECO_THREADS`). The
 committed constraints source sign-off's `sdc.tcl` for the mean clock
 arrival at the port registers; the hand-off SDC writes those delays as
 numbers and stands alone. CI on a clean clone of commit 4c1b366 with an
