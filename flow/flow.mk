@@ -11,12 +11,13 @@ TOP_THREADS   ?= 7
 LEVEL_THREADS_sxr_slice   = $(SLICE_THREADS)
 LEVEL_THREADS_qinling_sxr = $(TOP_THREADS)
 
-# The top's detailed route and its ECO stage, whose router passes take the
-# whole die again, run alone on the machine, at 14
+# The top's detailed route and its two ECO passes, whose router passes take
+# the whole die again, run alone on the machine, at 14
 TOP_ROUTE_THREADS ?= 14
 TOP_ECO_THREADS   ?= 14
 STAGE_THREADS_qinling_sxr_10_route.odb = $(TOP_ROUTE_THREADS)
 STAGE_THREADS_qinling_sxr_10_eco.odb   = $(TOP_ECO_THREADS)
+STAGE_THREADS_qinling_sxr_10_hold.odb  = $(TOP_ECO_THREADS)
 stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(LEVEL_THREADS_$(1)))
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_OUT      := build/flow
@@ -231,7 +232,7 @@ $(eval $(call flow_stage,qinling_sxr,9_hold.odb,\
   $(TOP_OUT)/9_groute.odb flow/scripts/groute_hold.tcl $(TOP_BACK_INPUTS),\
   $(FLOW_OPENROAD) flow/scripts/groute_hold.tcl))
 
-$(eval $(call back_end,qinling_sxr,$(TOP_BACK_INPUTS),$(SLICE_OUT)/final.gds,9_hold,10_eco,20))
+$(eval $(call back_end,qinling_sxr,$(TOP_BACK_INPUTS),$(SLICE_OUT)/final.gds,9_hold,10_hold,20))
 
 # Repairs on the routed top's extracted timing (port buffers, slew, setup
 # and hold), with the changed nets and those that the route stage left with
@@ -239,6 +240,15 @@ $(eval $(call back_end,qinling_sxr,$(TOP_BACK_INPUTS),$(SLICE_OUT)/final.gds,9_h
 $(eval $(call flow_stage,qinling_sxr,10_eco.odb,\
   $(TOP_OUT)/10_route.odb flow/scripts/route_eco.tcl flow/scripts/route_eco_route.tcl \
   flow/scripts/extract.tcl $(TOP_BACK_INPUTS),\
+  $(FLOW_OPENROAD) flow/scripts/route_eco.tcl))
+
+# The same repairs once more on the first pass's routed and extracted
+# result, without the capture clock delay, so that hold is judged on the
+# routes of the nets that the first pass changed
+$(eval $(call flow_stage,qinling_sxr,10_hold.odb,\
+  $(TOP_OUT)/10_eco.odb flow/scripts/route_eco.tcl flow/scripts/route_eco_route.tcl \
+  flow/scripts/extract.tcl $(TOP_BACK_INPUTS),\
+  env ECO_SOURCE=10_eco ECO_RESULT=10_hold ECO_NAME=hold_eco ECO_CAPTURE_DELAY=0 \
   $(FLOW_OPENROAD) flow/scripts/route_eco.tcl))
 
 # The routed top timed with the north link's pins where the ECO puts them
@@ -257,7 +267,7 @@ top-repair:    $(TOP_OUT)/8_repair.odb
 top-groute:    $(TOP_OUT)/9_groute.odb
 top-hold:      $(TOP_OUT)/9_hold.odb
 top-route:     $(TOP_OUT)/10_route.odb
-top-eco:       $(TOP_OUT)/10_eco.odb
+top-eco:       $(TOP_OUT)/10_eco.odb $(TOP_OUT)/10_hold.odb
 top-final:     $(TOP_OUT)/final.odb
 top-gds:       $(TOP_OUT)/final.gds
 top-final-image: $(TOP_OUT)/final_image.png

@@ -17,7 +17,8 @@ export CHECK_OUT
 
 # The level's final database where there is one, else its latest numbered
 # checkpoint by stage number, so that 10_route comes after 9_groute (the
-# top's 10_eco, after 10_route, always has a final database after it).
+# top's 10_eco and 10_hold, after 10_route, always have a final database
+# after them).
 # CHECKPOINT on the command line replaces it.
 latest_checkpoint = $(or $(wildcard build/flow/$(1)/final.odb),$(shell ls build/flow/$(1)/*.odb \
   2>/dev/null | grep -E '/[0-9]+_[a-z_]+\.odb$$' | awk -F/ '{ print $$NF, $$0 }' \

@@ -23,16 +23,41 @@
 #
 # A flavor swap (LVT to SLVT of the same cell) has the same footprint and
 # pins, so it needs no new wire.
+#
+# The stage runs twice. The first pass (10_eco) works on the route stage's
+# database; the second (10_hold) on the first pass's routed result, without
+# the capture clock delay, so that hold repair and the delays' hold check
+# read the extracted routes of every net that the first pass changed. In
+# run 030 the first pass left hold at +5.0 ps at FF on the placement
+# estimate of its changed nets, and -11.5 ps once they were routed
+# (head_flit, on delayed clocks). The environment names each pass:
+#   ECO_SOURCE         database in (10_route)
+#   ECO_RESULT         database out (10_eco)
+#   ECO_NAME           prefix of the reports and parasitics (route_eco)
+#   ECO_CAPTURE_DELAY  1 for the capture clock delay, 0 without (1)
 
-set session_corners {slow fast}
+set eco_source 10_route
+set eco_result 10_eco
+set eco_name route_eco
+set eco_capture_delay 1
+foreach {variable name} {eco_source ECO_SOURCE eco_result ECO_RESULT eco_name ECO_NAME
+                         eco_capture_delay ECO_CAPTURE_DELAY} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
+
+# Hold is repaired at all three corners: in run 030, with SS and FF alone,
+# a scan path in u_events2 came out at -2.1 ps at TT and +3.1 ps at SS.
+set session_corners {slow typical fast}
 source flow/scripts/load_corners.tcl
-read_db $out/10_route.odb
+read_db $out/$eco_source.odb
 set_dont_use $dont_use_cells
 source $rc_script
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
-set report_file $out/reports/route_eco_summary.txt
+set report_file $out/reports/${eco_name}_summary.txt
 file delete -force $report_file
 
 if {![info exists eco_hold_margin]} {
@@ -80,7 +105,7 @@ foreach net [$block getNets] {
 
 # Nets with a violation that the route stage left
 set violation_nets {}
-if {[file exists $out/reports/route_drc.rpt]} {
+if {$eco_source eq "10_route" && [file exists $out/reports/route_drc.rpt]} {
   set drc [open $out/reports/route_drc.rpt]
   foreach line [split [read $drc] "\n"] {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
@@ -141,16 +166,16 @@ foreach inst [$block getInsts] {
 # the wires of the database that it reads, and the router then found some
 # 500,000 violations among them in its first pass (run 018), so it runs on
 # the route stage's database in a session of its own.
-exec env EXTRACT_SOURCE=$out/10_route.odb EXTRACT_SPEF=$out/route_eco.spef \
+exec env EXTRACT_SOURCE=$out/$eco_source.odb EXTRACT_SPEF=$out/$eco_name.spef \
   openroad -no_init -no_splash -exit flow/scripts/extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -placement
 foreach corner $session_corners {
-  read_spef -corner $corner $out/route_eco.spef
+  read_spef -corner $corner $out/$eco_name.spef
 }
 set ::clock_tree_built 1
 read_constraints $sdc_func
 foreach corner $session_corners {
-  read_spef -corner $corner $out/route_eco.spef
+  read_spef -corner $corner $out/$eco_name.spef
 }
 report_corner_slack $report_file "Extracted, before repair"
 
@@ -190,8 +215,12 @@ set skew_partial 0
 # The path ends go once the next search starts, so their figures are taken
 # first
 set failing {}
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max 0] {
+set failing_paths {}
+if {$eco_capture_delay} {
+  set failing_paths [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                       -endpoint_path_count 1 -slack_max 0]
+}
+foreach path $failing_paths {
   lappend failing [list [get_property $path endpoint] [get_property $path slack]]
 }
 foreach record $failing {
@@ -434,7 +463,7 @@ if {![info exists eco_size_slew]} {
 if {![info exists eco_size_margin]} {
   set eco_size_margin 20
 }
-set path_file $out/reports/route_eco_failing_paths.txt
+set path_file $out/reports/${eco_name}_failing_paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 10 \
   -unique_paths_to_endpoint -slack_max $eco_size_margin -fields {slew capacitance fanout} -digits 1 > $path_file
 proc cell_drive {master} {
@@ -496,7 +525,7 @@ proc size_up {name master factor reason} {
 # of an INVx1 driving an output port 53 um away (0.337 ns at SS) as
 # repaired, and changed nothing (run 020). Read before any change, as the
 # paths are.
-set slew_file $out/reports/route_eco_slew.txt
+set slew_file $out/reports/${eco_name}_slew.txt
 sta::redirect_file_begin $slew_file
 report_check_types -max_slew -violators
 sta::redirect_file_end
@@ -763,7 +792,7 @@ if {![info exists groute_options]} {
   set groute_options {}
 }
 utl::teeStringBegin
-global_route -congestion_report_file $out/reports/congestion_eco.rpt -verbose {*}$groute_options
+global_route -congestion_report_file $out/reports/${eco_name}_congestion.rpt -verbose {*}$groute_options
 set messages [utl::teeStringEnd]
 if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
   error "route eco: no overflow figure in the global router's report"
@@ -899,7 +928,7 @@ foreach row [$block getRows] {
 }
 check_placement -verbose
 connect_supplies
-write_db $out/10_eco_placed.odb
+write_db $out/${eco_result}_placed.odb
 
 # Detailed routing, in rounds of a session each (route_eco_route.tcl).
 # Each round but the last stops after eco_round_end_iter passes: in run
@@ -913,25 +942,25 @@ if {![info exists eco_round_end_iter]} {
 }
 set end_iter [expr {[info exists route_end_iter] ? $route_end_iter : 64}]
 set route_rounds {}
-set round_in $out/10_eco_placed.odb
+set round_in $out/${eco_result}_placed.odb
 set round_report ""
 set violations 0
 
 # With no net to route again the router has no guide to read (DRT-0626)
 if {[dict size $reroute] == 0} {
   set eco_route_rounds 0
-  file copy -force $round_in $out/10_eco_round0.odb
-  set round_in $out/10_eco_round0.odb
+  file copy -force $round_in $out/${eco_result}_round0.odb
+  set round_in $out/${eco_result}_round0.odb
 }
 for {set round 1} {$round <= $eco_route_rounds} {incr round} {
   set passes [expr {$round < $eco_route_rounds ? min($end_iter, $eco_round_end_iter) : $end_iter}]
-  set round_out $out/10_eco_round$round.odb
-  file delete -force $out/reports/route_eco_round$round.txt
+  set round_out $out/${eco_result}_round$round.odb
+  file delete -force $out/reports/${eco_name}_round$round.txt
   exec env ECO_ROUND=$round ECO_ROUND_IN=$round_in ECO_ROUND_REPORT=$round_report \
-    ECO_ROUND_OUT=$round_out ECO_ROUND_PASSES=$passes \
-    ECO_ROUND_RESULT=$out/reports/route_eco_round$round.txt \
+    ECO_ROUND_OUT=$round_out ECO_ROUND_PASSES=$passes ECO_NAME=$eco_name \
+    ECO_ROUND_RESULT=$out/reports/${eco_name}_round$round.txt \
     openroad -no_init -no_splash -exit flow/scripts/route_eco_route.tcl >@ stdout 2>@ stderr
-  set result [open $out/reports/route_eco_round$round.txt]
+  set result [open $out/reports/${eco_name}_round$round.txt]
   set record [string trim [read $result]]
   close $result
   if {[llength $record] != 5} {
@@ -943,7 +972,7 @@ for {set round 1} {$round <= $eco_route_rounds} {incr round} {
     file delete -force $round_in
   }
   set round_in $round_out
-  set round_report $out/reports/route_eco_drc_round$round.rpt
+  set round_report $out/reports/${eco_name}_drc_round$round.rpt
   if {$violations == 0} {
     break
   }
@@ -964,7 +993,8 @@ puts $report [format "%-44s %d" "Cells removed" $removed_cells]
 puts $report [format "%-44s %d" "Cells sized up on failing paths" [expr {$eco_sized - $eco_slew_sized}]]
 puts $report [format "%-44s %d" "Cells sized up over the slew limit" $eco_slew_sized]
 puts $report [format "%-44s %d" "Repeaters on long nets over the slew limit" $repeaters]
-puts $report [format "%-44s %d" "Delay buffers on capture clocks" $skew_buffers]
+puts $report [format "%-44s %d" "Delay buffers added on capture clocks" $skew_buffers]
+puts $report [format "%-44s %d" "Delay buffers taken out for hold" $skew_removed]
 puts $report [format "%-44s %d" "Cells resized" $resized]
 puts $report [format "%-44s %d" "Cells swapped to SLVT" $swapped]
 puts $report [format "%-44s %d" "Cells moved" $moved]
@@ -983,7 +1013,7 @@ close $report
 
 # The last round's database is the stage's
 if {$violations > 0} {
-  file rename -force $round_in $out/10_eco.failed.odb
+  file rename -force $round_in $out/$eco_result.failed.odb
   error "route eco: $violations violations after detailed routing"
 }
-file rename -force $round_in $out/10_eco.odb
+file rename -force $round_in $out/$eco_result.odb

@@ -10,6 +10,7 @@
 #   ECO_ROUND_OUT    the database to write
 #   ECO_ROUND_PASSES the router's passes in this round
 #   ECO_ROUND_RESULT a file for the round's figures
+#   ECO_NAME         prefix of the router's report (route_eco)
 #
 # The router keeps every wire that has no guide, and can move only the nets
 # that have one. Two things stop it:
@@ -155,7 +156,7 @@ if {$::env(ECO_ROUND_REPORT) ne ""} {
   eco_reguide $round_nets
 }
 
-set report $out/reports/route_eco_drc_round$round.rpt
+set report $out/reports/[expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "route_eco"}]_drc_round$round.rpt
 set access_nets {}
 for {set attempt 1} {1} {incr attempt} {
   file delete -force $report
