@@ -892,6 +892,7 @@ foreach inst [$block getInsts] {
 }
 set filler_two [[ord::get_db] findMaster FILLER_ASAP7_75t_L]
 set filler_one [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_L]
+# Named after the pass, since the second pass puts back the first's by name
 set gap_fill 0
 foreach row [$block getRows] {
   set row_box [$row getBBox]
@@ -915,7 +916,7 @@ foreach row [$block getRows] {
       if {$x0 - $cursor < [$master getWidth]} {
         error "route eco: a gap of [expr {$x0 - $cursor}] dbu at ($cursor, $y) is narrower than a site"
       }
-      set inst [odb::dbInst_create $block $master FILL_ECO_[incr gap_fill]]
+      set inst [odb::dbInst_create $block $master FILL_${eco_name}_[incr gap_fill]]
       $inst setOrient [$row getOrient]
       $inst setLocation $cursor $y
       $inst setPlacementStatus PLACED
