@@ -191,9 +191,16 @@ report_corner_slack $report_file "Extracted, before repair"
 # capture 447.0 ps early). A register gets as many buffers as its failing
 # path needs to reach eco_skew_margin (ps), at most eco_skew_buffers, and
 # fewer where the paths that it launches would keep less than
-# eco_skew_margin after the delay, or where a register on a port path would
+# eco_skew_margin after the delay, where a register on a port path would
 # arrive more than eco_skew_ceiling (ps) after the mean, well inside the
-# port-register limit. A register that would get none is left as it is.
+# port-register limit, or where any register would arrive more than
+# eco_skew_spread (ps) after the earliest register of clk at SS. The last
+# keeps the specification's 100 ps of skew through the hierarchy, less
+# 15 ps for the routes and the slices' own spread: in run 030, without it,
+# the delays took the spread to 132.7 ps (460.2 to 592.9 ps). A buffer's
+# delay grows with its load, so a register that still arrives past that
+# bound after the delay loses the buffer next to its clock pin again, one
+# a round. A register that would get none is left as it is.
 # Hold repair follows; a delay that leaves a hold miss is taken out again
 # after it (see "Delays that hold repair cannot pay for").
 if {![info exists eco_skew_margin]} {
@@ -205,9 +212,21 @@ if {![info exists eco_skew_buffers]} {
 if {![info exists eco_skew_ceiling]} {
   set eco_skew_ceiling 20.0
 }
+if {![info exists eco_skew_spread]} {
+  set eco_skew_spread 85.0
+}
 lassign $clock_balance skew_cell skew_step
 set_propagated_clock [all_clocks]
 set mean_arrival [mean_clock_arrival clk slow]
+set earliest_arrival 1e9
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1 && [get_property $clocks name] eq "clk" &&
+      [string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set earliest_arrival [expr {min($earliest_arrival, [get_property $pin arrival_max_rise])}]
+  }
+}
+set skew_bound [expr {$earliest_arrival + $eco_skew_spread}]
 set skew_groups [dict create]
 set skew_refused 0
 set skew_partial 0
@@ -254,7 +273,8 @@ foreach record $failing {
       break
     }
   }
-  set room [expr {min($eco_skew_buffers, int(floor(($launch_slack - $eco_skew_margin) / $skew_step)))}]
+  set room [expr {min($eco_skew_buffers, int(floor(($launch_slack - $eco_skew_margin) / $skew_step)),
+                     int(floor(($skew_bound - $arrival) / $skew_step)))}]
   if {$port_register} {
     set room [expr {min($room, int(floor(($mean_arrival + $eco_skew_ceiling - $arrival) / $skew_step)))}]
   }
@@ -279,6 +299,39 @@ dict for {group pins} $skew_groups {
 }
 puts "route eco: $skew_buffers delay buffers ahead of [dict size $skew_groups] groups of capture registers\
   ($skew_partial registers with less than their paths need), $skew_refused failing registers left as they are"
+
+# Registers past the skew bound after the delay
+set skew_late_removed 0
+for {set round 0} {$round < $eco_skew_buffers} {incr round} {
+  set names {}
+  dict for {group pins} $skew_groups {
+    set pin [lindex $pins 0]
+    if {[get_property $pin arrival_max_rise] <= $skew_bound} {
+      continue
+    }
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm getIoType] eq "OUTPUT" && [string match clkbuf_skew* [$driver getName]] &&
+          [$driver getName] ni $names} {
+        lappend names [$driver getName]
+      }
+    }
+  }
+  # remove_buffers with no instance, or with a name that matches none,
+  # takes out every buffer of the design, the clock tree too
+  if {[llength $names] == 0 || [llength [get_cells $names]] != [llength $names]} {
+    break
+  }
+  remove_buffers {*}$names
+  foreach name $names {
+    if {[$block findInst $name] ne "NULL"} {
+      error "route eco: delay buffer $name was not taken out"
+    }
+  }
+  incr skew_late_removed [llength $names]
+}
+puts "route eco: earliest register of clk at [format %.1f $earliest_arrival] ps (SS), bound\
+  [format %.1f $skew_bound] ps; $skew_late_removed delay buffers taken out again past it"
 report_corner_slack $report_file "After capture clock delay"
 
 # ----------------------------------------------------------------------------
@@ -995,6 +1048,7 @@ puts $report [format "%-44s %d" "Cells sized up on failing paths" [expr {$eco_si
 puts $report [format "%-44s %d" "Cells sized up over the slew limit" $eco_slew_sized]
 puts $report [format "%-44s %d" "Repeaters on long nets over the slew limit" $repeaters]
 puts $report [format "%-44s %d" "Delay buffers added on capture clocks" $skew_buffers]
+puts $report [format "%-44s %d" "Delay buffers taken out past the skew bound" $skew_late_removed]
 puts $report [format "%-44s %d" "Delay buffers taken out for hold" $skew_removed]
 puts $report [format "%-44s %d" "Cells resized" $resized]
 puts $report [format "%-44s %d" "Cells swapped to SLVT" $swapped]
