@@ -285,8 +285,8 @@ findings are given in the following table.
        stands where the spine and the channel cross, and each region is
        cut there into arms (Qinling-SXR Specification, section 10).
      - ``signoff run`` group clocks of the top, own check ``make
-       check-skew`` at SS and FF (run 027); arrivals by region in run 026
-     - port skew closed (run 027: 32.4 ps); skew through the hierarchy closed (run 027: 73.3 ps at SS, 44.6 ps at FF)
+       check-skew`` at SS and FF (runs 027 and 030); arrivals by region in run 026
+     - port skew closed (run 030: 37.3 ps); skew through the hierarchy open again (run 027: 73.3 ps at SS; run 030: 132.7 ps at SS, from the post-route stage's capture delays, since bounded in the flow)
    * - CL-3
      - high
      - Setup at SS in mode func, -19.8 ps from ``u_mesh_s.link_enable`` to
@@ -294,8 +294,8 @@ findings are given in the following table.
      - The tree of CL-2, which takes the adverse skew out of the path. No
        RTL change and no multicycle path.
      - ``signoff run`` group slack of the top, own check ``make
-       check-flat-timing`` (run 027)
-     - open (run 027: -13.3 ps on 88 endpoints, now from the crossbar to the pocket, whose arm arrives about 40 ps early once routed)
+       check-flat-timing`` (runs 027 and 030)
+     - open (run 030: -75.4 ps on 196 endpoints, from the crossbar's grant registers to the pocket, whose arm arrives about 100 ps ahead of the launch once routed; run 027: -13.3 ps)
    * - CL-4
      - medium
      - Slew of 0.372 ns at SS against 0.32 ns on a 93 um net from a BUFx2,
@@ -304,8 +304,8 @@ findings are given in the following table.
        and a slice output that reaches over 40 um gets a BUFx4 beside the
        pin (Qinling-SXR Specification, section 9). The slice's output drive
        is given in the Qinling-SXR Interface, section 2.
-     - ``signoff run`` group electrical of the top (run 027)
-     - open (run 027: 18 pins, worst 0.457 ns, on long nets whose routes the post-route repair keeps)
+     - ``signoff run`` group electrical of the top (runs 027 and 030)
+     - closed (run 030: 0 pins over, worst 0.318 ns; the post-route stage's second pass repairs slew and capacitance on the first pass's extracted routes)
    * - CL-5
      - low
      - 2,397 hold buffers in the slice, 19% of its cells, and 3,594 at the

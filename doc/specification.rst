@@ -493,6 +493,15 @@ from a leaf buffer of its own. The north port registers stay on a leaf at
 the top of the north channel, so that the tree is left unchanged by the
 north link's ECO.
 
+Once the top is routed, its post-route stage gives each register that
+captures a failing path at SS up to four BUFx4 delay buffers ahead of its
+clock pin alone, as many as the paths that it launches allow with 5 ps to
+spare, and a port register only while it stays within 20 ps of the mean
+arrival. After hold repair, a delay that still leaves a hold miss at any
+corner is taken out again. A second pass repeats the repairs on the first
+pass's routed and extracted result, without new delays, so that hold is
+judged on the new routes.
+
 The tree's targets are given in the following table, at SS on the placed
 estimate and, where a limit applies, extracted.
 
@@ -514,3 +523,8 @@ hierarchy (73.3 ps, own check), 32.4 ps of port-register skew and 34.5 ps
 of clock-pin slew. The pocket's arm came out about 40 ps ahead of the
 crossing once routed, which costs the crossbar's paths to the pocket their
 setup margin (runs/027_grid_tree_build.rst).
+In run 030 the routed tree gave 37.3 ps of port-register skew and 39.0 ps
+of clock-pin slew at sign-off, but the post-route delays, then unbounded,
+spread the arrivals through the hierarchy over 132.7 ps (460.2 to
+592.9 ps), past the target (runs/030_top_post_route.rst). The stage now
+keeps each delayed register within 85 ps of the earliest.

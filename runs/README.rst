@@ -87,6 +87,10 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 029    sxr_slice       sign-off          +69.1     0.0        +12.7      0         0       1,530.8     876c62a
 029    qinling_sxr     repair, tree      -90.1     -17,658.2  +27.0      --        --      --          cb761aa
 029    qinling_sxr     GR, after repair  -38.1     -4,488.2   +24.5      0         --      --          cb761aa
+030    qinling_sxr     route, extracted  -78.8     -17,140.8  +9.5       --        --      --          4b16cf1
+030    qinling_sxr     ECO pass 1, ext.  -75.3     -4,446.5   -11.3      --        0       --          f678336
+030    qinling_sxr     ECO pass 2, s-o   -75.4     -4,453.5   +4.2       --        0       4,620.7     9f34905
+030    qinling_sxr     ECO revision      -75.4     -4,453.5   +4.2       --        0       --          9f34905
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
 
 2. History

@@ -1,32 +1,32 @@
 name,figure,value
 qinling_sxr,bench_events_per_cycle,15.19
-qinling_sxr,cell_area_um2,4422.01
+qinling_sxr,cell_area_um2,4620.72
 qinling_sxr,core_area_um2,48705.7
 qinling_sxr,die_area_um2,48836.1
-qinling_sxr,excepted_endpoints,4702
-qinling_sxr,exceptions,20
-qinling_sxr,hold_slack_ns,0.005641
+qinling_sxr,excepted_endpoints,4715
+qinling_sxr,exceptions,21
+qinling_sxr,hold_slack_ns,0.004211
 qinling_sxr,max_delays_ns,16.9372
 qinling_sxr,period_ns,0.9372
-qinling_sxr,power_mw,187.414
-qinling_sxr,setup_slack_ns,-0.013287
-qinling_sxr,synth_cells,22867
+qinling_sxr,power_mw,188.62
+qinling_sxr,setup_slack_ns,-0.075404
+qinling_sxr,synth_cells,22999
 qinling_sxr,timed_endpoints,24150
-qinling_sxr,wire_length_um,344593
+qinling_sxr,wire_length_um,338329
 qinling_sxr_eco,bench_events_per_cycle,15.19
-qinling_sxr_eco,cell_area_um2,4422.01
+qinling_sxr_eco,cell_area_um2,4620.72
 qinling_sxr_eco,core_area_um2,48705.7
 qinling_sxr_eco,die_area_um2,48836.1
-qinling_sxr_eco,excepted_endpoints,4702
-qinling_sxr_eco,exceptions,20
-qinling_sxr_eco,hold_slack_ns,0.005641
+qinling_sxr_eco,excepted_endpoints,4715
+qinling_sxr_eco,exceptions,21
+qinling_sxr_eco,hold_slack_ns,0.004209
 qinling_sxr_eco,max_delays_ns,16.9372
 qinling_sxr_eco,period_ns,0.9372
-qinling_sxr_eco,power_mw,187.416
-qinling_sxr_eco,setup_slack_ns,-0.078298
-qinling_sxr_eco,synth_cells,22867
+qinling_sxr_eco,power_mw,188.621
+qinling_sxr_eco,setup_slack_ns,-0.075404
+qinling_sxr_eco,synth_cells,22999
 qinling_sxr_eco,timed_endpoints,24150
-qinling_sxr_eco,wire_length_um,349506
+qinling_sxr_eco,wire_length_um,343265
 sxr_slice,bench_events_per_cycle,15.19
 sxr_slice,cell_area_um2,1530.8
 sxr_slice,core_area_um2,8626.69

@@ -9,30 +9,31 @@ four neuron cores. The top `qinling_sxr` contains the router, the map, the APB
 register file and four placements of the hardened slice `sxr_slice`, with 26
 SRAM macros in all.
 
-<img src="doc/images/qinling_sxr_route_r027.png" width="420" alt="Routed top of run 027, with the four slices, the spine between them and the keep-out at the north-east">
+<img src="doc/images/qinling_sxr_route_r030.png" width="420" alt="Routed top of run 030, with the four slices, the spine between them and the keep-out at the north-east">
 
 ## Status
 
-The top is not signed off. Its last sign-off, in run 027, ended in SIGNOFF
-FAIL with 26 groups passed and two failed: slack (setup -13.3 ps at SS) and
-electrical (18 pins over the slew limit). Run 027's layout holds the RTL
-before the repairs of run 029 (the APB response in reset, the drain at a
+The top is not signed off. Run 030 finished the rebuild of run 029, which
+holds the RTL repairs (the APB response in reset, the drain at a
 discarding tick edge, the descriptor's word 2 and the timed reset levels),
-so its figures stand for the top's layout but not for the current RTL. Run
-029 rebuilt the top with those repairs by make through detailed routing.
-On the extracted routes its setup at SS read -78.8 ps, and the post-route
-stage's new capture-clock delay left hold misses (-58.6 ps at SS) that its
-hold repair could not reach (runs/029). That stage had not ended when this
-was written, so no final database or sign-off of the top holds the
-repairs.
+and its sign-off leaves one item open: setup at SS in mode func, -75.4 ps
+on 196 endpoints, from the crossbar's grant registers to the pocket
+(row in `signoff/pending`). Hold, slew, capacitance, the port budgets and
+every other group pass: `signoff run` ends in SIGNOFF OPEN, 28 groups
+passed and slack open. Of the own checks, flat timing carries the same
+setup miss and the skew through the hierarchy is missed (132.7 ps against
+100 ps), from the post-route stage's capture delays. The flow has since
+bounded those delays by the skew limit (commit 1555613); no figure here
+comes from a build with that bound.
 
 The slice was rebuilt with the repairs in run 029 and reached SIGNOFF PASS,
-the only verdict that counts as signed off. Its rows below come from run
-029, and the top's and the ECO revision's from runs 027 and 028. Run 027's
-build was made by make at commit 0fa8263, run 029's at commit cb761aa with
-the RTL of commit 4c1b366. The limits are those of commit eb46ebd. Timing
-through the SRAMs rests on typical-only views with a 10% derate, so it is
-an estimate. The run records are in `runs/`.
+the only verdict that counts as signed off. The slice's rows below come
+from run 029, the top's and the ECO revision's from run 030. Run 029's
+build was made by make at commit cb761aa with the RTL of commit 4c1b366;
+run 030 ran the top's post-route stage and everything after it by make at
+commit 9f34905 on run 029's routed database. The limits are those of
+commit eb46ebd. Timing through the SRAMs rests on typical-only views with
+a 10% derate, so it is an estimate. The run records are in `runs/`.
 
 Each target is given in the following table with its limit, its figure and
 the run that measured it.
@@ -49,50 +50,56 @@ the run that measured it.
 | Slice utilization, routed | 53% within 1 point | 53.6% | 029 |
 | Slice DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 029 |
 | Slice cells at synthesis | at most 44,000 | 10,521 | 029 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 groups passed, slack and electrical failed | 027 |
-| Top setup, func | at least 0 ps at SS | -13.3 ps SS (TNS -475.9 ps, 88 endpoints), +129.0 ps TT, +188.5 ps FF | 027 |
-| Top setup, shift | at least 0 ps at SS | +390.3 ps SS | 027 |
-| Top hold, both modes | at least 0 ps at SS and FF | +20.6 ps SS, +5.6 ps FF | 027 |
-| Top port-register skew | at most 46.9 ps | 32.4 ps SS, 0 of 958 over | 027 |
-| Top clock slew | at most 60 ps at TT | 34.5 ps | 027 |
-| Skew through the hierarchy | at most 100 ps | 73.3 ps SS, 44.6 ps FF (own check; run 023: 103.6 ps) | 027 |
-| Top signal slew | at most 0.32 ns | 0.457 ns SS, 18 pins over | 027 |
-| Top static IR drop | at most 2.0% | VDD 1.29%, VSS 1.25% | 027 |
-| Top die area | at most 49,300 um2 | 48,836 um2, 241.488 x 202.230 um | 027 |
-| Top DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 027 |
-| Top cells at synthesis | at most 28,000 | 22,867 | 027 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 groups passed, slack open (setup) | 030 |
+| Top setup, func | at least 0 ps at SS | -75.4 ps SS (TNS -4,453.5 ps, 196 endpoints), +129.0 ps TT, +191.7 ps FF | 030 |
+| Top setup, shift | at least 0 ps at SS | +429.7 ps SS | 030 |
+| Top hold, both modes | at least 0 ps at SS, TT and FF | +17.7 ps SS, +10.7 ps TT, +4.2 ps FF | 030 |
+| Top port-register skew | at most 46.9 ps | 37.3 ps SS, 0 of 958 over | 030 |
+| Top clock slew | at most 60 ps at TT | 39.0 ps | 030 |
+| Skew through the hierarchy | at most 100 ps | 132.7 ps SS (own check, missed; run 027: 73.3 ps SS, 44.6 ps FF) | 030 |
+| Top signal slew and capacitance | at most 0.32 ns, 23.04 fF | worst slew 0.318 ns SS; 0 pins over either limit | 030 |
+| Top static IR drop | at most 2.0% | VDD 1.29%, VSS 1.25% | 030 |
+| Top die area | at most 49,300 um2 | 48,836 um2, 241.488 x 202.230 um | 030 |
+| Top DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 030 |
+| Top cells at synthesis | at most 28,000 | 22,999 | 030 |
 | Top keep-out | about 8% of the die | 7.99% (41.040 x 95.040 um) | 027 |
 | Top channels | at most 12 um | spine 11.88 um, north and south channels 10.368 um | 027 |
-| SLVT share | at most 28% of cells | slice 0 of 12,618 (run 029), top 310 of 28,895 (1.1%, run 027) | 029, 027 |
-| Scan shift | every chain shifts | slice 2 chains (run 029), top 12 chains (run 027), 0 failing | 029, 027 |
+| SLVT share | at most 28% of cells | slice 0 of 12,618 (run 029), top 1,094 of 31,152 (3.5%, run 030) | 029, 030 |
+| Scan shift | every chain shifts | slice 2 chains (run 029), top 12 chains (run 030), 0 failing | 029, 030 |
 | Throughput | at least 15 events a cycle (workload of the Qinling-SXR Specification, section 2) | 15.19 | 029 |
 | Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 029 |
 | Mutants caught | at least 85%, 70% in control logic | slice 96.7% and 100%, top 96.7% and 95.0% | 029 |
-| ECO revision | SIGNOFF PASS at 52% on the north link | SIGNOFF OPEN, 28 groups passed; outputs mesh_n_out_valid -78.3 ps and mesh_n_in_credit -42.8 ps at 52%, inputs +128.8 ps; 4 cells rewired (0.01%) | 028 |
+| ECO revision | SIGNOFF PASS at 52% on the north link | SIGNOFF FAIL on a stale pending row, since removed; slack open: the base's setup and mesh_n_out_valid -64.9 ps at 52% (2 outputs, -107.3 ps in all); 68 pins moved, 2 spare buffers | 030 |
 
 Closed are the specification and interface, the reference model, the
 self-checking testbench, the Murphi models, the RTL, the constraints by
-level and mode, and the slice from RTL to a signed-off GDS. At the top, the
-static drop (Qinling-SXR Specification, section 8), the port-register skew
-and clock tree (section 10), hold, routing, power, gate-level simulation,
-DRC, LVS, coverage and mutants pass, and so does the design review's SO-1
-(a core reset during a command), fixed in the RTL and covered by the
-bench's `test=so1` (run 024).
+level and mode, and the slice from RTL to a signed-off GDS. At the top,
+hold at every corner, slew and capacitance, the port budgets and
+port-register skew, the static drop (Qinling-SXR Specification, section
+8), routing, power, gate-level simulation, DRC, LVS, coverage and mutants
+pass, and so does the design review's SO-1 (a core reset during a
+command), fixed in the RTL and covered by the bench's `test=so1` (run 024).
+The reset levels' assertion paths between the domains are timed on the
+layout: 819.6 ps (`rst_n` into `pclk`) and 836.5 ps (`presetn` into `clk`)
+of slack at SS (own flat-timing check, run 030).
 
 Open, each with a row in `signoff/pending`:
 
-- Setup at SS in mode func, -13.3 ps on 88 endpoints, from the crossbar's
-  grant registers at the crossing to the pocket, whose arm of the clock
-  tree arrives about 40 ps early once routed (run 027).
-- Slew, 18 pins over 0.32 ns at SS (worst 0.457 ns), on long nets whose
-  routes the post-route repair keeps (run 027).
+- Setup at SS in mode func, -75.4 ps on 196 endpoints (TNS -4,453.5 ps),
+  from the crossbar's grant registers to the pocket: launched at 503.9 ps
+  and captured at 401.3 ps once routed (run 030). Run 027, before the RTL
+  repairs, came to -13.3 ps on the same kind of path.
+- Skew through the hierarchy (own check), 132.7 ps at SS against 100 ps,
+  from the post-route stage's capture delays (run 030). The stage now
+  bounds them (commit 1555613); that build had not ended when this was
+  written.
 - ECO revision: `mesh_n_out_valid` and `mesh_n_in_credit` miss the 52%
-  budget by 78.3 and 42.8 ps, since both are gated with the core reset after
-  their registers (Qinling-SXR Design Review, CL-6; run 028). It carries the
-  base's setup miss, and 24 slew pins (the base's 18 and six more).
+  budget, the first by 64.9 ps, since both are gated with the core reset
+  after their registers (Qinling-SXR Design Review, CL-6; run 030). It
+  carries the base's setup miss.
 - Flat timing across the hierarchy (own check), setup at SS in mode func:
-  -13.3 ps on run 027 and -68.2 ps with the ECO revision's constraints
-  (run 028).
+  -75.4 ps on run 030, the same paths as sign-off's. The ECO revision was
+  not checked flat in run 030.
 
 RTL freeze is at commit 6f7e78e. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and in
@@ -139,7 +146,7 @@ early sign-off of both levels and the floorplan check, in 6 to 8 minutes at
 | `make sim` | every run of the top's testbench and the slice testbench, with Verilator (`make sim-slice` runs the second alone) |
 | `make model` | the Murphi models (outside CI) |
 | `make slice`, `make top` | each level from synthesis to detailed placement (single stages such as `make slice-synth` or `make top-place`) |
-| `make slice-back`, `make top-back` | clock tree, repair, routing, fill, GDS and final timing of each level, with the top's hold stage after global routing (`make top-hold`), its ECO stage on the routed database (`make top-eco`) and the ECO pin timing (`make top-eco-pins`) |
+| `make slice-back`, `make top-back` | clock tree, repair, routing, fill, GDS and final timing of each level, with the top's hold stage after global routing (`make top-hold`), its two post-route repair passes on the routed database (`make top-eco`) and the ECO pin timing (`make top-eco-pins`) |
 | `make slice-views` | the slice's abstract, timing model by corner and netlist |
 | `make checks` | the own checks: reset, scan shift, SLVT share, utilization, flat timing and skew |
 | `make check-floorplan-final` | the floorplan check on both routed levels (CI reports the placed slice's utilization without judging it) |
@@ -154,7 +161,7 @@ early sign-off of both levels and the floorplan check, in 6 to 8 minutes at
 is redone only when the content of its inputs changes. Each level is built at
 a fixed thread count, which its stage stamps record: the slice at 4
 (`THREADS`), the top at 7 (`TOP_THREADS`), its detailed route at 14
-(`TOP_ROUTE_THREADS`) and its ECO stage at 14 (`TOP_ECO_THREADS`). The
+(`TOP_ROUTE_THREADS`) and its post-route passes at 14 (`TOP_ECO_THREADS`). The
 committed constraints source sign-off's `sdc.tcl` for the mean clock
 arrival at the port registers; the hand-off SDC writes those delays as
 numbers and stands alone. CI on a clean clone of commit 4c1b366 with an
@@ -169,4 +176,4 @@ budget on `mesh_n_out_valid` by 78.3 ps. The RTL repairs of run 029 come
 after it, so its views do not hold them, and the hand-off has not been
 written again from a build that does. `make signoff` has not yet been run
 end to end from a clean checkout; its steps ran one by one on the builds of
-runs 027, 028 and 029.
+runs 027 to 030.
