@@ -164,8 +164,8 @@ a fixed thread count, which its stage stamps record: the slice at 4
 (`TOP_ROUTE_THREADS`) and its post-route passes at 14 (`TOP_ECO_THREADS`). The
 committed constraints source sign-off's `sdc.tcl` for the mean clock
 arrival at the port registers; the hand-off SDC writes those delays as
-numbers and stands alone. CI on a clean clone of commit 4c1b366 with an
-empty HOME passed 8 of 8 steps in 471 s.
+numbers and stands alone. CI on a clean clone of commit af2bdd2 with an
+empty HOME passed 8 of 8 steps in 417 s.
 
 ## Release 1.0
 
