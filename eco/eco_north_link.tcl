@@ -240,96 +240,6 @@ foreach name [lreverse $buffered] {
 }
 
 # ----------------------------------------------------------------------------
-# Copies of the core reset level
-# ----------------------------------------------------------------------------
-
-# An output that the core reset level gates after its register (Qinling-SXR
-# Design Review, CL-6) is timed from the reset synchronizer through the
-# reset's fan-out. The gate's reset input takes a spare buffer of its own,
-# fed from the net ahead of the fan-out buffer that served it, so that the
-# path skips that buffer and its other loads (run 030: place2499, a BUFx2
-# with six loads, 97.7 ps, and behind its slow edge a NOR2x1 of 102.6 ps).
-# The gate is the first cell ahead of the port that is not a buffer; its
-# input counts as the reset level where the reset synchronizer is among
-# the startpoints of its fan-in and a buffer with other loads drives it.
-proc sta_pin {inst iterm} {
-  set name [string map {[ {\[} ] {\]}} [$inst getName]]/[[$iterm getMTerm] getName]
-  set pins [get_pins $name]
-  if {[llength $pins] != 1} {
-    error "eco: no single pin $name in the timing graph"
-  }
-  return $pins
-}
-set reset_records {}
-foreach name $output_names {
-  set net [[$block findBTerm $name] getNet]
-  set gate ""
-  for {set depth 0} {$depth < 8 && $gate eq ""} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    if {[string match BUF* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      set gate $driver
-    }
-  }
-  if {$gate eq "" || [string match spare_* [$gate getName]]} {
-    continue
-  }
-  foreach iterm [$gate getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set level_net [$iterm getNet]
-    set buffer ""
-    foreach other [$level_net getITerms] {
-      if {[$other isOutputSignal]} {
-        set buffer [$other getInst]
-      }
-    }
-    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] ||
-        [llength [$level_net getITerms]] < 3} {
-      continue
-    }
-    set from_reset 0
-    foreach start [get_fanin -to [sta_pin $gate $iterm] -flat -startpoints_only] {
-      if {[string match $eco_reset_register [get_full_name $start]]} {
-        set from_reset 1
-      }
-    }
-    if {$from_reset} {
-      lappend reset_records [list $name $gate $iterm $buffer]
-    }
-  }
-}
-set reset_table {}
-set reset_nets {}
-foreach record $reset_records {
-  lassign $record name gate iterm buffer
-  set source_net [[$buffer findITerm A] getNet]
-  set level_net [$iterm getNet]
-  set box [$gate getBBox]
-  set spare [take_spare [$box xMin] [$box yMin]]
-  set copy [odb::dbNet_create $block eco_reset_[string map {[ _ ] {}} $name]]
-  $iterm disconnect
-  $iterm connect $copy
-  $spare setDoNotTouch 0
-  [$spare findITerm A] disconnect
-  [$spare findITerm A] connect $source_net
-  [$spare findITerm Y] connect $copy
-  lappend reset_nets $source_net $level_net $copy
-  lappend reset_table [list $name [$gate getName]/[[$iterm getMTerm] getName] [$buffer getName] \
-                         [$spare getName] [[$spare getMaster] getName]]
-}
-
-# ----------------------------------------------------------------------------
 # Global routing of the changed nets
 # ----------------------------------------------------------------------------
 
@@ -342,9 +252,6 @@ foreach record $spare_table {
   foreach pin {A Y} {
     dict set reroute [[$spare findITerm $pin] getNet] 1
   }
-}
-foreach net $reset_nets {
-  dict set reroute $net 1
 }
 foreach net [$block getNets] {
   $net clearGuides
@@ -444,14 +351,7 @@ foreach record $output_table {
 }
 puts $report ""
 puts $report [format "%-44s %d" "Pins moved" [llength $names]]
-puts $report "Reset level copies"
-puts $report [format "  %-22s %-18s %-14s %s" Port "Gate input" "Buffer skipped" Spare]
-foreach record $reset_table {
-  lassign $record name pin buffer spare master
-  puts $report [format "  %-22s %-18s %-14s %s" $name $pin $buffer $spare]
-}
-puts $report ""
-puts $report [format "%-44s %d" "Spare buffers used" [expr {[llength $spare_table] + [llength $reset_table]}]]
+puts $report [format "%-44s %d" "Spare buffers used" [llength $spare_table]]
 puts $report [format "%-44s %d" "Nets routed again" [dict size $reroute]]
 foreach record $route_rounds {
   lassign $record round attempts count nets access

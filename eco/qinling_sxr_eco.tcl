@@ -55,9 +55,6 @@ set eco_flit_width    32
 set eco_spare_slew    200
 set eco_spare_margin  40
 set eco_spare_masters {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-# The core reset synchronizer's last stage, whose level gates the north
-# link's valid and credit after their registers
-set eco_reset_register u_core_reset.stage2*
 
 # ----------------------------------------------------------------------------
 # Detailed routing
