@@ -9,31 +9,33 @@ four neuron cores. The top `qinling_sxr` contains the router, the map, the APB
 register file and four placements of the hardened slice `sxr_slice`, with 26
 SRAM macros in all.
 
-<img src="doc/images/qinling_sxr_route_r030.png" width="420" alt="Routed top of run 030, with the four slices, the spine between them and the keep-out at the north-east">
+<img src="doc/images/qinling_sxr_route_r031.png" width="420" alt="Routed top of run 031, with the four slices, the spine between them and the keep-out at the north-east">
 
 ## Status
 
-The top is not signed off. Run 030 finished the rebuild of run 029, which
-holds the RTL repairs (the APB response in reset, the drain at a
-discarding tick edge, the descriptor's word 2 and the timed reset levels),
-and its sign-off leaves one item open: setup at SS in mode func, -75.4 ps
-on 196 endpoints, from the crossbar's grant registers to the pocket
-(row in `signoff/pending`). Hold, slew, capacitance, the port budgets and
-every other group pass: `signoff run` ends in SIGNOFF OPEN, 28 groups
-passed and slack open. Of the own checks, flat timing carries the same
-setup miss and the skew through the hierarchy is missed (132.7 ps against
-100 ps), from the post-route stage's capture delays. The flow has since
-bounded those delays by the skew limit (commit 1555613); no figure here
-comes from a build with that bound.
+The top is not signed off. Run 031 is the top of the committed flow: run
+029's rebuild with the RTL repairs (the APB response in reset, the drain
+at a discarding tick edge, the descriptor's word 2 and the timed reset
+levels), through the post-route stage's two passes with the capture
+delays bounded by the skew limit. Its sign-off leaves two groups open,
+each with rows in `signoff/pending`: slack, on setup at SS in mode func
+(-75.4 ps on 243 endpoints, from the crossbar's grant registers to the
+pocket), and electrical, on two pins of the test-mode net 6.6 ps over the
+slew limit at SS. Hold, capacitance, the port budgets, the skew through
+the hierarchy (own check) and every other group pass: `signoff run` ends
+in SIGNOFF OPEN, 28 groups passed, slack and electrical open.
 
 The slice was rebuilt with the repairs in run 029 and reached SIGNOFF PASS,
 the only verdict that counts as signed off. The slice's rows below come
-from run 029, the top's and the ECO revision's from run 030. Run 029's
-build was made by make at commit cb761aa with the RTL of commit 4c1b366;
-run 030 ran the top's post-route stage and everything after it by make at
-commit 9f34905 on run 029's routed database. The limits are those of
-commit eb46ebd. Timing through the SRAMs rests on typical-only views with
-a 10% derate, so it is an estimate. The run records are in `runs/`.
+from run 029, the top's from run 031 and the ECO revision's from run 030.
+Run 029's build was made by make at commit cb761aa with the RTL of commit
+4c1b366. Runs 030 and 031 ran the top's post-route stage and everything
+after it by make on run 029's routed database, run 030 at commit 9f34905
+and run 031 at commit eecb796 (the flow of commit 1555613, with the skew
+bound). Run 030 passed slew and missed the skew target (132.7 ps). The
+limits are those of commit eb46ebd. Timing through the SRAMs rests on
+typical-only views with a 10% derate, so it is an estimate. The run
+records are in `runs/`.
 
 Each target is given in the following table with its limit, its figure and
 the run that measured it.
@@ -50,22 +52,22 @@ the run that measured it.
 | Slice utilization, routed | 53% within 1 point | 53.6% | 029 |
 | Slice DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 029 |
 | Slice cells at synthesis | at most 44,000 | 10,521 | 029 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 groups passed, slack open (setup) | 030 |
-| Top setup, func | at least 0 ps at SS | -75.4 ps SS (TNS -4,453.5 ps, 196 endpoints), +129.0 ps TT, +191.7 ps FF | 030 |
-| Top setup, shift | at least 0 ps at SS | +429.7 ps SS | 030 |
-| Top hold, both modes | at least 0 ps at SS, TT and FF | +17.7 ps SS, +10.7 ps TT, +4.2 ps FF | 030 |
-| Top port-register skew | at most 46.9 ps | 37.3 ps SS, 0 of 958 over | 030 |
-| Top clock slew | at most 60 ps at TT | 39.0 ps | 030 |
-| Skew through the hierarchy | at most 100 ps | 132.7 ps SS (own check, missed; run 027: 73.3 ps SS, 44.6 ps FF) | 030 |
-| Top signal slew and capacitance | at most 0.32 ns, 23.04 fF | worst slew 0.318 ns SS; 0 pins over either limit | 030 |
-| Top static IR drop | at most 2.0% | VDD 1.29%, VSS 1.25% | 030 |
-| Top die area | at most 49,300 um2 | 48,836 um2, 241.488 x 202.230 um | 030 |
-| Top DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 030 |
-| Top cells at synthesis | at most 28,000 | 22,999 | 030 |
-| Top keep-out | about 8% of the die | 7.99% (41.040 x 95.040 um) | 027 |
-| Top channels | at most 12 um | spine 11.88 um, north and south channels 10.368 um | 027 |
-| SLVT share | at most 28% of cells | slice 0 of 12,618 (run 029), top 1,094 of 31,152 (3.5%, run 030) | 029, 030 |
-| Scan shift | every chain shifts | slice 2 chains (run 029), top 12 chains (run 030), 0 failing | 029, 030 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 groups passed, slack and electrical open | 031 |
+| Top setup, func | at least 0 ps at SS | -75.4 ps SS (TNS -4,428 ps, 243 endpoints), +124.3 ps TT, +187.1 ps FF | 031 |
+| Top setup, shift | at least 0 ps at SS | +429.7 ps SS | 031 |
+| Top hold, both modes | at least 0 ps at SS, TT and FF | +18.8 ps SS, +10.8 ps TT, +5.0 ps FF | 031 |
+| Top port-register skew | at most 46.9 ps | 31.5 ps SS, 0 of 958 over | 031 |
+| Top clock slew | at most 60 ps at TT | 39.5 ps | 031 |
+| Skew through the hierarchy | at most 100 ps | 94.4 ps SS, 59.8 ps FF (own check; run 030, with unbounded delays: 132.7 ps) | 031 |
+| Top signal slew and capacitance | at most 0.32 ns, 23.04 fF | 2 pins over 0.32 ns at SS (worst 0.3266 ns, on the test-mode net); capacitance 0 over | 031 |
+| Top static IR drop | at most 2.0% | VDD 1.29%, VSS 1.25% | 031 |
+| Top die area | at most 49,300 um2 | 48,836 um2, 241.488 x 202.230 um | 031 |
+| Top DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 031 |
+| Top cells at synthesis | at most 28,000 | 22,999 | 031 |
+| Top keep-out | about 8% of the die | 7.99% (41.040 x 95.040 um) | 031 |
+| Top channels | at most 12 um | spine 11.88 um, north and south channels 10.368 um | 031 |
+| SLVT share | at most 28% of cells | slice 0 of 12,618 (run 029), top 1,094 of 30,711 (3.6%, run 031) | 029, 031 |
+| Scan shift | every chain shifts | slice 2 chains (run 029), top 12 chains (run 031), 0 failing | 029, 031 |
 | Throughput | at least 15 events a cycle (workload of the Qinling-SXR Specification, section 2) | 15.19 | 029 |
 | Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 029 |
 | Mutants caught | at least 85%, 70% in control logic | slice 96.7% and 100%, top 96.7% and 95.0% | 029 |
@@ -74,32 +76,33 @@ the run that measured it.
 Closed are the specification and interface, the reference model, the
 self-checking testbench, the Murphi models, the RTL, the constraints by
 level and mode, and the slice from RTL to a signed-off GDS. At the top,
-hold at every corner, slew and capacitance, the port budgets and
-port-register skew, the static drop (Qinling-SXR Specification, section
-8), routing, power, gate-level simulation, DRC, LVS, coverage and mutants
-pass, and so does the design review's SO-1 (a core reset during a
+hold at every corner, capacitance, the port budgets, port-register skew
+and the skew through the hierarchy, the static drop (Qinling-SXR
+Specification, section 8), routing, power, gate-level simulation, DRC,
+LVS, coverage and mutants pass, and so does the design review's SO-1 (a core reset during a
 command), fixed in the RTL and covered by the bench's `test=so1` (run 024).
 The reset levels' assertion paths between the domains are timed on the
-layout: 819.6 ps (`rst_n` into `pclk`) and 836.5 ps (`presetn` into `clk`)
-of slack at SS (own flat-timing check, run 030).
+layout: 819.5 ps (`rst_n` into `pclk`) and 836.5 ps (`presetn` into `clk`)
+of slack at SS (own flat-timing check, run 031).
 
 Open, each with a row in `signoff/pending`:
 
-- Setup at SS in mode func, -75.4 ps on 196 endpoints (TNS -4,453.5 ps),
-  from the crossbar's grant registers to the pocket: launched at 503.9 ps
-  and captured at 401.3 ps once routed (run 030). Run 027, before the RTL
+- Setup at SS in mode func, -75.4 ps on 243 endpoints (TNS -4,428 ps),
+  from the crossbar's grant registers to the pocket: launched at 504.1 ps
+  and captured at 401.1 ps once routed (run 031). Run 027, before the RTL
   repairs, came to -13.3 ps on the same kind of path.
-- Skew through the hierarchy (own check), 132.7 ps at SS against 100 ps,
-  from the post-route stage's capture delays (run 030). The stage now
-  bounds them (commit 1555613); that build had not ended when this was
-  written.
+- Slew at SS, both modes: `_22591_/A` 0.3266 ns and `_22592_/B`
+  0.3258 ns, on the test-mode net behind its port buffer (run 031; run 030
+  passed with that net sized in its second post-route pass).
 - ECO revision: `mesh_n_out_valid` and `mesh_n_in_credit` miss the 52%
-  budget, the first by 64.9 ps, since both are gated with the core reset
-  after their registers (Qinling-SXR Design Review, CL-6; run 030). It
-  carries the base's setup miss.
+  budget, the first by 64.9 ps on run 030's base, since both are gated with
+  the core reset after their registers (Qinling-SXR Design Review, CL-6).
+  A spare buffer copying the reset level for each gate made it worse on
+  run 031's base (-124.8 ps at `mesh_n_in_credit`, from the wire to the
+  spares) and was taken out again (commit b22891e). It carries the base's
+  setup miss.
 - Flat timing across the hierarchy (own check), setup at SS in mode func:
-  -75.4 ps on run 030, the same paths as sign-off's. The ECO revision was
-  not checked flat in run 030.
+  -75.4 ps on run 031, the same paths as sign-off's.
 
 RTL freeze is at commit 6f7e78e. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and in
