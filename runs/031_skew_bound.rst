@@ -81,7 +81,13 @@ that buffer and two gates on the net; this one read the net under the
 limit on the routes it changed, and the new routes came out 6.6 ps over.
 Both slew items were listed in ``signoff/pending``, and ``signoff run``
 ran again on the same database (without ``--record``, into a folder of its
-own): TOPRERUN031
+own):
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+   OPEN  slack        41 of 42 items passed
+   SIGNOFF OPEN qinling_sxr (not signed off): 28 passed; open: slack, electrical
 
 .. code-block:: text
 
@@ -122,5 +128,47 @@ SS, with setup where it was. The picture of the routed top,
 ``flow/scripts/final_image.tcl`` (``make top-final-image``) and scaled to
 1,600 pixels.
 
-RESULTS_ECO031
+The ECO revision
+================
 
+``make eco`` on this base, with the script of commit eecb796, gave each of
+the two reset-gated outputs a spare BUFx8 fed from the net ahead of the
+fan-out buffer that had served its gate:
+
+.. code-block:: text
+
+   Reset level copies
+     Port                   Gate input         Buffer skipped Spare
+     mesh_n_out_valid       _22670_/B          place2499      spare_BUFx8_ASAP7_75t_L_15
+     mesh_n_in_credit       _38910_/B          place2492      spare_BUFx8_ASAP7_75t_L_9
+   Cells changed                       8  0.03 % of the base, limit 3 %  PASS
+
+Its own timing at SS on the extracted routes (the 52% budget):
+
+.. code-block:: text
+
+     486.8 ^ u_core_reset.stage2$_DFF_PN0_/CLK
+      48.9  693.4 v place2500/Y (BUFx10, 13 loads, 51.9 fF)
+     144.8  838.2 v spare_BUFx8_ASAP7_75t_L_9/Y
+      ... three buffers to the pin ...
+            1040.9   data arrival time, mesh_n_in_credit
+            -124.8   slack
+     138.0  831.4 v spare_BUFx8_ASAP7_75t_L_15/Y
+            -58.7    slack, mesh_n_out_valid
+
+The spares stand near the gates, far from ``place2500``, and the wire to
+them cost more than the BUFx2 that they skip: the valid gained 6.0 ps
+over run 030, and the credit, whose gate sits three buffers from its pin,
+went from -42.4 ps (run 030) to -124.8 ps. The change was taken out again (commit b22891e), the
+ECO revision's sign-off of that build was stopped, and the ECO was made
+again on this base with the script of run 030. ECO_REDO
+
+
+What failed or went unchecked
+=============================
+
+- Setup at SS in mode func on the top, -75.4 ps on 243 endpoints.
+- Slew at SS on two pins of the test-mode net, 6.6 ps over, in both modes.
+- The reset level copies of the ECO, worse than without them, and taken
+  out again.
+- No hand-off views were written from run 030 or 031.
