@@ -285,8 +285,8 @@ findings are given in the following table.
        stands where the spine and the channel cross, and each region is
        cut there into arms (Qinling-SXR Specification, section 10).
      - ``signoff run`` group clocks of the top, own check ``make
-       check-skew`` at SS and FF (runs 027 and 030); arrivals by region in run 026
-     - port skew closed (run 030: 37.3 ps); skew through the hierarchy open again (run 027: 73.3 ps at SS; run 030: 132.7 ps at SS, from the post-route stage's capture delays, since bounded in the flow)
+       check-skew`` at SS and FF (runs 027, 030 and 031); arrivals by region in run 026
+     - closed (run 031: port skew 31.5 ps; skew through the hierarchy 94.4 ps at SS and 59.8 ps at FF, with the post-route stage's capture delays bounded by it; run 030, unbounded: 132.7 ps)
    * - CL-3
      - high
      - Setup at SS in mode func, -19.8 ps from ``u_mesh_s.link_enable`` to
@@ -294,8 +294,8 @@ findings are given in the following table.
      - The tree of CL-2, which takes the adverse skew out of the path. No
        RTL change and no multicycle path.
      - ``signoff run`` group slack of the top, own check ``make
-       check-flat-timing`` (runs 027 and 030)
-     - open (run 030: -75.4 ps on 196 endpoints, from the crossbar's grant registers to the pocket, whose arm arrives about 100 ps ahead of the launch once routed; run 027: -13.3 ps)
+       check-flat-timing`` (runs 027, 030 and 031)
+     - open (run 031: -75.4 ps on 243 endpoints, from the crossbar's grant registers to the pocket, whose arm arrives about 100 ps ahead of the launch once routed; run 027: -13.3 ps)
    * - CL-4
      - medium
      - Slew of 0.372 ns at SS against 0.32 ns on a 93 um net from a BUFx2,
@@ -304,8 +304,8 @@ findings are given in the following table.
        and a slice output that reaches over 40 um gets a BUFx4 beside the
        pin (Qinling-SXR Specification, section 9). The slice's output drive
        is given in the Qinling-SXR Interface, section 2.
-     - ``signoff run`` group electrical of the top (runs 027 and 030)
-     - closed (run 030: 0 pins over, worst 0.318 ns; the post-route stage's second pass repairs slew and capacitance on the first pass's extracted routes)
+     - ``signoff run`` group electrical of the top (runs 027, 030 and 031)
+     - open (run 031: 2 pins of the test-mode net at 0.3266 ns; run 030: 0 pins over, worst 0.318 ns; the post-route stage's second pass repairs slew and capacitance on the first pass's extracted routes, but judged that net under the limit in run 031)
    * - CL-5
      - low
      - 2,397 hold buffers in the slice, 19% of its cells, and 3,594 at the

@@ -527,4 +527,6 @@ In run 030 the routed tree gave 37.3 ps of port-register skew and 39.0 ps
 of clock-pin slew at sign-off, but the post-route delays, then unbounded,
 spread the arrivals through the hierarchy over 132.7 ps (460.2 to
 592.9 ps), past the target (runs/030_top_post_route.rst). The stage now
-keeps each delayed register within 85 ps of the earliest.
+keeps each delayed register within 85 ps of the earliest, and in run 031
+the arrivals spread over 94.4 ps at SS and 59.8 ps at FF, with 31.5 ps of
+port-register skew (runs/031_skew_bound.rst).
