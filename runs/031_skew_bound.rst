@@ -161,7 +161,21 @@ them cost more than the BUFx2 that they skip: the valid gained 6.0 ps
 over run 030, and the credit, whose gate sits three buffers from its pin,
 went from -42.4 ps (run 030) to -124.8 ps. The change was taken out again (commit b22891e), the
 ECO revision's sign-off of that build was stopped, and the ECO was made
-again on this base with the script of run 030. ECO_REDO
+again on this base with the script of run 030 (commit b22891e):
+
+.. code-block:: text
+
+   Cells changed                       4  0.01 % of the base, limit 3 %  PASS
+   OPEN  electrical   11 of 13 items passed (the base's two slew pins)
+   OPEN  slack        40 of 42 items passed
+         fail setup/func/SS: -0.075382 ns, the base revision's crossbar path
+         fail output_setup/func/SS: -0.06188 ns, u_core_reset.stage2$_DFF_PN0_/QN to
+              mesh_n_out_valid; 2 of 506 endpoints miss, by 0.09856 ns in all
+   PASS  frozen       5 of 5 items passed
+   SIGNOFF OPEN qinling_sxr_eco (not signed off): 28 passed; open: slack, electrical
+
+The ECO's own checks (``make checks-eco``) and its hand-off views did not
+run on this build.
 
 
 What failed or went unchecked

@@ -27,7 +27,7 @@ in SIGNOFF OPEN, 28 groups passed, slack and electrical open.
 
 The slice was rebuilt with the repairs in run 029 and reached SIGNOFF PASS,
 the only verdict that counts as signed off. The slice's rows below come
-from run 029, the top's from run 031 and the ECO revision's from run 030.
+from run 029, the top's and the ECO revision's from run 031.
 Run 029's build was made by make at commit cb761aa with the RTL of commit
 4c1b366. Runs 030 and 031 ran the top's post-route stage and everything
 after it by make on run 029's routed database, run 030 at commit 9f34905
@@ -71,7 +71,7 @@ the run that measured it.
 | Throughput | at least 15 events a cycle (workload of the Qinling-SXR Specification, section 2) | 15.19 | 029 |
 | Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 029 |
 | Mutants caught | at least 85%, 70% in control logic | slice 96.7% and 100%, top 96.7% and 95.0% | 029 |
-| ECO revision | SIGNOFF PASS at 52% on the north link | SIGNOFF FAIL on a stale pending row, since removed; slack open: the base's setup and mesh_n_out_valid -64.9 ps at 52% (2 outputs, -107.3 ps in all); 68 pins moved, 2 spare buffers | 030 |
+| ECO revision | SIGNOFF PASS at 52% on the north link | SIGNOFF OPEN, 28 groups passed, slack and electrical open; mesh_n_out_valid -61.9 ps at 52% (2 outputs, -98.6 ps in all), the base's setup and slew; 68 pins moved, 4 cells rewired (0.01%) | 031 |
 
 Closed are the specification and interface, the reference model, the
 self-checking testbench, the Murphi models, the RTL, the constraints by
@@ -95,12 +95,12 @@ Open, each with a row in `signoff/pending`:
   0.3258 ns, on the test-mode net behind its port buffer (run 031; run 030
   passed with that net sized in its second post-route pass).
 - ECO revision: `mesh_n_out_valid` and `mesh_n_in_credit` miss the 52%
-  budget, the first by 64.9 ps on run 030's base, since both are gated with
-  the core reset after their registers (Qinling-SXR Design Review, CL-6).
-  A spare buffer copying the reset level for each gate made it worse on
-  run 031's base (-124.8 ps at `mesh_n_in_credit`, from the wire to the
-  spares) and was taken out again (commit b22891e). It carries the base's
-  setup miss.
+  budget, the first by 61.9 ps, since both are gated with the core reset
+  after their registers (Qinling-SXR Design Review, CL-6; run 031). A
+  spare buffer copying the reset level for each gate made it worse
+  (-124.8 ps at `mesh_n_in_credit`, from the wire to the spares) and was
+  taken out again (commit b22891e). The revision carries the base's setup
+  and slew misses.
 - Flat timing across the hierarchy (own check), setup at SS in mode func:
   -75.4 ps on run 031, the same paths as sign-off's.
 
