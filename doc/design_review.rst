@@ -322,14 +322,17 @@ findings are given in the following table.
        its register (``out_valid = valid_q & rst_n``), so
        ``mesh_n_out_valid`` (and likewise ``mesh_n_in_credit``) is timed
        from the reset synchronizer through
-       the reset's fan-out, 485 ps inside the top against the 449 ps that
-       the budget leaves. The Qinling-SXR Interface, section 1.1, has
+       the reset's fan-out (run 031: -61.9 ps at SS, the last fan-out
+       buffer a BUFx2 with six loads and the gate a NOR2x1). The Qinling-SXR Interface, section 1.1, has
        every output come from a register.
      - None yet. The outputs must be low from the assertion of ``rst_n``
        (Qinling-SXR Interface, section 4), so the gate after the register
        stays, and a register cleared at the next edge would not meet that.
-       A copy of the reset level driving only the north link's gates would
-       take the reset's fan-out out of the path.
+       A copy of the reset level from a spare buffer near each gate was
+       tried and made it worse, since the wire to the spares cost more
+       than the buffer that it skipped (run 031: -124.8 ps at
+       ``mesh_n_in_credit``); it was taken out. A copy driven from near
+       the reset fan-out's root, or a larger gate, remains to be tried.
      - ``signoff run`` group slack of ``signoff/qinling_sxr_eco.toml``
-       (run 028: -78.3 ps and -42.8 ps at SS)
+       (run 028: -78.3 ps; run 030: -64.9 ps; run 031: -61.9 ps at SS)
      - open

@@ -91,6 +91,8 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 030    qinling_sxr     ECO pass 1, ext.  -75.3     -4,446.5   -11.3      --        0       --          f678336
 030    qinling_sxr     ECO pass 2, s-o   -75.4     -4,453.5   +4.2       --        0       4,620.7     9f34905
 030    qinling_sxr     ECO revision      -75.4     -4,453.5   +4.2       --        0       --          9f34905
+031    qinling_sxr     ECO pass 2, s-o   -75.4     -4,428.0   +5.0       --        0       4,586.3     eecb796
+031    qinling_sxr     ECO revision      -75.4     -4,428.0   +5.0       --        0       --          b22891e
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
 
 2. History
