@@ -32,7 +32,7 @@ Run 029's build was made by make at commit cb761aa with the RTL of commit
 4c1b366. Runs 030 and 031 ran the top's post-route stage and everything
 after it by make on run 029's routed database, run 030 at commit 9f34905
 and run 031 at commit eecb796 (the flow of commit 1555613, with the skew
-bound). Run 030 passed slew and missed the skew target (132.7 ps). The
+bound), its ECO revision at commit b22891e. Run 030 passed slew and missed the skew target (132.7 ps). The
 limits are those of commit eb46ebd. Timing through the SRAMs rests on
 typical-only views with a 10% derate, so it is an estimate. The run
 records are in `runs/`.
@@ -79,8 +79,9 @@ level and mode, and the slice from RTL to a signed-off GDS. At the top,
 hold at every corner, capacitance, the port budgets, port-register skew
 and the skew through the hierarchy, the static drop (Qinling-SXR
 Specification, section 8), routing, power, gate-level simulation, DRC,
-LVS, coverage and mutants pass, and so does the design review's SO-1 (a core reset during a
-command), fixed in the RTL and covered by the bench's `test=so1` (run 024).
+LVS, coverage and mutants pass, and so does the design review's SO-1 (a
+core reset during a command), fixed in the RTL and covered by the bench's
+`test=so1` (run 024).
 The reset levels' assertion paths between the domains are timed on the
 layout: 819.5 ps (`rst_n` into `pclk`) and 836.5 ps (`presetn` into `clk`)
 of slack at SS (own flat-timing check, run 031).
@@ -179,4 +180,4 @@ budget on `mesh_n_out_valid` by 78.3 ps. The RTL repairs of run 029 come
 after it, so its views do not hold them, and the hand-off has not been
 written again from a build that does. `make signoff` has not yet been run
 end to end from a clean checkout; its steps ran one by one on the builds of
-runs 027 to 030.
+runs 027 to 031.
