@@ -174,8 +174,13 @@ again on this base with the script of run 030 (commit b22891e):
    PASS  frozen       5 of 5 items passed
    SIGNOFF OPEN qinling_sxr_eco (not signed off): 28 passed; open: slack, electrical
 
-The ECO's own checks (``make checks-eco``) and its hand-off views did not
-run on this build.
+The ECO revision's own checks (``make checks-eco``): cells changed 4
+(0.01%, limit 3%), 12 scan chains shift, SLVT 3.6%, skew through the
+hierarchy 94.4 ps at SS and 59.8 ps at FF, the floorplan check passes; flat
+timing in mode func at SS fails on the base's setup paths (-75.4 ps, TNS
+-4,541.3 ps with the ECO's constraints) and keeps 819.2 ps and 836.5 ps on
+the reset levels; FF and the shift mode pass. Its hand-off views were not
+written.
 
 
 What failed or went unchecked
@@ -186,3 +191,5 @@ What failed or went unchecked
 - The reset level copies of the ECO, worse than without them, and taken
   out again.
 - No hand-off views were written from run 030 or 031.
+- Flat timing of the ECO revision in mode func at SS: the base's setup
+  miss.

@@ -103,7 +103,7 @@ Open, each with a row in `signoff/pending`:
   taken out again (commit b22891e). The revision carries the base's setup
   and slew misses.
 - Flat timing across the hierarchy (own check), setup at SS in mode func:
-  -75.4 ps on run 031, the same paths as sign-off's.
+  -75.4 ps on run 031, the same paths as sign-off's, in both revisions.
 
 RTL freeze is at commit 6f7e78e. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and in
