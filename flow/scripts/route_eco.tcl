@@ -8,6 +8,8 @@
 # lost far more once their detailed routes were known (run 017: some 240 ps
 # on one net of 150 um). Here the routed block is extracted, and repair works
 # on those parasitics:
+#   - registers at the ends of failing paths take their SLVT twin, and
+#     those that launch them move to an earlier net of the clock tree;
 #   - registers that capture failing paths ahead of the mean clock
 #     arrival get a delay on their clock;
 #   - input ports that reach logic without a buffer get one;
@@ -34,7 +36,8 @@
 #   ECO_SOURCE         database in (10_route)
 #   ECO_RESULT         database out (10_eco)
 #   ECO_NAME           prefix of the reports and parasitics (route_eco)
-#   ECO_CAPTURE_DELAY  1 for the capture clock delay, 0 without (1)
+#   ECO_CAPTURE_DELAY  1 for the launch clock advance and the capture clock
+#                      delay, 0 without (1)
 
 set eco_source 10_route
 set eco_result 10_eco
@@ -180,6 +183,248 @@ foreach corner $session_corners {
 report_corner_slack $report_file "Extracted, before repair"
 
 # ----------------------------------------------------------------------------
+# Registers and launch clocks of the failing paths
+# ----------------------------------------------------------------------------
+
+# In run 031 the worst paths at SS ran from the crossbar's grant registers
+# to the pocket (u_switch.grant_q[38] to u_inject3.pin_valid, -75.4 ps):
+# launched at 504.1 ps, 36.6 ps of it in a balance buffer of the tree stage
+# (clkbuf_balance4267), and captured at 401.1 ps on the pocket's arm. Two
+# changes come ahead of the capture clock delays, both on the registers at
+# the ends of the failing paths at SS (up to eco_launch_paths distinct paths
+# to each failing endpoint):
+#   - a register of the LVT flavor takes its SLVT twin, which has the same
+#     footprint and pins, so it needs no new wire (SDFHx1: 94.3 to 74.5 ps
+#     from clock to output, and 3.3 ps less setup, on that path);
+#   - a register that launches a failing path moves its clock pin to an
+#     earlier net of the tree, a leaf net or the input of a balance buffer,
+#     whose driver lies within leaf_buffer_reach (um) of it: the smallest
+#     advance that covers the path's deficit, or the largest there is. The
+#     net's clock comes from the port through buffers alone, as the
+#     register's own does, so no clock gate is crossed; it arrives no
+#     earlier than the earliest register of clk, so that the spread through
+#     the hierarchy does not grow, and for a register on a port path no
+#     more than eco_skew_ceiling (ps) ahead of the mean; the paths that the
+#     register captures keep eco_skew_margin (ps) after the advance; and
+#     the old net keeps at least one load.
+# The advance shortens the hold of the paths that the register launches;
+# hold repair follows, and an advance that leaves a hold miss is taken back
+# after it (see "Clock changes that hold repair cannot pay for").
+foreach {name value} {eco_skew_margin 5.0 eco_skew_buffers 4 eco_skew_ceiling 20.0
+                       eco_skew_spread 85.0 eco_launch_paths 20 eco_launch_rounds 4
+                       eco_advance_min 5.0} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+set dbu_per_um [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+set mean_arrival [mean_clock_arrival clk slow]
+set earliest_arrival 1e9
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1 && [get_property $clocks name] eq "clk" &&
+      [string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set earliest_arrival [expr {min($earliest_arrival, [get_property $pin arrival_max_rise])}]
+  }
+}
+
+# A register's clock pin, or an empty string
+proc register_clock_pin {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      return $pin
+    }
+  }
+  return ""
+}
+# Whether a register's data or output reaches a port
+proc on_port_path {cell} {
+  set data {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} {
+      lappend data $pin
+    }
+  }
+  foreach object [concat [get_fanin -to $data -flat -startpoints_only] \
+                    [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] \
+                       -flat -endpoints_only]] {
+    if {[string first / [get_full_name $object]] < 0} {
+      return 1
+    }
+  }
+  return 0
+}
+# Driver instance of an odb net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+# Port at the root of an odb net through buffers alone, or an empty string
+proc buffer_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# A path that passes once its launch moves can leave the next one behind
+# it, from another register, so the registers are read again after each
+# round, up to eco_launch_rounds rounds.
+set advanced [dict create]
+set advance_refused 0
+set launch_seen [dict create]
+set load_count [dict create]
+set flavor_swaps 0
+set reach [expr {$leaf_buffer_reach * $dbu_per_um}]
+for {set launch_round 0} {$launch_round < $eco_launch_rounds} {incr launch_round} {
+  set moved [dict size $advanced]
+  set swapped $flavor_swaps
+  set launch_regs [dict create]
+  set launch_need [dict create]
+  set end_regs [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                  -endpoint_path_count $eco_launch_paths -unique_paths_to_endpoint -slack_max 0] {
+    set need [expr {$eco_skew_margin - [get_property $path slack]}]
+    foreach {kind pin} [list launch [get_property $path startpoint] end [get_property $path endpoint]] {
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {$kind eq "launch"} {
+        dict set launch_regs $name $cell
+        if {![dict exists $launch_need $name] || [dict get $launch_need $name] < $need} {
+          dict set launch_need $name $need
+        }
+      } else {
+        dict set end_regs $name $cell
+      }
+    }
+  }
+
+  # SLVT twins
+  foreach cell [dict values [dict merge $end_regs $launch_regs]] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^((?:DFF|SDF)\S*)_ASAP7_75t_L$} $master -> base]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} {
+      continue
+    }
+    $inst swapMaster $twin
+    incr flavor_swaps
+  }
+
+  # Tap nets: driven by a tree buffer, with a register or a balance buffer on
+  # them, and with clk at the port at their root
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_memory_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm getIoType] ne "OUTPUT" &&
+          ([[$load getMaster] isSequential] || [string match clkbuf_balance* [$load getName]])} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf || [buffer_root $net] ne "clk"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    lappend taps [list $net $x $y $arrival]
+  }
+
+  foreach name [expr {$eco_capture_delay ? [dict keys $launch_regs] : {}}] {
+    if {[dict exists $launch_seen $name]} {
+      continue
+    }
+    dict set launch_seen $name 1
+    set cell [dict get $launch_regs $name]
+    set clock_pin [register_clock_pin $cell]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set old_net [$iterm getNet]
+    if {[buffer_root $old_net] ne "clk"} {
+      incr advance_refused
+      puts "route eco: $name kept (its clock passes a cell other than a buffer)"
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set capture_slack 1e9
+    foreach path [find_timing_paths -to $cell -path_delay max -scenes slow -group_path_count 1] {
+      set capture_slack [get_property $path slack]
+    }
+    set floor $earliest_arrival
+    if {[on_port_path $cell]} {
+      set floor [expr {max($floor, $mean_arrival - $eco_skew_ceiling)}]
+    }
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set need [dict get $launch_need $name]
+    set choice ""
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y tap_arrival
+      set advance [expr {$arrival - $tap_arrival}]
+      if {$net eq $old_net || abs($tap_x - $x) + abs($tap_y - $y) > $reach || $tap_arrival < $floor ||
+          $advance < $eco_advance_min || $advance > $capture_slack - $eco_skew_margin} {
+        continue
+      }
+      # The smallest advance that covers the need, else the largest
+      if {$choice eq "" ||
+          ($advance >= $need && ([lindex $choice 1] < $need || $advance < [lindex $choice 1])) ||
+          ($advance < $need && [lindex $choice 1] < $need && $advance > [lindex $choice 1])} {
+        set choice [list $net $advance]
+      }
+    }
+    set old_name [$old_net getName]
+    if {![dict exists $load_count $old_name]} {
+      dict set load_count $old_name [expr {[llength [$old_net getITerms]] - 1}]
+    }
+    if {$choice eq "" || [dict get $load_count $old_name] <= 1} {
+      incr advance_refused
+      puts "route eco: $name kept at [format %.1f $arrival] ps\
+        ([expr {$choice eq "" ? "no earlier net within reach" : "last load of $old_name"}],\
+        capture slack [format %.1f $capture_slack] ps, floor [format %.1f $floor] ps)"
+      continue
+    }
+    lassign $choice net advance
+    dict incr load_count $old_name -1
+    $iterm disconnect
+    $iterm connect $net
+    dict set advanced $name [list $old_net $advance $iterm]
+    puts "route eco: $name advanced [format %.1f $advance] ps, [$old_net getName] to [$net getName]"
+  }
+  if {[dict size $advanced] == $moved && $flavor_swaps == $swapped} {
+    break
+  }
+}
+puts "route eco: $flavor_swaps registers on failing paths take their SLVT twin;\
+  [dict size $advanced] launching registers moved to an earlier tree net, $advance_refused\
+  left as they are, in [expr {$launch_round + 1}] rounds"
+report_corner_slack $report_file "After launch clock advance"
+
+# ----------------------------------------------------------------------------
 # Capture clocks of the failing endpoints
 # ----------------------------------------------------------------------------
 
@@ -202,30 +447,8 @@ report_corner_slack $report_file "Extracted, before repair"
 # bound after the delay loses the buffer next to its clock pin again, one
 # a round. A register that would get none is left as it is.
 # Hold repair follows; a delay that leaves a hold miss is taken out again
-# after it (see "Delays that hold repair cannot pay for").
-if {![info exists eco_skew_margin]} {
-  set eco_skew_margin 5.0
-}
-if {![info exists eco_skew_buffers]} {
-  set eco_skew_buffers 4
-}
-if {![info exists eco_skew_ceiling]} {
-  set eco_skew_ceiling 20.0
-}
-if {![info exists eco_skew_spread]} {
-  set eco_skew_spread 85.0
-}
+# after it (see "Clock changes that hold repair cannot pay for").
 lassign $clock_balance skew_cell skew_step
-set_propagated_clock [all_clocks]
-set mean_arrival [mean_clock_arrival clk slow]
-set earliest_arrival 1e9
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 1 && [get_property $clocks name] eq "clk" &&
-      [string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    set earliest_arrival [expr {min($earliest_arrival, [get_property $pin arrival_max_rise])}]
-  }
-}
 set skew_bound [expr {$earliest_arrival + $eco_skew_spread}]
 set skew_groups [dict create]
 set skew_refused 0
@@ -430,26 +653,47 @@ set_case_analysis 0 [get_ports $scan_enable]
 report_corner_slack $report_file "After hold repair"
 
 # ----------------------------------------------------------------------------
-# Delays that hold repair cannot pay for
+# Clock changes that hold repair cannot pay for
 # ----------------------------------------------------------------------------
 
 # A delayed register's short paths may come over kept nets, where hold
 # repair cannot add delay (run 029: -58.6 ps at SS and -43.1 ps at FF on
 # head_flit and u_inject3.skid_flit after repair, from +19.8 and +9.5 ps
-# before the delay). For each register that still misses hold at either
+# before the delay). For each register that still misses hold at any
 # corner, in shift mode too, the delay buffer next to its clock pin comes
-# out, one a round, and hold repair runs once more after the last round.
-# A buffer on a group's leaf delays every register of the group, so the
-# group loses it together.
+# out, one a round, and a register that launches such a miss after an
+# advance goes back to its old net; hold repair runs once more after the
+# last round. A buffer on a group's leaf delays every register of the
+# group, so the group loses it together.
 unset_case_analysis [get_ports $scan_enable]
 set skew_removed 0
+set advance_removed 0
 for {set round 0} {$round < $eco_skew_buffers} {incr round} {
   set missing {}
+  set starts {}
   foreach scene $session_corners {
     foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max 0] {
       lappend missing [get_property $path endpoint]
+      set start [get_property $path startpoint]
+      if {[string first / [get_full_name $start]] >= 0} {
+        lappend starts [get_full_name [get_cells -of_objects $start]]
+      }
     }
+  }
+  # An advanced register that launches a hold miss goes back to its net
+  set taken_back 0
+  foreach name [lsort -unique $starts] {
+    if {![dict exists $advanced $name]} {
+      continue
+    }
+    lassign [dict get $advanced $name] old_net advance iterm
+    $iterm disconnect
+    $iterm connect $old_net
+    dict unset advanced $name
+    incr taken_back
+    incr advance_removed
+    puts "route eco: $name back on [$old_net getName] for hold"
   }
   set names {}
   foreach endpoint $missing {
@@ -473,7 +717,10 @@ for {set round 0} {$round < $eco_skew_buffers} {incr round} {
   # remove_buffers with no instance, or with a name that matches none,
   # takes out every buffer of the design, the clock tree too
   if {[llength $names] == 0 || [llength [get_cells $names]] != [llength $names]} {
-    break
+    if {$taken_back == 0} {
+      break
+    }
+    continue
   }
   remove_buffers {*}$names
   foreach name $names {
@@ -483,11 +730,12 @@ for {set round 0} {$round < $eco_skew_buffers} {incr round} {
   }
   incr skew_removed [llength $names]
 }
-if {$skew_removed > 0} {
+if {$skew_removed > 0 || $advance_removed > 0} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_utilization
 }
 set_case_analysis 0 [get_ports $scan_enable]
-puts "route eco: $skew_removed delay buffers taken out again for hold, in $round rounds"
+puts "route eco: $skew_removed delay buffers taken out again for hold, $advance_removed advances\
+  taken back, in $round rounds"
 report_corner_slack $report_file "After delays taken out for hold"
 foreach net $kept_nets {
   $net setDoNotTouch 0
@@ -588,9 +836,27 @@ set slew_report [open $slew_file]
 foreach line [split [read $slew_report] "\n"] {
   if {[regexp {^\s*((\S+)/\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin name slew]} {
     set inst [$block findInst [string map {\\ {}} $name]]
-    if {$inst ne "NULL"} {
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lappend slew_pins [list $pin $slew]
+    # At an input pin the net is slow, not the cell: its driver is sized.
+    # Sizing the cell itself only loads the net more (run 031: _22592_ went
+    # from OR2x4 to OR2x6 and its input stayed at 0.3258 ns).
+    set sta_pin [get_pins -quiet $pin]
+    if {[llength $sta_pin] == 1 && [get_property $sta_pin direction] eq "input"} {
+      set inst NULL
+      set net [[sta::sta_to_db_pin $sta_pin] getNet]
+      if {$net ne "NULL"} {
+        set inst [net_driver $net]
+      }
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [$inst getName]
+    }
+    if {[lsearch -exact -index 0 $slew_violators $name] < 0} {
       lappend slew_violators [list $name [[$inst getMaster] getName] $slew]
-      lappend slew_pins [list $pin $slew]
     }
   }
 }
@@ -693,7 +959,7 @@ set eco_slew_sized 0
 foreach violator $slew_violators {
   lassign $violator name master slew
   set before $eco_sized
-  size_up $name $master 2 "output slew $slew ps, over the limit"
+  size_up $name $master 2 "slew $slew ps on its net, over the limit"
   incr eco_slew_sized [expr {$eco_sized - $before}]
 }
 
