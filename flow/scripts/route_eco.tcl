@@ -289,8 +289,8 @@ set load_count [dict create]
 set flavor_swaps 0
 set reach [expr {$leaf_buffer_reach * $dbu_per_um}]
 for {set launch_round 0} {$launch_round < $eco_launch_rounds} {incr launch_round} {
-  set moved [dict size $advanced]
-  set swapped $flavor_swaps
+  set advanced_before [dict size $advanced]
+  set swaps_before $flavor_swaps
   set launch_regs [dict create]
   set launch_need [dict create]
   set end_regs [dict create]
@@ -412,16 +412,26 @@ for {set launch_round 0} {$launch_round < $eco_launch_rounds} {incr launch_round
     dict incr load_count $old_name -1
     $iterm disconnect
     $iterm connect $net
-    dict set advanced $name [list $old_net $advance $iterm]
+    dict set advanced $name [list $old_net $advance $iterm $clock_pin]
     puts "route eco: $name advanced [format %.1f $advance] ps, [$old_net getName] to [$net getName]"
   }
-  if {[dict size $advanced] == $moved && $flavor_swaps == $swapped} {
+  if {[dict size $advanced] == $advanced_before && $flavor_swaps == $swaps_before} {
     break
   }
 }
 puts "route eco: $flavor_swaps registers on failing paths take their SLVT twin;\
   [dict size $advanced] launching registers moved to an earlier tree net, $advance_refused\
   left as they are, in [expr {$launch_round + 1}] rounds"
+# A pin moved outside the resizer leaves the estimator inconsistent
+# (EST-0104 at the next buffer insertion), so the parasitics are read again,
+# as at the start: the moved pins are not on their new nets' extracted
+# routes until the second pass.
+if {[dict size $advanced] > 0} {
+  estimate_parasitics -placement
+  foreach corner $session_corners {
+    read_spef -corner $corner $out/$eco_name.spef
+  }
+}
 report_corner_slack $report_file "After launch clock advance"
 
 # ----------------------------------------------------------------------------
@@ -681,19 +691,23 @@ for {set round 0} {$round < $eco_skew_buffers} {incr round} {
       }
     }
   }
-  # An advanced register that launches a hold miss goes back to its net
+  # An advanced register that launches a hold miss gets its delay back in
+  # delay buffers ahead of its clock pin, through the resizer, since a pin
+  # moved outside it would leave the estimator inconsistent
   set taken_back 0
   foreach name [lsort -unique $starts] {
     if {![dict exists $advanced $name]} {
       continue
     }
-    lassign [dict get $advanced $name] old_net advance iterm
-    $iterm disconnect
-    $iterm connect $old_net
+    lassign [dict get $advanced $name] old_net advance iterm clock_pin
+    for {set count [expr {max(1, round($advance / $skew_step))}]} {$count > 0} {incr count -1} {
+      insert_buffer -buffer_cell $skew_cell -net [get_nets -of_objects $clock_pin] \
+        -load_pins $clock_pin -buffer_name clkbuf_back -net_name clknet_back
+    }
     dict unset advanced $name
     incr taken_back
     incr advance_removed
-    puts "route eco: $name back on [$old_net getName] for hold"
+    puts "route eco: $name delayed again ahead of its clock pin for hold"
   }
   set names {}
   foreach endpoint $missing {
@@ -1313,6 +1327,9 @@ puts $report [format "%-44s %d" "Cells removed" $removed_cells]
 puts $report [format "%-44s %d" "Cells sized up on failing paths" [expr {$eco_sized - $eco_slew_sized}]]
 puts $report [format "%-44s %d" "Cells sized up over the slew limit" $eco_slew_sized]
 puts $report [format "%-44s %d" "Repeaters on long nets over the slew limit" $repeaters]
+puts $report [format "%-44s %d" "Registers on failing paths given SLVT" $flavor_swaps]
+puts $report [format "%-44s %d" "Launch clocks advanced (kept)" [dict size $advanced]]
+puts $report [format "%-44s %d" "Launch advances delayed again for hold" $advance_removed]
 puts $report [format "%-44s %d" "Delay buffers added on capture clocks" $skew_buffers]
 puts $report [format "%-44s %d" "Delay buffers taken out past the skew bound" $skew_late_removed]
 puts $report [format "%-44s %d" "Delay buffers taken out for hold" $skew_removed]
