@@ -197,14 +197,16 @@ report_corner_slack $report_file "Extracted, before repair"
 #     footprint and pins, so it needs no new wire (SDFHx1: 94.3 to 74.5 ps
 #     from clock to output, and 3.3 ps less setup, on that path);
 #   - a register that launches a failing path moves its clock pin to an
-#     earlier net of the tree, a leaf net or the input of a balance buffer,
-#     whose driver lies within leaf_buffer_reach (um) of it: the smallest
+#     earlier net of the tree, at any level (the input of a balance buffer,
+#     another leaf, a branch), whose driver lies within leaf_buffer_reach
+#     (um) of it: the smallest
 #     advance that covers the path's deficit, or the largest there is. The
 #     net's clock comes from the port through buffers alone, as the
 #     register's own does, so no clock gate is crossed; it arrives no
 #     earlier than the earliest register of clk, so that the spread through
 #     the hierarchy does not grow, and for a register on a port path no
-#     more than eco_skew_ceiling (ps) ahead of the mean; the paths that the
+#     more than eco_skew_ceiling (ps) ahead of the mean (midway between
+#     early and late, as sign-off takes it); the paths that the
 #     register captures keep eco_skew_margin (ps) after the advance; and
 #     the old net keeps at least one load.
 # The advance shortens the hold of the paths that the register launches;
@@ -254,6 +256,14 @@ proc on_port_path {cell} {
     }
   }
   return 0
+}
+# A register's clock arrival at SS midway between early and late, as
+# sign-off takes it for the mean and for port-register skew. The late
+# arrival alone reads some 5% above it (run 031: u_inject2.ready 474 ps
+# late against a mean of 462 ps, which held it 22 ps short of the ceiling).
+proc mid_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $found clk slow]]
 }
 # Driver instance of an odb net, or NULL
 proc net_driver {net} {
@@ -329,24 +339,15 @@ for {set launch_round 0} {$launch_round < $eco_launch_rounds} {incr launch_round
     incr flavor_swaps
   }
 
-  # Tap nets: driven by a tree buffer, with a register or a balance buffer on
-  # them, and with clk at the port at their root
+  # Tap nets: driven by a buffer of the tree, at any level, with clk at the
+  # port at their root
   set taps {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_memory_* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm getIoType] ne "OUTPUT" &&
-          ([[$load getMaster] isSequential] || [string match clkbuf_balance* [$load getName]])} {
-        set leaf 1
-        break
-      }
-    }
-    if {!$leaf || [buffer_root $net] ne "clk"} {
+    if {[buffer_root $net] ne "clk"} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -377,8 +378,9 @@ for {set launch_round 0} {$launch_round < $eco_launch_rounds} {incr launch_round
       set capture_slack [get_property $path slack]
     }
     set floor $earliest_arrival
+    set most [expr {$capture_slack - $eco_skew_margin}]
     if {[on_port_path $cell]} {
-      set floor [expr {max($floor, $mean_arrival - $eco_skew_ceiling)}]
+      set most [expr {min($most, [mid_arrival $clock_pin] - $mean_arrival + $eco_skew_ceiling)}]
     }
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
     set need [dict get $launch_need $name]
@@ -387,7 +389,7 @@ for {set launch_round 0} {$launch_round < $eco_launch_rounds} {incr launch_round
       lassign $tap net tap_x tap_y tap_arrival
       set advance [expr {$arrival - $tap_arrival}]
       if {$net eq $old_net || abs($tap_x - $x) + abs($tap_y - $y) > $reach || $tap_arrival < $floor ||
-          $advance < $eco_advance_min || $advance > $capture_slack - $eco_skew_margin} {
+          $advance < $eco_advance_min || $advance > $most} {
         continue
       }
       # The smallest advance that covers the need, else the largest
@@ -405,7 +407,7 @@ for {set launch_round 0} {$launch_round < $eco_launch_rounds} {incr launch_round
       incr advance_refused
       puts "route eco: $name kept at [format %.1f $arrival] ps\
         ([expr {$choice eq "" ? "no earlier net within reach" : "last load of $old_name"}],\
-        capture slack [format %.1f $capture_slack] ps, floor [format %.1f $floor] ps)"
+        at most [format %.1f $most] ps earlier, no earlier than [format %.1f $floor] ps)"
       continue
     }
     lassign $choice net advance
@@ -422,11 +424,12 @@ for {set launch_round 0} {$launch_round < $eco_launch_rounds} {incr launch_round
 puts "route eco: $flavor_swaps registers on failing paths take their SLVT twin;\
   [dict size $advanced] launching registers moved to an earlier tree net, $advance_refused\
   left as they are, in [expr {$launch_round + 1}] rounds"
-# A pin moved outside the resizer leaves the estimator inconsistent
-# (EST-0104 at the next buffer insertion), so the parasitics are read again,
+# A pin moved or a master swapped outside the resizer leaves the estimator
+# inconsistent (EST-0104 at the next buffer insertion or repair, runs 032a
+# and 032b), so the parasitics are read again,
 # as at the start: the moved pins are not on their new nets' extracted
 # routes until the second pass.
-if {[dict size $advanced] > 0} {
+if {[dict size $advanced] > 0 || $flavor_swaps > 0} {
   estimate_parasitics -placement
   foreach corner $session_corners {
     read_spef -corner $corner $out/$eco_name.spef
@@ -447,8 +450,8 @@ report_corner_slack $report_file "After launch clock advance"
 # path needs to reach eco_skew_margin (ps), at most eco_skew_buffers, and
 # fewer where the paths that it launches would keep less than
 # eco_skew_margin after the delay, where a register on a port path would
-# arrive more than eco_skew_ceiling (ps) after the mean, well inside the
-# port-register limit, or where any register would arrive more than
+# arrive more than eco_skew_ceiling (ps) after the mean, midway between
+# early and late, well inside the port-register limit, or where any register would arrive more than
 # eco_skew_spread (ps) after the earliest register of clk at SS. The last
 # keeps the specification's 100 ps of skew through the hierarchy, less
 # 15 ps for the routes and the slices' own spread: in run 030, without it,
@@ -509,7 +512,8 @@ foreach record $failing {
   set room [expr {min($eco_skew_buffers, int(floor(($launch_slack - $eco_skew_margin) / $skew_step)),
                      int(floor(($skew_bound - $arrival) / $skew_step)))}]
   if {$port_register} {
-    set room [expr {min($room, int(floor(($mean_arrival + $eco_skew_ceiling - $arrival) / $skew_step)))}]
+    set room [expr {min($room, int(floor(($mean_arrival + $eco_skew_ceiling - [mid_arrival $clock_pin]) /
+                                        $skew_step)))}]
   }
   if {$room < 1} {
     incr skew_refused

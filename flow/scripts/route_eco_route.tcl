@@ -92,7 +92,11 @@ proc eco_reguide {names} {
 }
 
 # The signal nets that a router report names. The router prints the
-# database's names, whose brackets may be escaped.
+# database's names, whose brackets may be escaped. A clock net that the
+# stage did not change keeps its wire where a violation names another net
+# that can move: fresh guides rerouted two trunk nets of the tree
+# (delaynet_22_clk and clknet_1_1_0_clknet_regs_root), whose load rose by
+# 9.8 and 5.5 fF, and put 21 ps on the east half of the tree (run 032b).
 proc eco_report_nets {file} {
   set block [ord::get_db_block]
   set names {}
@@ -101,6 +105,8 @@ proc eco_report_nets {file} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
       continue
     }
+    set movable {}
+    set held {}
     # Split on blanks, not as a Tcl list, which would drop the backslashes
     foreach source [regexp -all -inline {\S+} $sources] {
       if {![string match net:* $source]} {
@@ -115,9 +121,19 @@ proc eco_report_nets {file} {
         close $drc
         error "route eco: the router's report names net $name, which is not in the design"
       }
-      if {[signal_net $net]} {
-        lappend names [$net getName]
+      if {![signal_net $net]} {
+        continue
       }
+      if {[$net getSigType] eq "CLOCK" && ![dict exists $::reroute [$net getName]]} {
+        lappend held [$net getName]
+      } else {
+        lappend movable [$net getName]
+      }
+    }
+    if {[llength $movable] > 0} {
+      lappend names {*}$movable
+    } else {
+      lappend names {*}$held
     }
   }
   close $drc
