@@ -493,14 +493,22 @@ from a leaf buffer of its own. The north port registers stay on a leaf at
 the top of the north channel, so that the tree is left unchanged by the
 north link's ECO.
 
-Once the top is routed, its post-route stage gives each register that
-captures a failing path at SS up to four BUFx4 delay buffers ahead of its
-clock pin alone, as many as the paths that it launches allow with 5 ps to
-spare, and a port register only while it stays within 20 ps of the mean
-arrival. After hold repair, a delay that still leaves a hold miss at any
-corner is taken out again. A second pass repeats the repairs on the first
-pass's routed and extracted result, without new delays, so that hold is
-judged on the new routes.
+Once the top is routed, its post-route stage works on the registers at
+the ends of the paths that fail setup at SS. Each takes the SLVT twin of
+its flop, which has the same footprint. A register that launches such a
+path moves its clock pin to an earlier net of the tree within 20 um, a
+net that reaches the port through buffers alone and arrives no earlier
+than the earliest register of ``clk``; the move is as large as the path
+needs, and no larger than the paths that the register captures allow with
+5 ps to spare. A register that captures such a path gets up to four BUFx4
+delay buffers ahead of its clock pin alone, as many as the paths that it
+launches allow with 5 ps to spare, while it stays within 85 ps of the
+earliest register, and a port register only while its arrival, midway
+between early and late, stays within 20 ps of the mean. After hold
+repair, a delay that still leaves a hold miss at any corner is taken out
+again, and an advanced register that launches one is delayed again. A
+second pass repeats the repairs on the first pass's routed and extracted
+result, without moving clocks, so that hold is judged on the new routes.
 
 The tree's targets are given in the following table, at SS on the placed
 estimate and, where a limit applies, extracted.

@@ -17,6 +17,7 @@ TOP_ROUTE_THREADS ?= 14
 TOP_ECO_THREADS   ?= 14
 STAGE_THREADS_qinling_sxr_10_route.odb = $(TOP_ROUTE_THREADS)
 STAGE_THREADS_qinling_sxr_10_eco.odb   = $(TOP_ECO_THREADS)
+STAGE_THREADS_qinling_sxr_10_eco2.odb  = $(TOP_ECO_THREADS)
 STAGE_THREADS_qinling_sxr_10_hold.odb  = $(TOP_ECO_THREADS)
 stage_threads = $(or $(STAGE_THREADS_$(1)_$(2)),$(LEVEL_THREADS_$(1)))
 FLOW_HOME     ?= /opt/orfs/flow
@@ -242,13 +243,22 @@ $(eval $(call flow_stage,qinling_sxr,10_eco.odb,\
   flow/scripts/extract.tcl $(TOP_BACK_INPUTS),\
   $(FLOW_OPENROAD) flow/scripts/route_eco.tcl))
 
-# The same repairs once more on the first pass's routed and extracted
-# result, without the capture clock delay, so that hold is judged on the
-# routes of the nets that the first pass changed
-$(eval $(call flow_stage,qinling_sxr,10_hold.odb,\
+# The same repairs with the clock changes once more on the first pass's
+# routed and extracted result: paths that its new routes leave failing get
+# their launch and capture clocks changed in turn
+$(eval $(call flow_stage,qinling_sxr,10_eco2.odb,\
   $(TOP_OUT)/10_eco.odb flow/scripts/route_eco.tcl flow/scripts/route_eco_route.tcl \
   flow/scripts/extract.tcl $(TOP_BACK_INPUTS),\
-  env ECO_SOURCE=10_eco ECO_RESULT=10_hold ECO_NAME=hold_eco ECO_CAPTURE_DELAY=0 \
+  env ECO_SOURCE=10_eco ECO_RESULT=10_eco2 ECO_NAME=route_eco2 ECO_CAPTURE_DELAY=1 \
+  $(FLOW_OPENROAD) flow/scripts/route_eco.tcl))
+
+# The same repairs without clock changes on the second pass's routed and
+# extracted result, so that hold is judged on the routes of the nets that
+# the clock passes changed
+$(eval $(call flow_stage,qinling_sxr,10_hold.odb,\
+  $(TOP_OUT)/10_eco2.odb flow/scripts/route_eco.tcl flow/scripts/route_eco_route.tcl \
+  flow/scripts/extract.tcl $(TOP_BACK_INPUTS),\
+  env ECO_SOURCE=10_eco2 ECO_RESULT=10_hold ECO_NAME=hold_eco ECO_CAPTURE_DELAY=0 \
   $(FLOW_OPENROAD) flow/scripts/route_eco.tcl))
 
 # The routed top timed with the north link's pins where the ECO puts them
@@ -267,7 +277,7 @@ top-repair:    $(TOP_OUT)/8_repair.odb
 top-groute:    $(TOP_OUT)/9_groute.odb
 top-hold:      $(TOP_OUT)/9_hold.odb
 top-route:     $(TOP_OUT)/10_route.odb
-top-eco:       $(TOP_OUT)/10_eco.odb $(TOP_OUT)/10_hold.odb
+top-eco:       $(TOP_OUT)/10_eco.odb $(TOP_OUT)/10_eco2.odb $(TOP_OUT)/10_hold.odb
 top-final:     $(TOP_OUT)/final.odb
 top-gds:       $(TOP_OUT)/final.gds
 top-final-image: $(TOP_OUT)/final_image.png
