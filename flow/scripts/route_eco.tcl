@@ -26,13 +26,16 @@
 # A flavor swap (LVT to SLVT of the same cell) has the same footprint and
 # pins, so it needs no new wire.
 #
-# The stage runs twice. The first pass (10_eco) works on the route stage's
-# database; the second (10_hold) on the first pass's routed result, without
-# the capture clock delay, so that hold repair and the delays' hold check
-# read the extracted routes of every net that the first pass changed. In
-# run 030 the first pass left hold at +5.0 ps at FF on the placement
-# estimate of its changed nets, and -11.5 ps once they were routed
-# (head_flit, on delayed clocks). The environment names each pass:
+# The stage runs three times. The first pass (10_eco) works on the route
+# stage's database and the second (10_eco2) on the first pass's routed
+# result, both with the clock changes, so that paths that the first pass's
+# new routes leave failing get theirs in turn (run 032: -21.2 ps at SS, to
+# a capture that had not failed before). The third (10_hold) works on the
+# second's routed result without clock changes, so that hold repair and
+# the delays' hold check read the extracted routes of every net that the
+# clock passes changed. In run 030 a pass left hold at +5.0 ps at FF on the
+# placement estimate of its changed nets, and -11.5 ps once they were
+# routed (head_flit, on delayed clocks). The environment names each pass:
 #   ECO_SOURCE         database in (10_route)
 #   ECO_RESULT         database out (10_eco)
 #   ECO_NAME           prefix of the reports and parasitics (route_eco)
