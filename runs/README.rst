@@ -93,6 +93,10 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 030    qinling_sxr     ECO revision      -75.4     -4,453.5   +4.2       --        0       --          9f34905
 031    qinling_sxr     ECO pass 2, s-o   -75.4     -4,428.0   +5.0       --        0       4,586.3     eecb796
 031    qinling_sxr     ECO revision      -75.4     -4,428.0   +5.0       --        0       --          b22891e
+032    qinling_sxr     ECO pass 1, ext.  -21.2     -223.7     +4.2       --        0       --          3f5bc53
+032    qinling_sxr     ECO pass 2, ext.  -4.7      -65.6      +4.1       --        0       --          53a8802
+032    qinling_sxr     ECO pass 3, s-o   -4.7      -65.6      +5.1       --        0       4,620.0     53a8802
+032    qinling_sxr     ECO revision      -38.1     -109.8     +5.1       --        0       --          53a8802
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
 
 2. History
