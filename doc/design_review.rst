@@ -285,8 +285,8 @@ findings are given in the following table.
        stands where the spine and the channel cross, and each region is
        cut there into arms (Qinling-SXR Specification, section 10).
      - ``signoff run`` group clocks of the top, own check ``make
-       check-skew`` at SS and FF (runs 027, 030 and 031); arrivals by region in run 026
-     - closed (run 031: port skew 31.5 ps; skew through the hierarchy 94.4 ps at SS and 59.8 ps at FF, with the post-route stage's capture delays bounded by it; run 030, unbounded: 132.7 ps)
+       check-skew`` at SS and FF (runs 027, 031 and 032); arrivals by region in run 026
+     - closed (run 032: port skew 31.9 ps; skew through the hierarchy 79.1 ps at SS and 46.3 ps at FF, with the post-route stage's clock changes bounded by it)
    * - CL-3
      - high
      - Setup at SS in mode func, -19.8 ps from ``u_mesh_s.link_enable`` to
@@ -294,8 +294,8 @@ findings are given in the following table.
      - The tree of CL-2, which takes the adverse skew out of the path. No
        RTL change and no multicycle path.
      - ``signoff run`` group slack of the top, own check ``make
-       check-flat-timing`` (runs 027, 030 and 031)
-     - open (run 031: -75.4 ps on 243 endpoints, from the crossbar's grant registers to the pocket, whose arm arrives about 100 ps ahead of the launch once routed; run 027: -13.3 ps)
+       check-flat-timing`` (runs 027, 031 and 032)
+     - open (run 032: -4.7 ps on 24 endpoints, from ``u_mesh_w.link_enable`` and ``u_switch.grant_q[35]`` to the pocket, after the post-route stage moved the grant registers' launch clocks off the tree's balance buffers and gave the registers of the failing paths their SLVT twin; run 031: -75.4 ps; run 027: -13.3 ps)
    * - CL-4
      - medium
      - Slew of 0.372 ns at SS against 0.32 ns on a 93 um net from a BUFx2,
@@ -304,8 +304,8 @@ findings are given in the following table.
        and a slice output that reaches over 40 um gets a BUFx4 beside the
        pin (Qinling-SXR Specification, section 9). The slice's output drive
        is given in the Qinling-SXR Interface, section 2.
-     - ``signoff run`` group electrical of the top (runs 027, 030 and 031)
-     - open (run 031: 2 pins of the test-mode net at 0.3266 ns; run 030: 0 pins over, worst 0.318 ns; the post-route stage's second pass repairs slew and capacitance on the first pass's extracted routes, but judged that net under the limit in run 031)
+     - ``signoff run`` group electrical of the top (runs 027, 031 and 032)
+     - closed (run 032: no pin over 0.32 ns; the post-route stage sizes the driver of a net whose load pin is over the limit)
    * - CL-5
      - low
      - 2,397 hold buffers in the slice, 19% of its cells, and 3,594 at the
@@ -321,18 +321,18 @@ findings are given in the following table.
        crossbar gates each link's valid with the core reset level after
        its register (``out_valid = valid_q & rst_n``), so
        ``mesh_n_out_valid`` (and likewise ``mesh_n_in_credit``) is timed
-       from the reset synchronizer through
-       the reset's fan-out (run 031: -61.9 ps at SS, the last fan-out
-       buffer a BUFx2 with six loads and the gate a NOR2x1). The Qinling-SXR Interface, section 1.1, has
-       every output come from a register.
+       from the reset synchronizer through the reset's fan-out (run 032:
+       ``mesh_n_in_credit`` -38.3 ps at SS, its last fan-out buffer a
+       BUFx2 with ten loads and its gate a NOR2x1 four buffers from the
+       pin; ``mesh_n_out_valid`` -6.2 ps). The Qinling-SXR Interface,
+       section 1.1, has every output come from a register.
      - None yet. The outputs must be low from the assertion of ``rst_n``
        (Qinling-SXR Interface, section 4), so the gate after the register
        stays, and a register cleared at the next edge would not meet that.
-       A copy of the reset level from a spare buffer near each gate was
-       tried and made it worse, since the wire to the spares cost more
-       than the buffer that it skipped (run 031: -124.8 ps at
-       ``mesh_n_in_credit``); it was taken out. A copy driven from near
-       the reset fan-out's root, or a larger gate, remains to be tried.
+       A copy of the reset level from a spare buffer near each gate is
+       slower than the fan-out buffer that it skips (run 031). A copy
+       driven from near the reset fan-out's root, or a larger gate,
+       remains to be tried.
      - ``signoff run`` group slack of ``signoff/qinling_sxr_eco.toml``
-       (run 028: -78.3 ps; run 030: -64.9 ps; run 031: -61.9 ps at SS)
+       (run 028: -78.3 ps; run 031: -61.9 ps; run 032: -38.3 ps at SS)
      - open

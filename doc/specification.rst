@@ -507,8 +507,10 @@ earliest register, and a port register only while its arrival, midway
 between early and late, stays within 20 ps of the mean. After hold
 repair, a delay that still leaves a hold miss at any corner is taken out
 again, and an advanced register that launches one is delayed again. A
-second pass repeats the repairs on the first pass's routed and extracted
-result, without moving clocks, so that hold is judged on the new routes.
+second pass repeats all of it on the first pass's routed and extracted
+result, for the paths that the new routes leave failing, and a third
+repeats the repairs without clock changes, so that hold is judged on the
+routes of both.
 
 The tree's targets are given in the following table, at SS on the placed
 estimate and, where a limit applies, extracted.
@@ -525,16 +527,10 @@ Clock-pin slew at TT                                60 ps
 ==================================================  ===========================
 
 
-In run 027 the placed tree met these targets (register arrivals 452 to
-492 ps at SS), and the routed tree gave 426 to 500 ps through the
-hierarchy (73.3 ps, own check), 32.4 ps of port-register skew and 34.5 ps
-of clock-pin slew. The pocket's arm came out about 40 ps ahead of the
-crossing once routed, which costs the crossbar's paths to the pocket their
-setup margin (runs/027_grid_tree_build.rst).
-In run 030 the routed tree gave 37.3 ps of port-register skew and 39.0 ps
-of clock-pin slew at sign-off, but the post-route delays, then unbounded,
-spread the arrivals through the hierarchy over 132.7 ps (460.2 to
-592.9 ps), past the target (runs/030_top_post_route.rst). The stage now
-keeps each delayed register within 85 ps of the earliest, and in run 031
-the arrivals spread over 94.4 ps at SS and 59.8 ps at FF, with 31.5 ps of
-port-register skew (runs/031_skew_bound.rst).
+In run 032 the routed tree, with the post-route stage's clock changes,
+gave register arrivals of 459.4 to 538.6 ps at SS through the hierarchy (79.1 ps,
+own check; 46.3 ps at FF), 31.9 ps of port-register skew and 39.9 ps of
+clock-pin slew. The grant registers ``u_switch.grant_q[32]`` to
+``grant_q[39]`` launch from the nets ahead of the balance buffers that the
+tree stage put before them, or from a leaf of the crossbar's own arm, 20
+to 40 ps earlier than the tree stage left them.

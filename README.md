@@ -9,33 +9,38 @@ four neuron cores. The top `qinling_sxr` contains the router, the map, the APB
 register file and four placements of the hardened slice `sxr_slice`, with 26
 SRAM macros in all.
 
-<img src="doc/images/qinling_sxr_route_r031.png" width="420" alt="Routed top of run 031, with the four slices, the spine between them and the keep-out at the north-east">
+<img src="doc/images/qinling_sxr_route_r032.png" width="420" alt="Routed top of run 032, with the four slices, the spine between them and the keep-out at the north-east">
 
 ## Status
 
-The top is not signed off. Run 031 is the top of the committed flow: run
+The top is not signed off. Run 032 is the top of the committed flow: run
 029's rebuild with the RTL repairs (the APB response in reset, the drain
 at a discarding tick edge, the descriptor's word 2 and the timed reset
-levels), through the post-route stage's two passes with the capture
-delays bounded by the skew limit. Its sign-off leaves two groups open,
-each with rows in `signoff/pending`: slack, on setup at SS in mode func
-(-75.4 ps on 243 endpoints, from the crossbar's grant registers to the
-pocket), and electrical, on two pins of the test-mode net 6.6 ps over the
-slew limit at SS. Hold, capacitance, the port budgets, the skew through
-the hierarchy (own check) and every other group pass: `signoff run` ends
-in SIGNOFF OPEN, 28 groups passed, slack and electrical open.
+levels), through the post-route stage's three passes. The first two
+change clocks on the failing paths: the registers at their ends take
+their SLVT twin, launching registers move to an earlier net of the tree
+(the crossbar's grant registers off the tree's balance buffers) and
+capturing registers get delay buffers, bounded by the skew limit; the
+third repairs hold on the routes of the first two. Its sign-off leaves
+one group open, slack, on setup at SS in mode func: -4.7 ps on 24
+endpoints, from `u_mesh_w.link_enable` and `u_switch.grant_q[35]` to the
+pocket, with a row in `signoff/pending`. Hold, slew, capacitance, the
+port budgets, port-register skew, the skew through the hierarchy (own
+check) and every other group pass: `signoff run` ends in SIGNOFF OPEN,
+29 groups passed, slack open.
 
 The slice was rebuilt with the repairs in run 029 and reached SIGNOFF PASS,
 the only verdict that counts as signed off. The slice's rows below come
-from run 029, the top's and the ECO revision's from run 031.
-Run 029's build was made by make at commit cb761aa with the RTL of commit
-4c1b366. Runs 030 and 031 ran the top's post-route stage and everything
-after it by make on run 029's routed database, run 030 at commit 9f34905
-and run 031 at commit eecb796 (the flow of commit 1555613, with the skew
-bound), its ECO revision at commit b22891e. Run 030 passed slew and missed the skew target (132.7 ps). The
-limits are those of commit eb46ebd. Timing through the SRAMs rests on
-typical-only views with a 10% derate, so it is an estimate. The run
-records are in `runs/`.
+from run 029, the top's and the ECO revision's from run 032. Run 029's
+build was made by make at commit cb761aa with the RTL of commit 4c1b366.
+Run 032 ran the top's post-route stage and everything after it by make on
+run 029's routed database: its first pass at commit 3f5bc53, the rest at
+commit 53a8802, which holds the flow of both. The ECO revision was made at
+commit 53a8802 too. A later commit changes only comments of the post-route
+stage's script, whose content its stamps count, so a make from this
+checkout runs the three post-route passes again. The limits are those of commit eb46ebd. Timing through
+the SRAMs rests on typical-only views with a 10% derate, so it is an
+estimate. The run records are in `runs/`.
 
 Each target is given in the following table with its limit, its figure and
 the run that measured it.
@@ -52,58 +57,56 @@ the run that measured it.
 | Slice utilization, routed | 53% within 1 point | 53.6% | 029 |
 | Slice DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 029 |
 | Slice cells at synthesis | at most 44,000 | 10,521 | 029 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 groups passed, slack and electrical open | 031 |
-| Top setup, func | at least 0 ps at SS | -75.4 ps SS (TNS -4,428 ps, 243 endpoints), +124.3 ps TT, +187.1 ps FF | 031 |
-| Top setup, shift | at least 0 ps at SS | +429.7 ps SS | 031 |
-| Top hold, both modes | at least 0 ps at SS, TT and FF | +18.8 ps SS, +10.8 ps TT, +5.0 ps FF | 031 |
-| Top port-register skew | at most 46.9 ps | 31.5 ps SS, 0 of 958 over | 031 |
-| Top clock slew | at most 60 ps at TT | 39.5 ps | 031 |
-| Skew through the hierarchy | at most 100 ps | 94.4 ps SS, 59.8 ps FF (own check; run 030, with unbounded delays: 132.7 ps) | 031 |
-| Top signal slew and capacitance | at most 0.32 ns, 23.04 fF | 2 pins over 0.32 ns at SS (worst 0.3266 ns, on the test-mode net); capacitance 0 over | 031 |
-| Top static IR drop | at most 2.0% | VDD 1.29%, VSS 1.25% | 031 |
-| Top die area | at most 49,300 um2 | 48,836 um2, 241.488 x 202.230 um | 031 |
-| Top DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 031 |
-| Top cells at synthesis | at most 28,000 | 22,999 | 031 |
-| Top keep-out | about 8% of the die | 7.99% (41.040 x 95.040 um) | 031 |
-| Top channels | at most 12 um | spine 11.88 um, north and south channels 10.368 um | 031 |
-| SLVT share | at most 28% of cells | slice 0 of 12,618 (run 029), top 1,094 of 30,711 (3.6%, run 031) | 029, 031 |
-| Scan shift | every chain shifts | slice 2 chains (run 029), top 12 chains (run 031), 0 failing | 029, 031 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 groups passed, slack open | 032 |
+| Top setup, func | at least 0 ps at SS | -4.7 ps SS (TNS -65.6 ps, 24 endpoints), +143.2 ps TT, +207.1 ps FF | 032 |
+| Top setup, shift | at least 0 ps at SS | +430.7 ps SS | 032 |
+| Top hold, both modes | at least 0 ps at SS, TT and FF | +9.6 ps SS, +8.6 ps TT, +5.1 ps FF | 032 |
+| Top port-register skew | at most 46.9 ps | 31.9 ps SS, 0 of 958 over | 032 |
+| Top clock slew | at most 60 ps at TT | 39.9 ps | 032 |
+| Skew through the hierarchy | at most 100 ps | 79.1 ps SS, 46.3 ps FF (own check) | 032 |
+| Top signal slew and capacitance | at most 0.32 ns, 23.04 fF | 0 over; worst 0.3176 ns and 18.54 fF | 032 |
+| Top static IR drop | at most 2.0% | VDD 1.29%, VSS 1.25% | 032 |
+| Top die area | at most 49,300 um2 | 48,836 um2, 241.488 x 202.230 um | 032 |
+| Top DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 032 |
+| Top cells at synthesis | at most 28,000 | 22,999 | 029 |
+| Top keep-out | about 8% of the die | 7.99% (41.040 x 95.040 um) | 032 |
+| Top channels | at most 12 um | spine 11.88 um, north and south channels 10.368 um | 032 |
+| SLVT share | at most 28% of cells | slice 0 of 12,618 (run 029), top 1,544 of 30,194 (5.1%, run 032) | 029, 032 |
+| Scan shift | every chain shifts | slice 2 chains (run 029), top 12 chains (run 032), 0 failing | 029, 032 |
 | Throughput | at least 15 events a cycle (workload of the Qinling-SXR Specification, section 2) | 15.19 | 029 |
-| Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.1% | 029 |
-| Mutants caught | at least 85%, 70% in control logic | slice 96.7% and 100%, top 96.7% and 95.0% | 029 |
-| ECO revision | SIGNOFF PASS at 52% on the north link | SIGNOFF OPEN, 28 groups passed, slack and electrical open; mesh_n_out_valid -61.9 ps at 52% (2 outputs, -98.6 ps in all), the base's setup and slew; 68 pins moved, 4 cells rewired (0.01%) | 031 |
+| Coverage | at least 90% of lines and branches | slice 100% and 100% (run 029), top 99.3% and 98.1% (run 032) | 029, 032 |
+| Mutants caught | at least 85%, 70% in control logic | slice 96.7% and 100% (run 029), top 96.7% and 95.0% (run 032) | 029, 032 |
+| ECO revision | SIGNOFF PASS at 52% on the north link | SIGNOFF OPEN, 29 groups passed, slack open; `mesh_n_in_credit` -38.3 ps and `mesh_n_out_valid` -6.2 ps at 52% (-44.5 ps in all), the base's setup; 68 pins moved, 2 cells rewired (0.01%) | 032 |
 
 Closed are the specification and interface, the reference model, the
 self-checking testbench, the Murphi models, the RTL, the constraints by
 level and mode, and the slice from RTL to a signed-off GDS. At the top,
-hold at every corner, capacitance, the port budgets, port-register skew
-and the skew through the hierarchy, the static drop (Qinling-SXR
-Specification, section 8), routing, power, gate-level simulation, DRC,
-LVS, coverage and mutants pass, and so does the design review's SO-1 (a
-core reset during a command), fixed in the RTL and covered by the bench's
-`test=so1` (run 024).
+hold at every corner, slew and capacitance, the port budgets,
+port-register skew and the skew through the hierarchy, the static drop
+(Qinling-SXR Specification, section 8), routing, power, gate-level
+simulation, DRC, LVS, coverage and mutants pass, and so does the design
+review's SO-1 (a core reset during a command), fixed in the RTL and
+covered by the bench's `test=so1` (run 024).
 The reset levels' assertion paths between the domains are timed on the
-layout: 819.5 ps (`rst_n` into `pclk`) and 836.5 ps (`presetn` into `clk`)
-of slack at SS (own flat-timing check, run 031).
+layout: 827.1 ps (`rst_n` into `pclk`) and 840.4 ps (`presetn` into
+`clk`) of slack at SS (own flat-timing check, run 032).
 
 Open, each with a row in `signoff/pending`:
 
-- Setup at SS in mode func, -75.4 ps on 243 endpoints (TNS -4,428 ps),
-  from the crossbar's grant registers to the pocket: launched at 504.1 ps
-  and captured at 401.1 ps once routed (run 031). Run 027, before the RTL
-  repairs, came to -13.3 ps on the same kind of path.
-- Slew at SS, both modes: `_22591_/A` 0.3266 ns and `_22592_/B`
-  0.3258 ns, on the test-mode net behind its port buffer (run 031; run 030
-  passed with that net sized in its second post-route pass).
-- ECO revision: `mesh_n_out_valid` and `mesh_n_in_credit` miss the 52%
-  budget, the first by 61.9 ps, since both are gated with the core reset
-  after their registers (Qinling-SXR Design Review, CL-6; run 031). A
-  spare buffer copying the reset level for each gate made it worse
-  (-124.8 ps at `mesh_n_in_credit`, from the wire to the spares) and was
-  taken out again (commit b22891e). The revision carries the base's setup
-  and slew misses.
+- Setup at SS in mode func, -4.7 ps on 24 endpoints (TNS -65.6 ps), from
+  `u_mesh_w.link_enable` and `u_switch.grant_q[35]` to `head_flit` and
+  the `u_inject2` skid registers in the pocket (run 032). Both launch
+  clocks stand on the earliest tree net within 20 um that arrives no
+  earlier than the earliest register, and the captures are held by the
+  skew bound and by the paths that they launch. Run 027, before the RTL
+  repairs, came to -13.3 ps, and run 031 to -75.4 ps.
+- ECO revision: `mesh_n_in_credit` and `mesh_n_out_valid` miss the 52%
+  budget, by 38.3 and 6.2 ps, since both are gated with the core reset
+  after their registers (Qinling-SXR Design Review, CL-6; run 032; run
+  031: -61.9 ps at `mesh_n_out_valid`). The revision carries the base's
+  setup miss.
 - Flat timing across the hierarchy (own check), setup at SS in mode func:
-  -75.4 ps on run 031, the same paths as sign-off's, in both revisions.
+  -4.7 ps (TNS -65.6 ps) on run 032, the same paths as sign-off's.
 
 RTL freeze is at commit 6f7e78e. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and in
@@ -150,7 +153,7 @@ early sign-off of both levels and the floorplan check, in 6 to 8 minutes at
 | `make sim` | every run of the top's testbench and the slice testbench, with Verilator (`make sim-slice` runs the second alone) |
 | `make model` | the Murphi models (outside CI) |
 | `make slice`, `make top` | each level from synthesis to detailed placement (single stages such as `make slice-synth` or `make top-place`) |
-| `make slice-back`, `make top-back` | clock tree, repair, routing, fill, GDS and final timing of each level, with the top's hold stage after global routing (`make top-hold`), its two post-route repair passes on the routed database (`make top-eco`) and the ECO pin timing (`make top-eco-pins`) |
+| `make slice-back`, `make top-back` | clock tree, repair, routing, fill, GDS and final timing of each level, with the top's hold stage after global routing (`make top-hold`), its three post-route repair passes on the routed database (`make top-eco`) and the ECO pin timing (`make top-eco-pins`) |
 | `make slice-views` | the slice's abstract, timing model by corner and netlist |
 | `make checks` | the own checks: reset, scan shift, SLVT share, utilization, flat timing and skew |
 | `make check-floorplan-final` | the floorplan check on both routed levels (CI reports the placed slice's utilization without judging it) |
@@ -168,16 +171,19 @@ a fixed thread count, which its stage stamps record: the slice at 4
 (`TOP_ROUTE_THREADS`) and its post-route passes at 14 (`TOP_ECO_THREADS`). The
 committed constraints source sign-off's `sdc.tcl` for the mean clock
 arrival at the port registers; the hand-off SDC writes those delays as
-numbers and stands alone. CI on a clean clone of commit af2bdd2 with an
-empty HOME passed 8 of 8 steps in 417 s.
+numbers and stands alone. CI on a clean clone of commit ddd528d with an
+empty HOME passed 8 of 8 steps in 383 s (the later commits change
+documents, records and comments of the post-route stage).
 
 ## Release 1.0
 
 Release 1.0 was cut at commit 4cc11d7, with the figures of runs 027 and 028
 and their hand-off views. It was not signed off: the top missed setup by
 13.3 ps and the slew limit on 18 pins, and the ECO revision missed the 52%
-budget on `mesh_n_out_valid` by 78.3 ps. The RTL repairs of run 029 come
-after it, so its views do not hold them, and the hand-off has not been
-written again from a build that does. `make signoff` has not yet been run
-end to end from a clean checkout; its steps ran one by one on the builds of
-runs 027 to 031.
+budget on `mesh_n_out_valid` by 78.3 ps. Its views do not hold the RTL
+repairs of run 029. `make handoff` wrote the views of both levels and both
+revisions again from run 032's layouts (`build/handoff`, each folder with
+its MANIFEST and SHA256SUMS), and `make pin-tables` the pin tables of
+`doc/pins/`, whose pins are those of run 027. `make signoff` has not yet
+been run end to end from a clean checkout; its steps ran one by one on the
+builds of runs 027 to 032.
