@@ -42,7 +42,9 @@ three on channel 3 on leaves some 30 ps after the earliest register of
 earliest register itself (460.5 ps late, 401.1 ps early with the derate),
 and the post-route stage had given it no delay: as a port register it was
 held within 20 ps of the mean, 462.3 ps, but compared by its late arrival,
-about 22 ps above the midway arrival that sign-off takes for the mean.
+which reads 5 to 7% above the midway arrival that sign-off takes for the
+mean (in run 032's first pass ``u_inject2.ready`` stood at 508.3 ps late
+and 474.8 ps midway).
 The data path from ``grant_q[38]`` to ``pin_valid`` is 875 ps, of which
 94.3 ps is the SDFHx1 (LVT) clock-to-output.
 

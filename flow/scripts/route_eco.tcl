@@ -262,8 +262,9 @@ proc on_port_path {cell} {
 }
 # A register's clock arrival at SS midway between early and late, as
 # sign-off takes it for the mean and for port-register skew. The late
-# arrival alone reads some 5% above it (run 031: u_inject2.ready 474 ps
-# late against a mean of 462 ps, which held it 22 ps short of the ceiling).
+# arrival alone reads 5 to 7% above it (run 032's first pass:
+# u_inject2.ready at 508.3 ps late and 474.8 ps midway), and compared with
+# the mean it held the pocket's port registers out of any delay (run 031).
 proc mid_arrival {pin} {
   set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [sta::time_sta_ui [dict get $found clk slow]]
