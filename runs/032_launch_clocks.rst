@@ -141,7 +141,7 @@ the first's extracted routes:
                               FF    +206.9      0            +5.2       0
 
    4 registers given SLVT, 8 launch clocks advanced (u_mesh_w.link_enable
-   6.2 ps, four grant and credit registers 7.1 to 20.8 ps), 7 capture
+   6.2 ps, seven grant and credit registers 7.1 to 20.8 ps), 7 capture
    delay buffers; 57 nets routed again in 2 rounds (11 and 0
    violations), 1,489 s
 
@@ -169,7 +169,7 @@ Sign-off of the top
               qinling_sxr:electrical:slew/func/SS: remove the row
          fail pending/slew/shift/SS: the same for mode shift
    OPEN  slack        41 of 42 items passed
-         fail setup/func/SS: -0.004699 ns (at most 0), u_mesh_w.link_enable$_SDFFE_PN0P_/QN
+         fail setup/func/SS: -0.004699 ns (at least 0), u_mesh_w.link_enable$_SDFFE_PN0P_/QN
               to head_flit[51]$_DFFE_PP_/D; 24 of 11566 endpoints miss, by 0.06565 ns in all
    SIGNOFF FAIL qinling_sxr (not signed off): 27 passed; failed: electrical; open: slack
 
