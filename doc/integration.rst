@@ -15,11 +15,14 @@ mesh link's pins to the east half of the north edge and gives them 52% of
 the cycle, and changes nothing else that the chip sees.
 
 Every figure below names the run that made it. The layout figures come
-from the final databases of run 027, which carry the supply grid of the
-Qinling-SXR Specification, section 8, and the clock tree of its section 10.
-The ECO revision was made on run 027's routed top in run 028. In these
+from the final databases of run 032 for the top and of run 029 for the
+slice, which carry the supply grid of the Qinling-SXR Specification,
+section 8, and the clock tree of its section 10. In run 032 the post-route
+stage repaired run 029's routed top, and the ECO revision was made on
+that top. The views of both revisions were written from these databases,
+and they replace the views of release 1.0 (runs 027 and 028). In these
 runs the slice passed sign-off and neither revision of the top did. Both
-fail the slack and electrical groups (section 10).
+revisions of the top fail the slack group alone (section 10).
 
 1. Hand-off views
 =================
@@ -54,9 +57,11 @@ clock arrival, are written as numbers that include that arrival at the
 corner named, and each bound set with ``-ignore_clock_latency`` (the
 resets' and the crossings') is repeated at the end of the file for the
 ports whose delays include it. Each file is checked against the committed
-constraints, port by port, in a session of its own. In the hand-off of
-both revisions (runs 027 and 028) no setup or hold slack of any port
-differed by more than 0.05 ps at either level, mode or corner.
+constraints, port by port, in a session of its own. In the hand-off
+written from run 032's top and run 029's slice, which covered both levels
+of both revisions, no setup or hold slack of any port differed by more
+than 0.050 ps in either mode at any corner (1,726 port slacks compared at
+the top and 392 at the slice, for each mode and corner).
 
 1.2 Revisions
 -------------
@@ -82,7 +87,7 @@ each from the same database.
 -----------
 
 The top is a rectangle with its origin at the lower left corner. Its
-outline and keep-out are given in the following table (run 027).
+outline and keep-out are given in the following table (run 032).
 
 ==========================  =========================================================
 Item                        Value
@@ -124,7 +129,7 @@ route over the top on M8 and M9 only, outside the keep-out.
 
 Signal pins are 0.032 x 0.192 um, on every third track of their layer
 that the supply straps leave free. The sides are given in the following
-table (base revision, run 027).
+table (base revision, run 032).
 
 =======  =====  =====  =====================================================================
 Edge     Layer  Pins   Ports, in order
@@ -139,9 +144,10 @@ East     M6     304    core 2 nearest the spine, the east mesh link, core 3, bel
 
 The position of every pin is given by the generated pin tables, one for
 each edge of each revision (*North edge, base revision*, *North edge, eco
-revision* and so on), read from the final databases of run 027 and of its
-ECO revision. North and south pins are ordered from west to east, west and
-east pins from north to south. The north neighbour takes the table *North
+revision* and so on), read from the final databases of run 032's top and
+of its ECO revision. Every pin stands where it stood in runs 027 and 028.
+North and south pins are ordered from west to east, west and east pins
+from north to south. The north neighbour takes the table *North
 edge, eco revision*, the south neighbour *South edge*, the west neighbour
 and cores 0 and 1 *West edge*, and the east neighbour and cores 2 and 3
 *East edge*.
@@ -154,22 +160,31 @@ the north edge, between the centre line and the keep-out, in the order of
 the table *North edge, eco revision*, from x 122.256 to 197.520 um. The
 APB, clock, reset and tick pins keep their base positions.
 
-In run 028 the ECO was made on run 027's routed top, with four cells
-rewired and none added, removed, resized or moved. The margins of the
-north link at SS with the 52% budgets are given in the following table,
-beside those of run 025 on run 023's top.
+In run 032 the ECO was made on that run's routed top, with two cells
+rewired (``place590`` and the spare ``spare_BUFx8_ASAP7_75t_L_1``) and
+none added, removed, resized or moved. The margins of the north link with
+the 52% budgets, setup at SS and hold at FF, are given in the following
+table, beside those of run 025 on run 023's top. The figures of run 032
+are sign-off's, from the worst path that it reports at each endpoint; the
+ECO stage's own timing of the north ports reads +87.2 ps, -38.1 ps and
++39.1 ps.
 
 =================================  ===========  ===========  ==============
 Revision                           Inputs       Outputs      Hold at FF
 =================================  ===========  ===========  ==============
-ECO on run 027's top (run 028)     +128.8 ps    -78.3 ps     +32.1 ps
+ECO on run 032's top (run 032)     +87.4 ps     -38.3 ps     +38.8 ps
 ECO on run 023's top (run 025)     +102.5 ps    +69.1 ps     +35.1 ps
 =================================  ===========  ===========  ==============
 
-Two outputs miss, ``mesh_n_out_valid`` by 78.3 ps and ``mesh_n_in_credit``
-by 42.8 ps, as sign-off reads them. Both are cleared by the core reset
+Two outputs miss, ``mesh_n_in_credit`` by 38.3 ps and ``mesh_n_out_valid``
+by 6.2 ps, as sign-off reads them. Both are cleared by the core reset
 after their registers, so their paths start at the reset synchronizer's
-last stage and run through the reset's fan-out buffers to the moved pins.
+last stage, ``u_core_reset.stage2``, and run through the reset's fan-out
+buffers to the moved pins. The credit's gate hangs on ``place2492``, a
+BUFx2 with ten loads, and reaches its pin through four buffers, the last
+a spare BUFx8. The worst input path is ``mesh_n_in_flit[12]`` into
+``u_mesh_n.pin_flit[12]``, and the worst hold path ``mesh_n_out_credit``
+into ``u_switch.credit_pin[0]``.
 
 4. Power
 ========
@@ -211,13 +226,14 @@ straps alone.
 ---------------
 
 The specification's 3% static drop of each rail is shared out as given in
-the following table, with sign-off's figures of run 027.
+the following table, with sign-off's figures of run 029 for the slice
+and of run 032 for the top.
 
 ==========  ============  ===================================================  =====
 Level       Share         Measured                                             Run
 ==========  ============  ===================================================  =====
-Slice       1.0% (7 mV)   VDD 0.36%, VSS 0.48%                                 027
-Top         2.0% (14 mV)  VDD 1.29%, VSS 1.25% (9.05 mV at ``u_slice3``)       027
+Slice       1.0% (7 mV)   VDD 0.43%, VSS 0.55% (3.82 mV on VSS)                029
+Top         2.0% (14 mV)  VDD 1.29%, VSS 1.25% (9.04 mV at ``u_slice3``)       032
 ==========  ============  ===================================================  =====
 
 The two drops add. The top's figure is solved with ideal supplies at the
@@ -230,14 +246,15 @@ of both shares.
 
 Power at TT over the bench's workload (``test=workload``, seed 1, 12,433
 ns) is given in the following table. Each memory macro is counted at the
-specification's 1.5 mW. The top's 187.4 mW is 268 mA on each rail, 60 mA
-of it into each slice.
+specification's 1.5 mW. The top's 188.0 mW is 269 mA on each rail, 60 mA
+of it into each slice, since sign-off counts each slice at the 41.9 mW of
+its own run.
 
 ==============================  ==========  =====
 Level                           Power       Run
 ==============================  ==========  =====
-Slice, alone                    42.0 mW     027
-Top, with its four slices       187.4 mW    027
+Slice, alone                    41.9 mW     029
+Top, with its four slices       188.0 mW    032
 ==============================  ==========  =====
 
 5. Clocks
@@ -266,26 +283,37 @@ the pin undriven, is given in the following table in ps, beside the mean
 register arrival from which the port budgets count. That mean includes the
 BUFx4 that the constraints put on the clock pin. At the top, the slices'
 registers are clocked through the slices' clock pins and are described by
-the slice's timing model. The figures are the hand-off's manifests of the
-base revision, made on the final databases of run 027. The ECO revision's
-manifests read the same figures within 0.8 ps.
+the slice's timing model. The figures are the manifests of the views
+now delivered, written by ``make handoff`` at commit ddd528d from the
+final databases of run 032 (the top, both revisions) and run 029 (the
+slice). The slice's views are written from the same database for each
+revision, and its two manifests are the same.
 
 ===========  ========  ======  =========  ======  ======  ======  ==========
 Level        Clock     Corner  Registers  Min     Mean    Max     Budget ref
 ===========  ========  ======  =========  ======  ======  ======  ==========
-Top          ``clk``   SS      5,312      366.0   402.5   434.7   431.2
-Top          ``clk``   TT      5,312      279.6   304.9   326.3   321.7
-Top          ``clk``   FF      5,312      230.5   249.0   266.2   260.0
-Top          ``pclk``  SS      239        130.8   148.5   159.1   165.9
-Top          ``pclk``  TT      239        100.3   114.9   123.3   126.1
-Top          ``pclk``  FF      239        83.2    95.9    103.1   103.6
-Slice        ``clk``   SS      1,410      169.4   178.2   186.0   196.8
-Slice        ``clk``   TT      1,410      127.7   134.8   141.2   146.9
-Slice        ``clk``   FF      1,410      103.8   110.4   116.2   118.8
+Top, base    ``clk``   SS      5,312      403.4   429.6   474.5   458.1
+Top, base    ``clk``   TT      5,312      306.9   324.7   358.5   341.4
+Top, base    ``clk``   FF      5,312      251.4   264.8   292.5   275.7
+Top, base    ``pclk``  SS      239        146.3   152.2   155.6   169.1
+Top, base    ``pclk``  TT      239        111.6   117.0   120.2   128.0
+Top, base    ``pclk``  FF      239        92.2    97.2    100.1   104.8
+Top, ECO     ``clk``   SS      5,312      403.5   429.6   474.6   458.2
+Top, ECO     ``clk``   TT      5,312      307.0   324.8   358.5   341.5
+Top, ECO     ``clk``   FF      5,312      251.4   264.9   292.5   275.7
+Top, ECO     ``pclk``  SS      239        146.7   152.4   155.8   169.4
+Top, ECO     ``pclk``  TT      239        111.8   117.2   120.4   128.2
+Top, ECO     ``pclk``  FF      239        92.4    97.3    100.2   105.0
+Slice        ``clk``   SS      1,410      151.7   167.4   187.0   185.9
+Slice        ``clk``   TT      1,410      114.7   126.7   142.5   138.7
+Slice        ``clk``   FF      1,410      93.9    103.9   118.5   112.2
 ===========  ========  ======  =========  ======  ======  ======  ==========
 
-The budget references equal the mean arrivals at the port registers in
-sign-off's timing of run 027 at every corner.
+The budget references are the reference arrivals of sign-off's timing,
+of run 032 for both revisions of the top and of run 029 for the slice, at
+every corner and clock, to 0.1 ps: each is the arrival, with the BUFx4 on
+the clock pin, at the port register that sign-off takes as nearest to the
+mean, and the manifests name the same register.
 
 6. Port budgets
 ===============
@@ -357,7 +385,9 @@ Scan is full, in twelve chains by clock domain. ``scan_en`` at 1 shifts
 every chain and is also the test enable of every clock gate, and
 ``test_mode`` at 1 bypasses the reset synchronizers. In mode ``shift``
 both are 1 and ``clk`` runs at 10 ns. The chains are given in the
-following table (run 027, the scan-shift check on the final databases).
+following table, from the scan-shift check on the final databases of the
+views now delivered (run 029's slice, and run 032's top in both
+revisions).
 
 =========  ========  =============================  ======  ========
 Chains     Clock     Flops                          Length  Polarity
@@ -391,16 +421,19 @@ The views have the following limits.
 
 The following is open or was not checked.
 
-- The top did not pass sign-off in run 027. It passed 26 groups, the
-  static drop and the clock tree among them, and failed two. In the slack
-  group, setup at SS in mode ``func`` misses by 13.3 ps on 88 endpoints
-  (475.9 ps in all), from the crossbar's grant registers to the pocket.
-  In the electrical group, 18 pins exceed the 0.32 ns slew at SS (worst
-  0.457 ns) and 14 at TT and FF, in both modes.
-- The ECO revision did not pass sign-off in run 028. Besides the base
-  revision's setup miss, output setup at SS misses by 78.3 ps on two north
-  outputs (section 3.2), and 24 pins exceed the slew limit at SS, the base
-  revision's 18 and six more by up to 8.5 ps.
+- The top did not pass sign-off in run 032. It passed 29 groups, the
+  electrical group, the static drop and the clock tree among them, and
+  left the slack group open. Setup at SS in mode ``func`` misses by
+  4.7 ps on 24 of 11,566 endpoints (TNS -65.6 ps), from
+  ``u_mesh_w.link_enable`` and the crossbar's grant register
+  ``u_switch.grant_q[35]`` to the ``head_flit`` registers and the
+  ``u_inject2`` skid registers in the pocket. No pin exceeds the slew or
+  capacitance limit at any corner, in either mode.
+- The ECO revision did not pass sign-off in run 032. It passed 29 groups,
+  the electrical group among them, and left the slack group open: besides
+  the base revision's setup miss, output setup at SS misses on two north
+  outputs, ``mesh_n_in_credit`` by 38.3 ps and ``mesh_n_out_valid`` by
+  6.2 ps (44.5 ps in all, section 3.2).
 - The timing models were not compared with flat timing of the top in a
   chip, and the abstract was not checked against a chip's DRC.
 - The chip's grid and its own drop are not modelled. The top is judged

@@ -119,7 +119,7 @@ the domains (commits 876c62a, b592677 and 4c1b366).
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, model checking (reStructuredText) |
+| `doc/` | specification, interface, integration datasheet with the pin tables of `doc/pins/`, design review, model checking (reStructuredText) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `slice/`, `top/`, `macros/` behavioral SRAM models |
 | `model/` | reference model of the testbench, Murphi models in `model/murphi/` |
 | `tb/` | self-checking top-level testbench, and a slice testbench at the slice's own pins |
