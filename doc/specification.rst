@@ -512,6 +512,15 @@ result, for the paths that the new routes leave failing, and a third
 repeats the repairs without clock changes, so that hold is judged on the
 routes of both.
 
+Each pass routes again, in rounds, only the nets whose pins it changed
+and those of the violations that the route stage, or the pass before,
+left. The nets of a round's violations get fresh guides in the next
+round, and from the third round the signal nets other than clock nets
+with a wire within 0.5 um of such a violation, on its layer or the next one
+up or down, are opened with them. The first two passes hand the
+violations that their last round leaves to the next pass; the third
+fails on any.
+
 The tree's targets are given in the following table, at SS on the placed
 estimate and, where a limit applies, extracted.
 

@@ -237,11 +237,13 @@ $(eval $(call back_end,qinling_sxr,$(TOP_BACK_INPUTS),$(SLICE_OUT)/final.gds,9_h
 
 # Repairs on the routed top's extracted timing (port buffers, slew, setup
 # and hold), with the changed nets and those that the route stage left with
-# a violation routed again
+# a violation routed again. The first two passes hand the violations that
+# their routing leaves to the next pass, which routes those nets again;
+# the third fails on any.
 $(eval $(call flow_stage,qinling_sxr,10_eco.odb,\
   $(TOP_OUT)/10_route.odb flow/scripts/route_eco.tcl flow/scripts/route_eco_route.tcl \
   flow/scripts/extract.tcl $(TOP_BACK_INPUTS),\
-  $(FLOW_OPENROAD) flow/scripts/route_eco.tcl))
+  env ECO_LEAVE=1 $(FLOW_OPENROAD) flow/scripts/route_eco.tcl))
 
 # The same repairs with the clock changes once more on the first pass's
 # routed and extracted result: paths that its new routes leave failing get
@@ -249,7 +251,7 @@ $(eval $(call flow_stage,qinling_sxr,10_eco.odb,\
 $(eval $(call flow_stage,qinling_sxr,10_eco2.odb,\
   $(TOP_OUT)/10_eco.odb flow/scripts/route_eco.tcl flow/scripts/route_eco_route.tcl \
   flow/scripts/extract.tcl $(TOP_BACK_INPUTS),\
-  env ECO_SOURCE=10_eco ECO_RESULT=10_eco2 ECO_NAME=route_eco2 ECO_CAPTURE_DELAY=1 \
+  env ECO_SOURCE=10_eco ECO_RESULT=10_eco2 ECO_NAME=route_eco2 ECO_CAPTURE_DELAY=1 ECO_LEAVE=1 \
   $(FLOW_OPENROAD) flow/scripts/route_eco.tcl))
 
 # The same repairs without clock changes on the second pass's routed and

@@ -41,13 +41,17 @@
 #   ECO_NAME           prefix of the reports and parasitics (route_eco)
 #   ECO_CAPTURE_DELAY  1 for the launch clock advance and the capture clock
 #                      delay, 0 without (1)
+#   ECO_LEAVE          1 when a later pass routes again the nets of the
+#                      violations that this one leaves, 0 when the pass
+#                      fails on any (0)
 
 set eco_source 10_route
 set eco_result 10_eco
 set eco_name route_eco
 set eco_capture_delay 1
+set eco_leave 0
 foreach {variable name} {eco_source ECO_SOURCE eco_result ECO_RESULT eco_name ECO_NAME
-                         eco_capture_delay ECO_CAPTURE_DELAY} {
+                         eco_capture_delay ECO_CAPTURE_DELAY eco_leave ECO_LEAVE} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
   }
@@ -109,15 +113,31 @@ foreach net [$block getNets] {
   }
 }
 
-# Nets with a violation that the route stage left
+# Nets with a violation that the route stage, or the pass before, left.
+# The router prints the database's names, whose brackets may be escaped, so
+# the sources are split on blanks, not read as a Tcl list, and a name that
+# is not in the design stops the stage.
 set violation_nets {}
-if {$eco_source eq "10_route" && [file exists $out/reports/route_drc.rpt]} {
-  set drc [open $out/reports/route_drc.rpt]
+set violation_report [expr {$eco_source eq "10_route" ? "$out/reports/route_drc.rpt"
+                                                       : "$out/reports/${eco_source}_drc.rpt"}]
+if {[file exists $violation_report]} {
+  set drc [open $violation_report]
   foreach line [split [read $drc] "\n"] {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.*)$} $source -> name] && $name ni $violation_nets} {
-          lappend violation_nets $name
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regexp {^net:(.*)$} $source -> name]} {
+          continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          close $drc
+          error "route eco: $violation_report names net $name, which is not in the design"
+        }
+        if {[signal_net $net] && [$net getName] ni $violation_nets} {
+          lappend violation_nets [$net getName]
         }
       }
     }
@@ -1305,7 +1325,7 @@ for {set round 1} {$round <= $eco_route_rounds} {incr round} {
   set result [open $out/reports/${eco_name}_round$round.txt]
   set record [string trim [read $result]]
   close $result
-  if {[llength $record] != 5} {
+  if {[llength $record] != 6} {
     error "route eco: round $round gave no figures"
   }
   lappend route_rounds $record
@@ -1346,20 +1366,30 @@ puts $report [format "%-44s %d" "Cells swapped to SLVT" $swapped]
 puts $report [format "%-44s %d" "Cells moved" $moved]
 puts $report [format "%-44s %d" "Nets spanning ${eco_keep_net_span} um or more kept" [llength $kept_nets]]
 puts $report [format "%-44s %d" "Cells on them kept" [dict size $kept_insts]]
-puts $report [format "%-44s %d" "Nets left with a violation by the route" [llength $violation_nets]]
+puts $report [format "%-44s %d" "Nets left with a violation before the pass" [llength $violation_nets]]
 puts $report [format "%-44s %d" "Nets routed again" [dict size $reroute]]
 foreach record $route_rounds {
-  lassign $record round attempts count nets access
+  lassign $record round attempts count nets access open
   puts $report [format "%-44s %s" "Round $round: router runs, violations" "$attempts, $count"]
-  puts $report [format "%-44s %s" "Round $round: nets given fresh guides" "$nets for violations, $access for pin access"]
+  puts $report [format "%-44s %s" "Round $round: nets given fresh guides" \
+                  "$nets for violations, $open around them, $access for pin access"]
 }
 puts $report [format "%-44s %d" "Clock nets kept without their spacing rule" $ndr_cleared]
 puts $report [format "%-44s %d" "Router violations" $violations]
+puts $report [format "%-44s %s" "Violations left to the next pass" \
+                [expr {$eco_leave ? $violations : "0 (the last pass fails on any)"}]]
 close $report
 
-# The last round's database is the stage's
+# The last round's database is the stage's, and its router report is
+# written for the next pass, which routes the nets that it names again
+# (ECO_LEAVE 1). The last pass (ECO_LEAVE 0) fails on any violation left.
+file delete -force $out/reports/${eco_result}_drc.rpt
 if {$violations > 0} {
-  file rename -force $round_in $out/$eco_result.failed.odb
-  error "route eco: $violations violations after detailed routing"
+  if {!$eco_leave} {
+    file rename -force $round_in $out/$eco_result.failed.odb
+    error "route eco: $violations violations after detailed routing"
+  }
+  file copy -force $round_report $out/reports/${eco_result}_drc.rpt
+  puts "route eco: $violations violations left to the next pass, which routes their nets again"
 }
 file rename -force $round_in $out/$eco_result.odb

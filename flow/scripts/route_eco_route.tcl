@@ -21,6 +21,9 @@
 #     67 after 25 passes, among them V6 cut spacings along M7 straps).
 # Either way the nets concerned lose their wires, the global router gives
 # them fresh guides beside the others' demand, and the router runs again.
+# A violation left after a round of fresh guides may stand where the wires
+# kept around it leave no room, so from the third round the nets with a
+# wire at the marker are opened as well (see eco_nets_near).
 #
 # A round runs in a new session because the router, run a second time in
 # one session, repeated its first run's result (run 019: two rounds of 72
@@ -164,12 +167,144 @@ proc eco_access_nets {log} {
   return [lsort -unique $names]
 }
 
-# The last round's violating nets get fresh guides
+# The markers of a router report, each as the layer's number and its box in
+# database units grown by margin on every side
+proc eco_report_markers {file margin} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set markers {}
+  set drc [open $file]
+  foreach line [split [read $drc] \n] {
+    if {![regexp {^\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} \
+            $line -> x0 y0 x1 y1 name]} {
+      continue
+    }
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      close $drc
+      error "route eco: the router's report names layer $name, which is not in the technology"
+    }
+    lappend markers [list [$layer getNumber] \
+                       [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+                       [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+  }
+  close $drc
+  return $markers
+}
+
+# Whether a box on a layer touches a marker on the same layer or the next
+# layer up or down (a metal's neighbours are its cuts and the metals beyond)
+proc eco_touches {markers number x0 y0 x1 y1} {
+  foreach marker $markers {
+    lassign $marker layer mx0 my0 mx1 my1
+    if {abs($layer - $number) <= 2 && $x0 <= $mx1 && $x1 >= $mx0 && $y0 <= $my1 && $y1 >= $my0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The signal nets other than clock nets whose wires pass through a marker,
+# read segment by segment and via by via from every wire (some 5 s for the
+# slice's 12,000 nets)
+proc eco_nets_near {markers} {
+  set block [ord::get_db_block]
+  set names {}
+  if {[llength $markers] == 0} {
+    return $names
+  }
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {![signal_net $net] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set number -1
+    set point {}
+    set near 0
+    while {!$near} {
+      set opcode [$decoder next]
+      if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      switch -- $opcode \
+        $::odb::dbWireDecoder_PATH - $::odb::dbWireDecoder_JUNCTION - $::odb::dbWireDecoder_SHORT - \
+        $::odb::dbWireDecoder_VWIRE {
+          set number [[$decoder getLayer] getNumber]
+          set point {}
+        } \
+        $::odb::dbWireDecoder_POINT - $::odb::dbWireDecoder_POINT_EXT {
+          set next [lrange [$decoder getPoint] 0 1]
+          if {$point eq ""} {
+            set point $next
+          }
+          lassign $point px py
+          lassign $next nx ny
+          set near [eco_touches $markers $number [expr {min($px, $nx)}] [expr {min($py, $ny)}] \
+                      [expr {max($px, $nx)}] [expr {max($py, $ny)}]]
+          set point $next
+        } \
+        $::odb::dbWireDecoder_TECH_VIA - $::odb::dbWireDecoder_VIA {
+          set via [expr {$opcode == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+          set bottom [[$via getBottomLayer] getNumber]
+          set top [[$via getTopLayer] getNumber]
+          if {$point ne ""} {
+            lassign $point px py
+            set near [eco_touches $markers [expr {($bottom + $top) / 2}] $px $py $px $py]
+          }
+          set number [expr {$number == $bottom ? $top : $bottom}]
+        } \
+        $::odb::dbWireDecoder_RECT {
+          # A patch, tens of nanometres about the last point: the point
+          # stands for it within the margin
+          if {$point ne ""} {
+            lassign $point px py
+            set near [eco_touches $markers $number $px $py $px $py]
+          }
+        }
+    }
+    if {$near} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# The last round's violating nets get fresh guides. From the third round
+# on, a violation has already been met once by fresh guides for the nets
+# that it names (or is one that the last round's new routes made), and the
+# router, which keeps every wire without a guide, may find no room beside
+# the wires around it: those are opened too, every signal net other than a
+# clock net with a wire within eco_open_margin um of the marker on its layer
+# or the next layer up or down.
+if {![info exists eco_open_margin]} {
+  set eco_open_margin 0.5
+}
+if {![info exists eco_open_round]} {
+  set eco_open_round 3
+}
 set round_nets {}
+set open_nets {}
 if {$::env(ECO_ROUND_REPORT) ne ""} {
   set round_nets [eco_report_nets $::env(ECO_ROUND_REPORT)]
   puts "route eco: round $round routes [llength $round_nets] nets of the last round's violations again"
-  eco_reguide $round_nets
+  if {$round >= $eco_open_round} {
+    set markers [eco_report_markers $::env(ECO_ROUND_REPORT) \
+                   [expr {round($eco_open_margin * [$block getDbUnitsPerMicron])}]]
+    foreach name [eco_nets_near $markers] {
+      if {$name ni $round_nets} {
+        lappend open_nets $name
+      }
+    }
+    puts "route eco: round $round opens [llength $open_nets] more nets within $eco_open_margin um of\
+      [llength $markers] violations"
+  }
+  eco_reguide [concat $round_nets $open_nets]
 }
 
 set report $out/reports/[expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "route_eco"}]_drc_round$round.rpt
@@ -201,5 +336,6 @@ puts "route eco: round $round ends with $violations violations"
 write_db $::env(ECO_ROUND_OUT).partial
 file rename -force $::env(ECO_ROUND_OUT).partial $::env(ECO_ROUND_OUT)
 set result [open $::env(ECO_ROUND_RESULT) w]
-puts $result [list $round $attempt $violations [llength $round_nets] [llength [lsort -unique $access_nets]]]
+puts $result [list $round $attempt $violations [llength $round_nets] [llength [lsort -unique $access_nets]] \
+                [llength $open_nets]]
 close $result

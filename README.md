@@ -160,7 +160,7 @@ early sign-off of both levels and the floorplan check, in 6 to 8 minutes at
 | `make feed-points` | the top's supply feed points, written into its sign-off configuration |
 | `make eco`, `make checks-eco` | the north link ECO on the base's routed top, and its own checks (cell count, scan, floorplan, flat timing, skew) |
 | `make check-ir-spread` | the top's static drop with each slice's load spread over its own cells |
-| `make signoff` | every level rebuilt, the feed points compared, `signoff run` on the slice, the top and the ECO revision, and every own check (several hours) |
+| `make signoff` | every level rebuilt, the feed points compared, `signoff run` on each level and revision that was built (the slice, the top, the ECO revision), and every own check on them; a build that fails is written to `build/signoff/make_signoff.log` with what it leaves unsigned and unchecked, and the target fails (several hours) |
 | `signoff run signoff/NAME.toml` | the sign-off of one level or revision (`sxr_slice`, `qinling_sxr`, `qinling_sxr_eco`) |
 | `make handoff`, `make pin-tables` | GDS, LEF, Liberty by corner, netlists, SPEF by corner and stand-alone SDC of both levels and both revisions in `build/handoff`, and the pin tables of `doc/pins/` |
 
