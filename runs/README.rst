@@ -97,6 +97,9 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 032    qinling_sxr     ECO pass 2, ext.  -4.7      -65.6      +4.1       --        0       --          53a8802
 032    qinling_sxr     ECO pass 3, s-o   -4.7      -65.6      +5.1       --        0       4,620.0     53a8802
 032    qinling_sxr     ECO revision      -38.1     -109.8     +5.1       --        0       --          53a8802
+033    sxr_slice       sign-off          +69.1     0.0        +12.7      0         0       1,530.8     2356fc6
+033    qinling_sxr     repair, tree      -90.1     -17,658.2  +27.0      --        --      --          2356fc6
+033    qinling_sxr     route, 29 passes  --        --         --         --        1       --          2356fc6
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
 
 2. History
@@ -251,3 +254,8 @@ global routing repeats its figures but not its bytes, and its route from
 it came out the same again (last in run 020, from synthesis in an empty
 build folder). The top's stages up to the tree came out the same at 8
 threads as at 4.
+
+Run 033 built both levels by make in an empty build folder on another
+machine, at the flow's thread counts: the slice's sign-off figures, the
+top's repair after the tree and the violations after each of the top's
+route passes that run 029 recorded all came out as in run 029.

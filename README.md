@@ -108,6 +108,10 @@ Open, each with a row in `signoff/pending`:
 - Flat timing across the hierarchy (own check), setup at SS in mode func:
   -4.7 ps (TNS -65.6 ps) on run 032, the same paths as sign-off's.
 
+Open without a row in `signoff/pending`, since no limit names it: `make
+signoff` from a clean checkout has not yet run to its end (run 033, see
+the end of this file).
+
 RTL freeze is at commit 6f7e78e. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and in
 `runs/`. The changes since are the SO-1 fix (commit 5e54439) and, in run
@@ -185,5 +189,14 @@ repairs of run 029. `make handoff` wrote the views of both levels and both
 revisions again from run 032's layouts (`build/handoff`, each folder with
 its MANIFEST and SHA256SUMS), and `make pin-tables` the pin tables of
 `doc/pins/`, whose pins are those of run 027. `make signoff` has not yet
-been run end to end from a clean checkout; its steps ran one by one on the
-builds of runs 027 to 032.
+run to its end from a clean checkout. From one (run 033, commit 2356fc6),
+the slice was built and signed off again with run 029's figures (SIGNOFF
+PASS, without `--record`), and the top's build repeated run 029's up to
+its detailed route, which hands one violation to the post-route stage
+(`core1_evt_neuron[20]` against slice 1's obstruction on M4); the
+post-route passes, the ECO revision, the top's sign-offs and the own
+checks of that build had not ended when this was written. Before commit
+2356fc6 the first post-route pass stopped the whole target on a single
+violation left after its last routing round; the first two passes now
+hand such a violation to the next, and `make signoff` signs off each
+level that was built.
