@@ -82,19 +82,53 @@ obstruction is open to the top's router, and the net's M4 wire there ends
 the abstract; it has not been checked whether the reported failure of the
 first post-route pass was at this net.
 
-The first post-route pass (``10_eco``) started on this database; its
-repairs read as run 032's first pass (446 registers given SLVT, 10 launch
-clocks advanced, 2 left as they are). Its routing rounds, the other two
-passes, the ECO revision, the sign-offs of the top and the ECO revision,
-and the own checks had not ended when this record was written.
+Post-route passes
+=================
+
+The first pass (``10_eco``, by make, 4,169 s) repaired as run 032's first
+pass did (446 registers given SLVT, 10 launch clocks advanced, 2 left as
+they are, 58 capture delay buffers) and routed 454 nets again. Round 1
+cleared the route's violation and left 328 of its own, as in run 032;
+round 2 left one, a short on M2 between ``net2961`` and
+``u_events3.evt_neuron[13]`` at (199.36, 95.38) um; round 3 gave those
+two nets and 30 nets around the marker fresh guides and ended with none.
+The pass's timing after each of its steps equals run 032's first pass's
+table; on its extracted routes, read by the second pass, setup at SS was
+-21.2 ps (TNS -221.9 ps; run 032: -223.7 ps) and hold at FF +4.2 ps.
+
+.. code-block:: text
+
+   Round 1: router runs, violations             2, 328
+   Round 1: nets given fresh guides             0 for violations, 0 around them, 1 for pin access
+   Round 2: router runs, violations             1, 1
+   Round 2: nets given fresh guides             190 for violations, 0 around them, 0 for pin access
+   Round 3: router runs, violations             1, 0
+   Round 3: nets given fresh guides             2 for violations, 30 around them, 0 for pin access
+   Router violations                            0
+
+The second pass (``10_eco2``, by make) stopped after 228 s, in the
+stage's own slew repair, on ``key "SDFH/L" not known in dictionary``: a
+scan net driven by ``map_cmd_wdata[13]`` (SDFHx1) read 0.3516 ns at a
+load 40 um or less from it, too near for a repeater halfway, and the
+stage went to size its driver, a scan flop, which the flow bars from the
+tools (``SDF*``), so no size of its family was listed. In run 032's second
+pass no such driver was over the limit. The stage now puts a BUFx4 beside such a driver,
+which drives every load of the slow net, and sizes nothing it has no size
+for. The second pass, run by hand with the stage's command on a copy of
+the first pass's database, went past that point (``may not be sized; a
+repeater beside it drives its net's 3 loads``).
 
 What failed or went unchecked
 =============================
 
-- ``make signoff`` has not run to its end in this run; the top's
-  post-route passes were still running.
-- Whether the wider rip-up of the third round and the hand-over to the
-  next pass clear a violation against a block's obstruction, such as the
-  one above, is not known: neither has yet run on the top.
+- ``make signoff`` has not run to its end in this run. The target was
+  stopped once the second pass had failed, and the repair of that failure
+  changes the post-route script, so make runs all three passes again.
+- The second pass with the repair ran by hand, outside make's stamps; the
+  third pass, the ECO revision, the sign-offs of the top and of the ECO
+  revision and the own checks did not run on this build.
+- The route stage's violation against slice 1's obstruction was cleared
+  by round 1's fresh guides; the hand-over to the next pass has not yet
+  been used on the top.
 - The slice's sign-off above was run without ``--record``; its figures
   were compared with ``runs/signoff.csv`` by reading.

@@ -100,6 +100,7 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 033    sxr_slice       sign-off          +69.1     0.0        +12.7      0         0       1,530.8     2356fc6
 033    qinling_sxr     repair, tree      -90.1     -17,658.2  +27.0      --        --      --          2356fc6
 033    qinling_sxr     route, 29 passes  --        --         --         --        1       --          2356fc6
+033    qinling_sxr     ECO pass 1, ext.  -21.2     -221.9     +4.2       --        0       --          2356fc6
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
 
 2. History

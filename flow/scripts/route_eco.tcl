@@ -846,6 +846,9 @@ proc size_up {name master factor reason} {
     return
   }
   lassign $drive family value flavor
+  if {![dict exists $::size_masters $family/$flavor]} {
+    return
+  }
   set target [expr {$value * $factor}]
   set choice ""
   foreach candidate [lsort -real -index 0 [dict get $::size_masters $family/$flavor]] {
@@ -886,6 +889,10 @@ foreach line [split [read $slew_report] "\n"] {
     # Sizing the cell itself only loads the net more (run 031: _22592_ went
     # from OR2x4 to OR2x6 and its input stayed at 0.3258 ns).
     set sta_pin [get_pins -quiet $pin]
+    set slow_net ""
+    if {[llength $sta_pin] == 1} {
+      set slow_net [get_nets -quiet -of_objects $sta_pin]
+    }
     if {[llength $sta_pin] == 1 && [get_property $sta_pin direction] eq "input"} {
       set inst NULL
       set net [[sta::sta_to_db_pin $sta_pin] getNet]
@@ -898,7 +905,7 @@ foreach line [split [read $slew_report] "\n"] {
       set name [$inst getName]
     }
     if {[lsearch -exact -index 0 $slew_violators $name] < 0} {
-      lappend slew_violators [list $name [[$inst getMaster] getName] $slew]
+      lappend slew_violators [list $name [[$inst getMaster] getName] $slew $slow_net]
     }
   }
 }
@@ -997,9 +1004,39 @@ foreach line [split [read $paths] "\n"] {
   size_up $name $master [expr {$slew > 250 ? 4 : 2}] "output slew $slew ps"
 }
 close $paths
+# A driver whose family the flow may not size (a scan flop, SDF* being
+# barred to the tools) gets a repeater beside it that drives every load of
+# its slow net: in run 033's second pass a scan net driven by an SDFHx1
+# read 0.3315 ns at the next flop's SI, 40 um or less from its driver.
 set eco_slew_sized 0
+set driver_buffers 0
 foreach violator $slew_violators {
-  lassign $violator name master slew
+  lassign $violator name master slew slow_net
+  set drive [cell_drive $master]
+  if {[llength $drive] && ![dict exists $size_masters [lindex $drive 0]/[lindex $drive 2]]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL" || [llength $slow_net] != 1} {
+      error "route eco: no net to buffer after $name ($master), slew $slew ps"
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects $slow_net] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend loads $pin
+      }
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu_per_um}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu_per_um}]
+    puts "route eco: $name $master may not be sized; a repeater beside it drives its net's\
+      [llength $loads] loads (slew $slew ps)"
+    insert_buffer -buffer_cell $eco_repeater_cell -net $slow_net -load_pins $loads \
+      -location [list $x $y] -buffer_name eco_driver_repeater -net_name eco_driver_net
+    incr driver_buffers
+    continue
+  }
   set before $eco_sized
   size_up $name $master 2 "slew $slew ps on its net, over the limit"
   incr eco_slew_sized [expr {$eco_sized - $before}]
@@ -1355,6 +1392,7 @@ puts $report [format "%-44s %d" "Cells removed" $removed_cells]
 puts $report [format "%-44s %d" "Cells sized up on failing paths" [expr {$eco_sized - $eco_slew_sized}]]
 puts $report [format "%-44s %d" "Cells sized up over the slew limit" $eco_slew_sized]
 puts $report [format "%-44s %d" "Repeaters on long nets over the slew limit" $repeaters]
+puts $report [format "%-44s %d" "Repeaters after drivers that may not be sized" $driver_buffers]
 puts $report [format "%-44s %d" "Registers on failing paths given SLVT" $flavor_swaps]
 puts $report [format "%-44s %d" "Launch clocks advanced (kept)" [dict size $advanced]]
 puts $report [format "%-44s %d" "Launch advances delayed again for hold" $advance_removed]

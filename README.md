@@ -193,10 +193,12 @@ run to its end from a clean checkout. From one (run 033, commit 2356fc6),
 the slice was built and signed off again with run 029's figures (SIGNOFF
 PASS, without `--record`), and the top's build repeated run 029's up to
 its detailed route, which hands one violation to the post-route stage
-(`core1_evt_neuron[20]` against slice 1's obstruction on M4); the
-post-route passes, the ECO revision, the top's sign-offs and the own
-checks of that build had not ended when this was written. Before commit
-2356fc6 the first post-route pass stopped the whole target on a single
-violation left after its last routing round; the first two passes now
-hand such a violation to the next, and `make signoff` signs off each
-level that was built.
+(`core1_evt_neuron[20]` against slice 1's obstruction on M4). The first
+post-route pass then routed with no violation left, its third round
+opening the nets around the last one. The second pass stopped in its slew
+repair on a scan flop's net, whose driver the flow may not size; the
+stage now puts a repeater beside such a driver, and the second pass, run
+by hand, went past that point. The third pass, the ECO revision, the
+top's sign-offs and the own checks did not run on that build. The first
+two passes hand any violation that their routing leaves to the next, and
+`make signoff` signs off each level that was built.
