@@ -114,9 +114,23 @@ stage went to size its driver, a scan flop, which the flow bars from the
 tools (``SDF*``), so no size of its family was listed. In run 032's second
 pass no such driver was over the limit. The stage now puts a BUFx4 beside such a driver,
 which drives every load of the slow net, and sizes nothing it has no size
-for. The second pass, run by hand with the stage's command on a copy of
-the first pass's database, went past that point (``may not be sized; a
-repeater beside it drives its net's 3 loads``).
+for. The second pass, run by hand with the stage's command and thread
+count on a copy of the first pass's database (``build/scratch/eco2``,
+outside make's stamps), went past that point (``may not be sized; a
+repeater beside it drives its net's 3 loads``) and ended in 2,181 s with
+no violation:
+
+.. code-block:: text
+
+   Second pass (by hand)            Setup WNS   Setup TNS    Hold WNS   Hold TNS
+   Extracted, before repair   SS    -21.2 ps    -221.9       +9.8 ps    0
+                              FF    +207.3      0            +4.2       0
+   After hold repair          SS    +0.1        0            +9.8       0
+                              FF    +207.3      0            +5.2       0
+
+   4 registers given SLVT, 8 launch clocks advanced, 6 capture delay
+   buffers, 4 repeaters on long nets, 1 repeater beside a scan flop;
+   55 nets routed again in 2 rounds (12 and 0 violations)
 
 What failed or went unchecked
 =============================
@@ -124,9 +138,10 @@ What failed or went unchecked
 - ``make signoff`` has not run to its end in this run. The target was
   stopped once the second pass had failed, and the repair of that failure
   changes the post-route script, so make runs all three passes again.
-- The second pass with the repair ran by hand, outside make's stamps; the
-  third pass, the ECO revision, the sign-offs of the top and of the ECO
-  revision and the own checks did not run on this build.
+- The second pass with the repair ran by hand, outside make's stamps, and
+  its timing above is the stage's own, on the placement estimate of its
+  changed nets; the third pass, the ECO revision, the sign-offs of the top
+  and of the ECO revision and the own checks did not run on this build.
 - The route stage's violation against slice 1's obstruction was cleared
   by round 1's fresh guides; the hand-over to the next pass has not yet
   been used on the top.

@@ -198,7 +198,7 @@ post-route pass then routed with no violation left, its third round
 opening the nets around the last one. The second pass stopped in its slew
 repair on a scan flop's net, whose driver the flow may not size; the
 stage now puts a repeater beside such a driver, and the second pass, run
-by hand, went past that point. The third pass, the ECO revision, the
+by hand, went past that point and routed with no violation left. The third pass, the ECO revision, the
 top's sign-offs and the own checks did not run on that build. The first
 two passes hand any violation that their routing leaves to the next, and
 `make signoff` signs off each level that was built.
