@@ -71,7 +71,26 @@ foreach net [$block getNets] {
   }
 }
 pin_access
-global_route -congestion_report_file $out/reports/eco_pin_congestion_base.rpt
+
+# The router takes the level's own options (groute_options), as the top's
+# global routing stage does, and stops on any overflow
+if {![info exists groute_options]} {
+  set groute_options {}
+}
+proc route_globally {name} {
+  utl::teeStringBegin
+  global_route -congestion_report_file $::out/reports/eco_pin_congestion_$name.rpt -verbose \
+    {*}$::groute_options
+  set messages [utl::teeStringEnd]
+  if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
+    error "eco pins: no overflow figure in the global router's report"
+  }
+  if {$overflow > 0} {
+    error "eco pins: global routing overflow of $overflow"
+  }
+}
+
+route_globally base
 estimate_parasitics -global_routing
 tighten_north_budgets
 report_north "North link at its base pins, global routing, budget $eco_budget ps"
@@ -141,7 +160,7 @@ foreach name $names {
   set slot [expr {$slot + $step}]
 }
 
-global_route -congestion_report_file $out/reports/eco_pin_congestion_moved.rpt
+route_globally moved
 estimate_parasitics -global_routing
 tighten_north_budgets
 report_north [format "North link at the ECO pins (x %.1f to %.1f um), global routing, budget %d ps" \
