@@ -307,7 +307,7 @@ for {set round 1} {$round <= $eco_route_rounds} {incr round} {
   set result [open $out/reports/route_eco_round$round.txt]
   set record [string trim [read $result]]
   close $result
-  if {[llength $record] != 5} {
+  if {[llength $record] != 6} {
     error "eco: round $round gave no figures"
   }
   lappend route_rounds $record
@@ -354,9 +354,10 @@ puts $report [format "%-44s %d" "Pins moved" [llength $names]]
 puts $report [format "%-44s %d" "Spare buffers used" [llength $spare_table]]
 puts $report [format "%-44s %d" "Nets routed again" [dict size $reroute]]
 foreach record $route_rounds {
-  lassign $record round attempts count nets access
+  lassign $record round attempts count nets access open
   puts $report [format "%-44s %s" "Round $round: router runs, violations" "$attempts, $count"]
-  puts $report [format "%-44s %s" "Round $round: nets given fresh guides" "$nets for violations, $access for pin access"]
+  puts $report [format "%-44s %s" "Round $round: nets given fresh guides" \
+                  "$nets for violations, $open around them, $access for pin access"]
 }
 puts $report [format "%-44s %d" "Clock nets kept without their spacing rule" $ndr_cleared]
 puts $report [format "%-44s %d" "Router violations" $violations]
