@@ -73,27 +73,39 @@ foreach net [$block getNets] {
 pin_access
 
 # The router takes the level's own options (groute_options), as the top's
-# global routing stage does, and stops on any overflow
+# global routing stage does. This routing serves only as the parasitics
+# of the two estimates and is not kept: where it leaves an overflow, the
+# report gives its figure and the congestion report its gcells, and the
+# estimate stands on that routing.
 if {![info exists groute_options]} {
   set groute_options {}
 }
 proc route_globally {name} {
+  set congestion $::out/reports/eco_pin_congestion_$name.rpt
+  file delete -force $congestion
   utl::teeStringBegin
-  global_route -congestion_report_file $::out/reports/eco_pin_congestion_$name.rpt -verbose \
-    {*}$::groute_options
+  global_route -congestion_report_file $congestion -verbose -allow_congestion {*}$::groute_options
   set messages [utl::teeStringEnd]
   if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
     error "eco pins: no overflow figure in the global router's report"
   }
-  if {$overflow > 0} {
-    error "eco pins: global routing overflow of $overflow"
+  set gcells 0
+  if {[file exists $congestion]} {
+    set file [open $congestion]
+    set gcells [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
   }
+  if {$overflow > 0 && $gcells == 0} {
+    error "eco pins: global routing overflow of $overflow with no gcell in $congestion"
+  }
+  return [format "global routing overflow %d in %d gcells (reports/%s)" $overflow $gcells \
+            [file tail $congestion]]
 }
 
-route_globally base
+set routing [route_globally base]
 estimate_parasitics -global_routing
 tighten_north_budgets
-report_north "North link at its base pins, global routing, budget $eco_budget ps"
+report_north "North link at its base pins, global routing, budget $eco_budget ps, $routing"
 
 # ----------------------------------------------------------------------------
 # ECO pin positions
@@ -160,11 +172,12 @@ foreach name $names {
   set slot [expr {$slot + $step}]
 }
 
-route_globally moved
+set routing [route_globally moved]
 estimate_parasitics -global_routing
 tighten_north_budgets
-report_north [format "North link at the ECO pins (x %.1f to %.1f um), global routing, budget %d ps" \
-  [expr {double([lindex $free 0]) / $dbu}] [expr {double([lindex $free end]) / $dbu}] $eco_budget]
+report_north [format "North link at the ECO pins (x %.1f to %.1f um), global routing, budget %d ps, %s" \
+  [expr {double([lindex $free 0]) / $dbu}] [expr {double([lindex $free end]) / $dbu}] $eco_budget \
+  $routing]
 
 sta::redirect_file_append_begin $report_file
 foreach corner $session_corners {
