@@ -75,7 +75,7 @@ pin_access
 # The router takes the level's own options (groute_options), as the top's
 # global routing stage does. This routing serves only as the parasitics
 # of the two estimates and is not kept: where it leaves an overflow, the
-# report gives its figure and the congestion report its gcells, and the
+# report gives its figure and the router's congestion report, and the
 # estimate stands on that routing.
 if {![info exists groute_options]} {
   set groute_options {}
@@ -89,17 +89,13 @@ proc route_globally {name} {
   if {![regexp -line {^Total\s.*\s(\d+)\s*$} $messages -> overflow]} {
     error "eco pins: no overflow figure in the global router's report"
   }
-  set gcells 0
-  if {[file exists $congestion]} {
-    set file [open $congestion]
-    set gcells [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
+  if {$overflow == 0} {
+    return "no global routing overflow"
   }
-  if {$overflow > 0 && $gcells == 0} {
-    error "eco pins: global routing overflow of $overflow with no gcell in $congestion"
+  if {![file exists $congestion]} {
+    error "eco pins: global routing overflow of $overflow and no congestion report"
   }
-  return [format "global routing overflow %d in %d gcells (reports/%s)" $overflow $gcells \
-            [file tail $congestion]]
+  return "global routing overflow of $overflow (reports/[file tail $congestion])"
 }
 
 set routing [route_globally base]
