@@ -294,8 +294,8 @@ findings are given in the following table.
      - The tree of CL-2, which takes the adverse skew out of the path. No
        RTL change and no multicycle path.
      - ``signoff run`` group slack of the top, own check ``make
-       check-flat-timing`` (runs 027, 031 and 032)
-     - open (run 032: -4.7 ps on 24 endpoints, from ``u_mesh_w.link_enable`` and ``u_switch.grant_q[35]`` to the pocket, after the post-route stage moved the grant registers' launch clocks off the tree's balance buffers and gave the registers of the failing paths their SLVT twin; run 031: -75.4 ps; run 027: -13.3 ps)
+       check-flat-timing`` (runs 027, 031, 032 and 034)
+     - open (run 034: -5.6 ps on 31 endpoints; run 032: -4.7 ps on 24 endpoints, from ``u_mesh_w.link_enable`` and ``u_switch.grant_q[35]`` to the pocket, after the post-route stage moved the grant registers' launch clocks off the tree's balance buffers and gave the registers of the failing paths their SLVT twin; run 031: -75.4 ps; run 027: -13.3 ps)
    * - CL-4
      - medium
      - Slew of 0.372 ns at SS against 0.32 ns on a 93 um net from a BUFx2,
@@ -321,10 +321,10 @@ findings are given in the following table.
        crossbar gates each link's valid with the core reset level after
        its register (``out_valid = valid_q & rst_n``), so
        ``mesh_n_out_valid`` (and likewise ``mesh_n_in_credit``) is timed
-       from the reset synchronizer through the reset's fan-out (run 032:
-       ``mesh_n_in_credit`` -38.3 ps at SS, its last fan-out buffer a
+       from the reset synchronizer through the reset's fan-out (run 034:
+       ``mesh_n_in_credit`` -35.0 ps at SS, its last fan-out buffer a
        BUFx2 with ten loads and its gate a NOR2x1 four buffers from the
-       pin; ``mesh_n_out_valid`` -6.2 ps). The Qinling-SXR Interface,
+       pin; ``mesh_n_out_valid`` -2.8 ps; run 032: -38.3 and -6.2 ps). The Qinling-SXR Interface,
        section 1.1, has every output come from a register.
      - None yet. The outputs must be low from the assertion of ``rst_n``
        (Qinling-SXR Interface, section 4), so the gate after the register
@@ -334,5 +334,5 @@ findings are given in the following table.
        driven from near the reset fan-out's root, or a larger gate,
        remains to be tried.
      - ``signoff run`` group slack of ``signoff/qinling_sxr_eco.toml``
-       (run 028: -78.3 ps; run 031: -61.9 ps; run 032: -38.3 ps at SS)
+       (run 028: -78.3 ps; run 031: -61.9 ps; run 032: -38.3 ps; run 034: -35.0 ps at SS)
      - open

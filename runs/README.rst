@@ -101,6 +101,11 @@ Run    Level           Stage             WNS (ps)  TNS (ps)   Hold (ps)  Overflo
 033    qinling_sxr     repair, tree      -90.1     -17,658.2  +27.0      --        --      --          2356fc6
 033    qinling_sxr     route, 29 passes  --        --         --         --        1       --          2356fc6
 033    qinling_sxr     ECO pass 1, ext.  -21.2     -221.9     +4.2       --        0       --          2356fc6
+034    sxr_slice       sign-off          +69.1     0.0        +12.7      0         0       1,530.8     baf5408
+034    qinling_sxr     ECO pass 1, ext.  -21.2     -221.9     +4.2       --        0       --          baf5408
+034    qinling_sxr     ECO pass 2, ext.  -5.6      -88.3      +3.2       --        0       --          baf5408
+034    qinling_sxr     ECO pass 3, s-o   -5.6      -88.4      +5.1       --        0       4,619.9     baf5408
+034    qinling_sxr     ECO revision      -38.6     -133.3     +5.1       --        0       --          dd9c383
 =====  ==============  ================  ========  =========  =========  ========  ======  ==========  ========
 
 2. History

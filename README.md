@@ -9,38 +9,41 @@ four neuron cores. The top `qinling_sxr` contains the router, the map, the APB
 register file and four placements of the hardened slice `sxr_slice`, with 26
 SRAM macros in all.
 
-<img src="doc/images/qinling_sxr_route_r032.png" width="420" alt="Routed top of run 032, with the four slices, the spine between them and the keep-out at the north-east">
+<img src="doc/images/qinling_sxr_route_r034.png" width="420" alt="Routed top of run 034, with the four slices, the spine between them and the keep-out at the north-east">
 
 ## Status
 
-The top is not signed off. Run 032 is the top of the committed flow: run
-029's rebuild with the RTL repairs (the APB response in reset, the drain
-at a discarding tick edge, the descriptor's word 2 and the timed reset
-levels), through the post-route stage's three passes. The first two
-change clocks on the failing paths: the registers at their ends take
-their SLVT twin, launching registers move to an earlier net of the tree
-(the crossbar's grant registers off the tree's balance buffers) and
-capturing registers get delay buffers, bounded by the skew limit; the
-third repairs hold on the routes of the first two. Its sign-off leaves
-one group open, slack, on setup at SS in mode func: -4.7 ps on 24
+The top is not signed off. Run 034 is the top of the committed flow:
+`make signoff` from a new checkout, on the build folder that run 033 had
+filled from empty, with the RTL repairs of run 029 (the APB response in
+reset, the drain at a discarding tick edge, the descriptor's word 2 and
+the timed reset levels) and the post-route stage's three passes. The
+first two change clocks on the failing paths: the registers at their
+ends take their SLVT twin, launching registers move to an earlier net of
+the tree (the crossbar's grant registers off the tree's balance buffers)
+and capturing registers get delay buffers, bounded by the skew limit;
+the third repairs hold on the routes of the first two. Its sign-off
+leaves one group open, slack, on setup at SS in mode func: -5.6 ps on 31
 endpoints, from `u_mesh_w.link_enable` and `u_switch.grant_q[35]` to the
 pocket, with a row in `signoff/pending`. Hold, slew, capacitance, the
-port budgets, port-register skew, the skew through the hierarchy (own
-check) and every other group pass: `signoff run` ends in SIGNOFF OPEN,
-29 groups passed, slack open.
+port budgets, port-register skew and every other group pass: `signoff
+run` ends in SIGNOFF OPEN, 29 groups passed, slack open. `make signoff`
+therefore ends with status 1.
 
 The slice was rebuilt with the repairs in run 029 and reached SIGNOFF PASS,
-the only verdict that counts as signed off. The slice's rows below come
-from run 029, the top's and the ECO revision's from run 032. Run 029's
-build was made by make at commit cb761aa with the RTL of commit 4c1b366.
-Run 032 ran the top's post-route stage and everything after it by make on
-run 029's routed database: its first pass at commit 3f5bc53, the rest at
-commit 53a8802, which holds the flow of both. The ECO revision was made at
-commit 53a8802 too. A later commit changes only comments of the post-route
-stage's script, whose content its stamps count, so a make from this
-checkout runs the three post-route passes again. The limits are those of commit eb46ebd. Timing through
-the SRAMs rests on typical-only views with a 10% derate, so it is an
-estimate. The run records are in `runs/`.
+the only verdict that counts as signed off; runs 033 and 034 signed it
+off again with the same figures. The slice's rows below come from run
+029, the top's and the ECO revision's from run 034. Run 029's build was
+made by make at commit cb761aa with the RTL of commit 4c1b366. In run
+034 the top's stages up to its detailed route are run 033's, built by
+make from an empty folder at commit 2356fc6, whose inputs are unchanged
+since; make built the post-route passes, the final database, GDS and
+timing at commit baf5408, the ECO pin timing at commit 9d4a7f6 and the
+ECO revision at commit dd9c383, and `make signoff` signed off every
+level and ran the own checks at commit 9d4a7f6. The later commits change
+only documents and records. The limits are those of commit eb46ebd.
+Timing through the SRAMs rests on typical-only views with a 10% derate,
+so it is an estimate. The run records are in `runs/`.
 
 Each target is given in the following table with its limit, its figure and
 the run that measured it.
@@ -57,26 +60,26 @@ the run that measured it.
 | Slice utilization, routed | 53% within 1 point | 53.6% | 029 |
 | Slice DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 029 |
 | Slice cells at synthesis | at most 44,000 | 10,521 | 029 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 groups passed, slack open | 032 |
-| Top setup, func | at least 0 ps at SS | -4.7 ps SS (TNS -65.6 ps, 24 endpoints), +143.2 ps TT, +207.1 ps FF | 032 |
-| Top setup, shift | at least 0 ps at SS | +430.7 ps SS | 032 |
-| Top hold, both modes | at least 0 ps at SS, TT and FF | +9.6 ps SS, +8.6 ps TT, +5.1 ps FF | 032 |
-| Top port-register skew | at most 46.9 ps | 31.9 ps SS, 0 of 958 over | 032 |
-| Top clock slew | at most 60 ps at TT | 39.9 ps | 032 |
-| Skew through the hierarchy | at most 100 ps | 79.1 ps SS, 46.3 ps FF (own check) | 032 |
-| Top signal slew and capacitance | at most 0.32 ns, 23.04 fF | 0 over; worst 0.3176 ns and 18.54 fF | 032 |
-| Top static IR drop | at most 2.0% | VDD 1.29%, VSS 1.25% | 032 |
-| Top die area | at most 49,300 um2 | 48,836 um2, 241.488 x 202.230 um | 032 |
-| Top DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 032 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, slack open, 28 groups passed and the record written (`make signoff`) | 034 |
+| Top setup, func | at least 0 ps at SS | -5.6 ps SS (TNS -88.4 ps, 31 endpoints), +143.0 ps TT, +206.7 ps FF | 034 |
+| Top setup, shift | at least 0 ps at SS | +439.0 ps SS | 034 |
+| Top hold, both modes | at least 0 ps at SS, TT and FF | +9.6 ps SS, +8.6 ps TT, +5.1 ps FF | 034 |
+| Top port-register skew | at most 46.9 ps | 31.0 ps SS, 0 of 958 over | 034 |
+| Top clock slew | at most 60 ps at TT | 39.9 ps | 034 |
+| Skew through the hierarchy | at most 100 ps | 78.5 ps SS, 46.0 ps FF (own check) | 034 |
+| Top signal slew and capacitance | at most 0.32 ns, 23.04 fF | 0 over; worst 0.3176 ns and 18.56 fF | 034 |
+| Top static IR drop | at most 2.0% | VDD 1.29%, VSS 1.25% | 034 |
+| Top die area | at most 49,300 um2 | 48,836 um2, 241.488 x 202.230 um | 034 |
+| Top DRC and LVS | no marker beyond the stock rules' | 0 beyond the stock markers, LVS passes | 034 |
 | Top cells at synthesis | at most 28,000 | 22,999 | 029 |
-| Top keep-out | about 8% of the die | 7.99% (41.040 x 95.040 um) | 032 |
-| Top channels | at most 12 um | spine 11.88 um, north and south channels 10.368 um | 032 |
-| SLVT share | at most 28% of cells | slice 0 of 12,618 (run 029), top 1,544 of 30,194 (5.1%, run 032) | 029, 032 |
-| Scan shift | every chain shifts | slice 2 chains (run 029), top 12 chains (run 032), 0 failing | 029, 032 |
+| Top keep-out | about 8% of the die | 7.99% (41.040 x 95.040 um) | 034 |
+| Top channels | at most 12 um | spine 11.88 um, north and south channels 10.368 um | 034 |
+| SLVT share | at most 28% of cells | slice 0 of 12,618, top 1,544 of 30,193 (5.1%) | 034 |
+| Scan shift | every chain shifts | slice 2 chains, top 12 chains, 0 failing | 034 |
 | Throughput | at least 15 events a cycle (workload of the Qinling-SXR Specification, section 2) | 15.19 | 029 |
-| Coverage | at least 90% of lines and branches | slice 100% and 100% (run 029), top 99.3% and 98.1% (run 032) | 029, 032 |
-| Mutants caught | at least 85%, 70% in control logic | slice 96.7% and 100% (run 029), top 96.7% and 95.0% (run 032) | 029, 032 |
-| ECO revision | SIGNOFF PASS at 52% on the north link | SIGNOFF OPEN, 29 groups passed, slack open; `mesh_n_in_credit` -38.3 ps and `mesh_n_out_valid` -6.2 ps at 52% (-44.5 ps in all), the base's setup; 68 pins moved, 2 cells rewired (0.01%) | 032 |
+| Coverage | at least 90% of lines and branches | slice 100% and 100% (run 029), top 99.3% and 98.1% (run 034) | 029, 034 |
+| Mutants caught | at least 85%, 70% in control logic | slice 96.7% and 100% (run 029), top 96.7% and 95.0% (run 034) | 029, 034 |
+| ECO revision | SIGNOFF PASS at 52% on the north link | SIGNOFF OPEN, slack open, 29 groups passed; `mesh_n_in_credit` -35.0 ps and `mesh_n_out_valid` -2.8 ps at 52% (-37.8 ps in all), the base's setup; 68 pins moved, 2 cells rewired (0.01%) | 034 |
 
 Closed are the specification and interface, the reference model, the
 self-checking testbench, the Murphi models, the RTL, the constraints by
@@ -89,28 +92,38 @@ review's SO-1 (a core reset during a command), fixed in the RTL and
 covered by the bench's `test=so1` (run 024).
 The reset levels' assertion paths between the domains are timed on the
 layout: 827.1 ps (`rst_n` into `pclk`) and 840.4 ps (`presetn` into
-`clk`) of slack at SS (own flat-timing check, run 032).
+`clk`) of slack at SS (own flat-timing check, run 034).
 
 Open, each with a row in `signoff/pending`:
 
-- Setup at SS in mode func, -4.7 ps on 24 endpoints (TNS -65.6 ps), from
+- Setup at SS in mode func, -5.6 ps on 31 endpoints (TNS -88.4 ps), from
   `u_mesh_w.link_enable` and `u_switch.grant_q[35]` to `head_flit` and
-  the `u_inject2` skid registers in the pocket (run 032). Both launch
+  the `u_inject2` skid registers in the pocket (run 034). Both launch
   clocks stand on the earliest tree net within 20 um that arrives no
   earlier than the earliest register, and the captures are held by the
-  skew bound and by the paths that they launch. Run 027, before the RTL
-  repairs, came to -13.3 ps, and run 031 to -75.4 ps.
+  skew bound and by the paths that they launch. The post-route stage's
+  second pass estimates these paths at +0.1 ps on the placement estimate
+  of the nets it changes; extracted, they read -5.6 ps. Run 032 came to
+  -4.7 ps, run 031 to -75.4 ps, and run 027, before the RTL repairs, to
+  -13.3 ps.
 - ECO revision: `mesh_n_in_credit` and `mesh_n_out_valid` miss the 52%
-  budget, by 38.3 and 6.2 ps, since both are gated with the core reset
-  after their registers (Qinling-SXR Design Review, CL-6; run 032; run
-  031: -61.9 ps at `mesh_n_out_valid`). The revision carries the base's
-  setup miss.
+  budget, by 35.0 and 2.8 ps, since both are gated with the core reset
+  after their registers (Qinling-SXR Design Review, CL-6; run 034; run
+  032: -38.3 ps, run 031: -61.9 ps at `mesh_n_out_valid`). The revision
+  carries the base's setup miss.
 - Flat timing across the hierarchy (own check), setup at SS in mode func:
-  -4.7 ps (TNS -65.6 ps) on run 032, the same paths as sign-off's.
+  -5.6 ps (TNS -88.4 ps) on run 034, the same paths as sign-off's; the
+  ECO revision reads -40.5 ps (TNS -137.1 ps) at its north link outputs.
 
-Open without a row in `signoff/pending`, since no limit names it: `make
-signoff` from a clean checkout has not yet run to its end (run 033, see
-the end of this file).
+`make signoff` runs to its end (run 034, 1 h 21 min on a build folder
+with every stage built): it signs off the slice (SIGNOFF PASS), the top
+and the ECO revision (both SIGNOFF OPEN) and runs every own check, of
+which flat timing fails on the setup miss above, and the target fails
+(make exits with status 2). The ECO pin timing's estimate at the base
+pin positions stands on a global routing with an overflow of 1 (one M6
+gcell in the pocket, about 95 um from the north link), which that stage
+now allows and reports; the detailed routes pass there with no
+violation.
 
 RTL freeze is at commit 6f7e78e. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and in
@@ -188,17 +201,5 @@ budget on `mesh_n_out_valid` by 78.3 ps. Its views do not hold the RTL
 repairs of run 029. `make handoff` wrote the views of both levels and both
 revisions again from run 032's layouts (`build/handoff`, each folder with
 its MANIFEST and SHA256SUMS), and `make pin-tables` the pin tables of
-`doc/pins/`, whose pins are those of run 027. `make signoff` has not yet
-run to its end from a clean checkout. From one (run 033, commit 2356fc6),
-the slice was built and signed off again with run 029's figures (SIGNOFF
-PASS, without `--record`), and the top's build repeated run 029's up to
-its detailed route, which hands one violation to the post-route stage
-(`core1_evt_neuron[20]` against slice 1's obstruction on M4). The first
-post-route pass then routed with no violation left, its third round
-opening the nets around the last one. The second pass stopped in its slew
-repair on a scan flop's net, whose driver the flow may not size; the
-stage now puts a repeater beside such a driver, and the second pass, run
-by hand, went past that point and routed with no violation left. The third pass, the ECO revision, the
-top's sign-offs and the own checks did not run on that build. The first
-two passes hand any violation that their routing leaves to the next, and
-`make signoff` signs off each level that was built.
+`doc/pins/`, whose pins are those of run 027. They were not written
+again from run 034's layouts.
