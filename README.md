@@ -188,9 +188,9 @@ a fixed thread count, which its stage stamps record: the slice at 4
 (`TOP_ROUTE_THREADS`) and its post-route passes at 14 (`TOP_ECO_THREADS`). The
 committed constraints source sign-off's `sdc.tcl` for the mean clock
 arrival at the port registers; the hand-off SDC writes those delays as
-numbers and stands alone. CI on a clean clone of commit ddd528d with an
-empty HOME passed 8 of 8 steps in 383 s (the later commits change
-documents, records and comments of the post-route stage).
+numbers and stands alone. CI on a clean clone of commit 816ed5b with an
+empty HOME passed 8 of 8 steps in 290 s (the later commits change
+documents only).
 
 ## Release 1.0
 
